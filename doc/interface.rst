@@ -1,0 +1,702 @@
+Contour tracer interface
+========================
+
+The contour tracer takes one word of 16 pixels a cycle from the comparator to its north and
+sends one 256-bit record for each closed shape to the report engine to its south. A shape is
+a group of defect pixels that are 8-connected within one frame. You configure the block and
+read its counters over APB3. This document gives the rules that you need to predict what
+the ports and registers show. How the block is built is in *Contour tracer specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 7 12 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk_px``
+     - in
+     - 1
+     -
+     - pixel clock, 80 MHz
+   * - ``rst_px_n``
+     - in
+     - 1
+     - async
+     - pixel-domain reset, active low
+   * - ``pix_valid``
+     - in
+     - 1
+     - ``clk_px``
+     - a pixel word is present
+   * - ``pix_frame_start``
+     - in
+     - 1
+     - ``clk_px``
+     - first word of a frame
+   * - ``pix_line_start``
+     - in
+     - 1
+     - ``clk_px``
+     - first word of a line
+   * - ``pix_line_end``
+     - in
+     - 1
+     - ``clk_px``
+     - last word of a line
+   * - ``pix_test``
+     - in
+     - 128
+     - ``clk_px``
+     - test pixels, pixel k in bits 8k+7:8k
+   * - ``pix_reference``
+     - in
+     - 128
+     - ``clk_px``
+     - reference pixels, same order
+   * - ``pix_sensitivity``
+     - in
+     - 32
+     - ``clk_px``
+     - code of pixel k in bits 2k+1:2k
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``clk_px``
+     - a record beat is present
+   * - ``rec_last``
+     - out
+     - 1
+     - ``clk_px``
+     - fourth beat of a record
+   * - ``rec_data``
+     - out
+     - 64
+     - ``clk_px``
+     - beat i carries record bits 64i+63:64i
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``clk_px``
+     - the report engine accepts the beat
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk_px``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB-domain reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - transfer done, transfer failed
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - level interrupt
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static
+     - 0 in normal operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - shift
+     - scan chains
+
+The pixel port has no ready. The block takes a word in each cycle in which ``pix_valid`` is
+high, and the flags are read only on such words.
+
+Pixels and lines
+----------------
+
+Pixel k of the w-th word of a line (counting from 0) lies at x = 16w + k, so pixel 0 is the
+leftmost. A line holds 1 to 256 words, 16 to 4,096 pixels.
+
+A pixel is a defect when the absolute difference of its test and reference values is
+strictly greater than the threshold that its sensitivity code selects::
+
+    defect[k] = |pix_test[k] - pix_reference[k]| > THRESHOLD.t[pix_sensitivity[k]]
+
+Framing follows these rules.
+
+1. A word with ``pix_line_start`` or ``pix_frame_start`` starts a line. If a line is still
+   open, that line first ends at its last accepted word.
+2. A word with ``pix_line_end`` is the last word of its line. A word with a start flag and
+   ``pix_line_end`` is a one-word line.
+3. Cycles with ``pix_valid`` low inside a line carry nothing and do not advance x.
+4. When a line starts, the block samples ``enable`` and whether the configuration has
+   loaded since the last pixel reset. If either is 0, the whole line is ignored.
+5. Words after the 256th of a line are dropped, and the line still ends at
+   ``pix_line_end``.
+6. Words outside a line (before the first start, or after a line end and before the next
+   start) are dropped.
+
+The words of an ignored line, the words past the 256th and the words outside a line are
+counted in ``DROPPED_WORDS``. Words that arrive while the pixel domain is in reset are
+ignored and not counted. No dropped word makes a line an overflow line.
+
+Frames
+~~~~~~
+
+A line is frame first when it starts with ``pix_frame_start``, or when it is the first line
+accepted after a pixel reset or after ``enable`` rose. A frame-first line has y = 0, and
+each later line has the y of the line before plus 1. The line number y is 12 bits, so a
+frame holds up to 4,096 lines. The records of a shape on lines past 4,095 are not specified.
+
+A frame-first line is matched against an empty previous line. None of its runs connects to
+the line before, and all shapes still open close at its end. The last frame is therefore
+flushed by sending one more line with ``pix_frame_start``, which may be a single word with no
+defect. Note that shapes stay open while ``enable`` is 0. They close at the end of the first
+line accepted after ``enable`` rises, because that line is frame first.
+
+Runs and events
+---------------
+
+A run is a maximal sequence of defect pixels on one line, and it may cross word edges. A run
+is written (y, xs, xe) with xs ≤ xe, and its length is n = xe - xs + 1.
+
+A current run c on line y and a previous run p on line y-1 touch when they are 8-connected::
+
+    p.xs <= c.xe + 1  and  p.xe >= c.xs - 1
+
+Current runs are handled in order of xs. For each current run, its touching previous runs
+are taken from left to right, and each gives one event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Event
+     - When
+     - Record
+   * - start
+     - the current run touches no previous run
+     - a new record
+   * - continue
+     - first touch, and no earlier current run has touched that previous run
+     - run added to it
+   * - split
+     - first touch, and an earlier current run has touched that previous run
+     - run added to it
+   * - merge
+     - a further previous run that the current run touches, of another shape
+     - the two records are folded
+   * - hole
+     - a further previous run that already belongs to the current run's shape
+     - no change
+
+The current run belongs to the shape of the first previous run that it touches, the
+survivor. A merge folds the other shape (the absorbed one) into the survivor, and from then
+on each run of the absorbed shape belongs to the survivor, including runs of the current
+line that were handled before the merge. When the further previous run already belongs to
+the survivor, the current run closes a hole and nothing is folded.
+
+A shape closes at the end of the first accepted line after its last line, and its record
+is then sent. A record covers all runs of the shape that were not dropped.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Content
+   * - 11:0
+     - ``anchor_x``
+     - xs of the shape's first run
+   * - 23:12
+     - ``anchor_y``
+     - y of that run
+   * - 35:24
+     - ``x_min``
+     - bounding box, absolute
+   * - 47:36
+     - ``x_max``
+     -
+   * - 59:48
+     - ``y_min``
+     -
+   * - 71:60
+     - ``y_max``
+     -
+   * - 88:72
+     - ``area``
+     - pixels, unsigned, saturates at 131,071
+   * - 111:89
+     - ``sum_dx``
+     - Σ(x - anchor_x), signed
+   * - 134:112
+     - ``sum_dy``
+     - Σ(y - anchor_y), signed
+   * - 163:135
+     - ``sum_dx2``
+     - Σ(x - anchor_x)², unsigned
+   * - 192:164
+     - ``sum_dy2``
+     - Σ(y - anchor_y)², unsigned
+   * - 221:193
+     - ``sum_dxdy``
+     - Σ(x - anchor_x)(y - anchor_y), signed
+   * - 231:222
+     - ``steps_even``
+     - even chain-code steps, saturates at 1,023
+   * - 241:232
+     - ``steps_odd``
+     - odd chain-code steps, saturates at 1,023
+   * - 250:242
+     - ``open_ends``
+     - runs of the shape on line ``y_max``, saturates at 511
+   * - 251
+     - ``flag_overflow``
+     - the shape met an overflow line
+   * - 252
+     - ``flag_saturated``
+     - the five moment fields are held
+   * - 253
+     - ``flag_merged``
+     - at least one merge folded another shape in
+   * - 254
+     - ``flag_oversize``
+     - 0 (reserved for the area-limit revision)
+   * - 255
+     - reserved
+     - 0
+
+Signed fields are two's complement. The shape's first run is the run of its first start
+event, and for a shape built by merges it is the survivor's.
+
+Field rules
+~~~~~~~~~~~
+
+For a run (y, xs, xe) let u = x - anchor_x over the run's pixels and e = y - anchor_y. The
+run's sums are n, Σu, Σu², n·e, n·e² and e·Σu.
+
+**Start.** The anchor is (xs, y), the box is the run, ``area`` is n, and the moment fields
+hold the run's sums. ``steps_even`` is n (the top edge), ``steps_odd`` is 0 and
+``open_ends`` is 1. The flags are 0 apart from ``flag_overflow``. A run longer than 128
+pixels leaves the moment window, so it sets ``flag_saturated`` and all five moment fields
+are 0.
+
+**Continue and split.** The run is added. The box grows to hold it and ``area`` grows by n.
+``open_ends`` becomes 1 when y is greater than the old ``y_max``, and grows by 1 otherwise.
+The steps compare the run with the first previous run that it touches (pxs, pxe). For each
+of d = \|xs - pxs\| and d = \|xe - pxe\|, a d of 0 adds 1 to ``steps_even``, and any other d
+adds 1 to ``steps_odd`` and d - 1 to ``steps_even``. The run's sums are added to the moment
+fields.
+
+**Merge.** The absorbed record A is folded into the survivor S, whose anchor stays. The box
+is the union and ``area`` and both step counts are the sums. ``open_ends`` is taken from the
+record with the greater ``y_max``, or is the sum of both when they are equal. The flags are
+ORed and ``flag_merged`` is set. A's moments are moved to S's anchor as below, with
+d = A.anchor_x - S.anchor_x, e = A.anchor_y - S.anchor_y and n = A.area, and then added to
+S's moment fields::
+
+    sum_dx'   = sum_dx   + n d
+    sum_dy'   = sum_dy   + n e
+    sum_dx2'  = sum_dx2  + 2 d sum_dx + n d²
+    sum_dy2'  = sum_dy2  + 2 e sum_dy + n e²
+    sum_dxdy' = sum_dxdy + e sum_dx + d sum_dy + n d e
+
+A's ``area`` cannot be saturated while its moments are valid, because the moment window
+holds at most 65,536 pixels.
+
+**Hole.** Nothing changes, apart from ``flag_overflow``.
+
+**Close.** The record leaves as it stands, apart from ``flag_overflow``.
+
+``area``, ``steps_even``, ``steps_odd`` and ``open_ends`` saturate, holding their largest
+value instead of wrapping. ``flag_overflow`` follows *Overflow* below.
+
+Moment window
+~~~~~~~~~~~~~
+
+The moments are exact while every pixel of the shape lies within x from anchor_x - 128 to
+anchor_x + 127 and y from anchor_y - 128 to anchor_y + 127. The window is checked on the
+bounding box that results from each event. An event sets ``flag_saturated`` when the
+resulting box leaves the window, when a result leaves the range of one of the five moment
+fields, or when it folds in a saturated record. From that event on, the five moment fields
+keep the values that they had before it. Area, box, steps and open ends always continue.
+
+Field widths
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Bits
+     - Reason
+   * - anchor, box
+     - 6 x 12
+     - x and y up to 4,095
+   * - ``area``
+     - 17
+     - exact to 131,071, twice the 65,536 pixels of the moment window
+   * - ``sum_dx``, ``sum_dy``
+     - 23 + 23
+     - ±4,194,304, which is 32,768 pixels at the window's edge
+   * - ``sum_dx2``, ``sum_dy2``
+     - 29 + 29
+     - 536,870,911, about 32,768 pixels at a distance of 128
+   * - ``sum_dxdy``
+     - 29
+     - ±268,435,456, about 16,384 pixels at 128 in both directions
+   * - step counts
+     - 10 + 10
+     - 1,023 each
+   * - ``open_ends``
+     - 9
+     - a line holds at most 256 kept runs, so 511 is not reached
+   * - flags
+     - 4
+     - overflow, saturated, merged, oversize
+   * - reserved
+     - 1
+     - reads 0
+   * - total
+     - 256
+     -
+
+Record stream
+-------------
+
+A record leaves as four beats on ``rec_data``, beat i carrying bits 64i+63:64i, with
+``rec_last`` high on beat 3 only. A beat transfers at a rising edge of ``clk_px`` on which
+``rec_valid`` and ``rec_ready`` are both high. Once ``rec_valid`` is high, it stays high and
+``rec_data`` and ``rec_last`` stay unchanged until the beat transfers. The beats of one record
+are not interleaved with another's, and with ``rec_ready`` high they transfer in four
+consecutive cycles.
+
+You may hold ``rec_ready`` low for any time. The block then holds up to four records in its
+queue, and further closes wait with their records kept in the fragment table, so no record is
+lost. The pixel port does not stop. Closing shapes keep their fragment IDs while they wait, so
+long back-pressure can use up the 256 IDs, and lines that then cannot start a shape are
+overflow lines.
+
+The order of the records is free. A testbench must match them with the expected records as a
+set.
+
+Overflow
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 28 26
+
+   * - Resource
+     - Size
+     - Runs out when
+     - Outcome
+   * - run queue
+     - 64 entries, runs and line-end markers
+     - a run arrives at a full queue
+     - the run is dropped
+   * - line-buffer half
+     - 256 runs of one line
+     - a line has a 257th run
+     - the run is dropped
+   * - rename table
+     - ``RENAME_ENTRIES`` live entries (32)
+     - a merge finds no free entry
+     - no fold, the run stays with the survivor and the other shape stays separate
+   * - free map
+     - 256 fragment IDs
+     - a start finds no free ID
+     - the run is dropped
+
+A line on which any of these happens is an overflow line. It counts once in
+``OVERFLOW_LINES`` and sets ``IRQ_STATUS`` bit 0.
+
+A merge that folds takes one rename entry, and a hole takes none. An entry made on line y is
+free again at the end of line y. It is held through line y+1 when the absorbed shape already
+had runs of line y handled before the merge, and it then counts against line y+1. A line
+without held entries can therefore make ``RENAME_ENTRIES`` merges without overflow.
+
+A fragment ID is taken by a start. It is free again once the close of its shape has been
+issued to the fragment table, or for an absorbed shape at the end of the line on which it was
+absorbed (or of the line on which its held entry is released). Shapes open, shapes waiting to
+close and absorbed shapes waiting for their line end share the 256 IDs.
+
+**What is flagged.** A record has ``flag_overflow`` set exactly when its shape had a run on,
+or closed at the end of, an overflow line or the line after one. The line after is the next
+accepted line, also when it is frame first. A shape cut in two by a dropped run is flagged in
+both parts, and so are the shapes that start on the line after (*Contour tracer design
+review*, R6 and S3).
+
+Which runs a full run queue drops, and when the free map runs out, depend on the pipeline's
+timing. A testbench should compare unflagged records exactly and check flagged ones for the
+flag and for a box inside the shape's.
+
+Registers
+---------
+
+The registers are 32 bits wide, on ``pclk``. The block ignores ``apb_paddr[1:0]``. Reads of
+unmapped addresses return 0 and writes to them or to read-only registers are ignored, all
+without error. ``apb_pready`` is high in each access phase (no wait states) while the APB
+domain is out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 12 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``, bits 5:4 ``area_limit``
+   * - 0x004
+     - ``THRESHOLD``
+     - RW
+     - 0
+     - bits 8c+7:8c hold the threshold ``t[c]`` of sensitivity code c
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bit 0 overflow, bit 1 dropped words
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0 an overflow line was seen, bit 1 a word was dropped
+   * - 0x010
+     - ``LINES``
+     - RO
+     - 0
+     - lines accepted and ended
+   * - 0x014
+     - ``RECORDS``
+     - RO
+     - 0
+     - records whose fourth beat transferred
+   * - 0x018
+     - ``OVERFLOW_LINES``
+     - RO
+     - 0
+     - overflow lines
+   * - 0x01C
+     - ``DROPPED_WORDS``
+     - RO
+     - 0
+     - dropped words
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 pixel domain out of reset with its configuration loaded, bit 1 configuration
+       transfer pending
+   * - 0x024
+     - ``VERSION``
+     - RO
+     - 0x0001_0000
+     - constant
+
+Bits not listed read 0 and ignore writes. In the base revision ``CTRL.area_limit`` reads 0
+and ignores writes. Writing 1 to an ``IRQ_STATUS`` bit clears it.
+
+The four counters are 32 bits, wrap, and are cleared only by ``rst_px_n``. They count in the
+pixel domain, and a read returns the last snapshot brought to the APB side. Snapshots follow
+each other without pause, each carrying the four counters and the loaded bit together. After
+the last event, the registers show the final counts within 20 ``pclk`` cycles.
+
+A write to ``CTRL`` or ``THRESHOLD`` updates the register at once and starts a configuration
+transfer to the pixel domain, and ``STATUS`` bit 1 is high until the transfer has landed. The
+pixel domain samples ``enable`` at each line start, so a line is either accepted or ignored
+whole. New thresholds apply from the word at which the transfer lands, which can fall inside
+a line. Change them while ``enable`` is 0 if no line may mix two sets.
+
+.. admonition:: Open
+
+   The outcome of an APB write to ``CTRL`` or ``THRESHOLD`` while an earlier configuration
+   transfer is still loading the shadow registers is set by the register design and will be
+   stated here.
+
+An ``IRQ_STATUS`` bit is set when a snapshot arrives that reports new overflow lines (bit 0)
+or new dropped words (bit 1), whether or not the bit is enabled.
+
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. It is a level on ``pclk`` and is low while
+the APB domain is in reset.
+
+An access ends with ``apb_pslverr`` and has no effect when it is a write to ``CTRL`` or
+``THRESHOLD``, or a read of 0x010 to 0x01C, while the APB side sees the pixel domain in reset.
+Other accesses work during a pixel reset.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flops of the domain's clock,
+so a domain stays in reset for the first two rising edges of its clock after its reset pin
+rises (three when the release falls close to an edge). No port accepts a transfer while the
+logic behind it is in reset.
+
+**Pixel reset alone.** While ``rst_px_n`` is low, pixel words are ignored and not counted,
+``rec_valid`` is 0 and ``rec_ready`` is not looked at. Open shapes, records in the
+queue and any record partly sent are lost. The counters are cleared. The APB domain keeps
+running, and its view of the pixel reset passes through two ``pclk`` flops, so it lags by
+two or three ``pclk`` edges at both ends of the reset:
+
+* An access in that lag as the reset begins completes normally. A write lands on the APB
+  side, and a counter read returns the last snapshot.
+* While the APB side sees the reset, the accesses listed above end with ``apb_pslverr``.
+  ``STATUS`` bit 0 reads 0.
+
+After the release, the APB side's ``CTRL`` and ``THRESHOLD`` are transferred to the pixel
+domain, whatever the history of transfers. Until they have landed, lines are ignored and
+their words counted as dropped. So a word in the first cycle after ``rst_px_n`` rises is
+ignored without counting, and a line is accepted once the transfer has landed and
+``enable`` is 1. The first accepted line is frame first. Until ``STATUS`` bit 0 reads 1,
+counter reads can still return values from before the reset. From then on they show counts
+since the release.
+
+**APB reset alone.** While ``presetn`` is low and for two ``pclk`` edges after, the APB
+domain holds ``apb_pready`` low, so an access in the first cycle after the release waits and
+then completes normally. ``irq`` is 0. The APB registers return to their reset values. The
+pixel domain keeps running with the configuration that it has, and records keep flowing.
+After the release the reset values (``enable`` 0) are transferred to the pixel domain, so
+lines that start after they land are ignored and counted as dropped. The line that is open
+then completes. The counters are not cleared. The APB side shows 0 until the first snapshot
+after the release, which carries the running counts. Events counted before that snapshot do
+not set ``IRQ_STATUS``.
+
+When both resets are asserted together, both descriptions apply, and the pixel domain starts
+with the reset configuration, disabled.
+
+Throughput and latency
+----------------------
+
+The block can take one word in each cycle without pause. It sustains 16 pixels per cycle on
+full lines with no gap as long as the runs, merges and closes of the lines fit the 256 cycles
+of a line on average, with the run queue evening out the difference. A merge that must wait for
+its absorbed shape costs up to two extra cycles.
+
+The testbench measures the throughput as::
+
+    pixels_per_cycle = 16 x (words of lines that ended without overflow) /
+                       (cycles from the first pixel word to the last, both included)
+
+so a gapless stream of clean full lines gives exactly 16.
+
+The close latency of a shape is the number of rising ``clk_px`` edges after the edge that
+samples the last word of the first accepted line after the shape's last line, up to and
+including the edge at which the record's fourth beat transfers. It must be at most 24 for a
+shape that closes alone, with empty queues and ``rec_ready`` high, however many runs it had
+on its last line. The budget has 22 register stages, counting the sampling edge as the
+first, so the fourth beat transfers at edge 21 and 3 cycles are left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Edge
+     - Unit
+     - Registered on that edge
+   * - 0, 1
+     - comparator
+     - the last word at the pins, then its defect bits
+   * - 2, 3
+     - run encoder
+     - runs of the word, then the flush of the line's last run with the line-end marker
+   * - 4
+     - run queue
+     - the marker's entry
+   * - 5, 6
+     - matcher
+     - the marker read, then passed to the join unit
+   * - 7, 8, 9
+     - join unit
+     - line end, presence maps compared into the closing map, CLOSE issued
+   * - 10 to 16
+     - accumulator
+     - A0 to A6, the record read, captured and carried to the output
+   * - 17
+     - record queue
+     - the record in the queue, beat 0 valid
+   * - 18 to 21
+     - record stream
+     - beats 0 to 3 transfer
+
+Each unit keeps to its share. The count holds after a line of any density, because a pending
+close goes ahead of the next event and the matcher passes previous runs behind its scan
+position without reading them.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - two events on one shape in flight at once
+     - the record is as if the events were applied one at a time, in event order
+   * - a merge whose absorbed shape had an event less than three cycles before
+     - the merge waits up to two cycles, and the record is the same as without the wait
+   * - a merge of a shape with itself (hole)
+     - nothing is folded, the record is unchanged
+   * - a line-buffer entry read while still to be written
+     - the pending write is used, so a run is seen by the next line even with no gap and
+       one-word lines
+   * - a read and a write of one macro address at one edge
+     - not used by the design, because the pending write is taken instead
+   * - a close and a start ready in one cycle
+     - the close goes first, at the boundary before the start's run
+   * - a close with no record-queue credit
+     - the close waits. A credit returned by a record's fourth beat can be used in the next
+       cycle, and a return and a close in one cycle leave the count unchanged.
+   * - an ID freed and needed in one cycle
+     - the start takes another free ID, and the freed one is available from the next cycle.
+       Which free ID a start takes is free, because IDs are not seen at the ports.
+   * - a rename entry released at a line end
+     - available to the first merge of the next line
+   * - a line start and a configuration landing in one cycle
+     - the order is free, and the line is accepted or ignored whole
+   * - an event counted as a snapshot is taken
+     - the order is free, and the event is in this snapshot or the next
+   * - a snapshot setting an ``IRQ_STATUS`` bit and a write clearing it in one cycle
+     - the bit is set
+   * - a start flag on a word while a line is open
+     - the open line ends at its last accepted word, then the new line starts
+   * - an APB write during a configuration transfer
+     - see the open item under *Registers*

@@ -1,0 +1,648 @@
+Contour tracer specification
+============================
+
+The contour tracer (``contour_tracer``) turns the comparator's pixel stream into shape
+records. Each ``clk_px`` cycle can bring one word of 16 test pixels, 16 reference pixels and
+16 sensitivity codes. The block marks the defect pixels, turns them into runs, connects each
+run with the runs of the line above, and keeps one 256-bit record for each connected group
+of runs (a fragment). When a fragment has no run left on the newest line, its record is
+closed and sent south as four 64-bit beats. You configure the block and read its counters
+over APB3 on a separate clock.
+
+Everything that you see at the ports and registers is specified in *Contour tracer
+interface*. This document describes how the block is built.
+
+The block is one flat level. About 38,000 cells and nine macros route in one run, and a
+partition would add abstracts, boundary budgets and a split IR budget without shortening any
+critical path. Flat timing across levels and the sharing of the IR limit between levels
+therefore do not arise.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Specification's limit
+   * - ``clk_px``
+     - 80 MHz (12.5 ns) at ss, 1.60 V, 100 C, with hold also at ff
+   * - ``pclk``
+     - 50 MHz (20 ns), asynchronous to ``clk_px``
+   * - Scan shift
+     - 25 MHz (40 ns) on both clocks
+   * - Clock uncertainty
+     - setup 375 ps, hold 50 ps
+   * - Port delays
+     - pixels 4.4 ns in, records 5.0 ns out, APB 11 ns
+   * - Clock insertion delay
+     - at most 4.0 ns at every corner
+   * - Outline
+     - 4:1, 46% starting utilization, fixed at RTL freeze
+   * - Static IR drop
+     - 2% per rail, with 3 mW in each SRAM
+   * - Routing
+     - signals on met1 to met4, grid on met4 and met5
+   * - Sustained throughput
+     - 16 pixels per cycle (``bench_pixels_per_cycle``)
+   * - Close latency
+     - at most 24 cycles (``bench_close_latency_cycles``)
+   * - Scan
+     - full scan in 8 chains
+
+Units and pipeline
+------------------
+
+Data flows through the units in the order of the table, and there is one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 46 8 12
+
+   * - Unit
+     - Module
+     - Job
+     - Stages
+     - Cells (estimate)
+   * - Comparator
+     - ``pixel_comparator``
+     - framing and drop counting, 16 lanes comparing the absolute difference with one of four
+       thresholds chosen by the code
+     - 2
+     - 2,500
+   * - Run encoder
+     - ``run_encoder``
+     - defect bits to runs (start x, end x), runs across word edges, line-end flush
+     - 2
+     - 3,000
+   * - Run queue
+     - ``run_queue``
+     - 64 entries, up to 8 writes and one read a cycle
+     - 1
+     - 3,500
+   * - Overlap matcher
+     - ``overlap_matcher``
+     - matches each current run against a window of the next four previous runs and issues
+       events
+     - 2
+     - 2,500
+   * - Line buffer
+     - ``line_buffer``
+     - previous and current line in one 512x32 macro
+     - macro
+     - 500
+   * - Join unit
+     - ``join_unit``
+     - rename table, free map, presence and closing maps, event decisions, line-buffer
+       writes, operations to the accumulator
+     - 2 (3 at a line end)
+     - 6,000
+   * - Run moments
+     - ``run_moments``
+     - sums n, Σx and Σx² of each run, in parallel with matching
+     - 4
+     - 5,000
+   * - Accumulator
+     - ``accumulator``
+     - fragment table in eight 256x32 macros, read-modify-write with forwarding
+     - 7
+     - 12,000
+   * - Record output
+     - ``record_output``
+     - queue of four records, credits to the join unit, 64-bit stream
+     - 1 + 4 beats
+     - 2,500
+   * - Registers
+     - ``apb_registers``
+     - APB3 slave, configuration, counters, crossings
+     -
+     - 2,000
+
+The unit estimates add up to 39,500 cells, against 38,000 in the requirements. The rename
+table moves the figure most. ``RENAME_ENTRIES`` is 32 by default and 16 to 64 are accepted,
+and each entry is one more merge per line before overflow.
+
+Wrappers hold everything that is not plain logic: ``sram_256x32``, ``sram_512x32``,
+``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``, test enable from ``scan_en``),
+``synchronizer`` (two flops) and ``reset_synchronizer``.
+
+Events and operations
+~~~~~~~~~~~~~~~~~~~~~
+
+The matcher issues at most one event a cycle, and the join unit turns it into at most one
+operation a cycle for the accumulator:
+
+* a start becomes START, which writes a fresh record without reading,
+* a continue or a split becomes ADD,
+* a merge of two fragments becomes FOLD, and a merge that closes a hole becomes TOUCH,
+* each closing fragment gets one CLOSE.
+
+Runs, merges (holes included) and closes each take one cycle, and a merge that must wait
+for its absorbed fragment takes up to two more. A full line is 256 words, so 256 operations fit
+in the time of one line, and the run queue evens out lines that need more against lines that
+need less. A line that overruns a resource is flagged (*Contour tracer interface*,
+Overflow).
+
+A close waits for a free credit from the record queue and is then issued ahead of the next
+event, at a boundary between the event groups of two current runs. It is not placed between an
+operation on a survivor and the FOLD that follows it. An earlier scheme, in which a close
+waited for a read slot that a start leaves free, held a close back by about 200 cycles in a
+dense line (*Contour tracer design review*, S4).
+
+The matcher reads one previous run a cycle from the line buffer. To keep the close latency
+after a dense group of previous runs, it passes the previous runs that lie behind the scan
+position without reading them one by one. A skip index holds the end x of every fourth run of
+a line (64 entries of 12 bits, one copy for the previous line and one for the line being
+written). The skip index is not in the cell estimate above.
+
+The join loop
+~~~~~~~~~~~~~
+
+The rename table maps an absorbed ID to its survivor, and a new entry also rewrites every
+entry whose target is the absorbed ID, so one lookup always gives the final survivor. The
+previous run's ID comes from the matcher's window register, not from the macro's
+half-cycle read. Lookup, merge decision and table update finish in one cycle, and the next
+event sees the update. This is the first of the two one-cycle loops.
+
+An entry is normally released at the end of its line. It is held through the next line when
+the absorbed fragment already had current runs written, because those runs carry the old ID
+when they are read back (*Contour tracer interface*, Overflow).
+
+The accumulator
+~~~~~~~~~~~~~~~
+
+The record is split over the eight macros. Macro i holds record bits 32i+31:32i, and the
+fragment's ID is the address in all of them. Reads use port 1 and writes port 0, so one read
+and one write can happen in each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - A0
+     - address to all eight macros
+   * - A1
+     - macro read, data after the falling edge
+   * - A2
+     - capture in registers at each macro's read edge
+   * - A3, A4
+     - run sums to anchor-relative sums, translation of an absorbed record (multipliers of at
+       most 17 x 13 bits)
+   * - A5
+     - accumulate, saturation, update enables
+   * - A6
+     - write back
+
+An operation's read can be older than the writes of the five operations ahead of it. Each
+operation in A1 to A5 therefore compares its fragment with the A6 write and takes the written
+record and anchor on a match, the newest match winning. A5 takes its input from A6 when the
+operation ahead touched the same fragment. That is the second one-cycle loop, and it holds
+only the forwarding select, the adders, the saturation and the update enables.
+
+A FOLD always follows an operation on its survivor in the next cycle, so A3 takes the
+survivor's anchor from the operation before. The absorbed record must be complete before A3
+translates it. The join unit therefore delays a merge while an operation on the absorbed
+fragment is less than three cycles ahead, and issues TOUCH on the survivor in the waiting
+cycles (at most two).
+
+The write-back path has one update enable per moment group at A5's result. Saturation uses
+it to hold the moments, so the value that is forwarded and the value that is written always
+agree. The later area-limit revision drives the second-order group's enable from a
+registered oversize bit and sets ``flag_oversize``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 14 10 8 16
+
+   * - Use
+     - Macro
+     - Wrapper
+     - Words x bits
+     - Count
+     - Size (um)
+   * - Fragment table
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``sram_256x32``
+     - 256 x 32
+     - 8
+     - 479.78 x 397.5
+   * - Line buffer
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``sram_512x32``
+     - 512 x 32
+     - 1
+     - 683.1 x 416.54
+
+Port 0 only writes (``csb0`` and ``web0`` low, ``wmask0`` all ones) and port 1 only reads.
+Both ports of a macro are clocked by the same, possibly gated, ``clk_px``. Address and
+controls are latched at the rising edge. Read data appears on ``dout1`` after the following
+falling edge and is captured at the next rising edge by a register placed at the macro. A
+write lands at that same falling edge. A read latched at the same rising edge as a write to
+the same address is undefined, and the design does not use it. A read latched one edge later
+sees the write.
+
+The kit gives only a typical view of the macros. Its ``dout1`` arc from the falling edge is
+0.34 to 0.48 ns for the 256x32 and 0.38 to 0.53 ns for the 512x32, depending on the load, and
+sign-off adds a 10% derate to it. Any figure that rests on these arcs is an estimate.
+
+The line buffer holds the previous line in one half and the current line in the other, and
+the halves swap at each line end. An entry is one run: start x (12 bits), end x (12 bits)
+and fragment ID (8 bits), at the run's index within its line. The matcher does not read an
+entry that the join unit has still to write. Its window takes the join unit's pending writes
+(up to four, matched on half and index) in place of the macro's data, so that a run at the
+end of one line is seen at the start of the next even with no gap and with lines of one word.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk_px``
+     - 12.5 ns, 40 ns in shift
+     - all units, the pixel side of the crossings, all nine macros
+   * - ``pclk``
+     - 20 ns, 40 ns in shift
+     - the APB side of ``apb_registers``
+
+Each domain has a reset (``rst_px_n``, ``presetn``), asserted asynchronously and
+released through a ``reset_synchronizer`` of two flops on the domain's clock. ``test_mode``
+selects the raw reset instead. A reset of one domain alone leaves the other running, and
+*Contour tracer interface*, Resets, says what each side then sees.
+
+``clk_px`` enters at the middle of the north edge and its tree is built from the middle,
+because the strip is four times as long as it is high. The farthest register is about
+2,220 + 1,110 = 3,330 um from the root in Manhattan distance, and the insertion delay must
+stay within 4.0 ns at all corners. The macros' clock pins hang on the register tree,
+balanced with the flops around them. Port budgets count from the mean clock arrival at the
+registers, so the port registers are kept on branches near that mean. ``pclk`` enters on the
+east edge and drives only the back end.
+
+Clock gates sit on the comparator lanes (one for each group of four lanes, enabled by a valid
+word) and on the fragment table (the macros' clocks and the accumulator's stage registers,
+enabled by a valid operation). Their test enable is ``scan_en``.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Data
+     - Direction
+     - Method
+   * - enable, thresholds, area limit
+     - ``pclk`` to ``clk_px``
+     - toggle handshake, shadow registers load while the source is stable
+   * - four counters, loaded bit
+     - ``clk_px`` to ``pclk``
+     - toggle handshake, snapshot registers load while the source is stable
+   * - request and acknowledge toggles
+     - both
+     - ``synchronizer``
+   * - pixel reset state (raw ``rst_px_n``)
+     - to ``pclk``
+     - ``synchronizer``
+
+After either reset is released, one full transfer in each direction is forced before the
+pixel domain accepts its first line. The outcome then does not depend on how many transfers
+came before (*Contour tracer design review*, R9).
+
+The data buses of the handshakes carry ``set_max_delay 12.5 -ignore_clock_latency`` with
+``set_false_path -hold``. The destination loads no earlier than two edges of the destination
+clock after the request toggle first reaches its synchronizer, which is at least 12.5 ns on
+either side, so a bus bounded by 12.5 ns has settled.
+
+Test mode
+~~~~~~~~~
+
+In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 40 ns from the
+tester, in phase. The reset synchronizers pass the raw resets and all clock gates are open.
+``test_mode`` and ``scan_en`` are static in each mode.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros take 8 x 479.78 x 397.5 + 683.1 x 416.54 = 1,525,700 + 284,538 = 1,810,239 um²
+(1.81 mm²). The cells are estimated at 0.47 mm² (38,000 cells at about 12.4 um² each).
+Utilization counts cells and macros over the core area, so 46% needs
+(1.81 + 0.47) / 0.46 = 4.96 mm², which at 4:1 is 4,453 x 1,113 um. The starting outline is
+4,440 x 1,110 um (46.3%), with 408 rows of 2.72 um. The outline is fixed at RTL freeze from
+the synthesized cell area.
+
+Data flows west to east. The regions are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 14 16
+
+   * - Region
+     - x (um)
+     - Contents
+     - Cells (estimate)
+     - Cell density
+   * - Front end
+     - 0 to 1,150
+     - pixel pins on the north edge, comparator below them, run encoder, run queue, matcher,
+       line buffer in the south-west corner
+     - 12,000 (0.15 mm²)
+     - 15% of the 0.96 mm² left beside the line buffer
+   * - Join
+     - 1,150 to 1,750
+     - join unit, run moments
+     - 11,000 (0.14 mm²)
+     - 20% of 0.67 mm²
+   * - Fragment table
+     - 1,750 to 3,850
+     - eight 256x32 macros, accumulator in the central channel
+     - 12,000 (0.15 mm²)
+     - 27% of the 0.56 mm² channel
+   * - Back end
+     - 3,850 to 4,440
+     - record queue and formatter, APB registers, crossings
+     - 4,500 (0.06 mm²)
+     - 9% of 0.65 mm²
+
+The macros obstruct met1 to met4, so signals go round them. Macro orientations,
+halos, blockages and pin order are scripted by query from these tables. Each macro has a
+5 um halo. At least 15% of the fragment-table channel and of the back end stay free for the
+later revision, which adds at most 300 cells.
+
+Fragment table
+~~~~~~~~~~~~~~
+
+The eight macros stand in two rows of four with 60 um gaps: 4 x 479.78 + 3 x 60 = 2,099 um,
+which fills the region's 2,100 um, so the halos of the end macros reach 5 um into the join
+and back-end regions. Height is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Height (um)
+   * - outer routing channel, south
+     - 25
+   * - south macro row (R0)
+     - 397.5
+   * - central channel
+     - 265
+   * - north macro row (MX)
+     - 397.5
+   * - outer routing channel, north
+     - 25
+   * - total
+     - 1,110
+
+An upright macro has its read port (``dout1``, ``clk1``) on the north edge. The north row is
+flipped (MX) and the south row upright, so all read edges face the central channel, where
+the accumulator and the A2 capture registers sit. The write data (``din0``, ``wmask0``) and
+``clk0`` are on the outer edge and the write address and controls on the west edge. They are
+reached through the gaps and the 25 um outer channels. The read address bits ``addr1[7:4]``
+also sit on the outer edge and ``addr1[3:1]`` and ``csb1`` on the east edge, so part of the
+read address passes through the gaps too. The gaps and outer channels carry no cells.
+
+A0 drives the read address to all eight macros in one cycle. From the middle of the channel
+(x about 2,800) the farthest address pin is about 1,050 um along the channel plus 400 um
+through a gap, which fits a full cycle with buffers.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer is upright in the south-west corner, with its lower left corner at
+(25, 25) um, so it occupies x 25 to 708 and y 25 to 442. Its read edge faces north, toward
+the matcher. Its write address and controls are on the west edge and its write data on the
+south edge, and the 25 um channels on those two sides keep all 48 of them off the die edge
+(*Contour tracer design review*, R10).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 20 10 14
+
+   * - Edge
+     - Ports
+     - Span (um)
+     - Pins
+     - Pitch (um)
+   * - North
+     - ``pix_*``
+     - x 100 to 700
+     - 292
+     - 2.05
+   * - North
+     - ``clk_px``, ``rst_px_n``
+     - middle, x about 2,220
+     - 2
+     -
+   * - South
+     - ``rec_*``
+     - x 3,950 to 4,250
+     - 67
+     - 4.5
+   * - East
+     - ``pclk``, ``presetn``, ``apb_*``, ``irq``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - whole edge
+     - 102
+     - 10.9
+
+Pins on the north and south edges are on met2 and pins on the east edge on met3. The west
+edge has no pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 26 14 20
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Share of layer
+     - Drop (derived)
+   * - met1
+     - rails, along the rows
+     - 0.48
+     - 2.72 (rows)
+     -
+     - under 0.01 mV
+   * - met4
+     - vertical straps
+     - 1.6
+     - 54.28
+     - 5.9%
+     - 0.05 mV
+   * - met5
+     - horizontal straps, block supply pins
+     - 8.0
+     - 185
+     - 8.6%
+     - 12 mV fed at the ends only
+
+Met5 carries only the grid, so 91% of it stays free for chip routing over the strip. Signals
+use met1 to met4. The met4 straps stop at the macros, and the met5 straps cross the macros and
+drop onto their met4 supply pins. Each macro is taller than two met5 pitches (397.5 and
+416.54 um against 370 um), so at least two straps of each net cross it.
+
+The limit is 2% of the supply on each rail, 36 mV at 1.80 V. The load is 9 x 3 mW in the
+SRAMs and an estimated 40 mW in the cells, 67 mW or 37 mA in all. The cells' current density
+is then about 7 nA/um². The drops in the table are for a rail or strap loaded evenly between
+its feeds (I R L² / 8):
+
+* a met1 rail between met4 straps 54.28 um apart,
+* a met4 strap between met5 straps 185 um apart, for a 54.28 um wide column,
+* a met5 strap 4,440 um long fed only at the strip's ends, each of the six straps of a net
+  carrying one sixth of the current.
+
+The chip feeds the met5 pins along their length, so the last case is a bound that the design
+does not rely on. It still leaves 24 mV of the limit for the vias and the macros' supply pins.
+The figure that counts is the IR check at the workload's power. The block is one level, so the
+whole 2% is available to it.
+
+Timing budgets
+--------------
+
+All budgets are at ss, 1.60 V, 100 C. Port budgets count from the mean clock arrival at the
+registers. Each full-cycle path keeps 5% of the period (0.625 ns, 1.0 ns for ``pclk``) for
+the 5% derates on cells and wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Pixel pins to input register
+     - 12.5 - 4.4 - 0.375 = 7.725, less 0.625
+     - 7.10 ns
+   * - Output register to ``rec_valid``, ``rec_last``, ``rec_data``
+     - 12.5 - 5.0 - 0.375 = 7.125, less 0.625
+     - 6.50 ns
+   * - ``rec_ready`` to register
+     - 12.5 - 5.0 - 0.375 = 7.125, less 0.625
+     - 6.50 ns
+   * - APB pins to register, register to APB pins
+     - 20 - 11 - 0.375 = 8.625, less 1.0
+     - 7.63 ns
+   * - Fragment read
+     - falling edge to rising edge 6.25 - 0.375 = 5.875, less 0.625, less the access of
+       0.53 ns (0.48 ns plus 10%)
+     - 4.72 ns of wire and setup
+   * - Line-buffer read
+     - as above, access 0.58 ns (0.53 ns plus 10%)
+     - 4.67 ns of wire and setup
+   * - Join loop
+     - 12.5 - 0.375 = 12.125, less 0.625
+     - 11.5 ns, register to CAM, survivor choice, table update
+   * - Accumulate loop
+     - 12.5 - 0.375 = 12.125, less 0.625
+     - 11.5 ns, forwarding select, 29-bit add, saturation
+   * - Crossing data buses
+     - ``set_max_delay``, ``set_false_path -hold``
+     - 12.5 ns
+
+APB allows no combinational path from ``apb_paddr`` to ``apb_prdata``
+(11 + 11 + 0.375 > 20 ns), so the read data is registered from the address in the setup
+phase and driven in the access phase.
+
+Hold is checked at ff with 50 ps uncertainty, and all inputs have a minimum delay of 0 ns.
+Routing starts once placed timing at ss, with scan flops, clock gates, 5% derates and
+uncertainty, misses by no more than 5% of the period (0.625 ns).
+
+Scan
+----
+
+Each flop is on one of eight chains, balanced within 5%, with ``scan_in[i]`` and
+``scan_out[i]`` on the east edge. The macros are not on the chains. The RTL leaves the chains
+open (``scan_out`` is tied to 0) and the flow stitches them after placement, in placement
+order. The ``pclk`` flops sit next to the scan pins and form one segment at the start of one
+chain. A lockup latch, clocked by ``pclk``, follows that segment where the chain passes to
+``clk_px`` flops. A chain holds one eighth of the flops, set at RTL freeze, and shifts one bit
+every 40 ns.
+
+Verification
+------------
+
+The interface specification and a reference model (Python) come before the RTL. The model
+applies the rules of *Contour tracer interface* and is the reference for the records. The
+self-checking testbench (SystemVerilog) is written from the interface specification by
+someone other than the RTL's author. It compares records with the model as a set, because
+their order is free, and checks the counters, flags and register accesses. It has at most
+twelve runs, under 40 seconds together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - What it sends and checks
+     - Figure
+   * - ``test=workload``
+     - full-width lines with no gap at about 230 events a line, combs over dots, merge waits
+       counted, and the activity for power
+     - ``FIGURE pixels_per_cycle N``
+   * - ``test=latency``
+     - isolated shapes, a comb of eight teeth ending in the last word, closes after a dense
+       line and behind a dense group of previous runs
+     - ``FIGURE close_latency_cycles N``
+   * - ``test=events``
+     - each event kind, zero to six operations between two on one fragment, W and ∩ shapes,
+       merges after several hole closures
+     -
+   * - ``test=linebuffer``
+     - one-word lines and end-of-line to start-of-line continuation, no gap
+     -
+   * - ``test=overflow``
+     - each resource past its limit, ``RENAME_ENTRIES`` merges and one more, held
+       entries, flags on both parts of a cut shape, recovery
+     -
+   * - ``test=backpressure``
+     - ``rec_ready`` low for 2,000 cycles over a dense frame, six dots closing together, free
+       map full again at the end
+     -
+   * - ``test=frames``
+     - frame-first lines, flush of the last frame, enable falling and rising
+     -
+   * - ``test=apb``
+     - each register and bit, RW1C, ``apb_pslverr`` cases, ``irq``
+     -
+   * - ``test=reset_px``
+     - pixel reset alone in mid-traffic after an even and an odd number of transfers, access
+       in the first cycle after
+     -
+   * - ``test=reset_apb``
+     - APB reset alone, the same way
+     -
+   * - ``test=saturation``
+     - moment window, field ranges, saturation of area, steps and open ends, back-to-back runs
+       on a saturated fragment
+     -
+
+Only ``test=workload`` prints the throughput and only ``test=latency`` prints the close
+latency. Sign-off reads them as ``bench_pixels_per_cycle`` (at least 16) and
+``bench_close_latency_cycles`` (at most 24). Short scripts of the project add a scan shift
+simulation through each chain and a four-state simulation in which no control output is
+unknown after reset.
+
+None of these runs has been made yet. Each figure in this document is a derivation or an
+estimate, and the measured results will be reported in the README's table of targets.
