@@ -293,6 +293,22 @@ module contour_tracer_tb;
     px_threshold = apb_threshold;
   endtask
 
+  // Pixel domain out of reset and loaded
+  task automatic wait_pixel_domain();
+    logic [31:0] rdata;
+    logic error;
+    int tries;
+    tries = 0;
+    forever begin
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, rdata, error);
+      tries++;
+      if (!error && rdata[0])
+        break;
+      if (tries >= 200)
+        fail($sformatf("pixel domain not ready after reset, STATUS %08h pslverr %0b", rdata, error));
+    end
+  endtask
+
   // Access in the first pclk cycle after a reset: carried out, or refused with pslverr
   task automatic first_access(input logic [11:0] addr, input logic [31:0] value);
     logic [31:0] rdata;
@@ -562,6 +578,9 @@ module contour_tracer_tb;
     @(negedge pclk);
     presetn = 1'b1;
     repeat (4) @(posedge pclk);
+
+    // Wait for the pixel domain, as a driver does after reset
+    wait_pixel_domain();
 
     run_commands();
     stop_words();

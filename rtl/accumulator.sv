@@ -1,0 +1,688 @@
+// Fragment record accumulator
+
+module accumulator (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         op_valid,
+  input  logic [2:0]   op_kind,
+  input  logic [7:0]   op_frag,
+  input  logic [7:0]   op_other,
+  input  logic [11:0]  op_y,
+  input  logic [11:0]  op_xs,
+  input  logic [11:0]  op_xe,
+  input  logic [11:0]  op_prev_xs,
+  input  logic [11:0]  op_prev_xe,
+  input  logic         op_overflow,
+  output logic         rec_push,
+  output logic [255:0] rec_push_data
+);
+
+  // Operation kinds
+  localparam logic [2:0] START = 3'd0;
+  localparam logic [2:0] ADD = 3'd1;
+  localparam logic [2:0] FOLD = 3'd2;
+  localparam logic [2:0] CLOSE = 3'd4;
+
+  // Record fields
+  localparam int ANCHOR_X = 0;
+  localparam int X_MIN = 24;
+  localparam int X_MAX = 36;
+  localparam int Y_MIN = 48;
+  localparam int Y_MAX = 60;
+  localparam int AREA = 72;
+  localparam int SUM_DX = 89;
+  localparam int SUM_DY = 112;
+  localparam int SUM_DX2 = 135;
+  localparam int SUM_DY2 = 164;
+  localparam int SUM_DXDY = 193;
+  localparam int STEPS_EVEN = 222;
+  localparam int STEPS_ODD = 232;
+  localparam int OPEN_ENDS = 242;
+  localparam int FLAG_OVERFLOW = 251;
+  localparam int FLAG_SATURATED = 252;
+  localparam int FLAG_MERGED = 253;
+  localparam int FLAG_OVERSIZE = 254;
+
+  // Stage operations and the record being written
+  logic         valid_1;
+  logic         valid_2;
+  logic         valid_3;
+  logic         valid_4;
+  logic         valid_5;
+  logic         valid_6;
+  logic [2:0]   kind_1;
+  logic [2:0]   kind_2;
+  logic [2:0]   kind_3;
+  logic [2:0]   kind_4;
+  logic [2:0]   kind_5;
+  logic [2:0]   kind_6;
+  logic [7:0]   frag_1;
+  logic [7:0]   frag_2;
+  logic [7:0]   frag_3;
+  logic [7:0]   frag_4;
+  logic [7:0]   frag_5;
+  logic [7:0]   frag_6;
+  logic [255:0] record_6;
+
+  // Clock gates
+  logic stage_enable;
+  logic memory_enable;
+  logic stage_clk;
+  logic [7:0] memory_clk;
+
+  // Pulse the macros only for a read in A0 or a write in A6.
+  // The read data and the write both land on the falling edge of that pulse.
+  assign stage_enable = op_valid | valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | valid_6;
+  assign memory_enable = op_valid | valid_6;
+
+  clock_gate stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  // A0: address, the fragment table is read on the absorbed fragment for a fold
+  logic [7:0]   read_frag_0;
+  logic         read_enable_0;
+  logic [255:0] read_data;
+
+  assign read_frag_0 = (op_kind == FOLD) ? op_other : op_frag;
+  assign read_enable_0 = op_valid && (op_kind != START);
+
+  // Fragment table, 32 record bits in each macro
+  for (genvar i = 0; i < 8; i++) begin : table_slice
+    clock_gate memory_gate (
+      .clk         (clk),
+      .enable      (memory_enable),
+      .test_enable (scan_en),
+      .gated_clk   (memory_clk[i])
+    );
+
+    sram_256x32 memory (
+      .clk           (memory_clk[i]),
+      .read_enable   (read_enable_0),
+      .read_address  (read_frag_0),
+      .read_data     (read_data[32*i +: 32]),
+      .write_enable  (valid_6),
+      .write_address (frag_6),
+      .write_data    (record_6[32*i +: 32])
+    );
+  end
+
+  // Run sums, the square sum one stage later
+  logic [12:0] run_length_3;
+  logic [14:0] run_sum_3;
+  logic [22:0] run_square_sum_4;
+
+  run_moments moments (
+    .clk            (stage_clk),
+    .run_xs         (op_xs),
+    .run_xe         (op_xe),
+    .run_length     (run_length_3),
+    .run_sum        (run_sum_3),
+    .run_square_sum (run_square_sum_4)
+  );
+
+  // A0 to A1
+  logic [7:0]   read_frag_1;
+  logic         overflow_1;
+  logic [11:0]  y_1;
+  logic [11:0]  xs_1;
+  logic [11:0]  xe_1;
+  logic [11:0]  prev_xs_1;
+  logic [11:0]  prev_xe_1;
+  logic [255:0] forward_1;
+  logic         forward_valid_1;
+  logic         hit_1;
+
+  // Forward A6 already in A0 because a read latched on the write's own edge is undefined
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      forward_valid_1 <= 1'b0;
+      hit_1 <= 1'b0;
+    end else begin
+      valid_1 <= op_valid;
+      forward_valid_1 <= valid_6 && (frag_6 == read_frag_0);
+      hit_1 <= valid_5 && (frag_5 == read_frag_0);
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    kind_1 <= op_kind;
+    frag_1 <= op_frag;
+    read_frag_1 <= read_frag_0;
+    overflow_1 <= op_overflow;
+    y_1 <= op_y;
+    xs_1 <= op_xs;
+    xe_1 <= op_xe;
+    prev_xs_1 <= op_prev_xs;
+    prev_xe_1 <= op_prev_xe;
+    forward_1 <= record_6;
+  end
+
+  // A1: macro read, step counts of the run
+  logic [11:0]  start_distance;
+  logic [11:0]  end_distance;
+  logic [12:0]  even_steps_1;
+  logic [1:0]   odd_steps_1;
+
+  assign start_distance = (xs_1 > prev_xs_1) ? xs_1 - prev_xs_1 : prev_xs_1 - xs_1;
+  assign end_distance = (xe_1 > prev_xe_1) ? xe_1 - prev_xe_1 : prev_xe_1 - xe_1;
+  assign even_steps_1 = ((start_distance == 12'd0) ? 13'd1 : 13'(start_distance) - 13'd1)
+                      + ((end_distance == 12'd0) ? 13'd1 : 13'(end_distance) - 13'd1);
+  assign odd_steps_1 = 2'(start_distance != 12'd0) + 2'(end_distance != 12'd0);
+
+  logic [7:0]   read_frag_2;
+  logic         overflow_2;
+  logic [11:0]  y_2;
+  logic [11:0]  xs_2;
+  logic [11:0]  xe_2;
+  logic [12:0]  even_steps_2;
+  logic [1:0]   odd_steps_2;
+  logic [255:0] forward_2;
+  logic         forward_valid_2;
+  logic [255:0] capture_2;
+  logic         hit_2;
+  logic         near_3;
+  logic         near_4;
+  logic         near_5;
+  logic         near_read_5;
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+      forward_valid_2 <= 1'b0;
+      hit_2 <= 1'b0;
+      near_3 <= 1'b0;
+      near_4 <= 1'b0;
+      near_5 <= 1'b0;
+      near_read_5 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+      forward_valid_2 <= forward_valid_1 || hit_1;
+      hit_2 <= valid_5 && (frag_5 == read_frag_1);
+      near_3 <= valid_2 && (frag_2 == frag_1);
+      near_4 <= valid_3 && (frag_3 == frag_1);
+      near_5 <= valid_4 && (frag_4 == frag_1);
+      near_read_5 <= valid_4 && (frag_4 == read_frag_1);
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    kind_2 <= kind_1;
+    frag_2 <= frag_1;
+    read_frag_2 <= read_frag_1;
+    overflow_2 <= overflow_1;
+    y_2 <= y_1;
+    xs_2 <= xs_1;
+    xe_2 <= xe_1;
+    even_steps_2 <= even_steps_1;
+    odd_steps_2 <= odd_steps_1;
+    forward_2 <= hit_1 ? record_6 : forward_1;
+  end
+
+  // Capture the read data at each macro's read edge
+  always_ff @(posedge stage_clk) begin
+    capture_2 <= read_data;
+  end
+
+  // A2: choose between the capture and the forwarded record
+  logic [255:0] record_a2;
+
+  always_comb begin
+    if (hit_2)
+      record_a2 = record_6;
+    else if (forward_valid_2)
+      record_a2 = forward_2;
+    else
+      record_a2 = capture_2;
+  end
+
+  // Resolve the anchors
+  // A fold reads the absorbed record, so the survivor's anchor always comes from the operation ahead.
+  logic [23:0] anchor_2;
+  logic [23:0] part_anchor_2;
+  logic [23:0] anchor_3;
+  logic [23:0] anchor_4;
+  logic [23:0] anchor_5;
+
+  always_comb begin
+    if (kind_2 == START)
+      anchor_2 = {y_2, xs_2};
+    else if (near_3)
+      anchor_2 = anchor_3;
+    else if (near_4)
+      anchor_2 = anchor_4;
+    else if (near_5)
+      anchor_2 = anchor_5;
+    else
+      anchor_2 = record_a2[ANCHOR_X +: 24];
+  end
+
+  always_comb begin
+    if (kind_2 != FOLD)
+      part_anchor_2 = {y_2, xs_2};
+    else if (near_read_5)
+      part_anchor_2 = anchor_5;
+    else
+      part_anchor_2 = record_a2[ANCHOR_X +: 24];
+  end
+
+  // Keep 8 bits of each offset, enough whenever the moment window holds
+  logic signed [7:0] shift_x_3;
+  logic signed [7:0] shift_y_3;
+
+  logic [7:0]   read_frag_3;
+  logic         overflow_3;
+  logic [11:0]  y_3;
+  logic [11:0]  xs_3;
+  logic [11:0]  xe_3;
+  logic [12:0]  even_steps_3;
+  logic [1:0]   odd_steps_3;
+  logic [255:0] record_3;
+  logic         hit_3;
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_3 <= 1'b0;
+      hit_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+      hit_3 <= valid_5 && (frag_5 == read_frag_2);
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    kind_3 <= kind_2;
+    frag_3 <= frag_2;
+    read_frag_3 <= read_frag_2;
+    overflow_3 <= overflow_2;
+    y_3 <= y_2;
+    xs_3 <= xs_2;
+    xe_3 <= xe_2;
+    even_steps_3 <= even_steps_2;
+    odd_steps_3 <= odd_steps_2;
+    record_3 <= record_a2;
+    anchor_3 <= anchor_2;
+    shift_x_3 <= 8'(part_anchor_2[11:0] - anchor_2[11:0]);
+    shift_y_3 <= 8'(part_anchor_2[23:12] - anchor_2[23:12]);
+  end
+
+  // A3: the part to add, first translation products
+  logic [255:0] record_a3;
+  logic         fold_3;
+  logic         run_3;
+
+  assign record_a3 = hit_3 ? record_6 : record_3;
+  assign fold_3 = (kind_3 == FOLD);
+  assign run_3 = (kind_3 == START) || (kind_3 == ADD);
+
+  // Select the part: the absorbed record for a fold, the run otherwise
+  logic [16:0]        part_length_3;
+  logic signed [22:0] part_sum_x_3;
+  logic signed [22:0] part_sum_y_3;
+  logic [28:0]        part_sum_xx_3;
+  logic [28:0]        part_sum_yy_3;
+  logic signed [28:0] part_sum_xy_3;
+  logic [11:0]        part_x_min_3;
+  logic [11:0]        part_x_max_3;
+  logic [11:0]        part_y_min_3;
+  logic [11:0]        part_y_max_3;
+  logic [12:0]        part_even_3;
+  logic [9:0]         part_odd_3;
+  logic [8:0]         part_open_ends_3;
+
+  always_comb begin
+    part_length_3 = '0;
+    part_sum_x_3 = '0;
+    part_sum_y_3 = '0;
+    part_sum_xx_3 = '0;
+    part_sum_yy_3 = '0;
+    part_sum_xy_3 = '0;
+    part_x_min_3 = xs_3;
+    part_x_max_3 = xe_3;
+    part_y_min_3 = y_3;
+    part_y_max_3 = y_3;
+    part_even_3 = '0;
+    part_odd_3 = '0;
+    part_open_ends_3 = record_a3[OPEN_ENDS +: 9];
+    if (fold_3) begin
+      part_length_3 = record_a3[AREA +: 17];
+      part_sum_x_3 = record_a3[SUM_DX +: 23];
+      part_sum_y_3 = record_a3[SUM_DY +: 23];
+      part_sum_xx_3 = record_a3[SUM_DX2 +: 29];
+      part_sum_yy_3 = record_a3[SUM_DY2 +: 29];
+      part_sum_xy_3 = record_a3[SUM_DXDY +: 29];
+      part_x_min_3 = record_a3[X_MIN +: 12];
+      part_x_max_3 = record_a3[X_MAX +: 12];
+      part_y_min_3 = record_a3[Y_MIN +: 12];
+      part_y_max_3 = record_a3[Y_MAX +: 12];
+      part_even_3 = 13'(record_a3[STEPS_EVEN +: 10]);
+      part_odd_3 = record_a3[STEPS_ODD +: 10];
+    end else if (run_3) begin
+      part_length_3 = 17'(run_length_3);
+      part_sum_x_3 = 23'(run_sum_3);
+    end
+    if (kind_3 == START)
+      part_even_3 = run_length_3;
+    else if (kind_3 == ADD) begin
+      part_even_3 = even_steps_3;
+      part_odd_3 = 10'(odd_steps_3);
+    end
+  end
+
+  // Check the part's box against the moment window around the anchor
+  logic signed [12:0] low_x;
+  logic signed [12:0] high_x;
+  logic signed [12:0] low_y;
+  logic signed [12:0] high_y;
+  logic               window_ok_3;
+
+  assign low_x = 13'(part_x_min_3) - 13'(anchor_3[11:0]);
+  assign high_x = 13'(part_x_max_3) - 13'(anchor_3[11:0]);
+  assign low_y = 13'(part_y_min_3) - 13'(anchor_3[23:12]);
+  assign high_y = 13'(part_y_max_3) - 13'(anchor_3[23:12]);
+  assign window_ok_3 = (low_x >= -13'sd128) && (high_x <= 13'sd127) && (low_y >= -13'sd128) && (high_y <= 13'sd127);
+
+  // Translate the part to the anchor
+  logic signed [25:0] length_dx_3;
+  logic signed [25:0] length_dy_3;
+  logic signed [30:0] sum_x_dx_3;
+  logic signed [30:0] sum_x_dy_3;
+  logic signed [30:0] sum_y_dx_3;
+  logic signed [30:0] sum_y_dy_3;
+
+  assign length_dx_3 = $signed({1'b0, part_length_3}) * shift_x_3;
+  assign length_dy_3 = $signed({1'b0, part_length_3}) * shift_y_3;
+  assign sum_x_dx_3 = part_sum_x_3 * shift_x_3;
+  assign sum_x_dy_3 = part_sum_x_3 * shift_y_3;
+  assign sum_y_dx_3 = part_sum_y_3 * shift_x_3;
+  assign sum_y_dy_3 = part_sum_y_3 * shift_y_3;
+
+  logic               overflow_4;
+  logic [255:0]       record_4;
+  logic               hit_4;
+  logic               run_4;
+  logic [16:0]        part_length_4;
+  logic signed [22:0] part_sum_x_4;
+  logic signed [22:0] part_sum_y_4;
+  logic [28:0]        part_sum_xx_4;
+  logic [28:0]        part_sum_yy_4;
+  logic signed [28:0] part_sum_xy_4;
+  logic [47:0]        part_box_4;
+  logic [12:0]        part_even_4;
+  logic [9:0]         part_odd_4;
+  logic [8:0]         part_open_ends_4;
+  logic [1:0]         part_flags_4;
+  logic               part_saturated_4;
+  logic signed [7:0]  shift_x_4;
+  logic signed [7:0]  shift_y_4;
+  logic signed [25:0] length_dx_4;
+  logic signed [25:0] length_dy_4;
+  logic signed [30:0] sum_x_dx_4;
+  logic signed [30:0] sum_x_dy_4;
+  logic signed [30:0] sum_y_dx_4;
+  logic signed [30:0] sum_y_dy_4;
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_4 <= 1'b0;
+      hit_4 <= 1'b0;
+    end else begin
+      valid_4 <= valid_3;
+      hit_4 <= valid_5 && (frag_5 == read_frag_3);
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    kind_4 <= kind_3;
+    run_4 <= run_3;
+    frag_4 <= frag_3;
+    overflow_4 <= overflow_3;
+    record_4 <= record_a3;
+    anchor_4 <= anchor_3;
+    part_length_4 <= part_length_3;
+    part_sum_x_4 <= part_sum_x_3;
+    part_sum_y_4 <= part_sum_y_3;
+    part_sum_xx_4 <= part_sum_xx_3;
+    part_sum_yy_4 <= part_sum_yy_3;
+    part_sum_xy_4 <= part_sum_xy_3;
+    part_box_4 <= {part_y_max_3, part_y_min_3, part_x_max_3, part_x_min_3};
+    part_even_4 <= part_even_3;
+    part_odd_4 <= part_odd_3;
+    part_open_ends_4 <= part_open_ends_3;
+    part_flags_4 <= fold_3 ? {record_a3[FLAG_OVERSIZE], record_a3[FLAG_OVERFLOW]} : 2'b00;
+    part_saturated_4 <= !window_ok_3 || (fold_3 && record_a3[FLAG_SATURATED]);
+    shift_x_4 <= shift_x_3;
+    shift_y_4 <= shift_y_3;
+    length_dx_4 <= length_dx_3;
+    length_dy_4 <= length_dy_3;
+    sum_x_dx_4 <= sum_x_dx_3;
+    sum_x_dy_4 <= sum_x_dy_3;
+    sum_y_dx_4 <= sum_y_dx_3;
+    sum_y_dy_4 <= sum_y_dy_3;
+  end
+
+  // A4: second translation products and the translated sums
+  logic signed [33:0] length_dx_dx;
+  logic signed [33:0] length_dy_dy;
+  logic signed [33:0] length_dx_dy;
+
+  assign length_dx_dx = length_dx_4 * shift_x_4;
+  assign length_dy_dy = length_dy_4 * shift_y_4;
+  assign length_dx_dy = length_dx_4 * shift_y_4;
+
+  logic signed [26:0] moved_x_4;
+  logic signed [26:0] moved_y_4;
+  logic signed [34:0] moved_xx_4;
+  logic signed [34:0] moved_yy_4;
+  logic signed [34:0] moved_xy_4;
+  logic [28:0]        part_square_4;
+  logic               moved_far_4;
+
+  assign moved_x_4 = part_sum_x_4 + length_dx_4;
+  assign moved_y_4 = part_sum_y_4 + length_dy_4;
+  assign part_square_4 = run_4 ? 29'(run_square_sum_4) : part_sum_xx_4;
+  assign moved_xx_4 = $signed({1'b0, part_square_4}) + (sum_x_dx_4 <<< 1) + length_dx_dx;
+  assign moved_yy_4 = $signed({1'b0, part_sum_yy_4}) + (sum_y_dy_4 <<< 1) + length_dy_dy;
+  assign moved_xy_4 = part_sum_xy_4 + sum_x_dy_4 + sum_y_dx_4 + length_dx_dy;
+
+  // Flag parts too large for any base, so that A5 adds only a few bits more than the fields
+  assign moved_far_4 = (moved_x_4[26:23] != {4{moved_x_4[23]}})
+                    || (moved_y_4[26:23] != {4{moved_y_4[23]}})
+                    || (moved_xx_4[34:29] != {6{moved_xx_4[29]}})
+                    || (moved_yy_4[34:29] != {6{moved_yy_4[29]}})
+                    || (moved_xy_4[34:29] != {6{moved_xy_4[29]}});
+
+  logic               overflow_5;
+  logic [255:0]       record_5;
+  logic               from_write_5;
+  logic [16:0]        part_length_5;
+  logic [47:0]        part_box_5;
+  logic [12:0]        part_even_5;
+  logic [9:0]         part_odd_5;
+  logic [8:0]         part_open_ends_5;
+  logic [1:0]         part_flags_5;
+  logic               part_saturated_5;
+  logic signed [23:0] moved_x_5;
+  logic signed [23:0] moved_y_5;
+  logic signed [29:0] moved_xx_5;
+  logic signed [29:0] moved_yy_5;
+  logic signed [29:0] moved_xy_5;
+  logic               moved_far_5;
+
+  // Take the base record from A6 when A6 writes the same fragment.
+  // A fold always does, because the operation ahead of it is on the survivor.
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_5 <= 1'b0;
+      from_write_5 <= 1'b0;
+    end else begin
+      valid_5 <= valid_4;
+      from_write_5 <= valid_5 && (frag_5 == frag_4) && (kind_4 != START);
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    kind_5 <= kind_4;
+    frag_5 <= frag_4;
+    overflow_5 <= overflow_4;
+    if (kind_4 == START)
+      record_5 <= '0;
+    else if (hit_4)
+      record_5 <= record_6;
+    else
+      record_5 <= record_4;
+    anchor_5 <= anchor_4;
+    part_length_5 <= part_length_4;
+    part_box_5 <= part_box_4;
+    part_even_5 <= part_even_4;
+    part_odd_5 <= part_odd_4;
+    part_open_ends_5 <= part_open_ends_4;
+    part_flags_5 <= part_flags_4;
+    part_saturated_5 <= part_saturated_4;
+    moved_x_5 <= moved_x_4[23:0];
+    moved_y_5 <= moved_y_4[23:0];
+    moved_xx_5 <= moved_xx_4[29:0];
+    moved_yy_5 <= moved_yy_4[29:0];
+    moved_xy_5 <= moved_xy_4[29:0];
+    moved_far_5 <= moved_far_4;
+  end
+
+  // A5: accumulate
+  logic [255:0] base;
+  logic [255:0] result;
+  logic         start_5;
+  logic         add_5;
+  logic         fold_5;
+  logic         grows_5;
+
+  assign base = from_write_5 ? record_6 : record_5;
+  assign start_5 = (kind_5 == START);
+  assign add_5 = (kind_5 == ADD);
+  assign fold_5 = (kind_5 == FOLD);
+  assign grows_5 = start_5 || add_5 || fold_5;
+
+  // Box
+  logic [11:0] part_x_min;
+  logic [11:0] part_x_max;
+  logic [11:0] part_y_min;
+  logic [11:0] part_y_max;
+  logic [11:0] base_y_max;
+
+  assign part_x_min = part_box_5[11:0];
+  assign part_x_max = part_box_5[23:12];
+  assign part_y_min = part_box_5[35:24];
+  assign part_y_max = part_box_5[47:36];
+  assign base_y_max = base[Y_MAX +: 12];
+
+  // Saturating counts
+  logic [17:0] area_total;
+  logic [13:0] even_total;
+  logic [10:0] odd_total;
+  logic [9:0]  open_ends_total;
+  logic [9:0]  open_ends_step;
+
+  assign area_total = 18'(base[AREA +: 17]) + 18'(part_length_5);
+  assign even_total = 14'(base[STEPS_EVEN +: 10]) + 14'(part_even_5);
+  assign odd_total = 11'(base[STEPS_ODD +: 10]) + 11'(part_odd_5);
+  assign open_ends_total = 10'(base[OPEN_ENDS +: 9]) + 10'(part_open_ends_5);
+  assign open_ends_step = 10'(base[OPEN_ENDS +: 9]) + 10'd1;
+
+  // Moments and their ranges
+  logic signed [24:0] total_x;
+  logic signed [24:0] total_y;
+  logic signed [30:0] total_xx;
+  logic signed [30:0] total_yy;
+  logic signed [30:0] total_xy;
+  logic               out_of_range;
+  logic               saturated;
+  logic               first_order_update;
+  logic               second_order_update;
+
+  assign total_x = $signed(base[SUM_DX +: 23]) + moved_x_5;
+  assign total_y = $signed(base[SUM_DY +: 23]) + moved_y_5;
+  assign total_xx = $signed({1'b0, base[SUM_DX2 +: 29]}) + moved_xx_5;
+  assign total_yy = $signed({1'b0, base[SUM_DY2 +: 29]}) + moved_yy_5;
+  assign total_xy = $signed(base[SUM_DXDY +: 29]) + moved_xy_5;
+
+  assign out_of_range = moved_far_5
+                     || (total_x[24:22] != {3{total_x[22]}})
+                     || (total_y[24:22] != {3{total_y[22]}})
+                     || (total_xx[30:29] != 2'd0)
+                     || (total_yy[30:29] != 2'd0)
+                     || (total_xy[30:28] != {3{total_xy[28]}});
+  assign saturated = base[FLAG_SATURATED] || (grows_5 && (part_saturated_5 || out_of_range));
+
+  // Update enables per moment group
+  // They hold saturated moments in A5's result, so the forwarded and the written values agree.
+  assign first_order_update = grows_5 && !saturated;
+  assign second_order_update = grows_5 && !saturated;
+
+  always_comb begin
+    result = base;
+
+    if (start_5) begin
+      result[ANCHOR_X +: 24] = anchor_5;
+      result[X_MIN +: 48] = part_box_5;
+    end else if (grows_5) begin
+      result[X_MIN +: 12] = (part_x_min < base[X_MIN +: 12]) ? part_x_min : base[X_MIN +: 12];
+      result[X_MAX +: 12] = (part_x_max > base[X_MAX +: 12]) ? part_x_max : base[X_MAX +: 12];
+      result[Y_MIN +: 12] = (part_y_min < base[Y_MIN +: 12]) ? part_y_min : base[Y_MIN +: 12];
+      result[Y_MAX +: 12] = (part_y_max > base_y_max) ? part_y_max : base_y_max;
+    end
+
+    result[AREA +: 17] = area_total[17] ? 17'h1ffff : area_total[16:0];
+    result[STEPS_EVEN +: 10] = (even_total > 14'd1023) ? 10'd1023 : even_total[9:0];
+    result[STEPS_ODD +: 10] = (odd_total > 11'd1023) ? 10'd1023 : odd_total[9:0];
+
+    if (start_5)
+      result[OPEN_ENDS +: 9] = 9'd1;
+    else if (add_5 && (part_y_max > base_y_max))
+      result[OPEN_ENDS +: 9] = 9'd1;
+    else if (add_5)
+      result[OPEN_ENDS +: 9] = open_ends_step[9] ? 9'd511 : open_ends_step[8:0];
+    else if (fold_5 && (part_y_max > base_y_max))
+      result[OPEN_ENDS +: 9] = part_open_ends_5;
+    else if (fold_5 && (part_y_max == base_y_max))
+      result[OPEN_ENDS +: 9] = open_ends_total[9] ? 9'd511 : open_ends_total[8:0];
+
+    if (first_order_update) begin
+      result[SUM_DX +: 23] = total_x[22:0];
+      result[SUM_DY +: 23] = total_y[22:0];
+    end
+    if (second_order_update) begin
+      result[SUM_DX2 +: 29] = total_xx[28:0];
+      result[SUM_DY2 +: 29] = total_yy[28:0];
+      result[SUM_DXDY +: 29] = total_xy[28:0];
+    end
+
+    result[FLAG_OVERFLOW] = base[FLAG_OVERFLOW] || overflow_5 || part_flags_5[0];
+    result[FLAG_SATURATED] = saturated;
+    result[FLAG_MERGED] = base[FLAG_MERGED] || fold_5;
+    result[FLAG_OVERSIZE] = base[FLAG_OVERSIZE] || part_flags_5[1];
+    result[255] = 1'b0;
+  end
+
+  // A5 to A6
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n)
+      valid_6 <= 1'b0;
+    else
+      valid_6 <= valid_5;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    kind_6 <= kind_5;
+    frag_6 <= frag_5;
+    record_6 <= result;
+  end
+
+  // A6: write back, and push a closed record
+  assign rec_push = valid_6 && (kind_6 == CLOSE);
+  assign rec_push_data = record_6;
+
+endmodule

@@ -1,0 +1,555 @@
+// Join unit
+module join_unit #(
+  parameter int RENAME_ENTRIES = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ev_valid,
+  input  logic [2:0]  ev_kind,
+  input  logic        ev_last,
+  input  logic        ev_overflow,
+  input  logic [11:0] ev_y,
+  input  logic [11:0] ev_xs,
+  input  logic [11:0] ev_xe,
+  input  logic        ev_half,
+  input  logic [7:0]  ev_index,
+  input  logic [11:0] ev_prev_xs,
+  input  logic [11:0] ev_prev_xe,
+  input  logic [7:0]  ev_prev_fragment,
+  output logic        ev_ready,
+  output logic        lb_write_enable,
+  output logic        lb_write_half,
+  output logic [7:0]  lb_write_index,
+  output logic [11:0] lb_write_xs,
+  output logic [11:0] lb_write_xe,
+  output logic [7:0]  lb_write_fragment,
+  output logic        op_valid,
+  output logic [2:0]  op_kind,
+  output logic [7:0]  op_frag,
+  output logic [7:0]  op_other,
+  output logic [11:0] op_y,
+  output logic [11:0] op_xs,
+  output logic [11:0] op_xe,
+  output logic [11:0] op_prev_xs,
+  output logic [11:0] op_prev_xe,
+  output logic        op_overflow,
+  input  logic        credit_return,
+  output logic        line_done,
+  output logic        line_overflow
+);
+
+  // ID 255 marks a run that got no fragment (a start with the free map empty), so it is
+  // never allocated. A closed ID returns to the free map eight cycles after its CLOSE,
+  // when the record has left the fragment table.
+  localparam int SLOT_BITS = $clog2(RENAME_ENTRIES);
+  localparam logic [7:0] NULL_ID = 8'hff;
+  localparam int RELEASE_DELAY = 8;
+
+  // Item kinds from the matcher
+  localparam logic [2:0] EV_START = 3'd0;
+  localparam logic [2:0] EV_FIRST = 3'd1;
+  localparam logic [2:0] EV_MERGE = 3'd2;
+  localparam logic [2:0] EV_END   = 3'd3;
+  localparam logic [2:0] EV_DROP  = 3'd4;
+  localparam logic [2:0] EV_LINE  = 3'd5;
+
+  // Operation kinds
+  localparam logic [2:0] OP_START = 3'd0;
+  localparam logic [2:0] OP_ADD   = 3'd1;
+  localparam logic [2:0] OP_FOLD  = 3'd2;
+  localparam logic [2:0] OP_TOUCH = 3'd3;
+  localparam logic [2:0] OP_CLOSE = 3'd4;
+
+  // Rename table
+  logic [RENAME_ENTRIES-1:0] entry_valid;
+  logic [RENAME_ENTRIES-1:0] entry_held;
+  logic [RENAME_ENTRIES-1:0] entry_pending;
+  logic [RENAME_ENTRIES-1:0] entry_current;
+  logic [7:0] entry_from [RENAME_ENTRIES];
+  logic [7:0] entry_to [RENAME_ENTRIES];
+
+  // Fragment maps
+  logic [255:0] present_prev;
+  logic [255:0] present_cur;
+  logic         map_pending;
+  logic         map_set;
+  logic [7:0]   map_id;
+  logic [255:0] closing;
+  logic [255:0] close_flag;
+  logic [255:0] free;
+  logic [7:0]   next_free;
+  logic         next_free_valid;
+  logic [7:0]   next_close;
+  logic         next_close_valid;
+
+  // Line state
+  logic       line_flag;
+  logic       prev_line_flag;
+  logic [7:0] group_survivor;
+
+  // Decision stage towards the issue stage
+  logic        d_valid;
+  logic        d_has_op;
+  logic [2:0]  d_kind;
+  logic        d_first;
+  logic        d_last;
+  logic        d_merge;
+  logic        d_end;
+  logic [7:0]  d_frag;
+  logic [7:0]  d_other;
+  logic [11:0] d_y;
+  logic [11:0] d_xs;
+  logic [11:0] d_xe;
+  logic [11:0] d_prev_xs;
+  logic [11:0] d_prev_xe;
+  logic        d_overflow;
+
+  // Find the lowest set bit with a balanced tree
+  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
+    logic [255:0] found;
+    logic [7:0]   index [256];
+    for (int i = 0; i < 256; i++) begin
+      found[i] = bits[i];
+      index[i] = '0;
+    end
+    for (int level = 0; level < 8; level++) begin
+      for (int i = 0; i < (128 >> level); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 8'(1 << level));
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  logic j1_ready;
+  logic take;
+  assign ev_ready = j1_ready;
+  assign take = ev_valid && j1_ready;
+
+  // Classify the item
+  logic is_start;
+  logic is_first;
+  logic is_merge;
+  logic is_end;
+  logic is_drop;
+  logic is_line;
+  logic prev_null;
+  always_comb begin
+    is_start = take && ev_kind == EV_START;
+    is_first = take && ev_kind == EV_FIRST;
+    is_merge = take && ev_kind == EV_MERGE;
+    is_end = take && ev_kind == EV_END;
+    is_drop = take && ev_kind == EV_DROP;
+    is_line = take && ev_kind == EV_LINE;
+    prev_null = ev_prev_fragment == NULL_ID;
+  end
+
+  // Look up the rename table
+  logic [RENAME_ENTRIES-1:0] hit;
+  logic       found;
+  logic [7:0] target;
+  logic       target_current;
+  logic [7:0] resolved;
+  always_comb begin
+    target = '0;
+    target_current = 1'b0;
+    for (int j = 0; j < RENAME_ENTRIES; j++) begin
+      hit[j] = entry_valid[j] && entry_from[j] == ev_prev_fragment;
+      target = target | (entry_to[j] & {8{hit[j]}});
+      target_current = target_current | (entry_current[j] & hit[j]);
+    end
+    found = |hit;
+    resolved = found ? target : ev_prev_fragment;
+  end
+
+  // Pick a free rename entry
+  logic [RENAME_ENTRIES-1:0] available;
+  logic [SLOT_BITS-1:0]      free_slot;
+  logic                      free_slot_valid;
+  logic [8:0] slot_search;
+  always_comb begin
+    available = ~entry_valid & ~entry_pending;
+    slot_search = lowest_set(256'(available));
+    free_slot = slot_search[SLOT_BITS-1:0];
+    free_slot_valid = slot_search[8];
+  end
+
+  // Decide the event
+  logic       need_id;
+  logic       allocate;
+  logic [7:0] survivor_new;
+  logic       merge_skip;
+  logic       fold;
+  logic       merge_full;
+  logic       detect;
+  logic       line_flag_now;
+  logic       absorbed_current;
+  always_comb begin
+    need_id = is_start || (is_first && prev_null);
+    allocate = need_id && next_free_valid;
+    if (need_id)
+      survivor_new = next_free_valid ? next_free : NULL_ID;
+    else
+      survivor_new = resolved;
+    merge_skip = prev_null || group_survivor == NULL_ID || resolved == group_survivor;
+    fold = is_merge && !merge_skip && free_slot_valid;
+    merge_full = is_merge && !merge_skip && !free_slot_valid;
+    detect = (take && ev_overflow) || (need_id && !next_free_valid) || merge_full || is_drop;
+    line_flag_now = line_flag || detect;
+    absorbed_current = found ? target_current
+                     : (map_pending && map_id == ev_prev_fragment) ? map_set
+                     : present_cur[ev_prev_fragment];
+  end
+
+  // Release one absorbed ID a cycle
+  logic [SLOT_BITS-1:0] release_slot;
+  logic                 release_valid;
+  logic [8:0] release_search;
+  always_comb begin
+    release_search = lowest_set(256'(entry_pending));
+    release_slot = release_search[SLOT_BITS-1:0];
+    release_valid = release_search[8];
+  end
+
+  // Update the rename table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_held <= '0;
+      entry_pending <= '0;
+      entry_current <= '0;
+    end else begin
+      for (int j = 0; j < RENAME_ENTRIES; j++) begin
+        if (is_line) begin
+          entry_current[j] <= 1'b0;
+          if (entry_valid[j] && entry_held[j]) begin
+            entry_held[j] <= 1'b0;
+          end else if (entry_valid[j]) begin
+            entry_valid[j] <= 1'b0;
+            entry_pending[j] <= 1'b1;
+          end
+        end else if (fold && free_slot == SLOT_BITS'(j)) begin
+          entry_valid[j] <= 1'b1;
+          entry_held[j] <= absorbed_current;
+          entry_current[j] <= 1'b1;
+        end else if ((fold || (is_first && !prev_null)) && entry_valid[j] && entry_to[j] == resolved) begin
+          entry_current[j] <= 1'b1;
+        end
+        if (release_valid && release_slot == SLOT_BITS'(j))
+          entry_pending[j] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < RENAME_ENTRIES; j++) begin
+      if (fold && free_slot == SLOT_BITS'(j)) begin
+        entry_from[j] <= resolved;
+        entry_to[j] <= group_survivor;
+      end else if (fold && entry_valid[j] && entry_to[j] == resolved) begin
+        entry_to[j] <= group_survivor;
+      end
+    end
+  end
+
+  // Close issue, decided in the issue stage
+  logic close_issue;
+
+  // Release closed IDs after the record has left the fragment table
+  logic [RELEASE_DELAY-1:0] close_release_valid;
+  logic [7:0]               close_release_id [RELEASE_DELAY];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      close_release_valid <= '0;
+    else
+      close_release_valid <= {close_release_valid[RELEASE_DELAY-2:0], close_issue};
+  end
+  always_ff @(posedge clk) begin
+    close_release_id[0] <= next_close;
+    for (int i = 1; i < RELEASE_DELAY; i++)
+      close_release_id[i] <= close_release_id[i-1];
+  end
+
+  // Update the fragment maps
+  // A map change that depends on the rename lookup is applied one cycle late to keep the
+  // 256-bit decoders out of the join loop. Every reader sees the pending change.
+  logic [255:0] pending_mask;
+  logic [255:0] cur_now;
+  logic [255:0] prev_now;
+  logic [255:0] closing_new;
+  logic [255:0] prev_next;
+  logic [255:0] cur_next;
+  logic [255:0] free_next;
+  logic [255:0] closing_next;
+  logic [255:0] close_flag_next;
+  always_comb begin
+    pending_mask = '0;
+    pending_mask[map_id] = map_pending;
+    cur_now = map_set ? (present_cur | pending_mask) : (present_cur & ~pending_mask);
+    prev_now = map_set ? present_prev : (present_prev & ~pending_mask);
+    closing_new = prev_now & ~cur_now;
+    prev_next = prev_now;
+    cur_next = cur_now;
+    free_next = free;
+    closing_next = closing;
+    close_flag_next = close_flag;
+
+    // Mark the fragment of a new run
+    if (allocate) begin
+      cur_next[next_free] = 1'b1;
+      free_next[next_free] = 1'b0;
+    end
+
+    // Close what the line did not continue
+    if (is_line) begin
+      prev_next = cur_now;
+      cur_next = '0;
+      closing_next = closing | closing_new;
+      if (line_flag_now || prev_line_flag)
+        close_flag_next = close_flag | closing_new;
+    end
+    if (close_issue) begin
+      closing_next[next_close] = 1'b0;
+      close_flag_next[next_close] = 1'b0;
+    end
+
+    // Return IDs
+    if (release_valid)
+      free_next[entry_from[release_slot]] = 1'b1;
+    if (close_release_valid[RELEASE_DELAY-1])
+      free_next[close_release_id[RELEASE_DELAY-1]] = 1'b1;
+    free_next[NULL_ID] = 1'b0;
+  end
+
+  // Find the next free and closing IDs a cycle ahead
+  // The free search leaves out the ID on offer, so that it does not wait for the
+  // allocate decision. Returned IDs join the search one cycle after they reach the map.
+  logic [255:0] free_left;
+  logic [8:0]   free_search;
+  logic [8:0]   closing_search;
+  always_comb begin
+    free_left = free;
+    free_left[next_free] = 1'b0;
+    free_search = lowest_set(free_left);
+    closing_search = lowest_set(closing_next);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present_prev <= '0;
+      present_cur <= '0;
+      map_pending <= 1'b0;
+      map_set <= 1'b0;
+      map_id <= '0;
+      closing <= '0;
+      close_flag <= '0;
+      free <= {1'b0, {255{1'b1}}};
+      next_free <= '0;
+      next_free_valid <= 1'b1;
+      next_close <= '0;
+      next_close_valid <= 1'b0;
+    end else begin
+      present_prev <= prev_next;
+      present_cur <= cur_next;
+      map_pending <= (is_first && !prev_null) || fold;
+      map_set <= !fold;
+      map_id <= resolved;
+      closing <= closing_next;
+      close_flag <= close_flag_next;
+      free <= free_next;
+      if (allocate || !next_free_valid) begin
+        next_free <= free_search[7:0];
+        next_free_valid <= free_search[8];
+      end
+      next_close <= closing_search[7:0];
+      next_close_valid <= closing_search[8];
+    end
+  end
+
+  // Track the line and the group
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_flag <= 1'b0;
+      prev_line_flag <= 1'b0;
+      group_survivor <= NULL_ID;
+      line_done <= 1'b0;
+      line_overflow <= 1'b0;
+    end else begin
+      line_done <= is_line;
+      line_overflow <= is_line && line_flag_now;
+      if (is_line) begin
+        line_flag <= 1'b0;
+        prev_line_flag <= line_flag_now;
+      end else begin
+        line_flag <= line_flag_now;
+      end
+      if (is_start || is_first)
+        group_survivor <= survivor_new;
+    end
+  end
+
+  // Write the current run to the line buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lb_write_enable <= 1'b0;
+    else
+      lb_write_enable <= is_start || is_first;
+  end
+  always_ff @(posedge clk) begin
+    if (is_start || is_first) begin
+      lb_write_half <= ev_half;
+      lb_write_index <= ev_index;
+      lb_write_xs <= ev_xs;
+      lb_write_xe <= ev_xe;
+      lb_write_fragment <= survivor_new;
+    end
+  end
+
+  // Register the decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_has_op <= 1'b0;
+      d_kind <= OP_START;
+      d_first <= 1'b0;
+      d_last <= 1'b0;
+      d_merge <= 1'b0;
+      d_end <= 1'b0;
+      d_frag <= '0;
+      d_other <= '0;
+      d_y <= '0;
+      d_xs <= '0;
+      d_xe <= '0;
+      d_prev_xs <= '0;
+      d_prev_xe <= '0;
+      d_overflow <= 1'b0;
+    end else if (j1_ready) begin
+      d_valid <= take;
+      d_first <= is_start || is_first;
+      d_last <= ev_last;
+      d_merge <= is_merge;
+      d_end <= is_end;
+      d_frag <= (is_start || is_first) ? survivor_new : group_survivor;
+      d_other <= resolved;
+      d_y <= ev_y;
+      d_xs <= ev_xs;
+      d_xe <= ev_xe;
+      d_prev_xs <= ev_prev_xs;
+      d_prev_xe <= ev_prev_xe;
+      d_overflow <= line_flag_now || prev_line_flag;
+      d_has_op <= 1'b0;
+      d_kind <= OP_TOUCH;
+      if (allocate) begin
+        d_has_op <= 1'b1;
+        d_kind <= OP_START;
+      end else if (is_first && !prev_null) begin
+        d_has_op <= 1'b1;
+        d_kind <= OP_ADD;
+      end else if (fold) begin
+        d_has_op <= 1'b1;
+        d_kind <= OP_FOLD;
+      end else if (is_merge && group_survivor != NULL_ID) begin
+        d_has_op <= 1'b1;
+        d_kind <= OP_TOUCH;
+      end
+    end
+  end
+
+  // Issue stage
+  // A CLOSE goes first at a group boundary. A FOLD whose absorbed fragment had an
+  // operation in the last two cycles waits, and TOUCH of the survivor fills the wait and
+  // any gap inside a group, so that a FOLD always follows an operation on its survivor.
+  logic       group_open;
+  logic [7:0] group_frag;
+  logic       group_overflow;
+  logic [2:0] credits;
+  logic       older_valid;
+  logic [7:0] older_frag;
+
+  logic       boundary;
+  logic       fold_wait;
+  logic       consume;
+  logic       issue;
+  logic [2:0] issue_kind;
+  logic [7:0] issue_frag;
+  logic       issue_overflow;
+  always_comb begin
+    boundary = (!group_open && !(d_valid && d_merge)) || (d_valid && d_end);
+    close_issue = next_close_valid && credits != 3'd0 && boundary;
+    fold_wait = d_valid && d_has_op && d_kind == OP_FOLD
+              && ((op_valid && op_frag == d_other) || (older_valid && older_frag == d_other));
+    consume = 1'b0;
+    issue = 1'b0;
+    issue_kind = OP_TOUCH;
+    issue_frag = d_frag;
+    issue_overflow = d_overflow;
+    if (close_issue) begin
+      issue = 1'b1;
+      issue_kind = OP_CLOSE;
+      issue_frag = next_close;
+      issue_overflow = close_flag[next_close];
+      consume = d_valid && !d_has_op;
+    end else if (fold_wait) begin
+      issue = 1'b1;
+    end else if (d_valid) begin
+      issue = d_has_op;
+      issue_kind = d_kind;
+      consume = 1'b1;
+    end else if (group_open && group_frag != NULL_ID) begin
+      issue = 1'b1;
+      issue_frag = group_frag;
+      issue_overflow = group_overflow;
+    end
+    j1_ready = !d_valid || consume;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_open <= 1'b0;
+      group_frag <= NULL_ID;
+      group_overflow <= 1'b0;
+      credits <= 3'd4;
+      older_valid <= 1'b0;
+      older_frag <= '0;
+      op_valid <= 1'b0;
+      op_kind <= OP_START;
+      op_frag <= '0;
+      op_other <= '0;
+      op_y <= '0;
+      op_xs <= '0;
+      op_xe <= '0;
+      op_prev_xs <= '0;
+      op_prev_xe <= '0;
+      op_overflow <= 1'b0;
+    end else begin
+      // Follow the event group
+      if (consume) begin
+        if (d_first) begin
+          group_open <= !d_last;
+          group_frag <= d_frag;
+          group_overflow <= d_overflow;
+        end else if (d_end || (d_merge && d_last)) begin
+          group_open <= 1'b0;
+        end
+      end
+
+      // Count record credits
+      credits <= credits - {2'd0, close_issue} + {2'd0, credit_return};
+
+      // Send the operation
+      older_valid <= op_valid;
+      older_frag <= op_frag;
+      op_valid <= issue;
+      op_kind <= issue_kind;
+      op_frag <= issue_frag;
+      op_other <= d_other;
+      op_y <= d_y;
+      op_xs <= d_xs;
+      op_xe <= d_xe;
+      op_prev_xs <= d_prev_xs;
+      op_prev_xe <= d_prev_xe;
+      op_overflow <= issue_overflow;
+    end
+  end
+
+endmodule

@@ -1,0 +1,193 @@
+// Run queue
+module run_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enc_valid,
+  input  logic [7:0]  enc_run_valid,
+  input  logic [95:0] enc_run_xs,
+  input  logic [95:0] enc_run_xe,
+  input  logic        enc_line_end,
+  input  logic        enc_frame_first,
+  input  logic [12:0] enc_safe_x,
+  output logic        q_valid,
+  output logic        q_line_end,
+  output logic        q_frame_first,
+  output logic        q_overflow,
+  output logic [11:0] q_xs,
+  output logic [11:0] q_xe,
+  output logic [12:0] q_safe_x,
+  input  logic        q_pop,
+  output logic        q_dropped,
+  output logic [6:0]  q_count
+);
+
+  // Entry fields
+  localparam int WIDTH = 28;
+  localparam int XS = 0;
+  localparam int XE = 12;
+  localparam int RUN = 24;
+  localparam int LINE_END = 25;
+  localparam int FRAME_FIRST = 26;
+  localparam int AFTER_DROP = 27;
+
+  logic [WIDTH-1:0] entry [64];
+  logic [5:0] write_pointer;
+  logic [5:0] read_pointer;
+  logic [6:0] count;
+  logic       head_run_done;
+  logic       drop_pending;
+  logic       marker_owed;
+  logic       owed_frame_first;
+  logic [12:0] safe_x;
+
+  // Count runs ahead of each lane
+  logic [7:0] run_in;
+  logic [3:0] ahead [9];
+  always_comb begin
+    run_in = enc_valid ? enc_run_valid : 8'd0;
+    for (int i = 0; i <= 8; i++)
+      ahead[i] = 4'($countones(run_in & 8'((9'd1 << i) - 9'd1)));
+  end
+
+  // Size the write
+  // Runs keep one entry free, so a line end always fits unless the queue is full of line
+  // ends. Such a line end is owed and written first when an entry frees, and runs that
+  // arrive meanwhile are dropped.
+  logic [6:0] free;
+  logic [3:0] run_room;
+  logic [3:0] accepted;
+  logic       runs_dropped;
+  logic       marker_in;
+  logic       marker_alone;
+  logic       marker_attached;
+  logic       owed_write;
+  logic       owed_next;
+  logic [3:0] written;
+
+  always_comb begin
+    free = 7'd64 - count;
+    if (marker_owed)
+      run_room = 4'd0;
+    else if (free > 7'd8)
+      run_room = 4'd8;
+    else if (free == 7'd0)
+      run_room = 4'd0;
+    else
+      run_room = free[3:0] - 4'd1;
+    accepted = (ahead[8] < run_room) ? ahead[8] : run_room;
+    runs_dropped = ahead[8] != accepted;
+    marker_in = enc_valid & enc_line_end;
+    owed_write = marker_owed & (free != 7'd0);
+    marker_attached = marker_in & !marker_owed & !runs_dropped & (accepted != 4'd0);
+    marker_alone = marker_in & !marker_owed & !marker_attached & (free != 7'd0);
+    owed_next = (marker_owed & !owed_write) | (marker_in & !marker_attached & !marker_alone)
+              | (marker_owed & marker_in);
+    written = accepted + {3'd0, marker_alone | owed_write};
+  end
+
+  // Build the items in write order
+  logic [WIDTH-1:0] item [8];
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      item[j] = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (enc_valid && enc_run_valid[i] && ahead[i] == j[3:0]) begin
+          item[j][XS +: 12] = enc_run_xs[12*i +: 12];
+          item[j][XE +: 12] = enc_run_xe[12*i +: 12];
+        end
+      end
+      item[j][RUN] = 1'b1;
+      item[j][FRAME_FIRST] = enc_frame_first;
+      item[j][LINE_END] = marker_attached && (j[3:0] == accepted - 4'd1);
+      item[j][AFTER_DROP] = (j == 0) && drop_pending;
+    end
+
+    // Place a lone marker after the runs
+    if (owed_write) begin
+      item[0] = '0;
+      item[0][LINE_END] = 1'b1;
+      item[0][FRAME_FIRST] = owed_frame_first;
+      item[0][AFTER_DROP] = 1'b1;
+    end else if (marker_alone) begin
+      item[accepted[2:0]] = '0;
+      item[accepted[2:0]][LINE_END] = 1'b1;
+      item[accepted[2:0]][FRAME_FIRST] = enc_frame_first;
+      item[accepted[2:0]][AFTER_DROP] = runs_dropped || (accepted == 4'd0 && drop_pending);
+    end
+  end
+
+  // Rotate items onto the eight banks
+  logic [WIDTH-1:0] lane [8];
+  logic [7:0]       lane_write;
+  logic [2:0]       lane_row [8];
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] offset;
+      offset = 3'(b) - write_pointer[2:0];
+      lane[b] = item[offset];
+      lane_write[b] = {1'b0, offset} < written;
+      lane_row[b] = write_pointer[5:3] + {2'd0, 3'(b) < write_pointer[2:0]};
+    end
+  end
+
+  // Store entries
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 64; e++) begin
+      if (lane_write[e % 8] && lane_row[e % 8] == 3'(e / 8))
+        entry[e] <= lane[e % 8];
+    end
+  end
+
+  // Present the head
+  // A run and the line end after it share one entry and leave in two pops.
+  logic [WIDTH-1:0] head;
+  logic             head_split;
+  logic             entry_done;
+  always_comb begin
+    head = entry[read_pointer];
+    head_split = head[RUN] & head[LINE_END];
+    q_valid = count != 7'd0;
+    q_line_end = head[LINE_END] & (!head[RUN] | head_run_done);
+    q_frame_first = head[FRAME_FIRST];
+    q_overflow = head[AFTER_DROP] & !head_run_done;
+    q_xs = head[XS +: 12];
+    q_xe = head[XE +: 12];
+    entry_done = q_pop & q_valid & (!head_split | head_run_done);
+  end
+
+  // Advance pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      head_run_done <= 1'b0;
+      drop_pending <= 1'b0;
+      marker_owed <= 1'b0;
+      owed_frame_first <= 1'b0;
+      safe_x <= '0;
+      q_dropped <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 6'(written);
+      if (entry_done)
+        read_pointer <= read_pointer + 6'd1;
+      count <= count + 7'(written) - {6'd0, entry_done};
+      if (q_pop && q_valid)
+        head_run_done <= head_split & !head_run_done;
+      if (runs_dropped && !marker_in)
+        drop_pending <= 1'b1;
+      else if (written != 4'd0 || runs_dropped)
+        drop_pending <= 1'b0;
+      marker_owed <= owed_next;
+      if (marker_in && !marker_attached && !marker_alone)
+        owed_frame_first <= (owed_frame_first & marker_owed & !owed_write) | enc_frame_first;
+      safe_x <= enc_safe_x;
+      q_dropped <= runs_dropped;
+    end
+  end
+
+  // Bound for runs still in the encoder
+  assign q_safe_x = safe_x[12] ? 13'd0 : safe_x;
+  assign q_count = count;
+
+endmodule
