@@ -469,7 +469,12 @@ def events():
 def linebuffer():
     case = Case("linebuffer")
     case.setup()
-    # One-word lines with a scratch at pixel 3, a wiggle and small merges
+    # One-word lines with no gap and a scratch at pixel 3
+    # Each line costs its events and a line end, so a gapless stretch of
+    # one-word lines is kept short enough for the run queue to absorb.
+    case.image([[(3, 3)]] * 24, words=1)
+    # One-word lines with a scratch, a wiggle and small merges, spaced to the
+    # sustained rate of one event a cycle
     rows = []
     for y in range(300):
         runs = [(3, 3)]
@@ -480,7 +485,7 @@ def linebuffer():
         elif y % 20 == 3:
             runs.append((12, 14))
         rows.append(runs)
-    case.image(rows, words=1)
+    case.image(rows, words=1, gap=len(runs) + 2)
     # Two-word lines: run ending in the last word, continued in the first
     rows = []
     for y in range(40):
@@ -533,12 +538,13 @@ def overflow():
     case.irq(1)
     case.write(cm.IRQ_STATUS, 1)
 
-    # Rename table: 32 merges on two lines in a row, then 33
+    # Rename table: RENAME_ENTRIES merges on two lines in a row, then one more
+    entries = cm.RENAME_ENTRIES
     canvas = Canvas(24)
-    for i in range(32):
+    for i in range(entries):
         u_shape(canvas, 16 * (8 * i) + 1, 1, 4)
         u_shape(canvas, 16 * (8 * i + 4) + 1, 1, 5)
-    for i in range(33):
+    for i in range(entries + 1):
         u_shape(canvas, 16 * (7 * i) + 3, 8, 11)
     case.image(canvas.runs(), flush=False)
     case.line([])
@@ -547,14 +553,14 @@ def overflow():
     case.check(cm.OVERFLOW_LINES)
 
     # Held entries count against the next line
-    for extra in (28, 29):
+    for extra in (entries - 4, entries - 3):
         canvas = Canvas(12)
         for j in range(4):
             held_merge(canvas, 16 * (4 * j) + 1, 4)
-        for i in range(28):
+        for i in range(entries - 4):
             u_shape(canvas, 16 * (16 + 8 * i) + 1, 1, 4)
         for i in range(extra):
-            u_shape(canvas, 16 * (20 + 8 * i) + 1 if i < 28 else 16 * 14 + 1, 1, 5)
+            u_shape(canvas, 16 * (20 + 8 * i) + 1 if i < entries - 4 else 16 * 14 + 1, 1, 5)
         case.image(canvas.runs())
         case.wait()
         case.check(cm.OVERFLOW_LINES)
@@ -724,7 +730,7 @@ def apb():
     # Pixel domain held in reset: errors and harmless accesses
     case.add((cm.PX_RESET, 0, 0, 0))
     case.gap(20)
-    case.check(cm.STATUS, 0)
+    case.check(cm.STATUS, 2)
     for addr in (cm.LINES, cm.RECORDS, cm.OVERFLOW_LINES, cm.DROPPED_WORDS):
         case.check(addr, 0, poll=False, error=True)
     case.write(cm.CTRL, 0, error=True)
@@ -854,7 +860,7 @@ def saturation():
     case.wait()
     # Area saturates on 33 full lines, odd steps on one-word lines
     case.image([[(0, 4095)]] * 33)
-    case.image([[(0, 3)] if y % 2 else [(1, 4)] for y in range(520)], words=1)
+    case.image([[(0, 3)] if y % 2 else [(1, 4)] for y in range(520)], words=1, gap=3)
     case.wait()
     case.counters()
     case.finish()

@@ -1,7 +1,7 @@
 // Contour tracer top
 
 module contour_tracer #(
-  parameter int RENAME_ENTRIES = 32
+  parameter int RENAME_ENTRIES = 16
 ) (
   input  logic         clk_px,
   input  logic         rst_px_n,

@@ -38,11 +38,9 @@ module join_unit #(
   output logic        line_overflow
 );
 
-  // ID 255 marks a run that got no fragment (a start with the free map empty), so it is
-  // never allocated. A closed ID returns to the free map eight cycles after its CLOSE,
-  // when the record has left the fragment table.
+  // A closed ID returns to the free map eight cycles after its CLOSE, when the record has
+  // left the fragment table.
   localparam int SLOT_BITS = $clog2(RENAME_ENTRIES);
-  localparam logic [7:0] NULL_ID = 8'hff;
   localparam int RELEASE_DELAY = 8;
 
   // Item kinds from the matcher
@@ -86,15 +84,18 @@ module join_unit #(
   logic       line_flag;
   logic       prev_line_flag;
   logic [7:0] group_survivor;
+  logic       group_valid;
 
   // Decision stage towards the issue stage
   logic        d_valid;
   logic        d_has_op;
   logic [2:0]  d_kind;
   logic        d_first;
+  logic        d_frag_valid;
   logic        d_last;
   logic        d_merge;
   logic        d_end;
+  logic        d_line;
   logic [7:0]  d_frag;
   logic [7:0]  d_other;
   logic [11:0] d_y;
@@ -133,7 +134,6 @@ module join_unit #(
   logic is_end;
   logic is_drop;
   logic is_line;
-  logic prev_null;
   always_comb begin
     is_start = take && ev_kind == EV_START;
     is_first = take && ev_kind == EV_FIRST;
@@ -141,7 +141,6 @@ module join_unit #(
     is_end = take && ev_kind == EV_END;
     is_drop = take && ev_kind == EV_DROP;
     is_line = take && ev_kind == EV_LINE;
-    prev_null = ev_prev_fragment == NULL_ID;
   end
 
   // Look up the rename table
@@ -185,13 +184,10 @@ module join_unit #(
   logic       line_flag_now;
   logic       absorbed_current;
   always_comb begin
-    need_id = is_start || (is_first && prev_null);
+    need_id = is_start;
     allocate = need_id && next_free_valid;
-    if (need_id)
-      survivor_new = next_free_valid ? next_free : NULL_ID;
-    else
-      survivor_new = resolved;
-    merge_skip = prev_null || group_survivor == NULL_ID || resolved == group_survivor;
+    survivor_new = need_id ? next_free : resolved;
+    merge_skip = !group_valid || resolved == group_survivor;
     fold = is_merge && !merge_skip && free_slot_valid;
     merge_full = is_merge && !merge_skip && !free_slot_valid;
     detect = (take && ev_overflow) || (need_id && !next_free_valid) || merge_full || is_drop;
@@ -232,7 +228,7 @@ module join_unit #(
           entry_valid[j] <= 1'b1;
           entry_held[j] <= absorbed_current;
           entry_current[j] <= 1'b1;
-        end else if ((fold || (is_first && !prev_null)) && entry_valid[j] && entry_to[j] == resolved) begin
+        end else if ((fold || is_first) && entry_valid[j] && entry_to[j] == resolved) begin
           entry_current[j] <= 1'b1;
         end
         if (release_valid && release_slot == SLOT_BITS'(j))
@@ -318,7 +314,6 @@ module join_unit #(
       free_next[entry_from[release_slot]] = 1'b1;
     if (close_release_valid[RELEASE_DELAY-1])
       free_next[close_release_id[RELEASE_DELAY-1]] = 1'b1;
-    free_next[NULL_ID] = 1'b0;
   end
 
   // Find the next free and closing IDs a cycle ahead
@@ -343,7 +338,7 @@ module join_unit #(
       map_id <= '0;
       closing <= '0;
       close_flag <= '0;
-      free <= {1'b0, {255{1'b1}}};
+      free <= '1;
       next_free <= '0;
       next_free_valid <= 1'b1;
       next_close <= '0;
@@ -351,7 +346,7 @@ module join_unit #(
     end else begin
       present_prev <= prev_next;
       present_cur <= cur_next;
-      map_pending <= (is_first && !prev_null) || fold;
+      map_pending <= is_first || fold;
       map_set <= !fold;
       map_id <= resolved;
       closing <= closing_next;
@@ -371,7 +366,8 @@ module join_unit #(
     if (!rst_n) begin
       line_flag <= 1'b0;
       prev_line_flag <= 1'b0;
-      group_survivor <= NULL_ID;
+      group_survivor <= '0;
+      group_valid <= 1'b0;
       line_done <= 1'b0;
       line_overflow <= 1'b0;
     end else begin
@@ -383,12 +379,16 @@ module join_unit #(
       end else begin
         line_flag <= line_flag_now;
       end
-      if (is_start || is_first)
+      if (is_start || is_first) begin
         group_survivor <= survivor_new;
+        group_valid <= !need_id || next_free_valid;
+      end
     end
   end
 
   // Write the current run to the line buffer
+  // A start that got no ID is written with xs above xe, which no run has, so that the
+  // matcher passes over it as if the run had never been written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       lb_write_enable <= 1'b0;
@@ -399,8 +399,8 @@ module join_unit #(
     if (is_start || is_first) begin
       lb_write_half <= ev_half;
       lb_write_index <= ev_index;
-      lb_write_xs <= ev_xs;
-      lb_write_xe <= ev_xe;
+      lb_write_xs <= (need_id && !next_free_valid) ? 12'hfff : ev_xs;
+      lb_write_xe <= (need_id && !next_free_valid) ? 12'h000 : ev_xe;
       lb_write_fragment <= survivor_new;
     end
   end
@@ -412,9 +412,11 @@ module join_unit #(
       d_has_op <= 1'b0;
       d_kind <= OP_START;
       d_first <= 1'b0;
+      d_frag_valid <= 1'b0;
       d_last <= 1'b0;
       d_merge <= 1'b0;
       d_end <= 1'b0;
+      d_line <= 1'b0;
       d_frag <= '0;
       d_other <= '0;
       d_y <= '0;
@@ -426,9 +428,11 @@ module join_unit #(
     end else if (j1_ready) begin
       d_valid <= take;
       d_first <= is_start || is_first;
+      d_frag_valid <= !need_id || next_free_valid;
       d_last <= ev_last;
       d_merge <= is_merge;
       d_end <= is_end;
+      d_line <= is_line;
       d_frag <= (is_start || is_first) ? survivor_new : group_survivor;
       d_other <= resolved;
       d_y <= ev_y;
@@ -442,13 +446,13 @@ module join_unit #(
       if (allocate) begin
         d_has_op <= 1'b1;
         d_kind <= OP_START;
-      end else if (is_first && !prev_null) begin
+      end else if (is_first) begin
         d_has_op <= 1'b1;
         d_kind <= OP_ADD;
       end else if (fold) begin
         d_has_op <= 1'b1;
         d_kind <= OP_FOLD;
-      end else if (is_merge && group_survivor != NULL_ID) begin
+      end else if (is_merge && group_valid) begin
         d_has_op <= 1'b1;
         d_kind <= OP_TOUCH;
       end
@@ -456,11 +460,14 @@ module join_unit #(
   end
 
   // Issue stage
-  // A CLOSE goes first at a group boundary. A FOLD whose absorbed fragment had an
-  // operation in the last two cycles waits, and TOUCH of the survivor fills the wait and
-  // any gap inside a group, so that a FOLD always follows an operation on its survivor.
+  // A CLOSE goes first unless a merge is waiting, so it can also fall inside a group whose
+  // end the matcher has not marked. A FOLD waits while its absorbed fragment had an
+  // operation in the last two cycles or the last operation was not on its survivor, and
+  // TOUCH of the survivor fills the wait and any gap inside a group, so that a FOLD always
+  // follows an operation on its survivor.
   logic       group_open;
   logic [7:0] group_frag;
+  logic       group_frag_valid;
   logic       group_overflow;
   logic [2:0] credits;
   logic       older_valid;
@@ -474,10 +481,11 @@ module join_unit #(
   logic [7:0] issue_frag;
   logic       issue_overflow;
   always_comb begin
-    boundary = (!group_open && !(d_valid && d_merge)) || (d_valid && d_end);
+    boundary = !(d_valid && d_merge);
     close_issue = next_close_valid && credits != 3'd0 && boundary;
     fold_wait = d_valid && d_has_op && d_kind == OP_FOLD
-              && ((op_valid && op_frag == d_other) || (older_valid && older_frag == d_other));
+              && ((op_valid && op_frag == d_other) || (older_valid && older_frag == d_other)
+                  || !(op_valid && op_frag == d_frag));
     consume = 1'b0;
     issue = 1'b0;
     issue_kind = OP_TOUCH;
@@ -495,7 +503,7 @@ module join_unit #(
       issue = d_has_op;
       issue_kind = d_kind;
       consume = 1'b1;
-    end else if (group_open && group_frag != NULL_ID) begin
+    end else if (group_open && group_frag_valid) begin
       issue = 1'b1;
       issue_frag = group_frag;
       issue_overflow = group_overflow;
@@ -506,7 +514,8 @@ module join_unit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_open <= 1'b0;
-      group_frag <= NULL_ID;
+      group_frag <= '0;
+      group_frag_valid <= 1'b0;
       group_overflow <= 1'b0;
       credits <= 3'd4;
       older_valid <= 1'b0;
@@ -527,8 +536,9 @@ module join_unit #(
         if (d_first) begin
           group_open <= !d_last;
           group_frag <= d_frag;
+          group_frag_valid <= d_frag_valid;
           group_overflow <= d_overflow;
-        end else if (d_end || (d_merge && d_last)) begin
+        end else if (d_end || d_line || (d_merge && d_last)) begin
           group_open <= 1'b0;
         end
       end

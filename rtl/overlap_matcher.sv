@@ -47,11 +47,28 @@ module overlap_matcher (
   logic [11:0] cur_xe;
   logic        cur_had_event;
 
+  // Next item, taken from the queue head
+  logic        next_valid;
+  logic        next_line_end;
+  logic        next_frame_first;
+  logic        next_overflow;
+  logic [11:0] next_xs;
+  logic [11:0] next_xe;
+  logic [12:0] next_limit;
+  logic [12:0] next_touch_limit;
+  logic        next_new;
+  logic        next_half;
+  logic [8:0]  next_index;
+
+  // Runs taken from the queue in the line
+  logic        take_half;
+  logic [8:0]  take_count;
+
   // Line state
   logic        line_fresh;
   logic [11:0] line_y;
   logic        cur_half;
-  logic [8:0]  cur_count;
+  logic [8:0]  cur_index;
   logic [8:0]  prev_count;
   logic [8:0]  read_index;
   logic        read_pending;
@@ -60,6 +77,7 @@ module overlap_matcher (
   logic [11:0] slot_xs [4];
   logic [11:0] slot_xe [4];
   logic [7:0]  slot_fragment [4];
+  logic [3:0]  slot_null;
   logic [1:0]  head;
   logic [2:0]  count;
 
@@ -96,34 +114,102 @@ module overlap_matcher (
   // Without a current run the window passes against the bound of the previous cycle,
   // which is safe because bounds only grow within a line, and keeps the queue outputs
   // out of the window update. The group search takes the queue head at once. Limits are
-  // kept one below the bound, and the current run's limits are set when it is loaded.
+  // kept one below the bound, and a run's limits are set when it is taken from the queue.
   logic [12:0] idle_limit;
   logic [12:0] cur_limit;
   logic [12:0] touch_limit;
-  logic [12:0] search_bound;
   logic [12:0] search_limit;
   always_comb begin
     if (cur_valid)
-      search_bound = cur_line_end ? 13'd4096 : {1'b0, cur_xs};
+      search_limit = cur_limit;
+    else if (next_valid)
+      search_limit = next_limit;
     else if (q_valid)
-      search_bound = q_line_end ? 13'd4096 : {1'b0, q_xs};
+      search_limit = q_line_end ? 13'd4095 : {1'b0, q_xs} - 13'd1;
     else
-      search_bound = q_safe_x;
-    search_limit = search_bound - 13'd1;
+      search_limit = q_safe_x - 13'd1;
   end
 
-  // Pass window runs that end before the bound
-  logic [3:0] slot_pass;
-  logic [3:0] pass;
-  logic [2:0] passed;
+  // Finish a current run whose events are out
+  // Once a run has had an event, no window run can pass before it, so the head of the window
+  // alone tells whether another previous run touches it. When none does, the run leaves
+  // without an item and the next item is decided in the same cycle.
+  logic cur_done;
+  logic use_next;
   always_comb begin
-    logic run;
+    if (count != 3'd0)
+      cur_done = cur_valid && cur_had_event && !slot_null[head]
+               && ({1'b0, slot_xs[head]} > touch_limit);
+    else
+      cur_done = cur_valid && cur_had_event
+               && (skip_tail || ((read_index >= prev_count) && !read_pending));
+    use_next = emit_ok && next_valid && (!cur_valid || cur_done);
+  end
+
+  // Compare every window run with the next item
+  logic [3:0] next_pass;
+  logic [3:0] next_touch;
+  logic [3:0] next_beyond;
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      next_pass[s] = slot_null[s] || (!next_limit[12] && ({1'b0, slot_xe[s]} < next_limit));
+      next_touch[s] = {1'b0, slot_xs[s]} <= next_touch_limit;
+      next_beyond[s] = {1'b0, slot_xe[s]} >= next_touch_limit;
+    end
+  end
+
+  // Compare every window run with the current run
+  // A run that got no fragment is passed at the head of the window and never touches, but
+  // as the second run it keeps the current run open, because a run behind it may touch.
+  logic [3:0] held_pass;
+  logic [3:0] held_touch;
+  logic [3:0] held_beyond;
+  always_comb begin
     for (int s = 0; s < 4; s++) begin
       if (cur_valid)
-        slot_pass[s] = !cur_limit[12] && ({1'b0, slot_xe[s]} < cur_limit);
+        held_pass[s] = slot_null[s] || (!cur_limit[12] && ({1'b0, slot_xe[s]} < cur_limit));
+      else if (next_valid)
+        held_pass[s] = 1'b0;
       else
-        slot_pass[s] = !idle_limit[12] && ({1'b0, slot_xe[s]} < idle_limit);
+        held_pass[s] = slot_null[s] || (!idle_limit[12] && ({1'b0, slot_xe[s]} < idle_limit));
+      held_touch[s] = {1'b0, slot_xs[s]} <= touch_limit;
+      held_beyond[s] = {1'b0, slot_xe[s]} >= touch_limit;
     end
+  end
+
+  // Previous runs still to come
+  logic more_prev;
+  logic prev_empty;
+  always_comb begin
+    prev_empty = line_fresh && next_frame_first;
+    more_prev = !prev_empty && !skip_tail && ((read_index < prev_count) || read_pending);
+  end
+
+  // Decide on one run against the window
+  // Returns {emit, kind, last, pop_cur, pop_a, line_switch, drop, passed, a_slot}.
+  function automatic logic [13:0] decide(input logic [3:0] slot_pass, input logic [3:0] slot_touch,
+                                         input logic [3:0] slot_beyond, input logic valid,
+                                         input logic line_end, input logic over_limit,
+                                         input logic had_event);
+    logic       run;
+    logic [3:0] pass;
+    logic [2:0] passed;
+    logic [1:0] a_slot;
+    logic [1:0] b_slot;
+    logic       a_valid;
+    logic       b_valid;
+    logic       a_touch;
+    logic       a_beyond;
+    logic       b_touch;
+    logic       emit;
+    logic [2:0] kind;
+    logic       last;
+    logic       pop_cur;
+    logic       pop_a;
+    logic       line_switch;
+    logic       drop;
+
+    // Pass window runs that end before the bound
     run = 1'b1;
     passed = 3'd0;
     for (int k = 0; k < 4; k++) begin
@@ -131,68 +217,38 @@ module overlap_matcher (
       run = pass[k];
       passed = passed + {2'd0, pass[k]};
     end
-  end
 
-  // Compare every window run with the current run
-  logic [3:0] slot_touch;
-  logic [3:0] slot_beyond;
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      slot_touch[s] = {1'b0, slot_xs[s]} <= touch_limit;
-      slot_beyond[s] = {1'b0, slot_xe[s]} >= touch_limit;
-    end
-  end
-
-  // Select the first two runs left in the window
-  logic [1:0]  a_slot;
-  logic [1:0]  b_slot;
-  logic        a_valid;
-  logic        b_valid;
-  logic        a_touch;
-  logic        a_beyond;
-  logic        b_touch;
-  logic        more_prev;
-  always_comb begin
+    // Select the first two runs left
     a_slot = head + passed[1:0];
     b_slot = a_slot + 2'd1;
-    a_valid = passed < count;
-    b_valid = passed + 3'd1 < count;
+    a_valid = !prev_empty && (passed < count);
+    b_valid = !prev_empty && (passed + 3'd1 < count);
     a_touch = slot_touch[a_slot];
     a_beyond = slot_beyond[a_slot];
-    b_touch = slot_touch[b_slot];
-    more_prev = !skip_tail && ((read_index < prev_count) || read_pending);
-  end
+    b_touch = slot_touch[b_slot] || slot_null[b_slot];
 
-  // Decide on the current run
-  logic       emit;
-  logic [2:0] kind;
-  logic       last;
-  logic       pop_cur;
-  logic       pop_a;
-  logic       line_switch;
-  logic       run_drop;
-  always_comb begin
+    // Choose the item
     emit = 1'b0;
     kind = EV_START;
     last = 1'b1;
     pop_cur = 1'b0;
     pop_a = 1'b0;
     line_switch = 1'b0;
-    run_drop = 1'b0;
-    if (cur_valid && emit_ok) begin
-      if (cur_line_end) begin
+    drop = 1'b0;
+    if (valid) begin
+      if (line_end) begin
         emit = 1'b1;
         kind = EV_LINE;
         pop_cur = 1'b1;
         line_switch = 1'b1;
-      end else if (cur_count[8]) begin
+      end else if (over_limit) begin
         emit = 1'b1;
         kind = EV_DROP;
         pop_cur = 1'b1;
-        run_drop = 1'b1;
+        drop = 1'b1;
       end else if (a_valid && a_touch) begin
         emit = 1'b1;
-        kind = cur_had_event ? EV_MERGE : EV_FIRST;
+        kind = had_event ? EV_MERGE : EV_FIRST;
         if (a_beyond) begin
           pop_cur = 1'b1;
         end else begin
@@ -205,21 +261,86 @@ module overlap_matcher (
         last = pop_cur;
       end else if (a_valid || !more_prev) begin
         emit = 1'b1;
-        kind = cur_had_event ? EV_END : EV_START;
+        kind = had_event ? EV_END : EV_START;
         pop_cur = 1'b1;
       end
+    end
+    return {emit, kind, last, pop_cur, pop_a, line_switch, drop, passed, a_slot};
+  endfunction
+
+  // Decide on the current and the next run in parallel
+  logic [13:0] held_decision;
+  logic [13:0] next_decision;
+  assign held_decision = decide(held_pass, held_touch, held_beyond, cur_valid, cur_line_end,
+                                cur_index[8], cur_had_event);
+  assign next_decision = decide(next_pass, next_touch, next_beyond, 1'b1, next_line_end,
+                                next_index[8], 1'b0);
+
+  // Select the run to decide on
+  logic        run_line_end;
+  logic        run_overflow;
+  logic [11:0] run_xs;
+  logic [11:0] run_xe;
+  logic [8:0]  run_index;
+  logic [11:0] run_y;
+  always_comb begin
+    if (line_fresh)
+      run_y = next_frame_first ? 12'd0 : line_y + 12'd1;
+    else
+      run_y = line_y;
+    if (use_next) begin
+      run_line_end = next_line_end;
+      run_overflow = next_overflow;
+      run_xs = next_xs;
+      run_xe = next_xe;
+      run_index = next_index;
+    end else begin
+      run_line_end = cur_line_end;
+      run_overflow = cur_overflow;
+      run_xs = cur_xs;
+      run_xe = cur_xe;
+      run_index = cur_index;
+    end
+  end
+
+  // Take the decision
+  logic       emit;
+  logic [2:0] kind;
+  logic       last;
+  logic       pop_cur;
+  logic       pop_a;
+  logic       line_switch;
+  logic       run_drop;
+  logic [2:0] passed;
+  logic [1:0] a_slot;
+  always_comb begin
+    if (use_next)
+      {emit, kind, last, pop_cur, pop_a, line_switch, run_drop, passed, a_slot} = next_decision;
+    else
+      {emit, kind, last, pop_cur, pop_a, line_switch, run_drop, passed, a_slot} = held_decision;
+    if (!emit_ok || (cur_done && !use_next)) begin
+      emit = 1'b0;
+      last = 1'b1;
+      pop_cur = emit_ok || cur_done;
+      pop_a = 1'b0;
+      line_switch = 1'b0;
+      run_drop = 1'b0;
     end
   end
 
   // Load the next item
+  // With the next item decided at once, pop_cur refers to it, and the finished current
+  // run leaves as well.
   logic load;
+  logic next_free;
   logic first_load;
   logic fresh_frame;
   logic flush;
-  assign load = q_valid && (!cur_valid || pop_cur);
-  assign q_pop = load;
-  assign first_load = load && (line_fresh || line_switch);
-  assign fresh_frame = first_load && q_frame_first;
+  assign load = next_valid && (use_next ? !pop_cur : (!cur_valid || pop_cur));
+  assign next_free = !next_valid || load || use_next;
+  assign q_pop = q_valid && next_free;
+  assign first_load = (load && (line_fresh || line_switch)) || (use_next && line_fresh);
+  assign fresh_frame = first_load && next_frame_first;
   assign flush = line_switch || fresh_frame;
 
   // Find the first group that can still touch, from the bound of this cycle
@@ -229,7 +350,7 @@ module overlap_matcher (
   always_comb begin
     for (int g = 0; g < 64; g++) begin
       skippable[g] = ({g[6:0], 2'd0} < prev_count)
-                   && (search_bound != 13'd0)
+                   && (search_limit != 13'h1fff)
                    && ({1'b0, group_end[!cur_half][g]} < search_limit);
       stop[g] = !skippable[g] && (g[6:0] >= read_index[8:2]);
     end
@@ -245,16 +366,21 @@ module overlap_matcher (
   end
 
   // Read the next previous run, from the skip target when skipping
+  // The first run of the line just finished is read in the cycle of its line end, so that
+  // the next line's first run finds it a cycle earlier. Its last write is still bypassed.
   logic [8:0] read_next;
   logic       read_issue;
   always_comb begin
     read_next = skip ? {skip_group, 2'd0} : read_index;
-    read_issue = !line_switch && (read_next < prev_count)
+    if (line_switch)
+      read_issue = run_index != 9'd0;
+    else
+      read_issue = (read_next < prev_count)
                && ({1'b0, count} + {3'd0, read_pending} < 4'd4);
   end
   assign lb_read_enable = read_issue;
-  assign lb_read_half = !cur_half;
-  assign lb_read_index = read_next[7:0];
+  assign lb_read_half = line_switch ? cur_half : !cur_half;
+  assign lb_read_index = line_switch ? 8'd0 : read_next[7:0];
 
   // Update the window
   // A read still in flight from a skipped group is dropped, because its run ends before
@@ -264,25 +390,51 @@ module overlap_matcher (
   assign popped = passed + {2'd0, pop_a};
   assign insert = read_pending && !flush && !skip;
 
+  // Write the slot whether or not the window is flushed, which clears the count anyway, to
+  // keep the decision out of the slot enables.
   always_ff @(posedge clk) begin
-    if (insert) begin
+    if (read_pending && !skip) begin
       slot_xs[head + count[1:0]] <= lb_read_xs;
       slot_xe[head + count[1:0]] <= lb_read_xe;
       slot_fragment[head + count[1:0]] <= lb_read_fragment;
+      slot_null[head + count[1:0]] <= lb_read_xs[11] && !lb_read_xe[11];
     end
   end
 
   // Record group ends of the current line
-  // The last group of a line may be partial, so its end is written at the line end.
+  // Ends are written from the next register in its first cycle there, so that the write
+  // does not wait for the decision. The last group of a line may be partial, so its end is
+  // written with the line end. Only the first run of the next line can arrive before the
+  // halves swap, and it ends no group.
   logic [11:0] last_xe;
-  always_ff @(posedge clk) begin
-    if (pop_cur && !cur_line_end && !run_drop) begin
-      last_xe <= cur_xe;
-      if (cur_count[1:0] == 2'd3)
-        group_end[cur_half][cur_count[7:2]] <= cur_xe;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_half <= 1'b0;
+      take_count <= '0;
+      next_new <= 1'b0;
+    end else begin
+      next_new <= q_pop;
+      if (q_pop && q_line_end) begin
+        take_half <= !take_half;
+        take_count <= '0;
+      end else if (q_pop && !take_count[8]) begin
+        take_count <= take_count + 9'd1;
+      end
     end
-    if (line_switch && cur_count[1:0] != 2'd0)
-      group_end[cur_half][cur_count[7:2]] <= last_xe;
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_pop) begin
+      next_half <= take_half;
+      next_index <= take_count;
+    end
+    if (next_new && !next_line_end && !next_index[8]) begin
+      last_xe <= next_xe;
+      if (next_index[1:0] == 2'd3)
+        group_end[next_half][next_index[7:2]] <= next_xe;
+    end
+    if (next_new && next_line_end && next_index[1:0] != 2'd0)
+      group_end[next_half][next_index[7:2]] <= last_xe;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -297,6 +449,14 @@ module overlap_matcher (
       touch_limit <= '0;
       read_index <= '0;
       cur_valid <= 1'b0;
+      next_valid <= 1'b0;
+      next_line_end <= 1'b0;
+      next_frame_first <= 1'b0;
+      next_overflow <= 1'b0;
+      next_xs <= '0;
+      next_xe <= '0;
+      next_limit <= 13'h1fff;
+      next_touch_limit <= '0;
       cur_line_end <= 1'b0;
       cur_overflow <= 1'b0;
       cur_xs <= '0;
@@ -305,7 +465,7 @@ module overlap_matcher (
       line_fresh <= 1'b1;
       line_y <= '0;
       cur_half <= 1'b0;
-      cur_count <= '0;
+      cur_index <= '0;
       prev_count <= '0;
     end else begin
       // Move the window
@@ -316,12 +476,14 @@ module overlap_matcher (
         head <= head + popped[1:0];
         count <= count - popped + {2'd0, insert};
       end
-      read_pending <= read_issue && !flush;
+      read_pending <= read_issue && !fresh_frame;
       skip_known <= !flush;
       idle_limit <= (flush || q_valid) ? 13'h1fff : q_safe_x - 13'd1;
       skip_group <= stop_search[8] ? stop_search[6:0] : 7'd64;
-      if (flush)
+      if (fresh_frame)
         read_index <= '0;
+      else if (line_switch)
+        read_index <= {8'd0, read_issue};
       else
         read_index <= read_next + {8'd0, read_issue};
 
@@ -330,30 +492,44 @@ module overlap_matcher (
         cur_had_event <= 1'b1;
       if (load) begin
         cur_valid <= 1'b1;
-        cur_line_end <= q_line_end;
-        cur_overflow <= q_overflow;
-        cur_xs <= q_xs;
-        cur_xe <= q_xe;
-        cur_limit <= q_line_end ? 13'd4095 : {1'b0, q_xs} - 13'd1;
-        touch_limit <= {1'b0, q_xe} + 13'd1;
-        cur_had_event <= 1'b0;
-      end else if (pop_cur) begin
+        cur_line_end <= next_line_end;
+        cur_overflow <= next_overflow;
+        cur_xs <= next_xs;
+        cur_xe <= next_xe;
+        cur_limit <= next_limit;
+        touch_limit <= next_touch_limit;
+        cur_index <= next_index;
+        cur_had_event <= use_next && emit;
+      end else if (pop_cur || use_next) begin
         cur_valid <= 1'b0;
       end
-      if (pop_cur && !cur_line_end && !run_drop)
-        cur_count <= cur_count + 9'd1;
+
+      // Take the queue head
+      if (q_pop) begin
+        next_valid <= 1'b1;
+        next_line_end <= q_line_end;
+        next_frame_first <= q_frame_first;
+        next_overflow <= q_overflow;
+        next_xs <= q_xs;
+        next_xe <= q_xe;
+        next_limit <= q_line_end ? 13'd4095 : {1'b0, q_xs} - 13'd1;
+        next_touch_limit <= {1'b0, q_xe} + 13'd1;
+      end else if (next_free) begin
+        next_valid <= 1'b0;
+      end
 
       // Swap halves at the line end
       if (line_switch) begin
         cur_half <= !cur_half;
-        prev_count <= cur_count;
-        cur_count <= '0;
-        line_fresh <= 1'b1;
+        prev_count <= run_index;
       end
-      if (first_load) begin
+      if (line_switch)
+        line_fresh <= !load;
+      else if (first_load)
         line_fresh <= 1'b0;
-        line_y <= q_frame_first ? 12'd0 : line_y + 12'd1;
-        if (q_frame_first)
+      if (first_load) begin
+        line_y <= next_frame_first ? 12'd0 : line_y + 12'd1;
+        if (next_frame_first)
           prev_count <= '0;
       end
     end
@@ -379,12 +555,12 @@ module overlap_matcher (
       if (emit) begin
         ev_kind <= kind;
         ev_last <= last;
-        ev_overflow <= cur_overflow;
-        ev_y <= line_y;
-        ev_xs <= cur_xs;
-        ev_xe <= cur_xe;
+        ev_overflow <= run_overflow;
+        ev_y <= run_y;
+        ev_xs <= run_xs;
+        ev_xe <= run_xe;
         ev_half <= cur_half;
-        ev_index <= cur_count[7:0];
+        ev_index <= run_index[7:0];
         ev_prev_xs <= slot_xs[a_slot];
         ev_prev_xe <= slot_xe[a_slot];
         ev_prev_fragment <= slot_fragment[a_slot];
