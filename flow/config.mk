@@ -1,0 +1,73 @@
+# Contour tracer flow settings
+
+ifndef PROJECT_DIR
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+export VIEWS_DIR ?= $(WORK_HOME)/views
+
+# Design
+export DESIGN_NAME = contour_tracer
+export DESIGN_NICKNAME = contour_tracer
+export PLATFORM = sky130hd
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/func.sdc
+
+# Macros
+# The LEF copies carry antenna gate areas and the Liberty copies drop the
+# 0.04 ns pin slew limit, which no driver meets (see the Makefile's views rule).
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/gds/$(name).gds)
+
+# Corners
+# The SRAMs have only a typical view, so it serves both corners.
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The area script with -noabc and no adder map gave the fastest logic on
+# sky130hd at this size, for about 9% more area.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan, from the plan's outline
+# Set CORE_UTILIZATION (percent) to size a 4:1 core from the synthesized area.
+export DIE_WIDTH ?= 4440
+export DIE_HEIGHT ?= 1110
+export CORE_MARGIN = 5.44
+export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Macro keep-outs and the SRAM grid
+export MACRO_HALO = 5
+export MACRO_GRID = 6.9
+export MACRO_GRID_OFFSET = 0.8
+
+# Pins
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+# Timing-driven global placement repeats repair over the whole netlist. At
+# 73,000 cells its first round alone ran past 25 minutes, so it is left for
+# timing-closure runs (GPL_TIMING_DRIVEN=1).
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN ?= 0
+
+# Routing layers
+# Signals stay on met1 to met4. Met5 carries only the power grid.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Floorplan check
+# Utilization after placement: the planned 46% with room for scan, taps and repair.
+export UTILIZATION_MAX = 55

@@ -1,0 +1,59 @@
+# Contour tracer scan shift constraints
+
+source /opt/signoff/sdc.tcl
+
+# Shift clocks
+# The tester drives both clock ports at 25 MHz from one source, so chains
+# that cross between the two trees through lockup latches are timed as
+# synchronous.
+create_clock -name clk_px -period 40.0 [get_ports clk_px]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+
+set_clock_uncertainty -setup 0.375 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+# Shift holds the scan enable and test mode on, which opens the clock gates
+# and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Scan ports
+# Every data port carries the tester's 10 ns budget, against both clocks,
+# because a chain may start or end in either domain.
+set data_inputs [get_ports {pix_* rec_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}]
+set pixel_clock [at_mean_arrival clk_px]
+set apb_clock [at_mean_arrival pclk]
+set_input_delay {*}$pixel_clock -max 10.0 $data_inputs
+set_input_delay {*}$pixel_clock -min 0.0 $data_inputs
+set_input_delay {*}$apb_clock -max 10.0 -add_delay $data_inputs
+set_input_delay {*}$apb_clock -min 0.0 -add_delay $data_inputs
+set_output_delay {*}$pixel_clock -max 10.0 [all_outputs]
+set_output_delay {*}$pixel_clock -min 0.0 [all_outputs]
+set_output_delay {*}$apb_clock -max 10.0 -add_delay [all_outputs]
+set_output_delay {*}$apb_clock -min 0.0 -add_delay [all_outputs]
+
+# Resets
+# In test mode the resets reach the flops directly. They stay asynchronous
+# inputs with the same bound as in functional mode.
+set reset_inputs [get_ports {rst_px_n presetn}]
+set_max_delay 12.5 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical timing view, so they get a 10% derate.
+set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Slew
+set_max_transition 1.5 [current_design]

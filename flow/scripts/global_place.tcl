@@ -1,0 +1,21 @@
+# Global placement
+
+read_db $::env(FLOW_DIR)/2_6_scan.odb
+source $::env(FLOW_SCRIPTS)/load_timing.tcl
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Keep signals off met5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Pad tie cells
+# A conb_1 beside some cells breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Place
+set options {}
+if {$::env(GPL_TIMING_DRIVEN)} { lappend options -timing_driven }
+global_placement -density $::env(PLACE_DENSITY) {*}$options
+
+write_db $::env(FLOW_DIR)/3_1_global_place.odb
