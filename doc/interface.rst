@@ -157,7 +157,8 @@ Framing follows these rules.
    ``pix_line_end`` is a one-word line.
 3. Cycles with ``pix_valid`` low inside a line carry nothing and do not advance x.
 4. When a line starts, the block samples ``enable`` and whether the configuration has
-   loaded since the last pixel reset. If either is 0, the whole line is ignored.
+   loaded, which it has not during the exchange after either reset. If either is 0, the whole
+   line is ignored.
 5. Words after the 256th of a line are dropped, and the line still ends at
    ``pix_line_end``.
 6. Words outside a line (before the first start, or after a line end and before the next
@@ -171,7 +172,9 @@ Frames
 ~~~~~~
 
 A line is frame first when it starts with ``pix_frame_start``, or when it is the first line
-accepted after a pixel reset or after ``enable`` rose. A frame-first line has y = 0, and
+after ``enable`` and the loaded configuration have both become 1. The loaded configuration
+falls during the exchange after either reset, so the first line accepted after a reset of
+either domain is frame first too. A frame-first line has y = 0, and
 each later line has the y of the line before plus 1. The line number y is 12 bits, so a
 frame holds up to 4,096 lines. The records of a shape on lines past 4,095 are not specified.
 
@@ -432,13 +435,13 @@ Overflow
      - a line has a 257th run
      - the run is dropped
    * - rename table
-     - ``RENAME_ENTRIES`` live entries (32)
+     - ``RENAME_ENTRIES`` live entries (16)
      - a merge finds no free entry
      - no fold, the run stays with the survivor and the other shape stays separate
    * - free map
      - 256 fragment IDs
      - a start finds no free ID
-     - the run is dropped
+     - the run is dropped, and runs of the next line that touch it start new shapes
 
 A line on which any of these happens is an overflow line. It counts once in
 ``OVERFLOW_LINES`` and sets ``IRQ_STATUS`` bit 0.
@@ -446,12 +449,13 @@ A line on which any of these happens is an overflow line. It counts once in
 A merge that folds takes one rename entry, and a hole takes none. An entry made on line y is
 free again at the end of line y. It is held through line y+1 when the absorbed shape already
 had runs of line y handled before the merge, and it then counts against line y+1. A line
-without held entries can therefore make ``RENAME_ENTRIES`` merges without overflow.
+without held entries can therefore make 16 merges without overflow.
 
-A fragment ID is taken by a start. It is free again once the close of its shape has been
-issued to the fragment table, or for an absorbed shape at the end of the line on which it was
-absorbed (or of the line on which its held entry is released). Shapes open, shapes waiting to
-close and absorbed shapes waiting for their line end share the 256 IDs.
+A fragment ID is taken by a start, and which free ID it takes is not specified. A closed
+shape's ID is free again 8 cycles after its close is issued to the fragment table. An absorbed
+shape's ID is free again after the end of the line on which it was absorbed, or of the next
+line when its rename entry is held, with one ID returned a cycle. Shapes open, shapes waiting
+to close and absorbed shapes waiting for their line end share all 256 IDs.
 
 **What is flagged.** A record has ``flag_overflow`` set exactly when its shape had a run on,
 or closed at the end of, an overflow line or the line after one. The line after is the next
@@ -468,8 +472,8 @@ Registers
 
 The registers are 32 bits wide, on ``pclk``. The block ignores ``apb_paddr[1:0]``. Reads of
 unmapped addresses return 0 and writes to them or to read-only registers are ignored, all
-without error. ``apb_pready`` is high in each access phase (no wait states) while the APB
-domain is out of reset.
+without error. ``apb_pready`` is high in each access phase (no wait states), apart from the
+first access after an APB reset (*Resets*).
 
 .. list-table::
    :header-rows: 1
@@ -523,9 +527,9 @@ domain is out of reset.
    * - 0x020
      - ``STATUS``
      - RO
-     - 0
+     - 0x2
      - bit 0 pixel domain out of reset with its configuration loaded, bit 1 configuration
-       transfer pending
+       change waiting to reach the pixel domain
    * - 0x024
      - ``VERSION``
      - RO
@@ -541,16 +545,15 @@ each other without pause, each carrying the four counters and the loaded bit tog
 the last event, the registers show the final counts within 20 ``pclk`` cycles.
 
 A write to ``CTRL`` or ``THRESHOLD`` updates the register at once and starts a configuration
-transfer to the pixel domain, and ``STATUS`` bit 1 is high until the transfer has landed. The
-pixel domain samples ``enable`` at each line start, so a line is either accepted or ignored
-whole. New thresholds apply from the word at which the transfer lands, which can fall inside
-a line. Change them while ``enable`` is 0 if no line may mix two sets.
+transfer to the pixel domain. ``STATUS`` bit 1 is 1 while a change waits to reach the pixel
+domain, also while that domain is in reset. The pixel domain samples ``enable`` at each line
+start, so a line is either accepted or ignored whole. New thresholds apply from the word at
+which the transfer lands, which can fall inside a line. Change them while ``enable`` is 0 if
+no line may mix two sets.
 
-.. admonition:: Open
-
-   The outcome of an APB write to ``CTRL`` or ``THRESHOLD`` while an earlier configuration
-   transfer is still loading the shadow registers is set by the register design and will be
-   stated here.
+A write while a transfer is in flight completes at once with no error and reads back the new
+value. The transfer in flight keeps the value that it started with, and a second transfer then
+sends the newest value, so the writes in between are merged.
 
 An ``IRQ_STATUS`` bit is set when a snapshot arrives that reports new overflow lines (bit 0)
 or new dropped words (bit 1), whether or not the bit is enabled.
@@ -559,8 +562,10 @@ or new dropped words (bit 1), whether or not the bit is enabled.
 the APB domain is in reset.
 
 An access ends with ``apb_pslverr`` and has no effect when it is a write to ``CTRL`` or
-``THRESHOLD``, or a read of 0x010 to 0x01C, while the APB side sees the pixel domain in reset.
-Other accesses work during a pixel reset.
+``THRESHOLD``, or a read of 0x010 to 0x01C, while the APB side sees the pixel domain in reset
+or still recovering from it. Other accesses work during a pixel reset. No access fails while
+``STATUS`` bit 0 reads 1, so after either reset you wait for that bit before your first
+configuration write (*Resets* below).
 
 Resets
 ------
@@ -568,47 +573,73 @@ Resets
 Each reset is asserted asynchronously and released through two flops of the domain's clock,
 so a domain stays in reset for the first two rising edges of its clock after its reset pin
 rises (three when the release falls close to an edge). No port accepts a transfer while the
-logic behind it is in reset.
+logic behind it is in reset. A reset of one domain alone leaves the other running, and after
+its release one configuration transfer and one status transfer are forced, whatever the
+history of transfers.
 
-**Pixel reset alone.** While ``rst_px_n`` is low, pixel words are ignored and not counted,
-``rec_valid`` is 0 and ``rec_ready`` is not looked at. Open shapes, records in the
-queue and any record partly sent are lost. The counters are cleared. The APB domain keeps
-running, and its view of the pixel reset passes through two ``pclk`` flops, so it lags by
-two or three ``pclk`` edges at both ends of the reset:
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-* An access in that lag as the reset begins completes normally. A write lands on the APB
-  side, and a counter read returns the last snapshot.
-* While the APB side sees the reset, the accesses listed above end with ``apb_pslverr``.
-  ``STATUS`` bit 0 reads 0.
+   * - What
+     - ``rst_px_n`` alone
+     - ``presetn`` alone
+   * - During the reset
+     - Pixel words are ignored and not counted, ``rec_valid`` is 0 and ``rec_ready`` is not
+       looked at. Open shapes, queued records and a record partly sent are lost.
+     - ``apb_pready`` and ``irq`` are 0. The pixel domain keeps running with its
+       configuration, and records keep flowing.
+   * - Pixel domain after the release
+     - The counters are cleared and the shadows hold ``enable`` 0 and thresholds 0. No line is
+       accepted until the forced transfer has landed, about 250 to 280 ns after the release.
+     - No new line is accepted during the exchange, and the words of new lines are counted as
+       dropped. A line already open finishes. The forced transfer then loads the reset values,
+       or anything written since, and the configuration counts as loaded about 240 ns after
+       the release. The counters keep counting.
+   * - APB registers
+     - Keep their values, which the forced transfer sends again. ``IRQ_STATUS`` keeps its
+       bits.
+     - Return to their reset values.
+   * - Events and counters
+     - Overflow lines and dropped words not yet reported are lost. Counter reads show counts
+       since the release.
+     - Counter reads return 0 until the first snapshot after the release, which carries the
+       running counts. Events in a snapshot on its way when ``presetn`` fell are not
+       reported in ``IRQ_STATUS``.
+   * - ``STATUS``
+     - Bit 0 is 0 from two or three ``pclk`` cycles after ``rst_px_n`` falls until the
+       exchange after its release completes. Bit 1 is 1 until the forced transfer has landed.
+     - Bit 0 is 0 until the exchange completes. Bit 1 is 1 until the forced transfer has
+       landed.
+   * - First accepted line
+     - frame first
+     - frame first
+   * - First access after the release
+     - After a reset long enough for the APB side to see it, a write to ``CTRL`` or
+       ``THRESHOLD`` or a counter read ends with ``apb_pslverr`` and has no effect.
+     - ``apb_pready`` stays low for one or two cycles, then the access completes normally.
 
-After the release, the APB side's ``CTRL`` and ``THRESHOLD`` are transferred to the pixel
-domain, whatever the history of transfers. Until they have landed, lines are ignored and
-their words counted as dropped. So a word in the first cycle after ``rst_px_n`` rises is
-ignored without counting, and a line is accepted once the transfer has landed and
-``enable`` is 1. The first accepted line is frame first. Until ``STATUS`` bit 0 reads 1,
-counter reads can still return values from before the reset. From then on they show counts
-since the release.
+An access in the two or three ``pclk`` cycles after ``rst_px_n`` falls completes normally. A
+write then lands on the APB side and is sent by the forced transfer, and a counter read
+returns the last snapshot. A ``rst_px_n`` pulse shorter than about two ``pclk`` cycles may not
+be seen by the APB side at all, and a write during it is kept and delivered in the same way.
 
-**APB reset alone.** While ``presetn`` is low and for two ``pclk`` edges after, the APB
-domain holds ``apb_pready`` low, so an access in the first cycle after the release waits and
-then completes normally. ``irq`` is 0. The APB registers return to their reset values. The
-pixel domain keeps running with the configuration that it has, and records keep flowing.
-After the release the reset values (``enable`` 0) are transferred to the pixel domain, so
-lines that start after they land are ignored and counted as dropped. The line that is open
-then completes. The counters are not cleared. The APB side shows 0 until the first snapshot
-after the release, which carries the running counts. Events counted before that snapshot do
-not set ``IRQ_STATUS``.
-
-When both resets are asserted together, both descriptions apply, and the pixel domain starts
-with the reset configuration, disabled.
+When both resets are asserted together, both columns apply, and the pixel domain starts with
+the reset configuration, disabled.
 
 Throughput and latency
 ----------------------
 
-The block can take one word in each cycle without pause. It sustains 16 pixels per cycle on
-full lines with no gap as long as the runs, merges and closes of the lines fit the 256 cycles
-of a line on average, with the run queue evening out the difference. A merge that must wait for
-its absorbed shape costs up to two extra cycles.
+The block can take one word in each cycle without pause. Each line costs one cycle for each
+run and each merge (holes included), plus one cycle for its line end. A close costs a cycle
+unless it falls in a cycle without an operation, and a merge that must wait for its absorbed
+shape costs up to two more. The block sustains 16 pixels per cycle on full lines with no gap
+as long as these costs fit the 256 cycles of a line on average, because the 64-entry run
+queue absorbs bursts.
+
+A one-word line costs about three cycles. A stretch of short lines back to back must therefore
+leave gaps, or the run queue overflows and the line is flagged. The testbench keeps its
+gapless stretches of one-word lines to 24 lines.
 
 The testbench measures the throughput as::
 
@@ -640,12 +671,13 @@ first, so the fourth beat transfers at edge 21 and 3 cycles are left.
    * - 4
      - run queue
      - the marker's entry
-   * - 5, 6
+   * - 5, 6, 7
      - matcher
-     - the marker read, then passed to the join unit
-   * - 7, 8, 9
+     - the line's last run taken from the queue, the marker taken one pop later (they share
+       an entry), the line end passed to the join unit
+   * - 8, 9
      - join unit
-     - line end, presence maps compared into the closing map, CLOSE issued
+     - presence maps compared into the closing map, CLOSE issued
    * - 10 to 16
      - accumulator
      - A0 to A6, the record read, captured and carried to the output
@@ -658,7 +690,8 @@ first, so the fourth beat transfers at edge 21 and 3 cycles are left.
 
 Each unit keeps to its share. The count holds after a line of any density, because a pending
 close goes ahead of the next event and the matcher passes previous runs behind its scan
-position without reading them.
+position without reading them. The largest latency measured at commit 1ce246f is given in
+*Contour tracer specification*, Verification.
 
 Requests that meet
 ------------------
@@ -683,13 +716,16 @@ Requests that meet
    * - a close and a start ready in one cycle
      - the close goes first, at the boundary before the start's run
    * - a close with no record-queue credit
-     - the close waits. A credit returned by a record's fourth beat can be used in the next
-       cycle, and a return and a close in one cycle leave the count unchanged.
+     - the close waits. A record returns its credit when its fourth beat is loaded into the
+       output register, before the beat is accepted, and a return and a close in one cycle
+       leave the count unchanged.
+   * - a close and a merge ready in one cycle
+     - the merge goes first, because a close never goes directly ahead of a merge
    * - an ID freed and needed in one cycle
-     - the start takes another free ID, and the freed one is available from the next cycle.
-       Which free ID a start takes is free, because IDs are not seen at the ports.
+     - the start takes another free ID. IDs are not seen at the ports.
    * - a rename entry released at a line end
-     - available to the first merge of the next line
+     - free again one entry a cycle after the line end, before any merge of the next line
+       can need it
    * - a line start and a configuration landing in one cycle
      - the order is free, and the line is accepted or ignored whole
    * - an event counted as a snapshot is taken
@@ -699,4 +735,5 @@ Requests that meet
    * - a start flag on a word while a line is open
      - the open line ends at its last accepted word, then the new line starts
    * - an APB write during a configuration transfer
-     - see the open item under *Registers*
+     - the write completes at once with no error. The transfer in flight keeps its value, and
+       the next transfer sends the newest (*Registers*).

@@ -12,10 +12,9 @@ over APB3 on a separate clock.
 Everything that you see at the ports and registers is specified in *Contour tracer
 interface*. This document describes how the block is built.
 
-The block is one flat level. About 38,000 cells and nine macros route in one run, and a
-partition would add abstracts, boundary budgets and a split IR budget without shortening any
-critical path. Flat timing across levels and the sharing of the IR limit between levels
-therefore do not arise.
+The block is one flat level. A partition would add abstracts, boundary budgets and a split IR
+budget without shortening any critical path. Flat timing across levels and the sharing of the
+IR limit between levels therefore do not arise.
 
 Targets
 -------
@@ -89,18 +88,18 @@ Data flows through the units in the order of the table, and there is one module 
      - 2,500
    * - Line buffer
      - ``line_buffer``
-     - previous and current line in one 512x32 macro
+     - previous and current line in one 512x32 macro, with the pending writes bypassed
      - macro
      - 500
    * - Join unit
      - ``join_unit``
      - rename table, free map, presence and closing maps, event decisions, line-buffer
        writes, operations to the accumulator
-     - 2 (3 at a line end)
+     - 2
      - 6,000
    * - Run moments
      - ``run_moments``
-     - sums n, Σx and Σx² of each run, in parallel with matching
+     - sums n, Σx and Σx² of each run, inside the accumulator while the record is read
      - 4
      - 5,000
    * - Accumulator
@@ -119,9 +118,34 @@ Data flows through the units in the order of the table, and there is one module 
      -
      - 2,000
 
-The unit estimates add up to 39,500 cells, against 38,000 in the requirements. The rename
-table moves the figure most. ``RENAME_ENTRIES`` is 32 by default and 16 to 64 are accepted,
-and each entry is one more merge per line before overflow.
+The unit estimates add up to 39,500 cells, against about 38,000 in the requirements. The first
+synthesis (ORFS, flat, with the synthesis settings in the flow configuration) counted far more.
+Buffers and ties are included in the cell counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``RENAME_ENTRIES``
+     - Cells
+     - Buffers and ties
+     - Flops and clock gates
+   * - 16
+     - 72,526
+     - 3,145
+     - 10,842
+   * - 32
+     - 74,161
+     - 3,177
+     - 11,162
+   * - 64
+     - 77,013
+     - 3,387
+     - 11,802
+
+``RENAME_ENTRIES`` is 16, the smallest count accepted and the one nearest the requirements'
+38,000 cells. Even so, the design exceeds that figure by about 1.9 times. Each entry is one
+more merge per line before overflow, so a line without held entries can make 16 merges.
 
 Wrappers hold everything that is not plain logic: ``sram_256x32``, ``sram_512x32``,
 ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``, test enable from ``scan_en``),
@@ -138,17 +162,20 @@ operation a cycle for the accumulator:
 * a merge of two fragments becomes FOLD, and a merge that closes a hole becomes TOUCH,
 * each closing fragment gets one CLOSE.
 
-Runs, merges (holes included) and closes each take one cycle, and a merge that must wait
-for its absorbed fragment takes up to two more. A full line is 256 words, so 256 operations fit
-in the time of one line, and the run queue evens out lines that need more against lines that
-need less. A line that overruns a resource is flagged (*Contour tracer interface*,
-Overflow).
+A line costs one cycle for each run and each merge (holes included), plus one cycle for its
+line end. A close takes a cycle of its own unless it falls in a cycle without an operation, and
+a merge that must wait for its absorbed fragment takes up to two more. A full line is 256
+words, and the 64-entry run queue evens out lines that need more than 256 cycles against lines
+that need less. A one-word line costs about three cycles, so a stretch of short lines with no
+gap fills the queue and must be broken by gaps. A line that overruns a resource is flagged
+(*Contour tracer interface*, Overflow).
 
-A close waits for a free credit from the record queue and is then issued ahead of the next
-event, at a boundary between the event groups of two current runs. It is not placed between an
-operation on a survivor and the FOLD that follows it. An earlier scheme, in which a close
-waited for a read slot that a start leaves free, held a close back by about 200 cycles in a
-dense line (*Contour tracer design review*, S4).
+A close waits for a free credit from the record queue, which returns a credit when a record's
+fourth beat is loaded into its output register. The ``record_sent`` pulse, which counts
+``RECORDS``, comes one cycle after the fourth beat is accepted. A pending close is issued ahead
+of the next event, between any two operations except directly ahead of a FOLD. An earlier
+scheme, in which a close waited for a read slot that a start leaves free, held a close back by
+about 200 cycles in a dense line (*Contour tracer design review*, S4).
 
 The matcher reads one previous run a cycle from the line buffer. To keep the close latency
 after a dense group of previous runs, it passes the previous runs that lie behind the scan
@@ -167,7 +194,14 @@ event sees the update. This is the first of the two one-cycle loops.
 
 An entry is normally released at the end of its line. It is held through the next line when
 the absorbed fragment already had current runs written, because those runs carry the old ID
-when they are read back (*Contour tracer interface*, Overflow).
+when they are read back (*Contour tracer interface*, Overflow). Released entries return their
+absorbed IDs to the free map one a cycle after the line end. A closed ID returns 8 cycles after
+its CLOSE is issued, when the record has left the fragment table.
+
+A start takes a free ID from the free map. When none is free, the run is dropped, the line is
+flagged, and the run's line-buffer entry is written with its start x above its end x. The
+matcher passes such a no-fragment entry, and no run of the next line touches it, so all 256
+IDs can be in use.
 
 The accumulator
 ~~~~~~~~~~~~~~~
@@ -202,11 +236,17 @@ record and anchor on a match, the newest match winning. A5 takes its input from 
 operation ahead touched the same fragment. That is the second one-cycle loop, and it holds
 only the forwarding select, the adders, the saturation and the update enables.
 
+A START does no read. Every operation is written back in A6, TOUCH and CLOSE included, and a
+CLOSE writes its record back with the overflow flag that it sends. ``run_moments`` is
+instantiated in the accumulator and works out the run's sums from the operation while the
+record is read, n and Σx by A3 and Σx² by A4.
+
 A FOLD always follows an operation on its survivor in the next cycle, so A3 takes the
 survivor's anchor from the operation before. The absorbed record must be complete before A3
 translates it. The join unit therefore delays a merge while an operation on the absorbed
 fragment is less than three cycles ahead, and issues TOUCH on the survivor in the waiting
-cycles (at most two).
+cycles (at most two). A FOLD whose preceding operation was not on its survivor (a CLOSE, for
+example) waits one cycle in the same way.
 
 The write-back path has one update enable per moment group at A5's result. Saturation uses
 it to hold the moments, so the value that is forwarded and the value that is written always
@@ -253,10 +293,12 @@ sign-off adds a 10% derate to it. Any figure that rests on these arcs is an esti
 
 The line buffer holds the previous line in one half and the current line in the other, and
 the halves swap at each line end. An entry is one run: start x (12 bits), end x (12 bits)
-and fragment ID (8 bits), at the run's index within its line. The matcher does not read an
-entry that the join unit has still to write. Its window takes the join unit's pending writes
-(up to four, matched on half and index) in place of the macro's data, so that a run at the
-end of one line is seen at the start of the next even with no gap and with lines of one word.
+and fragment ID (8 bits), at the run's index within its line. The join unit writes an entry
+in the cycle after it decides the run's event, and the matcher can read it at once. The line
+buffer therefore compares each read address with the write latched at the read's edge and with
+the write presented while the read data arrives, and returns the newer matching write in place
+of the macro's data. A run at the end of one line is then seen at the start of the next, even
+with no gap and with lines of one word.
 
 Clocks and resets
 -----------------
@@ -311,13 +353,16 @@ Crossings
    * - request and acknowledge toggles
      - both
      - ``synchronizer``
-   * - pixel reset state (raw ``rst_px_n``)
+   * - pixel reset state (synchronized ``rst_px_n``, asserted at once)
      - to ``pclk``
      - ``synchronizer``
 
 After either reset is released, one full transfer in each direction is forced before the
 pixel domain accepts its first line. The outcome then does not depend on how many transfers
-came before (*Contour tracer design review*, R9).
+came before (*Contour tracer design review*, R9). Each side sets a flag at its own reset and
+holds both handshakes cleared until the other side has echoed that flag, so a reset shorter
+than a period of the other clock is still seen. A configuration write that arrives while a
+transfer is in flight is kept and sent by the next transfer.
 
 The data buses of the handshakes carry ``set_max_delay 12.5 -ignore_clock_latency`` with
 ``set_false_path -hold``. The destination loads no earlier than two edges of the destination
@@ -341,8 +386,9 @@ The macros take 8 x 479.78 x 397.5 + 683.1 x 416.54 = 1,525,700 + 284,538 = 1,81
 (1.81 mm²). The cells are estimated at 0.47 mm² (38,000 cells at about 12.4 um² each).
 Utilization counts cells and macros over the core area, so 46% needs
 (1.81 + 0.47) / 0.46 = 4.96 mm², which at 4:1 is 4,453 x 1,113 um. The starting outline is
-4,440 x 1,110 um (46.3%), with 408 rows of 2.72 um. The outline is fixed at RTL freeze from
-the synthesized cell area.
+4,440 x 1,110 um (46.3%), with 408 rows of 2.72 um. The first synthesis gave 0.57 mm² of cells
+at ``RENAME_ENTRIES`` 16, which is 48% in that outline. The outline is fixed at RTL freeze
+from the synthesized cell area.
 
 Data flows west to east. The regions are:
 
@@ -547,10 +593,10 @@ the 5% derates on cells and wires.
    * - Fragment read
      - falling edge to rising edge 6.25 - 0.375 = 5.875, less 0.625, less the access of
        0.53 ns (0.48 ns plus 10%)
-     - 4.72 ns of wire and setup
+     - 4.72 ns of wire and setup (estimate)
    * - Line-buffer read
      - as above, access 0.58 ns (0.53 ns plus 10%)
-     - 4.67 ns of wire and setup
+     - 4.67 ns of wire and setup (estimate)
    * - Join loop
      - 12.5 - 0.375 = 12.125, less 0.625
      - 11.5 ns, register to CAM, survivor choice, table update
@@ -613,8 +659,8 @@ twelve runs, under 40 seconds together.
      - one-word lines and end-of-line to start-of-line continuation, no gap
      -
    * - ``test=overflow``
-     - each resource past its limit, ``RENAME_ENTRIES`` merges and one more, held
-       entries, flags on both parts of a cut shape, recovery
+     - each resource past its limit, 16 merges on a line and one more, held entries, flags on
+       both parts of a cut shape, recovery
      -
    * - ``test=backpressure``
      - ``rec_ready`` low for 2,000 cycles over a dense frame, six dots closing together, free
@@ -640,9 +686,24 @@ twelve runs, under 40 seconds together.
 
 Only ``test=workload`` prints the throughput and only ``test=latency`` prints the close
 latency. Sign-off reads them as ``bench_pixels_per_cycle`` (at least 16) and
-``bench_close_latency_cycles`` (at most 24). Short scripts of the project add a scan shift
-simulation through each chain and a four-state simulation in which no control output is
-unknown after reset.
+``bench_close_latency_cycles`` (at most 24).
 
-None of these runs has been made yet. Each figure in this document is a derivation or an
-estimate, and the measured results will be reported in the README's table of targets.
+All eleven runs pass on the RTL at commit 1ce246f. The two figures measured there are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Run
+     - Figure at commit 1ce246f
+     - Limit
+   * - ``test=workload``
+     - 16.000 pixels per cycle (898 records, 65 lines)
+     - at least 16
+   * - ``test=latency``
+     - 21 cycles
+     - at most 24
+
+The scan shift simulation through each chain and the four-state simulation in which no control
+output is unknown after reset are not written yet. The other figures in this document are
+derivations or estimates.

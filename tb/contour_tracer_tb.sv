@@ -330,6 +330,9 @@ module contour_tracer_tb;
 
   // Record stream
   int beat = 0;
+
+  // Print every accepted beat with its cycle, for the cycle-trace comparison
+  bit trace_beats = $test$plusargs("trace");
   logic [255:0] assembled = '0;
   logic stalled = 1'b0;
   logic [63:0] stalled_data = '0;
@@ -378,6 +381,8 @@ module contour_tracer_tb;
         stalled_data <= rec_data;
         stalled_last <= rec_last;
         if (rec_valid && rec_ready) begin
+          if (trace_beats)
+            $display("BEAT %0d %016h", cycle, rec_data);
           if (rec_last !== (beat == 3))
             fail($sformatf("rec_last is %0b on beat %0d", rec_last, beat));
           assembled[64 * beat +: 64] = rec_data;
