@@ -44,6 +44,9 @@ module accumulator (
   localparam int FLAG_MERGED = 253;
   localparam int FLAG_OVERSIZE = 254;
 
+  // Record slices, one per macro
+  localparam int SLICES = 8;
+
   // Stage operations and the record being written
   logic         valid_1;
   logic         valid_2;
@@ -56,7 +59,6 @@ module accumulator (
   logic [2:0]   kind_3;
   logic [2:0]   kind_4;
   logic [2:0]   kind_5;
-  logic [2:0]   kind_6;
   logic [7:0]   frag_1;
   logic [7:0]   frag_2;
   logic [7:0]   frag_3;
@@ -135,7 +137,11 @@ module accumulator (
   logic [11:0]  prev_xe_1;
   logic [255:0] forward_1;
   logic         forward_valid_1;
+  logic         hit_0;
   logic         hit_1;
+  logic [SLICES-1:0] hit_slice_1;
+
+  assign hit_0 = valid_5 && (frag_5 == read_frag_0);
 
   // Forward A6 already in A0 because a read latched on the write's own edge is undefined
   always_ff @(posedge stage_clk or negedge rst_n) begin
@@ -146,7 +152,19 @@ module accumulator (
     end else begin
       valid_1 <= op_valid;
       forward_valid_1 <= valid_6 && (frag_6 == read_frag_0);
-      hit_1 <= valid_5 && (frag_5 == read_frag_0);
+      hit_1 <= hit_0;
+    end
+  end
+
+  // Copy every record select once per slice.
+  // Each copy drives 32 bits beside its own macro, and keep stops synthesis from merging them.
+  for (genvar i = 0; i < SLICES; i++) begin : select_1
+    (* keep *)
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n)
+        hit_slice_1[i] <= 1'b0;
+      else
+        hit_slice_1[i] <= hit_0;
     end
   end
 
@@ -183,9 +201,12 @@ module accumulator (
   logic [12:0]  even_steps_2;
   logic [1:0]   odd_steps_2;
   logic [255:0] forward_2;
-  logic         forward_valid_2;
   logic [255:0] capture_2;
-  logic         hit_2;
+  logic         hit_next_1;
+  logic         forward_next_1;
+  logic [SLICES-1:0] take_write_2;
+  logic [SLICES-1:0] take_forward_2;
+  logic [SLICES-1:0] take_capture_2;
   logic         near_3;
   logic         near_4;
   logic         near_5;
@@ -194,16 +215,12 @@ module accumulator (
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
-      forward_valid_2 <= 1'b0;
-      hit_2 <= 1'b0;
       near_3 <= 1'b0;
       near_4 <= 1'b0;
       near_5 <= 1'b0;
       near_read_5 <= 1'b0;
     end else begin
       valid_2 <= valid_1;
-      forward_valid_2 <= forward_valid_1 || hit_1;
-      hit_2 <= valid_5 && (frag_5 == read_frag_1);
       near_3 <= valid_2 && (frag_2 == frag_1);
       near_4 <= valid_3 && (frag_3 == frag_1);
       near_5 <= valid_4 && (frag_4 == frag_1);
@@ -221,7 +238,32 @@ module accumulator (
     xe_2 <= xe_1;
     even_steps_2 <= even_steps_1;
     odd_steps_2 <= odd_steps_1;
-    forward_2 <= hit_1 ? record_6 : forward_1;
+  end
+
+  // Take the record just written into the forward register
+  for (genvar i = 0; i < SLICES; i++) begin : forward_slice_2
+    always_ff @(posedge stage_clk) begin
+      forward_2[32*i +: 32] <= hit_slice_1[i] ? record_6[32*i +: 32] : forward_1[32*i +: 32];
+    end
+  end
+
+  // Decide the A2 source one cycle ahead, one hot
+  assign hit_next_1 = valid_5 && (frag_5 == read_frag_1);
+  assign forward_next_1 = forward_valid_1 || hit_1;
+
+  for (genvar i = 0; i < SLICES; i++) begin : select_2
+    (* keep *)
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_write_2[i] <= 1'b0;
+        take_forward_2[i] <= 1'b0;
+        take_capture_2[i] <= 1'b1;
+      end else begin
+        take_write_2[i] <= hit_next_1;
+        take_forward_2[i] <= !hit_next_1 && forward_next_1;
+        take_capture_2[i] <= !hit_next_1 && !forward_next_1;
+      end
+    end
   end
 
   // Capture the read data at each macro's read edge
@@ -232,13 +274,10 @@ module accumulator (
   // A2: choose between the capture and the forwarded record
   logic [255:0] record_a2;
 
-  always_comb begin
-    if (hit_2)
-      record_a2 = record_6;
-    else if (forward_valid_2)
-      record_a2 = forward_2;
-    else
-      record_a2 = capture_2;
+  for (genvar i = 0; i < SLICES; i++) begin : source_2
+    assign record_a2[32*i +: 32] = ({32{take_write_2[i]}} & record_6[32*i +: 32])
+                                 | ({32{take_forward_2[i]}} & forward_2[32*i +: 32])
+                                 | ({32{take_capture_2[i]}} & capture_2[32*i +: 32]);
   end
 
   // Resolve the anchors
@@ -271,9 +310,23 @@ module accumulator (
       part_anchor_2 = record_a2[ANCHOR_X +: 24];
   end
 
-  // Keep 8 bits of each offset, enough whenever the moment window holds
-  logic signed [7:0] shift_x_3;
-  logic signed [7:0] shift_y_3;
+  // Keep 8 bits of each offset, enough whenever the moment window holds.
+  // Each of the three products of an offset gets its own copy.
+  logic [7:0]       shift_x_2;
+  logic [7:0]       shift_y_2;
+  logic [2:0][7:0]  shift_x_3;
+  logic [2:0][7:0]  shift_y_3;
+
+  assign shift_x_2 = 8'(part_anchor_2[11:0] - anchor_2[11:0]);
+  assign shift_y_2 = 8'(part_anchor_2[23:12] - anchor_2[23:12]);
+
+  for (genvar i = 0; i < 3; i++) begin : shift_copy_3
+    (* keep *)
+    always_ff @(posedge stage_clk) begin
+      shift_x_3[i] <= shift_x_2;
+      shift_y_3[i] <= shift_y_2;
+    end
+  end
 
   logic [7:0]   read_frag_3;
   logic         overflow_3;
@@ -283,15 +336,40 @@ module accumulator (
   logic [12:0]  even_steps_3;
   logic [1:0]   odd_steps_3;
   logic [255:0] record_3;
-  logic         hit_3;
+  logic         hit_next_2;
+  logic         fold_2;
+  logic         run_3;
+  logic         start_3;
+  logic         add_3;
+  logic         box_run_3;
+  logic [SLICES-1:0] take_write_3;
+  logic [SLICES-1:0] fold_write_3;
+  logic [SLICES-1:0] fold_read_3;
+
+  assign hit_next_2 = valid_5 && (frag_5 == read_frag_2);
+  assign fold_2 = (kind_2 == FOLD);
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
-      hit_3 <= 1'b0;
     end else begin
       valid_3 <= valid_2;
-      hit_3 <= valid_5 && (frag_5 == read_frag_2);
+    end
+  end
+
+  // Decide the A3 sources one cycle ahead, the fold's part apart from the base
+  for (genvar i = 0; i < SLICES; i++) begin : select_3
+    (* keep *)
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_write_3[i] <= 1'b0;
+        fold_write_3[i] <= 1'b0;
+        fold_read_3[i] <= 1'b0;
+      end else begin
+        take_write_3[i] <= hit_next_2;
+        fold_write_3[i] <= hit_next_2 && fold_2;
+        fold_read_3[i] <= !hit_next_2 && fold_2;
+      end
     end
   end
 
@@ -307,18 +385,22 @@ module accumulator (
     odd_steps_3 <= odd_steps_2;
     record_3 <= record_a2;
     anchor_3 <= anchor_2;
-    shift_x_3 <= 8'(part_anchor_2[11:0] - anchor_2[11:0]);
-    shift_y_3 <= 8'(part_anchor_2[23:12] - anchor_2[23:12]);
+    run_3 <= (kind_2 == START) || (kind_2 == ADD);
+    start_3 <= (kind_2 == START);
+    add_3 <= (kind_2 == ADD);
+    box_run_3 <= !fold_2;
   end
 
   // A3: the part to add, first translation products
   logic [255:0] record_a3;
-  logic         fold_3;
-  logic         run_3;
+  logic [255:0] fold_part_3;
 
-  assign record_a3 = hit_3 ? record_6 : record_3;
-  assign fold_3 = (kind_3 == FOLD);
-  assign run_3 = (kind_3 == START) || (kind_3 == ADD);
+  // Take the absorbed record for a fold, zero otherwise
+  for (genvar i = 0; i < SLICES; i++) begin : source_3
+    assign record_a3[32*i +: 32] = take_write_3[i] ? record_6[32*i +: 32] : record_3[32*i +: 32];
+    assign fold_part_3[32*i +: 32] = ({32{fold_write_3[i]}} & record_6[32*i +: 32])
+                                   | ({32{fold_read_3[i]}} & record_3[32*i +: 32]);
+  end
 
   // Select the part: the absorbed record for a fold, the run otherwise
   logic [16:0]        part_length_3;
@@ -335,44 +417,21 @@ module accumulator (
   logic [9:0]         part_odd_3;
   logic [8:0]         part_open_ends_3;
 
-  always_comb begin
-    part_length_3 = '0;
-    part_sum_x_3 = '0;
-    part_sum_y_3 = '0;
-    part_sum_xx_3 = '0;
-    part_sum_yy_3 = '0;
-    part_sum_xy_3 = '0;
-    part_x_min_3 = xs_3;
-    part_x_max_3 = xe_3;
-    part_y_min_3 = y_3;
-    part_y_max_3 = y_3;
-    part_even_3 = '0;
-    part_odd_3 = '0;
-    part_open_ends_3 = record_a3[OPEN_ENDS +: 9];
-    if (fold_3) begin
-      part_length_3 = record_a3[AREA +: 17];
-      part_sum_x_3 = record_a3[SUM_DX +: 23];
-      part_sum_y_3 = record_a3[SUM_DY +: 23];
-      part_sum_xx_3 = record_a3[SUM_DX2 +: 29];
-      part_sum_yy_3 = record_a3[SUM_DY2 +: 29];
-      part_sum_xy_3 = record_a3[SUM_DXDY +: 29];
-      part_x_min_3 = record_a3[X_MIN +: 12];
-      part_x_max_3 = record_a3[X_MAX +: 12];
-      part_y_min_3 = record_a3[Y_MIN +: 12];
-      part_y_max_3 = record_a3[Y_MAX +: 12];
-      part_even_3 = 13'(record_a3[STEPS_EVEN +: 10]);
-      part_odd_3 = record_a3[STEPS_ODD +: 10];
-    end else if (run_3) begin
-      part_length_3 = 17'(run_length_3);
-      part_sum_x_3 = 23'(run_sum_3);
-    end
-    if (kind_3 == START)
-      part_even_3 = run_length_3;
-    else if (kind_3 == ADD) begin
-      part_even_3 = even_steps_3;
-      part_odd_3 = 10'(odd_steps_3);
-    end
-  end
+  // Each field is an OR of sources that are zero unless selected.
+  // The open ends of the part are used by a fold only.
+  assign part_length_3 = fold_part_3[AREA +: 17] | ({17{run_3}} & 17'(run_length_3));
+  assign part_sum_x_3 = fold_part_3[SUM_DX +: 23] | ({23{run_3}} & 23'(run_sum_3));
+  assign part_sum_y_3 = fold_part_3[SUM_DY +: 23];
+  assign part_sum_xx_3 = fold_part_3[SUM_DX2 +: 29];
+  assign part_sum_yy_3 = fold_part_3[SUM_DY2 +: 29];
+  assign part_sum_xy_3 = fold_part_3[SUM_DXDY +: 29];
+  assign part_x_min_3 = fold_part_3[X_MIN +: 12] | ({12{box_run_3}} & xs_3);
+  assign part_x_max_3 = fold_part_3[X_MAX +: 12] | ({12{box_run_3}} & xe_3);
+  assign part_y_min_3 = fold_part_3[Y_MIN +: 12] | ({12{box_run_3}} & y_3);
+  assign part_y_max_3 = fold_part_3[Y_MAX +: 12] | ({12{box_run_3}} & y_3);
+  assign part_even_3 = 13'(fold_part_3[STEPS_EVEN +: 10]) | ({13{start_3}} & run_length_3) | ({13{add_3}} & even_steps_3);
+  assign part_odd_3 = fold_part_3[STEPS_ODD +: 10] | ({10{add_3}} & 10'(odd_steps_3));
+  assign part_open_ends_3 = fold_part_3[OPEN_ENDS +: 9];
 
   // Check the part's box against the moment window around the anchor
   logic signed [12:0] low_x;
@@ -395,17 +454,20 @@ module accumulator (
   logic signed [30:0] sum_y_dx_3;
   logic signed [30:0] sum_y_dy_3;
 
-  assign length_dx_3 = $signed({1'b0, part_length_3}) * shift_x_3;
-  assign length_dy_3 = $signed({1'b0, part_length_3}) * shift_y_3;
-  assign sum_x_dx_3 = part_sum_x_3 * shift_x_3;
-  assign sum_x_dy_3 = part_sum_x_3 * shift_y_3;
-  assign sum_y_dx_3 = part_sum_y_3 * shift_x_3;
-  assign sum_y_dy_3 = part_sum_y_3 * shift_y_3;
+  assign length_dx_3 = $signed({1'b0, part_length_3}) * $signed(shift_x_3[0]);
+  assign length_dy_3 = $signed({1'b0, part_length_3}) * $signed(shift_y_3[0]);
+  assign sum_x_dx_3 = part_sum_x_3 * $signed(shift_x_3[1]);
+  assign sum_x_dy_3 = part_sum_x_3 * $signed(shift_y_3[1]);
+  assign sum_y_dx_3 = part_sum_y_3 * $signed(shift_x_3[2]);
+  assign sum_y_dy_3 = part_sum_y_3 * $signed(shift_y_3[2]);
 
   logic               overflow_4;
   logic [255:0]       record_4;
-  logic               hit_4;
   logic               run_4;
+  logic               hit_next_3;
+  logic               start_next_3;
+  logic [SLICES-1:0]  take_write_4;
+  logic [SLICES-1:0]  take_read_4;
   logic [16:0]        part_length_4;
   logic signed [22:0] part_sum_x_4;
   logic signed [22:0] part_sum_y_4;
@@ -418,8 +480,8 @@ module accumulator (
   logic [8:0]         part_open_ends_4;
   logic [1:0]         part_flags_4;
   logic               part_saturated_4;
-  logic signed [7:0]  shift_x_4;
-  logic signed [7:0]  shift_y_4;
+  logic [7:0]         shift_x_4;
+  logic [1:0][7:0]    shift_y_4;
   logic signed [25:0] length_dx_4;
   logic signed [25:0] length_dy_4;
   logic signed [30:0] sum_x_dx_4;
@@ -430,10 +492,32 @@ module accumulator (
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
-      hit_4 <= 1'b0;
     end else begin
       valid_4 <= valid_3;
-      hit_4 <= valid_5 && (frag_5 == read_frag_3);
+    end
+  end
+
+  // Decide the A4 source one cycle ahead, a start clears the base
+  assign hit_next_3 = valid_5 && (frag_5 == read_frag_3);
+  assign start_next_3 = (kind_3 == START);
+
+  for (genvar i = 0; i < SLICES; i++) begin : select_4
+    (* keep *)
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_write_4[i] <= 1'b0;
+        take_read_4[i] <= 1'b0;
+      end else begin
+        take_write_4[i] <= hit_next_3 && !start_next_3;
+        take_read_4[i] <= !hit_next_3 && !start_next_3;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : shift_copy_4
+    (* keep *)
+    always_ff @(posedge stage_clk) begin
+      shift_y_4[i] <= shift_y_3[0];
     end
   end
 
@@ -454,10 +538,9 @@ module accumulator (
     part_even_4 <= part_even_3;
     part_odd_4 <= part_odd_3;
     part_open_ends_4 <= part_open_ends_3;
-    part_flags_4 <= fold_3 ? {record_a3[FLAG_OVERSIZE], record_a3[FLAG_OVERFLOW]} : 2'b00;
-    part_saturated_4 <= !window_ok_3 || (fold_3 && record_a3[FLAG_SATURATED]);
-    shift_x_4 <= shift_x_3;
-    shift_y_4 <= shift_y_3;
+    part_flags_4 <= {fold_part_3[FLAG_OVERSIZE], fold_part_3[FLAG_OVERFLOW]};
+    part_saturated_4 <= !window_ok_3 || fold_part_3[FLAG_SATURATED];
+    shift_x_4 <= shift_x_3[0];
     length_dx_4 <= length_dx_3;
     length_dy_4 <= length_dy_3;
     sum_x_dx_4 <= sum_x_dx_3;
@@ -471,9 +554,9 @@ module accumulator (
   logic signed [33:0] length_dy_dy;
   logic signed [33:0] length_dx_dy;
 
-  assign length_dx_dx = length_dx_4 * shift_x_4;
-  assign length_dy_dy = length_dy_4 * shift_y_4;
-  assign length_dx_dy = length_dx_4 * shift_y_4;
+  assign length_dx_dx = length_dx_4 * $signed(shift_x_4);
+  assign length_dy_dy = length_dy_4 * $signed(shift_y_4[0]);
+  assign length_dx_dy = length_dx_4 * $signed(shift_y_4[1]);
 
   logic signed [26:0] moved_x_4;
   logic signed [26:0] moved_y_4;
@@ -499,7 +582,12 @@ module accumulator (
 
   logic               overflow_5;
   logic [255:0]       record_5;
-  logic               from_write_5;
+  logic               from_write_4;
+  logic [SLICES-1:0]  from_write_5;
+  logic               start_5;
+  logic               add_5;
+  logic               fold_5;
+  logic               grows_5;
   logic [16:0]        part_length_5;
   logic [47:0]        part_box_5;
   logic [12:0]        part_even_5;
@@ -516,26 +604,41 @@ module accumulator (
 
   // Take the base record from A6 when A6 writes the same fragment.
   // A fold always does, because the operation ahead of it is on the survivor.
+  assign from_write_4 = valid_5 && (frag_5 == frag_4) && (kind_4 != START);
+
   always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       valid_5 <= 1'b0;
-      from_write_5 <= 1'b0;
-    end else begin
+    else
       valid_5 <= valid_4;
-      from_write_5 <= valid_5 && (frag_5 == frag_4) && (kind_4 != START);
+  end
+
+  for (genvar i = 0; i < SLICES; i++) begin : select_5
+    (* keep *)
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n)
+        from_write_5[i] <= 1'b0;
+      else
+        from_write_5[i] <= from_write_4;
+    end
+  end
+
+  // Clear the base of a start
+  for (genvar i = 0; i < SLICES; i++) begin : base_slice_5
+    always_ff @(posedge stage_clk) begin
+      record_5[32*i +: 32] <= ({32{take_write_4[i]}} & record_6[32*i +: 32])
+                            | ({32{take_read_4[i]}} & record_4[32*i +: 32]);
     end
   end
 
   always_ff @(posedge stage_clk) begin
     kind_5 <= kind_4;
+    start_5 <= (kind_4 == START);
+    add_5 <= (kind_4 == ADD);
+    fold_5 <= (kind_4 == FOLD);
+    grows_5 <= (kind_4 == START) || (kind_4 == ADD) || (kind_4 == FOLD);
     frag_5 <= frag_4;
     overflow_5 <= overflow_4;
-    if (kind_4 == START)
-      record_5 <= '0;
-    else if (hit_4)
-      record_5 <= record_6;
-    else
-      record_5 <= record_4;
     anchor_5 <= anchor_4;
     part_length_5 <= part_length_4;
     part_box_5 <= part_box_4;
@@ -555,16 +658,10 @@ module accumulator (
   // A5: accumulate
   logic [255:0] base;
   logic [255:0] result;
-  logic         start_5;
-  logic         add_5;
-  logic         fold_5;
-  logic         grows_5;
 
-  assign base = from_write_5 ? record_6 : record_5;
-  assign start_5 = (kind_5 == START);
-  assign add_5 = (kind_5 == ADD);
-  assign fold_5 = (kind_5 == FOLD);
-  assign grows_5 = start_5 || add_5 || fold_5;
+  for (genvar i = 0; i < SLICES; i++) begin : base_5
+    assign base[32*i +: 32] = from_write_5[i] ? record_6[32*i +: 32] : record_5[32*i +: 32];
+  end
 
   // Box
   logic [11:0] part_x_min;
@@ -668,6 +765,8 @@ module accumulator (
   end
 
   // A5 to A6
+  logic close_6;
+
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n)
       valid_6 <= 1'b0;
@@ -676,13 +775,13 @@ module accumulator (
   end
 
   always_ff @(posedge stage_clk) begin
-    kind_6 <= kind_5;
+    close_6 <= (kind_5 == CLOSE);
     frag_6 <= frag_5;
     record_6 <= result;
   end
 
-  // A6: write back, and push a closed record
-  assign rec_push = valid_6 && (kind_6 == CLOSE);
+  // A6: write back, and push the written record itself when it closes
+  assign rec_push = valid_6 && close_6;
   assign rec_push_data = record_6;
 
 endmodule

@@ -9,6 +9,16 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Give every constant its own tie cell
+# One conb_1 drove the write masks of all nine macros across the strip and
+# missed the slew limit by 7 ns.
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/LO] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/HI] 0]
+
+# Buffer the ports
+# Every port that switches gets its own buffer at the pin.
+buffer_ports -inputs -outputs
+
 # Pad tie cells
 # A conb_1 beside some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
