@@ -18,14 +18,18 @@ SIGNOFF_CONFIG = signoff/contour_tracer.toml
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
 PLACED = $(FLOW_DIR)/3_3_detail_place.odb
+GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 
-.PHONY: ci bench synth floorplan place check-place early check-floorplan check-floorplan-cases views
+.PHONY: ci bench mutants synth floorplan place place-timing check-place early check-floorplan check-floorplan-cases views
 
 # Continuous integration
-# Every step runs even after one fails, and the last line counts them.
+# The mutant runs go in the background beside the flow, which they do not
+# need. Every step runs even after one fails, and the last line counts them.
 CI_STEPS = bench check-place early check-floorplan check-floorplan-cases
 
 ci:
+	mkdir -p build/ci
+	$(MAKE) --no-print-directory mutants MUTANT_CORES=6 > build/ci/mutants.log 2>&1 & mutants=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "Step $$step"; \
@@ -35,12 +39,24 @@ ci:
 	    failed=$$((failed + 1)); echo "Step $$step failed"; \
 	  fi; \
 	done; \
+	echo "Step mutants"; \
+	if wait $$mutants; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); echo "Step mutants failed"; \
+	fi; \
+	tail -4 build/ci/mutants.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Testbench and design description
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Mutants against the bench
+MUTANT_CORES ?= 4
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_CORES) --out build/signoff/mutants
 
 # Run-time SRAM views
 # Each input pin of the LEF copy gets an antenna gate area, because the kit's
@@ -77,13 +93,17 @@ $(eval $(call stage,2_3_taps,$(FLOW_DIR)/2_2_macros.odb,taps))
 $(eval $(call stage,2_4_pins,$(FLOW_DIR)/2_3_taps.odb,pins))
 $(eval $(call stage,2_5_pdn,$(FLOW_DIR)/2_4_pins.odb,pdn))
 $(eval $(call stage,2_6_scan,$(FLOW_DIR)/2_5_pdn.odb,scan))
-$(eval $(call stage,3_1_global_place,$(FLOW_DIR)/2_6_scan.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_place))
+$(eval $(call stage,3_1_global_place,$(FLOW_DIR)/2_6_scan.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl $(FLOW_SCRIPTS)/checks.tcl,global_place))
 $(eval $(call stage,3_2_fanout,$(FLOW_DIR)/3_1_global_place.odb,fanout))
 $(eval $(call stage,3_3_detail_place,$(FLOW_DIR)/3_2_fanout.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,detail_place))
+$(eval $(call stage,3_4_repair_timing,$(FLOW_DIR)/3_3_detail_place.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,repair_timing))
 
 floorplan: $(FLOW_DIR)/2_6_scan.odb
 
 place: $(PLACED)
+
+# Setup repair at placement, for judging the RTL and floorplan before the tree
+place-timing: $(FLOW_DIR)/3_4_repair_timing.odb
 
 # Constraints that match nothing
 # The placement stages read the SDC, and OpenSTA only warns about a name that

@@ -28,4 +28,9 @@ set options {}
 if {$::env(GPL_TIMING_DRIVEN)} { lappend options -timing_driven }
 global_placement -density $::env(PLACE_DENSITY) {*}$options
 
-write_db $::env(FLOW_DIR)/3_1_global_place.odb
+# Connect the supplies of the port buffers and tie cells
+global_connect
+
+# Check and save
+source $::env(FLOW_SCRIPTS)/checks.tcl
+check_stage 3_1_global_place 0

@@ -1,0 +1,70 @@
+Runs
+====
+
+One row a run. Timing is at ss 100C 1.60V with estimated wires and ideal
+clocks until a clock tree exists. WNS and TNS are setup, in ns; hold is the
+worst hold slack with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit (RTL)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - B1
+     - 719f8c1, 1ce246f
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - b1_first_bench.rst
+   * - P1
+     - 719f8c1
+     - detailed placement
+     - -10.66
+     - -13,359.8
+     - 0.00
+     - not run
+     - not run
+     - 2,553,267
+     - p1_first_placement.rst
+   * - P1
+     - 719f8c1
+     - setup repair at placement
+     - -1.84
+     - -3,906.6
+     - 0.00
+     - not run
+     - not run
+     - 2,558,945
+     - p1_first_placement.rst
+   * - M1
+     - 1ce246f
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - m1_mutants.rst
+   * - T1
+     - 0d35aa2
+     - trace comparison
+     -
+     -
+     -
+     -
+     -
+     -
+     - t1_trace_compare.rst

@@ -1,0 +1,78 @@
+# Contour tracer
+
+`contour_tracer` is the defect contour tracer and shape extractor of one sensor channel of
+the reticle-inspection image processor. It takes 16 pixels of test and reference image a
+clock, marks defect pixels against four thresholds, joins them into 8-connected shapes line
+by line, and sends each closed shape south as a 256-bit record (bounding box, area, first-
+and second-order moments, perimeter steps, flags) on a 64-bit valid/ready stream. It is one
+flat sky130hd block, a 4:1 strip between the comparator (north) and the report engine
+(south), with nine SRAMs, clocked at 80 MHz, and configured over APB3 on its own clock.
+
+![Placed layout, run P1](runs/p1_placed.png)
+
+The picture is the placed database of run P1, coloured by unit: comparator (blue), run
+queue (green), matcher (light green), join unit (orange), accumulator between the two rows
+of fragment macros (red), record output (purple), registers (brown).
+
+## Status
+
+The design is **not signed off**. The RTL is complete and passes its bench, mutants and the
+floorplan checks; the layout reaches placement and misses setup timing there. The clock
+tree, routing, GDS and the whole sign-off run have not been done yet.
+
+| Target (requirements) | Measured | Run, commit | State |
+|---|---|---|---|
+| Sustained 16 pixels a clock | 16.000 pixels a cycle, `test=workload` | B1, 1ce246f | met |
+| Close latency at most 24 cycles | 21 cycles, `test=latency` | B1, 1ce246f | met |
+| clk_px 80 MHz at ss 1.60 V 100 C | placed, after setup repair: WNS -1.84 ns, TNS -3,906.6 ns | P1, 719f8c1 | open |
+| pclk 50 MHz, asynchronous | placed: pclk paths met, +3.76 ns | P1, 719f8c1 | open until routed |
+| Scan shift 25 MHz, 8 chains | scan flops swapped in; chains not stitched | P1 | open |
+| Hold at ff | not analysed with a clock tree | | open |
+| Uncertainty 375 ps setup, 50 ps hold | in both SDCs | | set |
+| Port budgets (4.4 / 5.0 / 11 ns) | in both SDCs, counted from the mean clock arrival | | set |
+| Outline 4:1 at 46% starting utilization | 4,440 x 1,110 um; 52% after placement | P1 | open (RTL freeze) |
+| Insertion delay at most 4.0 ns | no clock tree yet | | open |
+| Signals met1 to met4, grid met4 and met5 | set in the flow and held by the floorplan check | P1 | set |
+| Static IR drop 2% per rail at 3 mW per SRAM | not run | | open |
+| Clock gates on the fragment table and lanes | 9 and 4 gates in the RTL | | met |
+| About 38,000 cells | 72,526 synthesized cells with `RENAME_ENTRIES` 16 | P1, 719f8c1 | over by 1.9 times |
+| Mutants | 26 of 30 caught (86.7%), control 14 of 20 (70%) | M1, 0d35aa2 | met, with survivors |
+
+The run records are in [runs/](runs/), each with its reports and pictures.
+
+## Using the repository
+
+You need the tools of the machine image on `PATH`: Yosys (with `read_slang`), OpenROAD,
+OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout and the sky130A kit in
+`$PDK_ROOT`. The project also needs `signoff`, the sign-off command of this machine, which
+judges every check; only its SIGNOFF PASS counts as signed off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: bench and mutants through `signoff`, the flow through placement, `signoff run --early`, the floorplan check and its damaged cases |
+| `make bench` | `signoff run signoff/contour_tracer.toml --only lock,design,bench` |
+| `make mutants` | the mutant runs of `signoff` |
+| `make synth` | synthesis with OpenROAD-flow-scripts |
+| `make floorplan` | floorplan, macros, taps, pins, power grid, scan flops |
+| `make place` | global placement, high-fanout trees, repair and detailed placement |
+| `make place-timing` | setup repair at placement, to judge RTL and floorplan |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `scripts/trace_compare.sh OLD [NEW]` | compares the workload's record stream of two RTL revisions cycle for cycle |
+| `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
+
+`build/` is meant to be a link to a folder outside the checkout (for example under
+`/var/cache`); every result rebuilds from the committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the self-checking bench and the SRAM simulation models |
+| `model/` | the reference model and the case generator |
+| `tests/cases/` | bench cases and damaged floorplans, all written by this project |
+| `flow/` | flow settings, constraints by mode, Tcl stages |
+| `scripts/` | floorplan check, layout picture, cycle-trace comparison |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table and records |
