@@ -44,8 +44,26 @@ module accumulator (
   localparam int FLAG_MERGED = 253;
   localparam int FLAG_OVERSIZE = 254;
 
+  // Add with a parallel prefix carry tree
+  // The moment sums close the read-modify-write loop, and the default adder mapping is deeper.
+  function automatic logic [28:0] prefix_sum(input logic [28:0] left, input logic [28:0] right);
+    logic [28:0] carry_generate;
+    logic [28:0] carry_propagate;
+    carry_generate = left & right;
+    carry_propagate = left ^ right;
+    for (int span = 1; span < 29; span = span * 2) begin
+      for (int k = 28; k >= span; k--) begin
+        carry_generate[k] = carry_generate[k] | (carry_propagate[k] & carry_generate[k - span]);
+        carry_propagate[k] = carry_propagate[k] & carry_propagate[k - span];
+      end
+    end
+    prefix_sum = left ^ right ^ {carry_generate[27:0], 1'b0};
+  endfunction
+
   // Record slices, one per macro
   localparam int SLICES = 8;
+  localparam int FIRST_MOMENT_SLICE = SUM_DX / 32;
+  localparam int LAST_MOMENT_SLICE = (STEPS_EVEN - 1) / 32;
 
   // Stage operations and the record being written
   logic         valid_1;
@@ -482,7 +500,7 @@ module accumulator (
   logic               part_saturated_4;
   logic [7:0]         shift_x_4;
   logic [1:0][7:0]    shift_y_4;
-  logic signed [25:0] length_dx_4;
+  logic [1:0][25:0]   length_dx_4;
   logic signed [25:0] length_dy_4;
   logic signed [30:0] sum_x_dx_4;
   logic signed [30:0] sum_x_dy_4;
@@ -521,6 +539,14 @@ module accumulator (
     end
   end
 
+  // Copy the length offset once per second product
+  for (genvar i = 0; i < 2; i++) begin : length_copy_4
+    (* keep *)
+    always_ff @(posedge stage_clk) begin
+      length_dx_4[i] <= length_dx_3;
+    end
+  end
+
   always_ff @(posedge stage_clk) begin
     kind_4 <= kind_3;
     run_4 <= run_3;
@@ -541,7 +567,6 @@ module accumulator (
     part_flags_4 <= {fold_part_3[FLAG_OVERSIZE], fold_part_3[FLAG_OVERFLOW]};
     part_saturated_4 <= !window_ok_3 || fold_part_3[FLAG_SATURATED];
     shift_x_4 <= shift_x_3[0];
-    length_dx_4 <= length_dx_3;
     length_dy_4 <= length_dy_3;
     sum_x_dx_4 <= sum_x_dx_3;
     sum_x_dy_4 <= sum_x_dy_3;
@@ -554,35 +579,29 @@ module accumulator (
   logic signed [33:0] length_dy_dy;
   logic signed [33:0] length_dx_dy;
 
-  assign length_dx_dx = length_dx_4 * $signed(shift_x_4);
+  assign length_dx_dx = $signed(length_dx_4[0]) * $signed(shift_x_4);
   assign length_dy_dy = length_dy_4 * $signed(shift_y_4[0]);
-  assign length_dx_dy = length_dx_4 * $signed(shift_y_4[1]);
+  assign length_dx_dy = $signed(length_dx_4[1]) * $signed(shift_y_4[1]);
 
-  logic signed [26:0] moved_x_4;
-  logic signed [26:0] moved_y_4;
-  logic signed [34:0] moved_xx_4;
-  logic signed [34:0] moved_yy_4;
-  logic signed [34:0] moved_xy_4;
+  logic [22:0]        moved_x_4;
+  logic [22:0]        moved_y_4;
+  logic [28:0]        moved_xx_4;
+  logic [28:0]        moved_yy_4;
+  logic [28:0]        moved_xy_4;
   logic [28:0]        part_square_4;
-  logic               moved_far_4;
 
-  assign moved_x_4 = part_sum_x_4 + length_dx_4;
-  assign moved_y_4 = part_sum_y_4 + length_dy_4;
+  // Keep only the field widths, because a sum that needs more bits always comes with a saturated flag
+  assign moved_x_4 = 23'(part_sum_x_4 + $signed(length_dx_4[0]));
+  assign moved_y_4 = 23'(part_sum_y_4 + length_dy_4);
   assign part_square_4 = run_4 ? 29'(run_square_sum_4) : part_sum_xx_4;
-  assign moved_xx_4 = $signed({1'b0, part_square_4}) + (sum_x_dx_4 <<< 1) + length_dx_dx;
-  assign moved_yy_4 = $signed({1'b0, part_sum_yy_4}) + (sum_y_dy_4 <<< 1) + length_dy_dy;
-  assign moved_xy_4 = part_sum_xy_4 + sum_x_dy_4 + sum_y_dx_4 + length_dx_dy;
-
-  // Flag parts too large for any base, so that A5 adds only a few bits more than the fields
-  assign moved_far_4 = (moved_x_4[26:23] != {4{moved_x_4[23]}})
-                    || (moved_y_4[26:23] != {4{moved_y_4[23]}})
-                    || (moved_xx_4[34:29] != {6{moved_xx_4[29]}})
-                    || (moved_yy_4[34:29] != {6{moved_yy_4[29]}})
-                    || (moved_xy_4[34:29] != {6{moved_xy_4[29]}});
+  assign moved_xx_4 = 29'(part_square_4 + 29'(sum_x_dx_4 <<< 1) + 29'(length_dx_dx));
+  assign moved_yy_4 = 29'(part_sum_yy_4 + 29'(sum_y_dy_4 <<< 1) + 29'(length_dy_dy));
+  assign moved_xy_4 = 29'(part_sum_xy_4 + 29'(sum_x_dy_4) + 29'(sum_y_dx_4) + 29'(length_dx_dy));
 
   logic               overflow_5;
   logic [255:0]       record_5;
   logic               from_write_4;
+  logic               grows_4;
   logic [SLICES-1:0]  from_write_5;
   logic               start_5;
   logic               add_5;
@@ -590,17 +609,22 @@ module accumulator (
   logic               grows_5;
   logic [16:0]        part_length_5;
   logic [47:0]        part_box_5;
-  logic [12:0]        part_even_5;
+  logic [9:0]         part_even_5;
+  logic               part_even_large_5;
   logic [9:0]         part_odd_5;
   logic [8:0]         part_open_ends_5;
   logic [1:0]         part_flags_5;
   logic               part_saturated_5;
-  logic signed [23:0] moved_x_5;
-  logic signed [23:0] moved_y_5;
-  logic signed [29:0] moved_xx_5;
-  logic signed [29:0] moved_yy_5;
-  logic signed [29:0] moved_xy_5;
-  logic               moved_far_5;
+  logic [22:0]        moved_x_5;
+  logic [22:0]        moved_y_5;
+  logic [28:0]        moved_xx_5;
+  logic [28:0]        moved_yy_5;
+  logic [28:0]        moved_xy_5;
+  logic [LAST_MOMENT_SLICE:FIRST_MOMENT_SLICE] moment_clean_5;
+  logic [LAST_MOMENT_SLICE:FIRST_MOMENT_SLICE] read_saturated_5;
+  logic [LAST_MOMENT_SLICE:FIRST_MOMENT_SLICE] saturated_6;
+
+  assign grows_4 = (kind_4 == START) || (kind_4 == ADD) || (kind_4 == FOLD);
 
   // Take the base record from A6 when A6 writes the same fragment.
   // A fold always does, because the operation ahead of it is on the survivor.
@@ -636,23 +660,37 @@ module accumulator (
     start_5 <= (kind_4 == START);
     add_5 <= (kind_4 == ADD);
     fold_5 <= (kind_4 == FOLD);
-    grows_5 <= (kind_4 == START) || (kind_4 == ADD) || (kind_4 == FOLD);
+    grows_5 <= grows_4;
     frag_5 <= frag_4;
     overflow_5 <= overflow_4;
     anchor_5 <= anchor_4;
     part_length_5 <= part_length_4;
     part_box_5 <= part_box_4;
-    part_even_5 <= part_even_4;
+    part_even_5 <= part_even_4[9:0];
+    part_even_large_5 <= (part_even_4[12:10] != 3'd0);
     part_odd_5 <= part_odd_4;
     part_open_ends_5 <= part_open_ends_4;
     part_flags_5 <= part_flags_4;
     part_saturated_5 <= part_saturated_4;
-    moved_x_5 <= moved_x_4[23:0];
-    moved_y_5 <= moved_y_4[23:0];
-    moved_xx_5 <= moved_xx_4[29:0];
-    moved_yy_5 <= moved_yy_4[29:0];
-    moved_xy_5 <= moved_xy_4[29:0];
-    moved_far_5 <= moved_far_4;
+    moved_x_5 <= moved_x_4;
+    moved_y_5 <= moved_y_4;
+    moved_xx_5 <= moved_xx_4;
+    moved_yy_5 <= moved_yy_4;
+    moved_xy_5 <= moved_xy_4;
+  end
+
+  // Copy the saturation inputs once per moment slice, like the record selects
+  for (genvar i = FIRST_MOMENT_SLICE; i <= LAST_MOMENT_SLICE; i++) begin : clean_5
+    (* keep *)
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        moment_clean_5[i] <= 1'b0;
+        read_saturated_5[i] <= 1'b0;
+      end else begin
+        moment_clean_5[i] <= grows_4 && !part_saturated_4;
+        read_saturated_5[i] <= (take_write_4[i] && record_6[FLAG_SATURATED]) || (take_read_4[i] && record_4[FLAG_SATURATED]);
+      end
+    end
   end
 
   // A5: accumulate
@@ -678,46 +716,54 @@ module accumulator (
 
   // Saturating counts
   logic [17:0] area_total;
-  logic [13:0] even_total;
+  logic [10:0] even_total;
   logic [10:0] odd_total;
   logic [9:0]  open_ends_total;
   logic [9:0]  open_ends_step;
 
   assign area_total = 18'(base[AREA +: 17]) + 18'(part_length_5);
-  assign even_total = 14'(base[STEPS_EVEN +: 10]) + 14'(part_even_5);
+  assign even_total = 11'(base[STEPS_EVEN +: 10]) + 11'(part_even_5);
   assign odd_total = 11'(base[STEPS_ODD +: 10]) + 11'(part_odd_5);
   assign open_ends_total = 10'(base[OPEN_ENDS +: 9]) + 10'(part_open_ends_5);
   assign open_ends_step = 10'(base[OPEN_ENDS +: 9]) + 10'd1;
 
-  // Moments and their ranges
-  logic signed [24:0] total_x;
-  logic signed [24:0] total_y;
-  logic signed [30:0] total_xx;
-  logic signed [30:0] total_yy;
-  logic signed [30:0] total_xy;
-  logic               out_of_range;
-  logic               saturated;
-  logic               first_order_update;
-  logic               second_order_update;
+  // Moments
+  logic [22:0] total_x;
+  logic [22:0] total_y;
+  logic [28:0] total_xx;
+  logic [28:0] total_yy;
+  logic [28:0] total_xy;
+  logic [132:0] moment_total;
 
-  assign total_x = $signed(base[SUM_DX +: 23]) + moved_x_5;
-  assign total_y = $signed(base[SUM_DY +: 23]) + moved_y_5;
-  assign total_xx = $signed({1'b0, base[SUM_DX2 +: 29]}) + moved_xx_5;
-  assign total_yy = $signed({1'b0, base[SUM_DY2 +: 29]}) + moved_yy_5;
-  assign total_xy = $signed(base[SUM_DXDY +: 29]) + moved_xy_5;
+  assign total_x = 23'(prefix_sum(29'(base[SUM_DX +: 23]), 29'(moved_x_5)));
+  assign total_y = 23'(prefix_sum(29'(base[SUM_DY +: 23]), 29'(moved_y_5)));
+  assign total_xx = prefix_sum(base[SUM_DX2 +: 29], moved_xx_5);
+  assign total_yy = prefix_sum(base[SUM_DY2 +: 29], moved_yy_5);
+  assign total_xy = prefix_sum(base[SUM_DXDY +: 29], moved_xy_5);
+  assign moment_total = {total_xy, total_yy, total_xx, total_y, total_x};
 
-  assign out_of_range = moved_far_5
-                     || (total_x[24:22] != {3{total_x[22]}})
-                     || (total_y[24:22] != {3{total_y[22]}})
-                     || (total_xx[30:29] != 2'd0)
-                     || (total_yy[30:29] != 2'd0)
-                     || (total_xy[30:28] != {3{total_xy[28]}});
-  assign saturated = base[FLAG_SATURATED] || (grows_5 && (part_saturated_5 || out_of_range));
+  // Saturate on the window and on a saturated part only.
+  // A result outside its field needs a pixel outside the window, so no range check follows the sums.
+  // The window holds at most 256 pixels in each row and column. Within it the sums stay
+  // within ±256 x (1 + ... + 128) = ±2,113,536 for Σdx and Σdy, 256 x (1² + ... + 128²
+  // + 1² + ... + 127²) = 357,924,864 for Σdx², and ±134,225,920 for Σdx·dy, inside 23 and
+  // 29 bits. A base without the flag has its box inside the window, and a part without the
+  // flag has its box there too, so the exact sums fit their fields whenever the flag stays clear.
+  logic saturated;
 
-  // Update enables per moment group
+  assign saturated = base[FLAG_SATURATED] || (grows_5 && part_saturated_5);
+
+  // Update enables per moment group and slice
   // They hold saturated moments in A5's result, so the forwarded and the written values agree.
-  assign first_order_update = grows_5 && !saturated;
-  assign second_order_update = grows_5 && !saturated;
+  logic [LAST_MOMENT_SLICE:FIRST_MOMENT_SLICE] base_saturated;
+  logic [LAST_MOMENT_SLICE:FIRST_MOMENT_SLICE] first_order_update;
+  logic [LAST_MOMENT_SLICE:FIRST_MOMENT_SLICE] second_order_update;
+
+  for (genvar i = FIRST_MOMENT_SLICE; i <= LAST_MOMENT_SLICE; i++) begin : update_5
+    assign base_saturated[i] = from_write_5[i] ? saturated_6[i] : read_saturated_5[i];
+    assign first_order_update[i] = moment_clean_5[i] && !base_saturated[i];
+    assign second_order_update[i] = moment_clean_5[i] && !base_saturated[i];
+  end
 
   always_comb begin
     result = base;
@@ -733,7 +779,7 @@ module accumulator (
     end
 
     result[AREA +: 17] = area_total[17] ? 17'h1ffff : area_total[16:0];
-    result[STEPS_EVEN +: 10] = (even_total > 14'd1023) ? 10'd1023 : even_total[9:0];
+    result[STEPS_EVEN +: 10] = (part_even_large_5 || even_total[10]) ? 10'd1023 : even_total[9:0];
     result[STEPS_ODD +: 10] = (odd_total > 11'd1023) ? 10'd1023 : odd_total[9:0];
 
     if (start_5)
@@ -747,14 +793,13 @@ module accumulator (
     else if (fold_5 && (part_y_max == base_y_max))
       result[OPEN_ENDS +: 9] = open_ends_total[9] ? 9'd511 : open_ends_total[8:0];
 
-    if (first_order_update) begin
-      result[SUM_DX +: 23] = total_x[22:0];
-      result[SUM_DY +: 23] = total_y[22:0];
+    for (int b = SUM_DX; b < SUM_DX2; b++) begin
+      if (first_order_update[b / 32])
+        result[b] = moment_total[b - SUM_DX];
     end
-    if (second_order_update) begin
-      result[SUM_DX2 +: 29] = total_xx[28:0];
-      result[SUM_DY2 +: 29] = total_yy[28:0];
-      result[SUM_DXDY +: 29] = total_xy[28:0];
+    for (int b = SUM_DX2; b < STEPS_EVEN; b++) begin
+      if (second_order_update[b / 32])
+        result[b] = moment_total[b - SUM_DX];
     end
 
     result[FLAG_OVERFLOW] = base[FLAG_OVERFLOW] || overflow_5 || part_flags_5[0];
@@ -772,6 +817,16 @@ module accumulator (
       valid_6 <= 1'b0;
     else
       valid_6 <= valid_5;
+  end
+
+  for (genvar i = FIRST_MOMENT_SLICE; i <= LAST_MOMENT_SLICE; i++) begin : saturated_copy_6
+    (* keep *)
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n)
+        saturated_6[i] <= 1'b0;
+      else
+        saturated_6[i] <= saturated;
+    end
   end
 
   always_ff @(posedge stage_clk) begin
