@@ -135,7 +135,6 @@ module overlap_matcher (
   // alone tells whether another previous run touches it. When none does, the run leaves
   // without an item and the next item is decided in the same cycle.
   logic cur_done;
-  logic use_next;
   always_comb begin
     if (count != 3'd0)
       cur_done = cur_valid && cur_had_event && !slot_null[head]
@@ -143,7 +142,6 @@ module overlap_matcher (
     else
       cur_done = cur_valid && cur_had_event
                && (skip_tail || ((read_index >= prev_count) && !read_pending));
-    use_next = emit_ok && next_valid && (!cur_valid || cur_done);
   end
 
   // Compare every window run with the next item
@@ -277,6 +275,7 @@ module overlap_matcher (
                                 next_index[8], 1'b0);
 
   // Select the run to decide on
+  logic        use_next;
   logic        run_line_end;
   logic        run_overflow;
   logic [11:0] run_xs;
@@ -303,46 +302,6 @@ module overlap_matcher (
     end
   end
 
-  // Take the decision
-  logic       emit;
-  logic [2:0] kind;
-  logic       last;
-  logic       pop_cur;
-  logic       pop_a;
-  logic       line_switch;
-  logic       run_drop;
-  logic [2:0] passed;
-  logic [1:0] a_slot;
-  always_comb begin
-    if (use_next)
-      {emit, kind, last, pop_cur, pop_a, line_switch, run_drop, passed, a_slot} = next_decision;
-    else
-      {emit, kind, last, pop_cur, pop_a, line_switch, run_drop, passed, a_slot} = held_decision;
-    if (!emit_ok || (cur_done && !use_next)) begin
-      emit = 1'b0;
-      last = 1'b1;
-      pop_cur = emit_ok || cur_done;
-      pop_a = 1'b0;
-      line_switch = 1'b0;
-      run_drop = 1'b0;
-    end
-  end
-
-  // Load the next item
-  // With the next item decided at once, pop_cur refers to it, and the finished current
-  // run leaves as well.
-  logic load;
-  logic next_free;
-  logic first_load;
-  logic fresh_frame;
-  logic flush;
-  assign load = next_valid && (use_next ? !pop_cur : (!cur_valid || pop_cur));
-  assign next_free = !next_valid || load || use_next;
-  assign q_pop = q_valid && next_free;
-  assign first_load = (load && (line_fresh || line_switch)) || (use_next && line_fresh);
-  assign fresh_frame = first_load && next_frame_first;
-  assign flush = line_switch || fresh_frame;
-
   // Find the first group that can still touch, from the bound of this cycle
   logic [63:0] skippable;
   logic [63:0] stop;
@@ -365,30 +324,127 @@ module overlap_matcher (
     skip_tail = skip_known && ({skip_group, 2'd0} >= prev_count);
   end
 
+  // Work out the cycle for one answer of the join unit
+  // Both answers are prepared from registers, and the late ready only selects between them.
+  // With the next item decided at once, pop_cur refers to it, and the finished current run
+  // leaves as well.
+  typedef struct packed {
+    logic       use_next;
+    logic       emit;
+    logic [2:0] kind;
+    logic       last;
+    logic       pop_cur;
+    logic       line_switch;
+    logic [1:0] a_slot;
+    logic       load;
+    logic       next_free;
+    logic       first_load;
+    logic       fresh_frame;
+    logic       flush;
+    logic       read_issue;
+    logic [8:0] read_index;
+    logic [1:0] head;
+    logic [2:0] count;
+  } control_t;
+
+  logic [8:0] read_next;
+  logic       read_room;
+  logic [8:0] read_after;
+
+  function automatic control_t advance(input logic ok);
+    control_t   c;
+    logic       pop_a;
+    logic       drop;
+    logic [2:0] passed;
+    logic [2:0] popped;
+    logic       insert;
+
+    // Take the decision
+    c.use_next = ok && next_valid && (!cur_valid || cur_done);
+    if (c.use_next)
+      {c.emit, c.kind, c.last, c.pop_cur, pop_a, c.line_switch, drop, passed, c.a_slot}
+        = next_decision;
+    else
+      {c.emit, c.kind, c.last, c.pop_cur, pop_a, c.line_switch, drop, passed, c.a_slot}
+        = held_decision;
+    if (!ok || (cur_done && !c.use_next)) begin
+      c.emit = 1'b0;
+      c.last = 1'b1;
+      c.pop_cur = ok || cur_done;
+      pop_a = 1'b0;
+      c.line_switch = 1'b0;
+    end
+
+    // Load the next item
+    c.load = next_valid && (c.use_next ? !c.pop_cur : (!cur_valid || c.pop_cur));
+    c.next_free = !next_valid || c.load || c.use_next;
+    c.first_load = (c.load && (line_fresh || c.line_switch)) || (c.use_next && line_fresh);
+    c.fresh_frame = c.first_load && next_frame_first;
+    c.flush = c.line_switch || c.fresh_frame;
+
+    // Issue the read
+    if (c.line_switch)
+      c.read_issue = (c.use_next ? next_index : cur_index) != 9'd0;
+    else
+      c.read_issue = read_room;
+    if (c.fresh_frame)
+      c.read_index = '0;
+    else if (c.line_switch)
+      c.read_index = {8'd0, c.read_issue};
+    else
+      c.read_index = c.read_issue ? read_after : read_next;
+
+    // Move the window
+    // A read still in flight from a skipped group is dropped, because its run ends before
+    // the bound as well.
+    popped = passed + {2'd0, pop_a};
+    insert = read_pending && !c.flush && !skip;
+    c.head = c.flush ? 2'd0 : head + popped[1:0];
+    c.count = c.flush ? 3'd0 : count - popped + {2'd0, insert};
+    return c;
+  endfunction
+
+  control_t control;
+  assign control = emit_ok ? advance(1'b1) : advance(1'b0);
+
+  logic       emit;
+  logic [2:0] kind;
+  logic       last;
+  logic       pop_cur;
+  logic       line_switch;
+  logic [1:0] a_slot;
+  logic       load;
+  logic       next_free;
+  logic       first_load;
+  logic       fresh_frame;
+  logic       flush;
+  logic       read_issue;
+  assign use_next = control.use_next;
+  assign emit = control.emit;
+  assign kind = control.kind;
+  assign last = control.last;
+  assign pop_cur = control.pop_cur;
+  assign line_switch = control.line_switch;
+  assign a_slot = control.a_slot;
+  assign load = control.load;
+  assign next_free = control.next_free;
+  assign first_load = control.first_load;
+  assign fresh_frame = control.fresh_frame;
+  assign flush = control.flush;
+  assign read_issue = control.read_issue;
+  assign q_pop = q_valid && next_free;
+
   // Read the next previous run, from the skip target when skipping
   // The first run of the line just finished is read in the cycle of its line end, so that
   // the next line's first run finds it a cycle earlier. Its last write is still bypassed.
-  logic [8:0] read_next;
-  logic       read_issue;
   always_comb begin
     read_next = skip ? {skip_group, 2'd0} : read_index;
-    if (line_switch)
-      read_issue = run_index != 9'd0;
-    else
-      read_issue = (read_next < prev_count)
-               && ({1'b0, count} + {3'd0, read_pending} < 4'd4);
+    read_after = read_next + 9'd1;
+    read_room = (read_next < prev_count) && ({1'b0, count} + {3'd0, read_pending} < 4'd4);
   end
   assign lb_read_enable = read_issue;
   assign lb_read_half = line_switch ? cur_half : !cur_half;
   assign lb_read_index = line_switch ? 8'd0 : read_next[7:0];
-
-  // Update the window
-  // A read still in flight from a skipped group is dropped, because its run ends before
-  // the bound as well.
-  logic [2:0] popped;
-  logic       insert;
-  assign popped = passed + {2'd0, pop_a};
-  assign insert = read_pending && !flush && !skip;
 
   // Write the slot whether or not the window is flushed, which clears the count anyway, to
   // keep the decision out of the slot enables.
@@ -469,23 +525,13 @@ module overlap_matcher (
       prev_count <= '0;
     end else begin
       // Move the window
-      if (flush) begin
-        head <= '0;
-        count <= '0;
-      end else begin
-        head <= head + popped[1:0];
-        count <= count - popped + {2'd0, insert};
-      end
+      head <= control.head;
+      count <= control.count;
       read_pending <= read_issue && !fresh_frame;
       skip_known <= !flush;
       idle_limit <= (flush || q_valid) ? 13'h1fff : q_safe_x - 13'd1;
       skip_group <= stop_search[8] ? stop_search[6:0] : 7'd64;
-      if (fresh_frame)
-        read_index <= '0;
-      else if (line_switch)
-        read_index <= {8'd0, read_issue};
-      else
-        read_index <= read_next + {8'd0, read_issue};
+      read_index <= control.read_index;
 
       // Advance the current run
       if (emit)

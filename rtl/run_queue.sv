@@ -32,13 +32,28 @@ module run_queue (
 
   logic [WIDTH-1:0] entry [64];
   logic [5:0] write_pointer;
-  logic [5:0] read_pointer;
+  logic [5:0] fetch_pointer;
   logic [6:0] count;
+  logic [3:0] room;
+  logic       not_full;
+  logic       not_empty;
   logic       head_run_done;
   logic       drop_pending;
   logic       marker_owed;
   logic       owed_frame_first;
   logic [12:0] safe_x;
+
+  // Room for runs at a given count
+  function automatic logic [3:0] room_for(input logic [6:0] used);
+    logic [6:0] free;
+    free = 7'd64 - used;
+    if (free > 7'd8)
+      return 4'd8;
+    else if (free == 7'd0)
+      return 4'd0;
+    else
+      return free[3:0] - 4'd1;
+  endfunction
 
   // Count runs ahead of each lane
   logic [7:0] run_in;
@@ -52,8 +67,7 @@ module run_queue (
   // Size the write
   // Runs keep one entry free, so a line end always fits unless the queue is full of line
   // ends. Such a line end is owed and written first when an entry frees, and runs that
-  // arrive meanwhile are dropped.
-  logic [6:0] free;
+  // arrive meanwhile are dropped. The room for runs is registered from the next count.
   logic [3:0] run_room;
   logic [3:0] accepted;
   logic       runs_dropped;
@@ -65,21 +79,13 @@ module run_queue (
   logic [3:0] written;
 
   always_comb begin
-    free = 7'd64 - count;
-    if (marker_owed)
-      run_room = 4'd0;
-    else if (free > 7'd8)
-      run_room = 4'd8;
-    else if (free == 7'd0)
-      run_room = 4'd0;
-    else
-      run_room = free[3:0] - 4'd1;
+    run_room = marker_owed ? 4'd0 : room;
     accepted = (ahead[8] < run_room) ? ahead[8] : run_room;
     runs_dropped = ahead[8] != accepted;
     marker_in = enc_valid & enc_line_end;
-    owed_write = marker_owed & (free != 7'd0);
+    owed_write = marker_owed & not_full;
     marker_attached = marker_in & !marker_owed & !runs_dropped & (accepted != 4'd0);
-    marker_alone = marker_in & !marker_owed & !marker_attached & (free != 7'd0);
+    marker_alone = marker_in & !marker_owed & !marker_attached & not_full;
     owed_next = (marker_owed & !owed_write) | (marker_in & !marker_attached & !marker_alone)
               | (marker_owed & marker_in);
     written = accepted + {3'd0, marker_alone | owed_write};
@@ -138,15 +144,37 @@ module run_queue (
     end
   end
 
+  // Hold the head and the entry behind it in registers
+  // The matcher decides on the head in the cycle in which it pops, so the 64-entry read mux
+  // only fetches the entry two places behind the head, from a registered pointer. Places
+  // at or beyond the count take the items written in this cycle.
+  logic [WIDTH-1:0] head;
+  logic [WIDTH-1:0] second;
+  logic [WIDTH-1:0] at_head;
+  logic [WIDTH-1:0] at_second;
+  logic [WIDTH-1:0] at_third;
+  always_comb begin
+    at_head = (count == 7'd0) ? item[0] : head;
+    case (count)
+      7'd0: at_second = item[1];
+      7'd1: at_second = item[0];
+      default: at_second = second;
+    endcase
+    case (count)
+      7'd0: at_third = item[2];
+      7'd1: at_third = item[1];
+      7'd2: at_third = item[0];
+      default: at_third = entry[fetch_pointer];
+    endcase
+  end
+
   // Present the head
   // A run and the line end after it share one entry and leave in two pops.
-  logic [WIDTH-1:0] head;
   logic             head_split;
   logic             entry_done;
   always_comb begin
-    head = entry[read_pointer];
     head_split = head[RUN] & head[LINE_END];
-    q_valid = count != 7'd0;
+    q_valid = not_empty;
     q_line_end = head[LINE_END] & (!head[RUN] | head_run_done);
     q_frame_first = head[FRAME_FIRST];
     q_overflow = head[AFTER_DROP] & !head_run_done;
@@ -155,12 +183,32 @@ module run_queue (
     entry_done = q_pop & q_valid & (!head_split | head_run_done);
   end
 
+  // Shift the head registers
+  always_ff @(posedge clk) begin
+    head <= entry_done ? at_second : at_head;
+    second <= entry_done ? at_third : at_second;
+  end
+
+  // Size the room for the next cycle
+  // Both outcomes of the pop are prepared, so that the pop only selects.
+  logic [6:0] filled;
+  logic [3:0] room_kept;
+  logic [3:0] room_freed;
+  always_comb begin
+    filled = count + 7'(written);
+    room_kept = room_for(filled);
+    room_freed = room_for(filled - 7'd1);
+  end
+
   // Advance pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      fetch_pointer <= 6'd2;
       count <= '0;
+      room <= 4'd8;
+      not_full <= 1'b1;
+      not_empty <= 1'b0;
       head_run_done <= 1'b0;
       drop_pending <= 1'b0;
       marker_owed <= 1'b0;
@@ -170,8 +218,11 @@ module run_queue (
     end else begin
       write_pointer <= write_pointer + 6'(written);
       if (entry_done)
-        read_pointer <= read_pointer + 6'd1;
-      count <= count + 7'(written) - {6'd0, entry_done};
+        fetch_pointer <= fetch_pointer + 6'd1;
+      count <= filled - {6'd0, entry_done};
+      room <= entry_done ? room_freed : room_kept;
+      not_full <= entry_done || (filled != 7'd64);
+      not_empty <= entry_done ? (filled != 7'd1) : (filled != 7'd0);
       if (q_pop && q_valid)
         head_run_done <= head_split & !head_run_done;
       if (runs_dropped && !marker_in)
