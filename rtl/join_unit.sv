@@ -66,18 +66,31 @@ module join_unit #(
   logic [7:0] entry_from [RENAME_ENTRIES];
   logic [7:0] entry_to [RENAME_ENTRIES];
 
+  // Held bit of the newest entry
+  logic                      held_write;
+  logic [SLOT_BITS-1:0]      held_slot;
+  logic                      held_found;
+  logic                      held_target;
+  logic [3:0]                held_low;
+  logic [15:0]               held_row;
+  logic                      held_new;
+  logic [RENAME_ENTRIES-1:0] held_now;
+
   // Fragment maps
   logic [255:0] present_prev;
   logic [255:0] present_cur;
   logic         map_pending;
   logic         map_set;
-  logic [7:0]   map_id;
+  logic [15:0]  map_high;
+  logic [15:0]  map_low;
   logic [255:0] closing;
   logic [255:0] close_flag;
   logic [255:0] free;
   logic [7:0]   next_free;
   logic         next_free_valid;
   logic [7:0]   next_close;
+  logic [15:0]  close_high;
+  logic [15:0]  close_low;
   logic         next_close_valid;
 
   // Line state
@@ -182,7 +195,7 @@ module join_unit #(
   logic       merge_full;
   logic       detect;
   logic       line_flag_now;
-  logic       absorbed_current;
+  logic       line_end_flag;
   always_comb begin
     need_id = is_start;
     allocate = need_id && next_free_valid;
@@ -192,9 +205,7 @@ module join_unit #(
     merge_full = is_merge && !merge_skip && !free_slot_valid;
     detect = (take && ev_overflow) || (need_id && !next_free_valid) || merge_full || is_drop;
     line_flag_now = line_flag || detect;
-    absorbed_current = found ? target_current
-                     : (map_pending && map_id == ev_prev_fragment) ? map_set
-                     : present_cur[ev_prev_fragment];
+    line_end_flag = line_flag || ev_overflow;
   end
 
   // Release one absorbed ID a cycle
@@ -207,6 +218,14 @@ module join_unit #(
     release_valid = release_search[8];
   end
 
+  // Finish the held lookup of the newest entry
+  always_comb begin
+    held_new = held_found ? held_target : held_row[held_low];
+    held_now = entry_held;
+    if (held_write)
+      held_now[held_slot] = held_new;
+  end
+
   // Update the rename table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,9 +235,11 @@ module join_unit #(
       entry_current <= '0;
     end else begin
       for (int j = 0; j < RENAME_ENTRIES; j++) begin
+        if (held_write && held_slot == SLOT_BITS'(j))
+          entry_held[j] <= held_new;
         if (is_line) begin
           entry_current[j] <= 1'b0;
-          if (entry_valid[j] && entry_held[j]) begin
+          if (entry_valid[j] && held_now[j]) begin
             entry_held[j] <= 1'b0;
           end else if (entry_valid[j]) begin
             entry_valid[j] <= 1'b0;
@@ -226,7 +247,6 @@ module join_unit #(
           end
         end else if (fold && free_slot == SLOT_BITS'(j)) begin
           entry_valid[j] <= 1'b1;
-          entry_held[j] <= absorbed_current;
           entry_current[j] <= 1'b1;
         end else if ((fold || is_first) && entry_valid[j] && entry_to[j] == resolved) begin
           entry_current[j] <= 1'b1;
@@ -273,17 +293,18 @@ module join_unit #(
   logic [255:0] cur_now;
   logic [255:0] prev_now;
   logic [255:0] closing_new;
+  logic [255:0] close_mask;
   logic [255:0] prev_next;
   logic [255:0] cur_next;
   logic [255:0] free_next;
   logic [255:0] closing_next;
   logic [255:0] close_flag_next;
   always_comb begin
-    pending_mask = '0;
-    pending_mask[map_id] = map_pending;
+    for (int i = 0; i < 256; i++)
+      pending_mask[i] = map_pending && map_high[i/16] && map_low[i%16];
     cur_now = map_set ? (present_cur | pending_mask) : (present_cur & ~pending_mask);
     prev_now = map_set ? present_prev : (present_prev & ~pending_mask);
-    closing_new = prev_now & ~cur_now;
+    closing_new = present_prev & ~present_cur & ~pending_mask;
     prev_next = prev_now;
     cur_next = cur_now;
     free_next = free;
@@ -297,17 +318,17 @@ module join_unit #(
     end
 
     // Close what the line did not continue
+    for (int i = 0; i < 256; i++)
+      close_mask[i] = close_issue && close_high[i/16] && close_low[i%16];
     if (is_line) begin
       prev_next = cur_now;
       cur_next = '0;
       closing_next = closing | closing_new;
-      if (line_flag_now || prev_line_flag)
+      if (line_end_flag || prev_line_flag)
         close_flag_next = close_flag | closing_new;
     end
-    if (close_issue) begin
-      closing_next[next_close] = 1'b0;
-      close_flag_next[next_close] = 1'b0;
-    end
+    closing_next = closing_next & ~close_mask;
+    close_flag_next = close_flag_next & ~close_mask;
 
     // Return IDs
     if (release_valid)
@@ -316,17 +337,55 @@ module join_unit #(
       free_next[close_release_id[RELEASE_DELAY-1]] = 1'b1;
   end
 
+  // Look up the absorbed fragment's current presence over two cycles
+  // The entry is held when the fragment already had current runs. The first cycle picks
+  // the row of sixteen map bits, the second the bit, so that the 256-bit lookup stays
+  // off the matcher's fragment input.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      held_write <= 1'b0;
+    else
+      held_write <= fold;
+  end
+  always_ff @(posedge clk) begin
+    held_slot <= free_slot;
+    held_found <= found;
+    held_target <= target_current;
+    held_low <= ev_prev_fragment[3:0];
+    held_row <= cur_now[{ev_prev_fragment[7:4], 4'd0} +: 16];
+  end
+
   // Find the next free and closing IDs a cycle ahead
   // The free search leaves out the ID on offer, so that it does not wait for the
   // allocate decision. Returned IDs join the search one cycle after they reach the map.
+  // The closing search runs with and without the line end, which only picks the result.
   logic [255:0] free_left;
   logic [8:0]   free_search;
+  logic [8:0]   closing_search_hold;
+  logic [8:0]   closing_search_line;
   logic [8:0]   closing_search;
   always_comb begin
     free_left = free;
     free_left[next_free] = 1'b0;
     free_search = lowest_set(free_left);
-    closing_search = lowest_set(closing_next);
+    closing_search_hold = lowest_set(closing & ~close_mask);
+    closing_search_line = lowest_set((closing | closing_new) & ~close_mask);
+    closing_search = is_line ? closing_search_line : closing_search_hold;
+  end
+
+  // Predecode the map change and the next close a cycle ahead
+  always_ff @(posedge clk) begin
+    map_high <= 16'(1) << resolved[7:4];
+    map_low <= 16'(1) << resolved[3:0];
+  end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_high <= 16'd1;
+      close_low <= 16'd1;
+    end else begin
+      close_high <= 16'(1) << closing_search[7:4];
+      close_low <= 16'(1) << closing_search[3:0];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -335,7 +394,6 @@ module join_unit #(
       present_cur <= '0;
       map_pending <= 1'b0;
       map_set <= 1'b0;
-      map_id <= '0;
       closing <= '0;
       close_flag <= '0;
       free <= '1;
@@ -348,7 +406,6 @@ module join_unit #(
       present_cur <= cur_next;
       map_pending <= is_first || fold;
       map_set <= !fold;
-      map_id <= resolved;
       closing <= closing_next;
       close_flag <= close_flag_next;
       free <= free_next;
@@ -372,10 +429,10 @@ module join_unit #(
       line_overflow <= 1'b0;
     end else begin
       line_done <= is_line;
-      line_overflow <= is_line && line_flag_now;
+      line_overflow <= is_line && line_end_flag;
       if (is_line) begin
         line_flag <= 1'b0;
-        prev_line_flag <= line_flag_now;
+        prev_line_flag <= line_end_flag;
       end else begin
         line_flag <= line_flag_now;
       end
@@ -465,16 +522,25 @@ module join_unit #(
   // operation in the last two cycles or the last operation was not on its survivor, and
   // TOUCH of the survivor fills the wait and any gap inside a group, so that a FOLD always
   // follows an operation on its survivor.
+  // The fragment comparisons behind the wait are made a cycle ahead, against the
+  // operation being issued and the decision being registered, to keep the event
+  // handshake short. The last issued fragment has its own register, so the output
+  // register can sit near the accumulator.
   logic       group_open;
   logic [7:0] group_frag;
   logic       group_frag_valid;
   logic       group_overflow;
   logic [2:0] credits;
-  logic       older_valid;
-  logic [7:0] older_frag;
+  logic       last_valid;
+  logic [7:0] last_frag;
+  logic       op_on_other;
+  logic       older_on_other;
+  logic       op_on_frag;
 
   logic       boundary;
   logic       fold_wait;
+  logic [7:0] other_next;
+  logic [7:0] frag_next;
   logic       consume;
   logic       issue;
   logic [2:0] issue_kind;
@@ -484,8 +550,7 @@ module join_unit #(
     boundary = !(d_valid && d_merge);
     close_issue = next_close_valid && credits != 3'd0 && boundary;
     fold_wait = d_valid && d_has_op && d_kind == OP_FOLD
-              && ((op_valid && op_frag == d_other) || (older_valid && older_frag == d_other)
-                  || !(op_valid && op_frag == d_frag));
+              && (op_on_other || older_on_other || !op_on_frag);
     consume = 1'b0;
     issue = 1'b0;
     issue_kind = OP_TOUCH;
@@ -511,6 +576,13 @@ module join_unit #(
     j1_ready = !d_valid || consume;
   end
 
+  // Compare the next decision with the issued operations
+  // Only a registered FOLD reads the result, and its survivor is the group survivor.
+  always_comb begin
+    other_next = j1_ready ? resolved : d_other;
+    frag_next = j1_ready ? group_survivor : d_frag;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_open <= 1'b0;
@@ -518,8 +590,11 @@ module join_unit #(
       group_frag_valid <= 1'b0;
       group_overflow <= 1'b0;
       credits <= 3'd4;
-      older_valid <= 1'b0;
-      older_frag <= '0;
+      last_valid <= 1'b0;
+      last_frag <= '0;
+      op_on_other <= 1'b0;
+      older_on_other <= 1'b0;
+      op_on_frag <= 1'b0;
       op_valid <= 1'b0;
       op_kind <= OP_START;
       op_frag <= '0;
@@ -546,9 +621,14 @@ module join_unit #(
       // Count record credits
       credits <= credits - {2'd0, close_issue} + {2'd0, credit_return};
 
+      // Keep the wait comparisons
+      last_valid <= issue;
+      last_frag <= issue_frag;
+      op_on_other <= issue && issue_frag == other_next;
+      older_on_other <= last_valid && last_frag == other_next;
+      op_on_frag <= issue && issue_frag == frag_next;
+
       // Send the operation
-      older_valid <= op_valid;
-      older_frag <= op_frag;
       op_valid <= issue;
       op_kind <= issue_kind;
       op_frag <= issue_frag;
