@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED = $(FLOW_DIR)/3_3_detail_place.odb
 GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 
-.PHONY: ci bench mutants synth floorplan place place-timing check-place early check-floorplan check-floorplan-cases views
+.PHONY: ci bench mutants picture synth floorplan place place-timing check-place early check-floorplan check-floorplan-cases views
 
 # Continuous integration
 # The mutant runs go in the background beside the flow, which they do not
@@ -104,6 +104,13 @@ place: $(PLACED)
 
 # Setup repair at placement, for judging the RTL and floorplan before the tree
 place-timing: $(FLOW_DIR)/3_4_repair_timing.odb
+
+# Layout picture of a database, coloured by unit
+PICTURE_ODB ?= $(FLOW_DIR)/3_4_repair_timing.odb
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=$(FLOW_DIR)/picture.def $(OPENROAD) $(FLOW_SCRIPTS)/write_def.tcl > $(FLOW_DIR)/logs/picture.log
+	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/picture.def $(FLOW_DIR)/picture.png \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)
 
 # Constraints that match nothing
 # The placement stages read the SDC, and OpenSTA only warns about a name that

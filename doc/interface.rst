@@ -351,9 +351,15 @@ Moment window
 The moments are exact while every pixel of the shape lies within x from anchor_x - 128 to
 anchor_x + 127 and y from anchor_y - 128 to anchor_y + 127. The window is checked on the
 bounding box that results from each event. An event sets ``flag_saturated`` when the
-resulting box leaves the window, when a result leaves the range of one of the five moment
-fields, or when it folds in a saturated record. From that event on, the five moment fields
-keep the values that they had before it. Area, box, steps and open ends always continue.
+resulting box leaves the window, or when it folds in a saturated record. From that event on,
+the five moment fields keep the values that they had before it. Area, box, steps and open
+ends always continue.
+
+Inside the window no moment can leave its field, so no separate range rule is needed. A row
+or column of the window holds at most 256 pixels, which bounds the sums to
+|sum_dx| and |sum_dy| <= 2,113,536 (23-bit signed field: 4,194,303), sum_dx2 and sum_dy2
+<= 357,924,864 (29-bit unsigned: 536,870,911) and |sum_dxdy| <= 134,225,920 (29-bit signed:
+268,435,455).
 
 Field widths
 ~~~~~~~~~~~~

@@ -68,3 +68,23 @@ worst hold slack with ideal clocks.
      -
      -
      - t1_trace_compare.rst
+   * - P2
+     - 47b0c12
+     - detailed placement
+     - -7.55
+     - -6,407.4
+     - 0.10
+     - not run
+     - not run
+     - 2,569,880
+     - p2_select_copies.rst
+   * - P2
+     - 47b0c12
+     - setup repair at placement
+     - -0.71
+     - -190.2
+     - 0.10
+     - not run
+     - not run
+     - 2,577,545
+     - p2_select_copies.rst
