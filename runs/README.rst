@@ -88,3 +88,23 @@ worst hold slack with ideal clocks.
      - not run
      - 2,577,545
      - p2_select_copies.rst
+   * - P3
+     - c170700
+     - detailed placement
+     - -4.20
+     - -1,821.5
+     - 0.11
+     - not run
+     - not run
+     - 2,561,112
+     - p3_loop_and_queue.rst
+   * - P3
+     - c170700
+     - setup repair at placement
+     - -0.10
+     - -0.20
+     - 0.11
+     - not run
+     - not run
+     - 2,564,144
+     - p3_loop_and_queue.rst

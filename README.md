@@ -8,34 +8,35 @@ and second-order moments, perimeter steps, flags) on a 64-bit valid/ready stream
 flat sky130hd block, a 4:1 strip between the comparator (north) and the report engine
 (south), with nine SRAMs, clocked at 80 MHz, and configured over APB3 on its own clock.
 
-![Placed layout, run P1](runs/p1_placed.png)
+![Placed layout, run P3](runs/p3_placed.png)
 
-The picture is the placed database of run P1, coloured by unit: comparator (blue), run
+The picture is the placed database of run P3, coloured by unit: comparator (blue), run
 queue (green), matcher (light green), join unit (orange), accumulator between the two rows
 of fragment macros (red), record output (purple), registers (brown).
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and passes its bench, mutants and the
-floorplan checks; the layout reaches placement and misses setup timing there. The clock
-tree, routing, GDS and the whole sign-off run have not been done yet.
+The design is **not signed off**. The RTL is complete and passes its bench, the mutant bars
+and the floorplan checks, and the layout reaches setup repair at placement with -0.10 ns
+of worst slack. The scan chains, clock tree, routing, GDS and the whole sign-off run have
+not been done yet.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
 | Sustained 16 pixels a clock | 16.000 pixels a cycle, `test=workload` | B1, 1ce246f | met |
 | Close latency at most 24 cycles | 21 cycles, `test=latency` | B1, 1ce246f | met |
-| clk_px 80 MHz at ss 1.60 V 100 C | placed, after setup repair: WNS -1.84 ns, TNS -3,906.6 ns | P1, 719f8c1 | open |
-| pclk 50 MHz, asynchronous | placed: pclk paths met, +3.76 ns | P1, 719f8c1 | open until routed |
-| Scan shift 25 MHz, 8 chains | scan flops swapped in; chains not stitched | P1 | open |
+| clk_px 80 MHz at ss 1.60 V 100 C | placed, after setup repair, estimated wires: WNS -0.10 ns, TNS -0.20 ns | P3, c170700 | open until routed |
+| pclk 50 MHz, asynchronous | placed: +2.90 ns | P3, c170700 | open until routed |
+| Scan shift 25 MHz, 8 chains | 11,214 scan flops swapped in; chains not stitched | P3 | open |
 | Hold at ff | not analysed with a clock tree | | open |
 | Uncertainty 375 ps setup, 50 ps hold | in both SDCs | | set |
 | Port budgets (4.4 / 5.0 / 11 ns) | in both SDCs, counted from the mean clock arrival | | set |
-| Outline 4:1 at 46% starting utilization | 4,440 x 1,110 um; 52% after placement | P1 | open (RTL freeze) |
+| Outline 4:1 at 46% starting utilization | 4,440 x 1,110 um; 53% after placement | P3 | open (RTL freeze) |
 | Insertion delay at most 4.0 ns | no clock tree yet | | open |
-| Signals met1 to met4, grid met4 and met5 | set in the flow and held by the floorplan check | P1 | set |
+| Signals met1 to met4, grid met4 and met5 | set in the flow and held by the floorplan check | P2 | set |
 | Static IR drop 2% per rail at 3 mW per SRAM | not run | | open |
 | Clock gates on the fragment table and lanes | 9 and 4 gates in the RTL | | met |
-| About 38,000 cells | 72,526 synthesized cells with `RENAME_ENTRIES` 16 | P1, 719f8c1 | over by 1.9 times |
+| About 38,000 cells | 71,217 synthesized cells with `RENAME_ENTRIES` 16 | P3, c170700 | over by 1.87 times |
 | Mutants | 26 of 30 caught (86.7%), control 14 of 20 (70%) | M1, 0d35aa2 | met, with survivors |
 
 The run records are in [runs/](runs/), each with its reports and pictures.
