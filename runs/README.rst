@@ -108,3 +108,13 @@ worst hold slack with ideal clocks.
      - not run
      - 2,564,144
      - p3_loop_and_queue.rst
+   * - C1
+     - 6a3dc63 (c170700)
+     - CI to detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - c1_ci_clean_checkout.rst

@@ -37,7 +37,7 @@ not been done yet.
 | Static IR drop 2% per rail at 3 mW per SRAM | not run | | open |
 | Clock gates on the fragment table and lanes | 9 and 4 gates in the RTL | | met |
 | About 38,000 cells | 71,217 synthesized cells with `RENAME_ENTRIES` 16 | P3, c170700 | over by 1.87 times |
-| Mutants | 26 of 30 caught (86.7%), control 14 of 20 (70%) | M1, 0d35aa2 | met, with survivors |
+| Mutants | 28 of 30 caught (93.3%), control 14 of 20 (70%) | C1, 6a3dc63 | met, with 8 survivors |
 
 The run records are in [runs/](runs/), each with its reports and pictures.
 
