@@ -64,7 +64,8 @@
       "+test=apb",
       "+test=reset_px",
       "+test=reset_apb",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=testmode +test_mode=1"
     ]
   },
   "spec": "doc/interface.rst",

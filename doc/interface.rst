@@ -128,7 +128,7 @@ Ports
      - in
      - 1 each
      - static
-     - 0 in normal operation
+     - 0 in normal operation; see *Test mode*
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 each
@@ -356,10 +356,10 @@ the five moment fields keep the values that they had before it. Area, box, steps
 ends always continue.
 
 Inside the window no moment can leave its field, so no separate range rule is needed. A row
-or column of the window holds at most 256 pixels, which bounds the sums to
-|sum_dx| and |sum_dy| <= 2,113,536 (23-bit signed field: 4,194,303), sum_dx2 and sum_dy2
-<= 357,924,864 (29-bit unsigned: 536,870,911) and |sum_dxdy| <= 134,225,920 (29-bit signed:
-268,435,455).
+or column of the window holds at most 256 pixels. The magnitudes of ``sum_dx`` and ``sum_dy``
+are then at most 2,113,536 (the 23-bit signed field reaches 4,194,303), ``sum_dx2`` and
+``sum_dy2`` at most 357,924,864 (the 29-bit field reaches 536,870,911), and the magnitude of
+``sum_dxdy`` at most 134,225,920 (the 29-bit signed field reaches 268,435,455).
 
 Field widths
 ~~~~~~~~~~~~
@@ -633,6 +633,16 @@ be seen by the APB side at all, and a write during it is kept and delivered in t
 When both resets are asserted together, both columns apply, and the pixel domain starts with
 the reset configuration, disabled.
 
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are static in operation. With ``test_mode`` high, both reset
+synchronizers pass their raw reset straight to the logic, so ``rst_px_n`` and ``presetn``
+act on their domains at once in both directions. ``scan_en`` high makes every clock gate
+pass its clock and selects the scan path of every flop (shift mode, both clocks at 40 ns).
+With ``test_mode`` high and ``scan_en`` low the block works as in normal operation, apart
+from the reset bypass. The bench's ``test=testmode`` run uses this.
+
 Throughput and latency
 ----------------------
 
@@ -641,7 +651,10 @@ run and each merge (holes included), plus one cycle for its line end. A close co
 unless it falls in a cycle without an operation, and a merge that must wait for its absorbed
 shape costs up to two more. The block sustains 16 pixels per cycle on full lines with no gap
 as long as these costs fit the 256 cycles of a line on average, because the 64-entry run
-queue absorbs bursts.
+queue absorbs bursts. Keep a few cycles a line in hand: lines that cost exactly 256 cycles
+by this count overflowed the run queue after 20 to 95 lines in a probe of the RTL at commit
+c170700, so the design loses some cycles that this count leaves out. The workload peaks at
+245 cycles a line.
 
 A one-word line costs about three cycles. A stretch of short lines back to back must therefore
 leave gaps, or the run queue overflows and the line is flagged. The testbench keeps its

@@ -683,12 +683,17 @@ twelve runs, under 40 seconds together.
      - moment window, field ranges, saturation of area, steps and open ends, back-to-back runs
        on a saturated fragment
      -
+   * - ``test=testmode``
+     - ``test_mode`` high with ``scan_en`` low: a pixel reset in mid-line reaches the logic
+       through the bypassed synchronizer
+     -
 
 Only ``test=workload`` prints the throughput and only ``test=latency`` prints the close
 latency. Sign-off reads them as ``bench_pixels_per_cycle`` (at least 16) and
 ``bench_close_latency_cycles`` (at most 24).
 
-All eleven runs pass on the RTL at commit 1ce246f. The two figures measured there are:
+The two figures were measured at commit 1ce246f and are unchanged on the RTL of commit
+c170700:
 
 .. list-table::
    :header-rows: 1

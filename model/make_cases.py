@@ -59,6 +59,16 @@ class Case:
     def sync(self):
         self.add((cm.SYNC, 0, 0, 0))
 
+    def release_running(self):
+        # Release the pixel reset with words still running. The release falls between
+        # edges, so the word on the pins and the next one meet the reset's two edges.
+        self.commands.append((cm.PX_RELEASE, 2, 0, 0))
+        cm.apply(self.stream, (cm.PX_RELEASE, 0, 0, 0))
+        self.stream.in_reset = True
+        self.add((cm.DATA, 0, 1, 0))
+        self.stream.in_reset = False
+        self.stream.dropped_known = True
+
     def wait(self):
         self.add((cm.WAIT, 0, 0, 0))
 
@@ -565,6 +575,23 @@ def overflow():
         case.wait()
         case.check(cm.OVERFLOW_LINES)
 
+    # Held entry made after the others, then between them
+    for position, following in ((entries - 1, entries - 1), (6, entries)):
+        canvas = Canvas(12)
+        for slot in range(entries):
+            x = 16 * (8 * slot) + 1
+            if slot == position:
+                held_merge(canvas, x, 4)
+            else:
+                u_shape(canvas, x, 1, 4)
+        for i in range(following):
+            u_shape(canvas, 16 * (8 * i + 4) + 1, 1, 5)
+        # Keep the line end clear of the last merge
+        canvas.dot(4, 4000)
+        case.image(canvas.runs())
+        case.wait()
+        case.check(cm.OVERFLOW_LINES)
+
     # Free map: 256 starts, then a start with no ID left
     case.line([(16 * w + 7, 16 * w + 7) for w in range(256)], frame_start=True)
     case.line([(3, 3)])
@@ -783,6 +810,43 @@ def reset_px():
         case.wait()
         case.check(cm.LINES)
         case.check(cm.RECORDS)
+
+    # Words outside a line running through the reset and its release
+    case.words([0x0101] * 6)
+    case.add((cm.PX_RESET, 0, 0, 0))
+    case.words([0x0202] * 40)
+    case.release_running()
+    case.words([0x0404] * 5)
+    case.sync()
+    case.check(cm.DROPPED_WORDS)
+    case.check(cm.LINES)
+    case.finish()
+    return case
+
+
+def testmode():
+    case = Case("testmode")
+    case.setup()
+
+    # Shape open when the raw pixel reset hits mid-line
+    case.line([(100, 110), (900, 905)], frame_start=True)
+    masks = masks_of_runs([(100, 110), (900, 905)], 256)
+    case.words(masks[:64], cm.LS, 0)
+    case.add((cm.PX_RESET, 0, 0, 0))
+    case.words(masks[64:], 0, cm.LE)
+    case.add((cm.PX_RELEASE, 0, 0, 0))
+    case.sync()
+    case.check(cm.LINES)
+    case.check(cm.RECORDS)
+
+    # Traffic after the release
+    case.line([(100, 110)], frame_start=True)
+    case.line([(104, 120)])
+    case.line([])
+    case.flush()
+    case.wait()
+    case.check(cm.LINES)
+    case.check(cm.RECORDS)
     case.finish()
     return case
 
@@ -882,6 +946,7 @@ def main():
     reset_px()
     reset_apb()
     saturation()
+    testmode()
     total = sum(os.path.getsize(os.path.join(OUT, n)) for n in os.listdir(OUT))
     print("wrote %s, %d bytes" % (os.path.normpath(OUT), total))
 

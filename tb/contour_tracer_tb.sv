@@ -458,7 +458,8 @@ module contour_tracer_tb;
       {kind, flags, arg, data} = stim[index];
       index++;
       // Keep lines running through reset and bookkeeping commands
-      if (!(kind inside {CMD_DATA, CMD_PX_RESET, CMD_APB_RESET, CMD_MARK, CMD_READY, CMD_OVERFLOW}))
+      if (!(kind inside {CMD_DATA, CMD_PX_RESET, CMD_APB_RESET, CMD_MARK, CMD_READY, CMD_OVERFLOW})
+          && !(kind == CMD_PX_RELEASE && flags[1]))
         stop_words();
       case (kind)
         CMD_END: begin
@@ -555,6 +556,10 @@ module contour_tracer_tb;
     string expected_file;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
+
+    // Hold test mode for the whole run, with the clock gates left to their enables
+    if ($value$plusargs("test_mode=%b", test_mode))
+      $display("test_mode %0b", test_mode);
     for (int i = 0; i < STIM_DEPTH; i++)
       stim[i] = '0;
     for (int i = 0; i < EXPECTED_DEPTH; i++) begin
