@@ -20,12 +20,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED = $(FLOW_DIR)/3_3_detail_place.odb
 GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 
-.PHONY: ci bench mutants picture synth floorplan place place-timing check-place early check-floorplan check-floorplan-cases views
+.PHONY: ci bench coverage mutants picture synth floorplan place place-timing check-place early check-floorplan check-floorplan-cases views
 
 # Continuous integration
 # The mutant runs go in the background beside the flow, which they do not
 # need. Every step runs even after one fails, and the last line counts them.
-CI_STEPS = bench check-place early check-floorplan check-floorplan-cases
+CI_STEPS = bench coverage check-place early check-floorplan check-floorplan-cases
 
 ci:
 	mkdir -p build/ci
@@ -53,6 +53,10 @@ ci:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# Line and branch coverage of the bench
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
 # Mutants against the bench
 MUTANT_CORES ?= 4
 mutants:
@@ -77,12 +81,32 @@ $(VIEWS_DIR)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 synth: views
 	$(ORFS) synth
 
-$(SYNTH_DIR)/1_synth.odb: $(VERILOG_FILES) $(SDC_FILE) flow/config.mk | views
+# Content stamps
+# A stage depends on a stamp that holds the hashes of its inputs. The stamp is
+# rewritten only when a hash changes, so a stage is redone when the content of
+# an input changes, and not when only its date does.
+STAMPS = $(FLOW_DIR)/stamps
+define stamp
+	mkdir -p $(STAMPS)
+	sha256sum $(1) | sed 's| .*/| |' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: always
+always:
+
+$(STAMPS)/1_synth: always | views
+	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) flow/config.mk)
+
+$(SYNTH_DIR)/1_synth.odb: $(STAMPS)/1_synth | views
 	$(ORFS) synth
 
 # Layout stages, each saving its database
 define stage
-$(FLOW_DIR)/$(1).odb: $(2) $(FLOW_SCRIPTS)/$(3).tcl flow/config.mk
+$(STAMPS)/$(1): always | $(2)
+	$$(call stamp,$(2) $(FLOW_SCRIPTS)/$(3).tcl flow/config.mk)
+
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1)
 	mkdir -p $(FLOW_DIR)/logs
 	$(OPENROAD) $(FLOW_SCRIPTS)/$(3).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 endef

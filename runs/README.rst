@@ -118,3 +118,13 @@ worst hold slack with ideal clocks.
      -
      -
      - c1_ci_clean_checkout.rst
+   * - M2
+     - c170700
+     - mutants with new cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - m2_survivor_cases.rst

@@ -37,7 +37,8 @@ not been done yet.
 | Static IR drop 2% per rail at 3 mW per SRAM | not run | | open |
 | Clock gates on the fragment table and lanes | 9 and 4 gates in the RTL | | met |
 | About 38,000 cells | 71,217 synthesized cells with `RENAME_ENTRIES` 16 | P3, c170700 | over by 1.87 times |
-| Mutants | 28 of 30 caught (93.3%), control 14 of 20 (70%) | C1, 6a3dc63 | met, with 8 survivors |
+| Coverage of the RTL by the bench | lines 99.4%, branches 98.7% | 549244e | met |
+| Mutants | 29 of 30 caught (96.7%), control 16 of 20 (80%) | M2, 549244e | met, with 5 survivors |
 
 The run records are in [runs/](runs/), each with its reports and pictures.
 
@@ -50,8 +51,9 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the flow through placement, `signoff run --early`, the floorplan check and its damaged cases |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, `signoff run --early`, the floorplan check and its damaged cases |
 | `make bench` | `signoff run signoff/contour_tracer.toml --only lock,design,bench` |
+| `make coverage` | line and branch coverage of the bench through `signoff` |
 | `make mutants` | the mutant runs of `signoff` |
 | `make synth` | synthesis with OpenROAD-flow-scripts |
 | `make floorplan` | floorplan, macros, taps, pins, power grid, scan flops |
