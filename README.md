@@ -23,14 +23,14 @@ not been done yet.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
-| Sustained 16 pixels a clock | 16.000 pixels a cycle, `test=workload` | B1, 1ce246f | met |
+| Sustained 16 pixels a clock | 16.000 pixels a cycle, `test=workload` (peak 245 cycles a line) | B1, 1ce246f | met; lines at exactly 256 cycles overflow (M2) |
 | Close latency at most 24 cycles | 21 cycles, `test=latency` | B1, 1ce246f | met |
 | clk_px 80 MHz at ss 1.60 V 100 C | placed, after setup repair, estimated wires: WNS -0.10 ns, TNS -0.20 ns | P3, c170700 | open until routed |
 | pclk 50 MHz, asynchronous | placed: +2.90 ns | P3, c170700 | open until routed |
 | Scan shift 25 MHz, 8 chains | 11,214 scan flops swapped in; chains not stitched | P3 | open |
 | Hold at ff | not analysed with a clock tree | | open |
 | Uncertainty 375 ps setup, 50 ps hold | in both SDCs | | set |
-| Port budgets (4.4 / 5.0 / 11 ns) | in both SDCs, counted from the mean clock arrival | | set |
+| Port budgets (4.4 / 5.0 / 11 ns) | in both SDCs, counted from the mean clock arrival; `signoff run --early` passes sdc, constrained and exceptions | C1, 6a3dc63 | set |
 | Outline 4:1 at 46% starting utilization | 4,440 x 1,110 um; 53% after placement | P3 | open (RTL freeze) |
 | Insertion delay at most 4.0 ns | no clock tree yet | | open |
 | Signals met1 to met4, grid met4 and met5 | set in the flow and held by the floorplan check | P2 | set |
@@ -40,7 +40,15 @@ not been done yet.
 | Coverage of the RTL by the bench | lines 99.4%, branches 98.7% | 549244e | met |
 | Mutants | 29 of 30 caught (96.7%), control 16 of 20 (80%) | M2, 549244e | met, with 5 survivors |
 
-The run records are in [runs/](runs/), each with its reports and pictures.
+The run records are in [runs/](runs/), each with its reports and pictures. The open items
+stand in `signoff/pending`:
+
+- The locked limits plan 76,000 cells, twice the requirements' about 38,000. Synthesis gives
+  71,217 cells with the rename table at its smallest accepted size (16 entries), so the
+  design is 1.87 times the requirements' estimate, although it passes the locked size bar.
+- Five mutants survive (M2). By reading, each changes only cycle timing; none is proved.
+- Lines that cost exactly 256 cycles by the specification's count overflow the run queue
+  after 20 to 95 lines (M2). The workload, at up to 245 cycles a line, passes.
 
 ## Using the repository
 
