@@ -39,7 +39,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 export SKIP_REPORT_METRICS = 1
 
-# Floorplan, from the plan's outline
+# Floorplan outline
 # Set CORE_UTILIZATION (percent) to size a 4:1 core from the synthesized area.
 export DIE_WIDTH ?= 4440
 export DIE_HEIGHT ?= 1110

@@ -4,7 +4,7 @@ read_db $::env(SYNTH_DIR)/1_synth.odb
 set block [ord::get_db_block]
 
 # Size the outline
-# The plan's outline is the default. With CORE_UTILIZATION set, a 4:1 core is
+# The 4,440 x 1,110 um outline is the default. With CORE_UTILIZATION set, a 4:1 core is
 # sized from the synthesized cell and macro area instead.
 set margin $::env(CORE_MARGIN)
 if {[info exists ::env(CORE_UTILIZATION)] && $::env(CORE_UTILIZATION) ne ""} {
