@@ -128,3 +128,13 @@ worst hold slack with ideal clocks.
      -
      -
      - m2_survivor_cases.rst
+   * - C2
+     - 26a12fa (c170700)
+     - CI to detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - c1_ci_clean_checkout.rst

@@ -43,3 +43,16 @@ test-mode bypass), 30 (matcher skip comparison), 91, 92, 94 and 105 (join
 unit group and held-entry control), 96 (comparator input valid not reset)
 and 104 (run queue frame-first marker). Both bars pass; each survivor still
 needs a better test.
+
+C2: CI after content stamps and coverage
+----------------------------------------
+
+The same test on a fresh clone of commit 26a12fa, which adds content stamps
+to the flow, the coverage step and the cases of run M2, took 15 min 45 s::
+
+   7 passed, 0 failed
+
+Coverage gave lines 99.4% and branches 98.7%. The mutants gave 29 of 30
+(96.7%) and 16 of 20 in control logic (80%), with survivors 30, 91, 92, 94
+and 104 as in M2. The floorplan check passed on the placed database and
+failed on both damaged cases with the same lines as in C1.
