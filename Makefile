@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED = $(FLOW_DIR)/3_3_detail_place.odb
 GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 
-.PHONY: ci bench coverage mutants picture synth floorplan place place-timing check-place early check-floorplan check-floorplan-cases views
+.PHONY: ci bench coverage mutants fourstate picture synth floorplan place place-timing check-place early check-floorplan check-floorplan-cases views
 
 # Continuous integration
 # The mutant runs go in the background beside the flow, which they do not
@@ -61,6 +61,10 @@ coverage:
 MUTANT_CORES ?= 4
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_CORES) --out build/signoff/mutants
+
+# Four-state reset check in Icarus
+fourstate:
+	bash scripts/fourstate.sh
 
 # Run-time SRAM views
 # Each input pin of the LEF copy gets an antenna gate area, because the kit's

@@ -138,3 +138,13 @@ worst hold slack with ideal clocks.
      -
      -
      - c1_ci_clean_checkout.rst
+   * - F1
+     - 26a12fa (c170700)
+     - four-state reset check
+     -
+     -
+     -
+     -
+     -
+     -
+     - f1_fourstate.rst

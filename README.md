@@ -38,6 +38,7 @@ not been done yet.
 | Clock gates on the fragment table and lanes | 9 and 4 gates in the RTL | | met |
 | About 38,000 cells | 71,217 synthesized cells with `RENAME_ENTRIES` 16 | P3, c170700 | over by 1.87 times |
 | Coverage of the RTL by the bench | lines 99.4%, branches 98.7% | 549244e | met |
+| No control output unknown after reset (four-state, Icarus) | 3,085 checks, none unknown | F1 | met |
 | Mutants | 29 of 30 caught (96.7%), control 16 of 20 (80%) | M2, 549244e | met, with 5 survivors |
 
 The run records are in [runs/](runs/), each with its reports and pictures. The open items
@@ -49,6 +50,11 @@ stand in `signoff/pending`:
 - Five mutants survive (M2). By reading, each changes only cycle timing; none is proved.
 - Lines that cost exactly 256 cycles by the specification's count overflow the run queue
   after 20 to 95 lines (M2). The workload, at up to 245 cycles a line, passes.
+
+Icarus 13 hangs at time 0 on the join unit's `always_comb` blocks that call a function with
+a local vector, because it puts the function's local variable in their sensitivity (a fault of
+the simulator). `make fourstate` therefore simulates a build-folder copy of `join_unit.sv` with
+`always @*` in place of `always_comb`; the committed RTL is unchanged.
 
 ## Using the repository
 
@@ -68,6 +74,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make place` | global placement, high-fanout trees, repair and detailed placement |
 | `make place-timing` | setup repair at placement, to judge RTL and floorplan |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
 | `scripts/trace_compare.sh OLD [NEW]` | compares the workload's record stream of two RTL revisions cycle for cycle |
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 
