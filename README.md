@@ -65,7 +65,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, `signoff run --early`, the floorplan check and its damaged cases |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the flow through placement, `signoff run --early`, the floorplan check and its damaged cases |
 | `make bench` | `signoff run signoff/contour_tracer.toml --only lock,design,bench` |
 | `make coverage` | line and branch coverage of the bench through `signoff` |
 | `make mutants` | the mutant runs of `signoff` |
