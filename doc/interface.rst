@@ -651,10 +651,13 @@ run and each merge (holes included), plus one cycle for its line end. A close co
 unless it falls in a cycle without an operation, and a merge that must wait for its absorbed
 shape costs up to two more. The block sustains 16 pixels per cycle on full lines with no gap
 as long as these costs fit the 256 cycles of a line on average, because the 64-entry run
-queue absorbs bursts. Keep a few cycles a line in hand: lines that cost exactly 256 cycles
-by this count overflowed the run queue after 20 to 95 lines in a probe of the RTL at commit
-c170700, so the design loses some cycles that this count leaves out. The workload peaks at
-245 cycles a line.
+queue absorbs bursts. Keep a few cycles a line in hand, because the matcher loses cycles
+that this count leaves out. A line end costs two cycles, not one, unless a close fills the
+second. A previous run that no current run touches costs no event but takes a read, and the
+matcher reads at most four previous runs ahead, so such runs among runs that continue can
+cost a cycle each. Lines that cost exactly 256 cycles by the count above overflowed the run
+queue after 13 to 95 lines in probes of the RTL at commit c170700. The workload peaks at 245
+cycles a line.
 
 A one-word line costs about three cycles. A stretch of short lines back to back must therefore
 leave gaps, or the run queue overflows and the line is flagged. The testbench keeps its

@@ -148,3 +148,13 @@ worst hold slack with ideal clocks.
      -
      -
      - f1_fourstate.rst
+   * - A1
+     - c170700
+     - throughput probe
+     -
+     -
+     -
+     -
+     -
+     -
+     - a1_throughput_limit.rst

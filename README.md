@@ -23,7 +23,7 @@ not been done yet.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
-| Sustained 16 pixels a clock | 16.000 pixels a cycle, `test=workload` (peak 245 cycles a line) | B1, 1ce246f | met; lines at exactly 256 cycles overflow (M2) |
+| Sustained 16 pixels a clock | 16.000 pixels a cycle, `test=workload` (peak 245 cycles a line) | B1, 1ce246f | met; lines at exactly 256 cycles overflow (A1) |
 | Close latency at most 24 cycles | 21 cycles, `test=latency` | B1, 1ce246f | met |
 | clk_px 80 MHz at ss 1.60 V 100 C | placed, after setup repair, estimated wires: WNS -0.10 ns, TNS -0.20 ns | P3, c170700 | open until routed |
 | pclk 50 MHz, asynchronous | placed: +2.90 ns | P3, c170700 | open until routed |
@@ -49,7 +49,8 @@ stand in `signoff/pending`:
   design is 1.87 times the requirements' estimate, although it passes the locked size bar.
 - Five mutants survive (M2). By reading, each changes only cycle timing; none is proved.
 - Lines that cost exactly 256 cycles by the specification's count overflow the run queue
-  after 20 to 95 lines (M2). The workload, at up to 245 cycles a line, passes.
+  after 13 to 95 lines (M2, A1): the matcher spends two cycles on a line end and can run its
+  four-run window empty. The workload, at up to 245 cycles a line, passes.
 
 Icarus 13 hangs at time 0 on the join unit's `always_comb` blocks that call a function with
 a local vector, because it puts the function's local variable in their sensitivity (a fault of
