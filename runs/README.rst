@@ -158,3 +158,13 @@ worst hold slack with ideal clocks.
      -
      -
      - a1_throughput_limit.rst
+   * - C3
+     - 4619cde (c170700)
+     - CI to detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - c1_ci_clean_checkout.rst

@@ -56,3 +56,12 @@ Coverage gave lines 99.4% and branches 98.7%. The mutants gave 29 of 30
 (96.7%) and 16 of 20 in control logic (80%), with survivors 30, 91, 92, 94
 and 104 as in M2. The floorplan check passed on the placed database and
 failed on both damaged cases with the same lines as in C1.
+
+C3: CI with the four-state check
+--------------------------------
+
+A fresh clone of commit 4619cde, which adds the four-state check to CI, took
+14 min 54 s with an empty HOME::
+
+   FOURSTATE PASS: 3085 checks, every control output known
+   8 passed, 0 failed
