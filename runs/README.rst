@@ -168,3 +168,13 @@ worst hold slack with ideal clocks.
      -
      -
      - c1_ci_clean_checkout.rst
+   * - P4
+     - c170700
+     - setup and slew repair at placement
+     - -0.10
+     - -0.20
+     - 0.11
+     - not run
+     - not run
+     - 2,564,227
+     - p4_slew_repair.rst

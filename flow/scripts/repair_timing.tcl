@@ -13,6 +13,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 
+# Repair slew and capacitance again
+# Setup repair upsizes drivers but leaves slews it made worse; P3 ended with
+# 39 pins over the 1.5 ns limit.
+repair_design
+
 # Legalize the new and resized cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
