@@ -132,9 +132,10 @@ $(eval $(call stage,3_5_repair_timing,$(FLOW_DIR)/3_4_detail_place.odb $(SDC_FIL
 $(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_repair_timing.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,cts))
 $(eval $(call stage,4_2_post_cts,$(FLOW_DIR)/4_1_cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,post_cts))
 $(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_2_post_cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_route))
-$(eval $(call stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,detail_route))
-$(eval $(call stage,5_3_route_eco,$(FLOW_DIR)/5_2_detail_route.odb,route_eco))
-$(eval $(call stage,6_final,$(FLOW_DIR)/5_3_route_eco.odb,final))
+$(eval $(call stage,5_2_global_repair,$(FLOW_DIR)/5_1_global_route.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_repair))
+$(eval $(call stage,5_3_detail_route,$(FLOW_DIR)/5_2_global_repair.odb,detail_route))
+$(eval $(call stage,5_4_route_eco,$(FLOW_DIR)/5_3_detail_route.odb,route_eco))
+$(eval $(call stage,6_final,$(FLOW_DIR)/5_4_route_eco.odb,final))
 
 floorplan: $(FLOW_DIR)/2_6_scan.odb
 
@@ -145,7 +146,7 @@ place-timing: $(FLOW_DIR)/3_5_repair_timing.odb
 
 cts: $(FLOW_DIR)/4_2_post_cts.odb
 
-global-route: $(FLOW_DIR)/5_1_global_route.odb
+global-route: $(FLOW_DIR)/5_2_global_repair.odb
 
 route: $(FLOW_DIR)/6_final.odb
 

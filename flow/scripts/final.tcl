@@ -1,6 +1,6 @@
 # Fill and final views
 
-read_db $::env(FLOW_DIR)/5_3_route_eco.odb
+read_db $::env(FLOW_DIR)/5_4_route_eco.odb
 
 # Fill the empty sites
 filler_placement $::env(FILL_CELLS)

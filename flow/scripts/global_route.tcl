@@ -51,9 +51,32 @@ global_connect
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt \
   -allow_congestion -verbose
 
+# Repair on the second route's estimates
+# The fresh route detours nets around crowded cells, and some that the first
+# repair had fixed come out at several times their length. The resizer
+# reroutes its own changes, and the cells that legalization moves are
+# rerouted incrementally.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair antennas on the global routes
+# Diodes placed now are routed in the single detailed route. A round after
+# detailed routing restarted the router from its first pass.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.rpt
+
 # Report timing on routed estimates
-# Antennas are repaired on the routed wires, in a round of their own after
-# detailed routing.
 estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max

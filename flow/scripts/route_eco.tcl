@@ -1,7 +1,7 @@
 # Timing repair on the routed wires
 
 set reports $::env(FLOW_DIR)/reports
-set routed $::env(FLOW_DIR)/5_2_detail_route.odb
+set routed $::env(FLOW_DIR)/5_3_detail_route.odb
 
 # Extract both corners
 # Each corner is extracted in a session of its own, with the kit's rules
@@ -9,17 +9,17 @@ set routed $::env(FLOW_DIR)/5_2_detail_route.odb
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set extractions {}
 foreach {corner rules} {slow max fast min} {
-  set spef $::env(FLOW_DIR)/5_3_$corner.spef
+  set spef $::env(FLOW_DIR)/5_4_$corner.spef
   lappend extractions [exec env ODB=$routed CORNER=$corner SPEF=$spef \
     RCX_RULES=$rules_dir/rules.openrcx.sky130A.$rules.calibre \
     openroad -no_init -exit -threads 1 $::env(FLOW_SCRIPTS)/extract.tcl \
-    > $::env(FLOW_DIR)/logs/5_3_extract_$corner.log 2>@1 &]
+    > $::env(FLOW_DIR)/logs/5_4_extract_$corner.log 2>@1 &]
 }
 foreach process $extractions {
   while {![catch {exec kill -0 $process}]} { after 5000 }
 }
 foreach corner {slow fast} {
-  if {![file exists $::env(FLOW_DIR)/5_3_$corner.spef]} { error "no $corner parasitics" }
+  if {![file exists $::env(FLOW_DIR)/5_4_$corner.spef]} { error "no $corner parasitics" }
 }
 
 # Load the routed design
@@ -33,7 +33,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/5_3_$corner.spef
+  read_spef -corner $corner $::env(FLOW_DIR)/5_4_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap -verbose
 set changed {}
 set locked {}
@@ -82,20 +82,38 @@ foreach inst $changed {
 global_route -end_incremental
 global_connect
 if {[llength $changed]} {
-  detailed_route -output_drc $reports/5_3_drc_timing.rpt -verbose 1
+  detailed_route -output_drc $reports/5_4_drc_timing.rpt -verbose 1
 }
 
-# Antennas
-# A round of diodes after detailed routing put in 3,543 diodes for 1,042
-# nets, and the legalization around them moved so many cells that the
-# following detailed route started over (38,908 violations at 80% of its
-# first pass, about an hour at eight threads). The nets are reported only.
-set violations [check_antennas -report_file $reports/5_3_antennas.rpt]
+# Repair the antennas left after detailed routing
+# Most nets got their diodes on the global routes. The rest get theirs here
+# with every placed cell locked, so that only the diodes move and the router
+# reroutes only their nets. A round is repeated while it still removes nets.
+set violations [check_antennas -report_file $reports/5_4_antennas.rpt]
 puts "Nets that break the antenna rule: $violations"
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -iterations 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_route -output_drc $reports/5_4_drc_antennas_$round.rpt -verbose 1
+  set previous $violations
+  set violations [check_antennas -report_file $reports/5_4_antennas.rpt]
+  puts "Nets that break the antenna rule after round $round: $violations"
+  if {$violations >= $previous} break
+}
 
 # Check and save
 puts "Routing violations left: [drt::detailed_route_num_drvs]"
 check_placement -verbose
 if {![design_is_routed]} { error "unrouted nets remain" }
 
-write_db $::env(FLOW_DIR)/5_3_route_eco.odb
+write_db $::env(FLOW_DIR)/5_4_route_eco.odb

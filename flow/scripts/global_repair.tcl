@@ -1,0 +1,57 @@
+# Repair after antenna diodes
+
+read_db $::env(FLOW_DIR)/5_1_global_route.odb
+source $::env(FLOW_SCRIPTS)/load_timing.tcl
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_DIR)/reports
+
+# Restore the routing settings
+# The global routes come back from the database's guides. Changed nets are
+# rerouted incrementally with the first stage's layer adjustments.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Repair slew and capacitance
+# The nets that got diodes were rerouted, and some came back longer. This
+# runs in a session of its own, because repair_design in the session that
+# placed the diodes stops with EST-0104.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -violators > $reports/5_2_electrical_before.rpt
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair setup
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# Report on routed estimates
+check_antennas -report_file $reports/5_2_antennas.rpt
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/5_2_setup.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $reports/5_2_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/5_2_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_electrical.rpt
+
+write_db $::env(FLOW_DIR)/5_2_global_repair.odb

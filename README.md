@@ -116,9 +116,9 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make place` | global placement, scan stitching, high-fanout trees, repair and detailed placement |
 | `make place-timing` | setup repair at placement, to judge RTL and floorplan |
 | `make cts` | clock trees, then timing repair with the constraints read again |
-| `make global-route` | global routing, repair of slew, capacitance, setup and hold on its estimates, and a second global routing |
+| `make global-route` | global routing, repair of slew, capacitance, setup and hold on its estimates, a second global routing with its own repair, antenna diodes on the global routes, and a repair after the diodes in a session of its own |
 | `make congestion-map` | a picture of the global routing, each GCell coloured by its fullest layer |
-| `make route` | detailed routing, then on the routed wires gate resizing for setup with extracted parasitics and detailed routing of the changed nets, the antenna report, and fill |
+| `make route` | detailed routing, then on the routed wires gate resizing for setup with extracted parasitics and detailed routing of the changed nets, diodes for the nets still over the antenna rule with the placed cells locked, and fill |
 | `make gds` | the GDS, streamed with KLayout |
 | `make handoff` | LEF, netlist, and Liberty and SPEF for each corner, each corner in its own session, and the SDC of each mode |
 | `make signoff` | the layout from a clean checkout to GDS, the hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`), and the project's own checks below |
