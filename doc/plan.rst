@@ -688,7 +688,8 @@ twelve runs, under 40 seconds together.
      - ``FIGURE pixels_per_cycle N``
    * - ``test=latency``
      - isolated shapes, a comb of eight teeth ending in the last word, closes after a dense
-       line and behind a dense group of previous runs
+       line and behind a dense group of previous runs, and a shape that closes behind 4 to 256
+       runs on its last line, so that every group of the matcher's skip index is passed
      - ``FIGURE close_latency_cycles N``
    * - ``test=events``
      - each event kind, zero to six operations between two on one fragment, W and ∩ shapes,

@@ -431,10 +431,41 @@ def latency():
     case.image(rows, latency_rows=latency_rows)
     case.wait()
     case.counters()
+
+    # Shape with 4 to 256 runs on its last line, closing behind them. Every fourth count
+    # is taken, so that each group of the matcher's skip index ends at the last run once.
+    for runs in range(4, 257, 4):
+        dense_last_line(case, runs)
+    case.flush()
+    case.wait()
+    case.counters()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
     return case
+
+
+def dense_last_line(case, runs, words=34):
+    # Bar over one-pixel runs at every second pixel, ending one word before the last.
+    # The line below has its only run in its last pixel, so the bar's shape closes alone
+    # while the matcher still has to pass the whole dense line.
+    right = 16 * (words - 1) - 2
+    dots = [(right - 2 * i, right - 2 * i) for i in range(runs)][::-1]
+    case.line([(dots[0][0], right)], words=words, frame_start=True)
+
+    # Send the dense line with gaps, so that its runs never fill the run queue
+    masks = masks_of_runs(dots, words)
+    first = 0
+    while first < words:
+        last = min(first + 4, words)
+        case.words(masks[first:last], cm.LS if first == 0 else 0,
+                   cm.LE if last == words else 0)
+        if any(masks[first:last]) and last < words:
+            case.gap(24)
+        first = last
+
+    case.line([(16 * words - 1, 16 * words - 1)], words=words, latency=True)
 
 
 def events():
