@@ -269,3 +269,23 @@ after it. Overflow is global routing's total, in edges.
      - 0
      - 2,590,541 (cells and macros, no taps or fill)
      - w2_signoff.rst
+   * - M3
+     - 12d606b (c170700)
+     - mutants with the new latency case
+     -
+     -
+     -
+     -
+     -
+     -
+     - m3_survivor_cases.rst
+   * - G4
+     - a91d276 (25ca16f)
+     - repair after the second global route, diodes, repair after them
+     - -0.02
+     - -0.02
+     - 0.05
+     - 0 (4,214 GCells over on the map)
+     - not run
+     - 2,673,001
+     - g4_antennas_global_route.rst

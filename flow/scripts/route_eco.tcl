@@ -99,7 +99,7 @@ for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
       lappend locked $inst
     }
   }
-  repair_antennas -iterations 1
+  repair_antennas -iterations 1 -allow_congestion
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
