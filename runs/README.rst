@@ -289,3 +289,13 @@ after it. Overflow is global routing's total, in edges.
      - not run
      - 2,673,001
      - g4_antennas_global_route.rst
+   * - W3
+     - 6ab3bbc (25ca16f)
+     - sign-off run from the global route on, in W2's clone
+     - 0.061
+     - 0.00
+     - 0.069 (both modes)
+     - 0
+     - 0
+     - 2,620,861 (cells and macros, no taps or fill)
+     - w3_signoff.rst

@@ -8,9 +8,9 @@ and second-order moments, perimeter steps, flags) on a 64-bit valid/ready stream
 flat sky130hd block, a 4:1 strip between the comparator (north) and the report engine
 (south), with nine SRAMs, clocked at 80 MHz, and configured over APB3 on its own clock.
 
-![Routed layout, run W2](runs/w2_routed.png)
+![Routed layout, run W3](runs/w3_routed.png)
 
-The picture is the routed database of run W2, with its cells coloured by unit: comparator
+The picture is the routed database of run W3, with its cells coloured by unit: comparator
 (blue), run encoder (cyan), run queue (green), matcher (light green), line buffer (olive),
 join unit (orange), fragment table with its accumulator between the two rows of fragment
 macros (red), record output (purple), registers (brown), and cells whose names carry no unit,
@@ -18,59 +18,60 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (W2, commit fe67440, RTL of
-25ca16f) was made by `make signoff` from a clean checkout. Its verdict is SIGNOFF FAIL: 24
-checks pass (function, equivalence with the RTL and with the synthesized netlist, crossings,
-clocks, placement, routing, the power grid, IR drop, DRC and LVS among them), five have
-nothing to judge, antenna and electrical are open under their pending rows, and slack fails
-on one setup endpoint that misses by 0.000126 ns and on five shift hold checks. The checks rtl
-and clocks failed only because their rows from W1 had nothing left to cover, and those rows
-are gone. The shift hold misses were on D inputs that carry no data in shift, and the shift
-constraints of commit 92e56ab drop those checks. A second run of slack, clocks, rtl, sdc,
-constrained and exceptions on the same layout then passed every item but the one setup
-endpoint, which stays open. Each miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The last whole sign-off run (W3, commit 6ab3bbc, RTL of
+c170700, frozen at 25ca16f) ran `make signoff` in the clean clone of W2 and went on from the
+global route, the first stage whose inputs had changed. Its verdict is SIGNOFF FAIL: 26 checks
+pass (function, gate-level simulation, equivalence, crossings, clocks, placement, routing, the
+power grid, IR drop, DRC and LVS among them), antenna and electrical are open under their
+pending rows, and slack failed only because its pending row for W2's setup miss had nothing
+left to cover. Every slack item passed, and that row is gone. Each miss stands in
+`signoff/pending` with its figure.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
-| Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload` (peak 245 cycles a line) | W2, fe67440 | met; lines at exactly 256 cycles overflow (A1) |
-| Close latency at most 24 cycles | 21 cycles, `test=latency` | W2, fe67440 | met |
-| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup -0.000126 ns on 1 of 27,775 endpoints | W2, fe67440 | missed by 0.13 ps |
-| pclk 50 MHz, asynchronous | setup +2.733 ns at ss, hold +0.108 ns at ff (pclk path group) | W2, fe67440 | met |
-| Scan shift 25 MHz, 8 chains | 8 chains of 1,400 and 1,401 flops shift in `make scan-shift`; shift setup +3.994 ns, hold +0.071 ns (ff) | W2, 92e56ab shift constraints | met |
-| Hold at ff | +0.071 ns in both modes | W2, 92e56ab shift constraints | met |
-| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W2, fe67440 | set |
-| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and port skew pass; port registers within 0.237 ns of the mean clock arrival | W2, fe67440 | met |
-| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, 46% of the synthesized netlist (`make check-floorplan`) | W2, fe67440 | met (frozen) |
-| Insertion delay at most 4.0 ns | `clk_px` 3.368 ns at slow, 1.360 at fast, 1.974 at typical (skew 0.513, 0.260, 0.341); `pclk` 1.385 ns | W2, fe67440 | met |
-| Clock slew 150 ps at typical | 99.9 ps | W2, fe67440 | met |
-| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W2, fe67440 | met |
-| Static IR drop 2% per rail at 3 mW per SRAM | 0.18% (3.3 mV) at 148 mW, with 3 mW in each SRAM, fed over the met5 straps | W2, fe67440 | met |
-| Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W2 | met |
-| About 38,000 cells | 71,379 synthesized cells with `RENAME_ENTRIES` 16 | W2, fe67440 | over by 1.88 times |
-| Coverage of the RTL by the bench | lines 99.38%, branches 98.74% | W2, fe67440 | met |
-| No control output unknown after reset (four-state, Icarus) | 3,085 checks, none unknown, `make fourstate` | W2, fe67440 | met |
-| Mutants | 96.7% caught, control 80%, the 5 survivors of M2 | W2, fe67440 | met, with 5 survivors |
+| Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload` (peak 245 cycles a line) | W3, 6ab3bbc | met; lines at exactly 256 cycles overflow (A1) |
+| Close latency at most 24 cycles | 21 cycles, `test=latency` | W3, 6ab3bbc | met on the bench; 25 to 27 cycles after a last-word run with 5 to 7 merges (M3) |
+| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.061 ns | W3, 6ab3bbc | met |
+| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group) | W3, 6ab3bbc | met |
+| Scan shift 25 MHz, 8 chains | 8 chains of 1,400 and 1,401 flops shift in `make scan-shift`; shift setup +3.698 ns, hold +0.069 ns (ff) | W3, 6ab3bbc | met |
+| Hold at ff | +0.069 ns in both modes | W3, 6ab3bbc | met |
+| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W3, 6ab3bbc | set |
+| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and port skew pass; port registers within 0.214 ns of the mean clock arrival | W3, 6ab3bbc | met |
+| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, 46% of the synthesized netlist (`make check-floorplan`) | W3, 6ab3bbc | met (frozen) |
+| Insertion delay at most 4.0 ns | `clk_px` 3.355 ns at slow, 1.351 at fast, 1.963 at typical (skew 0.475, 0.236, 0.308); `pclk` 1.398 ns | W3, 6ab3bbc | met |
+| Clock slew 150 ps at typical | 100.2 ps | W3, 6ab3bbc | met |
+| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W3, 6ab3bbc | met |
+| Static IR drop 2% per rail at 3 mW per SRAM | 0.18% (3.28 mV) at 149 mW, with 3 mW in each SRAM, fed over the met5 straps | W3, 6ab3bbc | met |
+| Slew and capacitance limits | 8 slew and 2 capacitance pins over at ss, none at tt and ff | W3, 6ab3bbc | open |
+| Antenna rules | 17 nets over, each into an SRAM input pin | W3, 6ab3bbc | open |
+| Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | met |
+| About 38,000 cells | 71,379 synthesized cells with `RENAME_ENTRIES` 16 | W3, 6ab3bbc | over by 1.88 times |
+| Coverage of the RTL by the bench | lines 99.38%, branches 98.74% | W3, 6ab3bbc | met |
+| No control output unknown after reset (four-state, Icarus) | none unknown, `make fourstate` | W3, 6ab3bbc | met |
+| Mutants | 100% caught, control 80%, the 4 survivors of M3 | W3, 6ab3bbc | met, with 4 survivors |
 
 The run records are in [runs/](runs/), each with its reports and pictures, and the whole
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending`:
 
-- One setup endpoint at ss misses by 0.000126 ns. Resizing on the routed database took the
-  extracted setup slack from -1.129 to +0.002 ns on the flow's own extraction (W2), and
-  sign-off's extraction reads 0.13 ps less.
-- 192 pins are over the slew limit and 37 over the capacitance limit at ss, and the fragment
-  macros' `dout1` pins drive up to 62.67 fF against 27.56. The second global route lengthened
-  these nets after the repair, and the routed database can only be resized, because
-  buffering there needs global routes (RSZ-0074).
-- 1,042 nets break an antenna rule. A round of diodes on the routed database restarted the
-  detailed route (about an hour a round), so the nets are only reported. The next step is a
-  repair on the global routing.
+- 8 pins at ss are over the slew limit (worst 1.591 ns against 1.473) and 2 over the
+  capacitance limit (worst 46.95 fF against 43.04), in both modes. Their drivers were within
+  the repair's margins on the global routes.
+- 17 nets break an antenna rule. Each is a long met4 run into a fragment macro's input pin,
+  which no jumper can break on the top signal layer, and the repair adds no more diodes to a
+  net that has them. Diodes on the global routes and three locked rounds on the routed
+  database took the count down from 1,042 (W2).
 - The locked limits plan 76,000 cells, twice the requirements' about 38,000. Synthesis gives
   71,379 cells with the rename table at its smallest accepted size (16 entries), so the
   design is 1.88 times the requirements' estimate, although it passes the locked size bar.
-- Five mutants survive (M2). By reading, each changes only cycle timing; none is proved.
+- Four mutants survive (M3). By reading and scratch stimuli, each changes only cycle counts
+  that the specification leaves free; none is proved.
 - Lines that cost exactly 256 cycles by the specification's count overflow the run queue
   after 13 to 95 lines (M2, A1): the matcher spends two cycles on a line end and can run its
   four-run window empty. The workload, at up to 245 cycles a line, passes.
+- A shape that closes alone leaves 25 to 27 cycles after the last word of the line below when
+  that word holds one run touching 5 to 7 other shapes, over the limit of 24 (M3).
+- 66 empty one-word lines back to back during a long matcher stall lose one line end, so
+  `LINES` reads one short and the next line's y is one too small (M3).
 
 Icarus 13 hangs at time 0 on the join unit's `always_comb` blocks that call a function with
 a local vector, because it puts the function's local variable in their sensitivity (a fault of
@@ -134,7 +135,10 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 2 h 34 min up to the sign-off verdict (63 minutes of it in detailed routing and 40 in the
 `signoff` run) and about 8 minutes more for the project's own checks. The run stopped three
 times on a stage that the committed scripts then fixed, and was started again from that stage,
-so its clock time was longer (runs/w2_signoff.rst).
+so its clock time was longer (runs/w2_signoff.rst). W3 went on in the same folder from the
+global route and took 191 minutes to the end of the own checks, 70 of them in detailed
+routing, 46 in the route ECO and 38 in the `signoff` run. From a clean checkout, expect
+about 3 h 30 min at eight threads.
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
 `/var/cache`); every result rebuilds from the committed files.
