@@ -299,3 +299,13 @@ after it. Overflow is global routing's total, in edges.
      - 0
      - 2,620,861 (cells and macros, no taps or fill)
      - w3_signoff.rst
+   * - R1
+     - f399717 (25ca16f), scratch stage
+     - last fixes on W3's routed database, detailed route stopped
+     -
+     -
+     -
+     -
+     - 1,683 after 7 passes
+     -
+     - r1_route_fix_trial.rst

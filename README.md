@@ -59,7 +59,9 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
 - 17 nets break an antenna rule. Each is a long met4 run into a fragment macro's input pin,
   which no jumper can break on the top signal layer, and the repair adds no more diodes to a
   net that has them. Diodes on the global routes and three locked rounds on the routed
-  database took the count down from 1,042 (W2).
+  database took the count down from 1,042 (W2). A trial stage that upsizes the drivers of
+  the electrical misses and buffers these SRAM inputs on the routed database did not finish
+  its detailed route (R1), and is not in the flow.
 - The locked limits plan 76,000 cells, twice the requirements' about 38,000. Synthesis gives
   71,379 cells with the rename table at its smallest accepted size (16 entries), so the
   design is 1.88 times the requirements' estimate, although it passes the locked size bar.
