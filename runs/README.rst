@@ -306,6 +306,6 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      -
-     - 1,683 after 7 passes
+     - 1,541 after 8 passes
      -
      - r1_route_fix_trial.rst

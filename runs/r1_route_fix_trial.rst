@@ -20,7 +20,8 @@ rules, and made two kinds of edit:
 Every other placed cell was locked for legalization (the 44 upsized cells
 and 17 buffers moved, at most 19.2 um), the wires of every net on a changed cell were removed, and the
 changed nets were routed incrementally and then in detail. The detailed
-route did not converge in the time left before this landing:
+route did not converge in the time left before this landing, and it was
+stopped after its eighth pass, at 1,541 violations:
 
 ::
 
@@ -29,6 +30,7 @@ route did not converge in the time left before this landing:
    [INFO DRT-0199]   Number of violations = 4008.
    [INFO DRT-0199]   Number of violations = 2014.
    [INFO DRT-0199]   Number of violations = 1683.
+   [INFO DRT-0199]   Number of violations = 1541.
 
 Each pass took about five and a half minutes with little parallel work, so
 the violations sat in a few regions. Their location was not read. A likely
