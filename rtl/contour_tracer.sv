@@ -196,7 +196,7 @@ module contour_tracer #(
   logic [11:0] ev_prev_xs;
   logic [11:0] ev_prev_xe;
   logic [7:0]  ev_prev_fragment;
-  logic [63:0] ev_exclude;
+  logic [159:0] ev_exclude;
   logic [7:0]  ev_exclude_valid;
   logic        ev_ready;
 

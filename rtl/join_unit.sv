@@ -16,7 +16,7 @@ module join_unit #(
   input  logic [11:0] ev_prev_xs,
   input  logic [11:0] ev_prev_xe,
   input  logic [7:0]  ev_prev_fragment,
-  input  logic [63:0] ev_exclude,
+  input  logic [159:0] ev_exclude,
   input  logic [7:0]  ev_exclude_valid,
   output logic        ev_ready,
   output logic        lb_write_enable,
@@ -82,7 +82,6 @@ module join_unit #(
   // Fragment maps
   logic [255:0] present_prev;
   logic [255:0] present_cur;
-  logic         map_pending;
   logic         map_set;
   logic [15:0]  map_high;
   logic [15:0]  map_low;
@@ -94,6 +93,8 @@ module join_unit #(
   logic [7:0]   next_free;
   logic         next_free_valid;
   logic [7:0]   next_close;
+  logic [15:0]  free_high;
+  logic [15:0]  free_low;
   logic [15:0]  close_high;
   logic [15:0]  close_low;
   logic         next_close_valid;
@@ -310,7 +311,7 @@ module join_unit #(
     for (int i = 0; i < 256; i++) begin
       excluded[i] = 1'b0;
       for (int s = 0; s < 8; s++)
-        excluded[i] = excluded[i] | (ev_exclude_valid[s] && ev_exclude[8*s +: 8] == 8'(i));
+        excluded[i] = excluded[i] | (ev_exclude[16*s + i/16] && ev_exclude[128 + 4*s +: 4] == 4'(i % 16));
     end
   end
 
@@ -318,6 +319,7 @@ module join_unit #(
   // A map change that depends on the rename lookup is applied one cycle late to keep the
   // 256-bit decoders out of the join loop. Every reader sees the pending change.
   logic [255:0] pending_mask;
+  logic [255:0] offer_mask;
   logic [255:0] cur_now;
   logic [255:0] prev_now;
   logic [255:0] closing_new;
@@ -330,7 +332,7 @@ module join_unit #(
   logic [255:0] close_flag_next;
   always_comb begin
     for (int i = 0; i < 256; i++)
-      pending_mask[i] = map_pending && map_high[i/16] && map_low[i%16];
+      pending_mask[i] = map_high[i/16] && map_low[i%16];
     cur_now = map_set ? (present_cur | pending_mask) : (present_cur & ~pending_mask);
     prev_now = map_set ? present_prev : (present_prev & ~pending_mask);
     closing_new = present_prev & ~present_cur & ~pending_mask;
@@ -341,9 +343,13 @@ module join_unit #(
     free_next = free;
 
     // Mark the fragment of a new run
-    if (allocate) begin
-      cur_next[next_free] = 1'b1;
-      free_next[next_free] = 1'b0;
+    // The free ID's predecoded row and column select its bit.
+    for (int i = 0; i < 256; i++) begin
+      offer_mask[i] = free_high[i/16] && free_low[i%16];
+      if (allocate && offer_mask[i]) begin
+        cur_next[i] = 1'b1;
+        free_next[i] = 1'b0;
+      end
     end
 
     // Close what the line did not continue
@@ -398,22 +404,31 @@ module join_unit #(
   logic [8:0]   free_search;
   logic [8:0]   closing_search;
   always_comb begin
-    free_left = free;
-    free_left[next_free] = 1'b0;
+    for (int i = 0; i < 256; i++)
+      free_left[i] = free[i] && !offer_mask[i];
   end
   assign free_search = lowest_set(free_left);
   assign closing_search = lowest_set(closing_next);
 
-  // Predecode the map change and the next close a cycle ahead
+  // Predecode the map change, the next free ID and the next close a cycle ahead
+  // The map change's row is empty when no change is pending, so that no 256-bit enable
+  // follows the register.
   always_ff @(posedge clk) begin
-    map_high <= 16'(1) << resolved[7:4];
     map_low <= 16'(1) << resolved[3:0];
   end
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      map_high <= '0;
+      free_high <= 16'd1;
+      free_low <= 16'd1;
       close_high <= 16'd1;
       close_low <= 16'd1;
     end else begin
+      map_high <= (is_first || fold) ? 16'(1) << resolved[7:4] : '0;
+      if (allocate || !next_free_valid) begin
+        free_high <= 16'(1) << free_search[7:4];
+        free_low <= 16'(1) << free_search[3:0];
+      end
       close_high <= 16'(1) << closing_search[7:4];
       close_low <= 16'(1) << closing_search[3:0];
     end
@@ -423,7 +438,6 @@ module join_unit #(
     if (!rst_n) begin
       present_prev <= '0;
       present_cur <= '0;
-      map_pending <= 1'b0;
       map_set <= 1'b0;
       closing <= '0;
       close_flag <= '0;
@@ -438,7 +452,6 @@ module join_unit #(
     end else begin
       present_prev <= prev_next;
       present_cur <= cur_next;
-      map_pending <= is_first || fold;
       map_set <= !fold;
       closing <= closing_next;
       close_flag <= close_flag_next;

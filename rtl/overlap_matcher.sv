@@ -31,7 +31,7 @@ module overlap_matcher (
   output logic [11:0] ev_prev_xs,
   output logic [11:0] ev_prev_xe,
   output logic [7:0]  ev_prev_fragment,
-  output logic [63:0] ev_exclude,
+  output logic [159:0] ev_exclude,
   output logic [7:0]  ev_exclude_valid,
   input  logic        ev_ready
 );
@@ -723,10 +723,17 @@ module overlap_matcher (
     end
   end
 
+  // Exclude list of the tail item
+  // Each window slot's fragment goes out with its high nibble decoded, and the decode is
+  // empty for a slot that holds no previous run, so that the join unit's closing search
+  // needs no wide compare behind the register. Bits 16s+15:16s hold slot s's high nibble,
+  // and bits 128+4s+3:128+4s its low nibble.
   always_ff @(posedge clk) begin
     if (emit_ok && tail_now) begin
-      for (int s = 0; s < 8; s++)
-        ev_exclude[8*s +: 8] <= slot_fragment[s];
+      for (int s = 0; s < 8; s++) begin
+        ev_exclude[16*s +: 16] <= tail_slots[s] ? 16'(1) << slot_fragment[s][7:4] : 16'd0;
+        ev_exclude[128 + 4*s +: 4] <= slot_fragment[s][3:0];
+      end
       ev_exclude_valid <= tail_slots;
     end
   end
