@@ -22,12 +22,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repair slew and capacitance
 # The nets that got diodes were rerouted, and some came back longer. This
 # runs in a session of its own, because repair_design in the session that
-# placed the diodes stops with EST-0104.
+# placed the diodes stops with EST-0104. The margins are 30%: at 20%, W4's
+# extracted wires left 74 drivers over a limit held 10% low.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_electrical_before.rpt
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 800
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -36,7 +37,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -38,8 +38,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
 
 # Legalize the new and resized cells
 detailed_placement
@@ -58,7 +58,8 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_con
 # The fresh route detours nets around crowded cells, and some that the first
 # repair had fixed come out at several times their length. The resizer
 # reroutes its own changes, and the cells that legalization moves are
-# rerouted incrementally.
+# rerouted incrementally. Setup keeps 0.3 ns in hand for extraction, which
+# read up to 0.7 ns worse than these estimates in W4.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
@@ -67,7 +68,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -18,13 +18,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew, capacitance and setup
+# Setup keeps 0.2 ns in hand: in W4 the extracted slow corner read up to
+# 0.7 ns worse than the global-route estimates on the join unit's searches.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 
 # Repair hold at both corners
 # The shift paths run flop to flop with little logic, so most of the hold
-# buffers land on them.
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+# buffers land on them. A hold buffer may not take a path under 0.2 ns of
+# setup slack: in W4 delay cells on a shared fanout net cost the closing
+# search 1.8 ns once extracted.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -verbose
 
 # Legalize
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -159,6 +159,12 @@ foreach inst [$block getInsts] {
 puts "Cells resized: [llength $changed]"
 
 # Legalize the resized cells alone
+# Each resized cell keeps one site clear on either side. In W4 a flop's
+# reset pin beside a resized neighbour lost every access point (DRT-1231),
+# and the router stopped on it.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
