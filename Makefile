@@ -17,7 +17,7 @@ include $(PLATFORM_DIR)/config.mk
 SIGNOFF_CONFIG = signoff/contour_tracer.toml
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
-PLACED = $(FLOW_DIR)/3_4_detail_place.odb
+PLACED = $(FLOW_DIR)/3_5_detail_place.odb
 GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 
 .PHONY: ci bench coverage mutants fourstate picture synth floorplan place place-timing cts global-route route gds handoff scan-shift scan-shift-case clock-tree clock-tree-case signoff signoff-run congestion-map check-place early check-floorplan check-floorplan-cases views
@@ -127,9 +127,10 @@ $(eval $(call stage,2_6_scan,$(FLOW_DIR)/2_5_pdn.odb,scan))
 $(eval $(call stage,3_1_global_place,$(FLOW_DIR)/2_6_scan.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl $(FLOW_SCRIPTS)/checks.tcl,global_place))
 $(eval $(call stage,3_2_scan_chains,$(FLOW_DIR)/3_1_global_place.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl $(FLOW_SCRIPTS)/checks.tcl,scan_chains))
 $(eval $(call stage,3_3_fanout,$(FLOW_DIR)/3_2_scan_chains.odb,fanout))
-$(eval $(call stage,3_4_detail_place,$(FLOW_DIR)/3_3_fanout.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl $(FLOW_SCRIPTS)/checks.tcl,detail_place))
-$(eval $(call stage,3_5_repair_timing,$(FLOW_DIR)/3_4_detail_place.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,repair_timing))
-$(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_repair_timing.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,cts))
+$(eval $(call stage,3_4_sram_inputs,$(FLOW_DIR)/3_3_fanout.odb $(FLOW_SCRIPTS)/load_timing.tcl,sram_inputs))
+$(eval $(call stage,3_5_detail_place,$(FLOW_DIR)/3_4_sram_inputs.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl $(FLOW_SCRIPTS)/checks.tcl,detail_place))
+$(eval $(call stage,3_6_repair_timing,$(FLOW_DIR)/3_5_detail_place.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,repair_timing))
+$(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_6_repair_timing.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,cts))
 $(eval $(call stage,4_2_post_cts,$(FLOW_DIR)/4_1_cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,post_cts))
 $(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_2_post_cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_route))
 $(eval $(call stage,5_2_global_repair,$(FLOW_DIR)/5_1_global_route.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_repair))
@@ -142,7 +143,7 @@ floorplan: $(FLOW_DIR)/2_6_scan.odb
 place: $(PLACED)
 
 # Setup repair at placement, for judging the RTL and floorplan before the tree
-place-timing: $(FLOW_DIR)/3_5_repair_timing.odb
+place-timing: $(FLOW_DIR)/3_6_repair_timing.odb
 
 cts: $(FLOW_DIR)/4_2_post_cts.odb
 
@@ -293,7 +294,7 @@ signoff-run: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
 
 # Layout picture of a database, coloured by unit
-PICTURE_ODB ?= $(FLOW_DIR)/3_5_repair_timing.odb
+PICTURE_ODB ?= $(FLOW_DIR)/3_6_repair_timing.odb
 picture: $(PICTURE_ODB)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=$(FLOW_DIR)/picture.def $(OPENROAD) $(FLOW_SCRIPTS)/write_def.tcl > $(FLOW_DIR)/logs/picture.log
 	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/picture.def $(FLOW_DIR)/picture.png \

@@ -52,10 +52,14 @@ export DIE_HEIGHT = 1145.12
 export CORE_MARGIN = 5.44
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 
-# Macro keep-outs and the SRAM grid
+# Macro keep-outs and the GCell grid
+# The SRAMs' top edges sit 0.575 um above a boundary of the global router's
+# 6.9 um GCells, which start at the die's origin. Their obstructions end
+# 0.62 um and their north pins' centres 0.53 um below the top edge, so the
+# boundary falls between the two.
 export MACRO_HALO = 5
 export MACRO_GRID = 6.9
-export MACRO_GRID_OFFSET = 0.8
+export MACRO_GRID_OFFSET = 0.575
 
 # Pins
 export IO_PLACER_H = met3

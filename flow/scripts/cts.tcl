@@ -1,6 +1,6 @@
 # Clock tree synthesis
 
-read_db $::env(FLOW_DIR)/3_5_repair_timing.odb
+read_db $::env(FLOW_DIR)/3_6_repair_timing.odb
 source $::env(FLOW_SCRIPTS)/load_timing.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl

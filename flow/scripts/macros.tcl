@@ -21,9 +21,12 @@ if {[llength $fragment_macros] != 8 || [llength $line_macros] != 1} {
   error "expected eight fragment-table SRAMs and one line-buffer SRAM, found [llength $fragment_macros] and [llength $line_macros]"
 }
 
-# Snap a top edge to the SRAM grid
-# SRAMs whose top edge lay 0.8 um above a multiple of 6.9 um routed cleanly,
-# while other offsets overflowed in global routing.
+# Snap a top edge to the GCell grid
+# The global router blocks the vertical edge above every GCell that the
+# macro's obstruction reaches, and a pin on the north edge inside such a GCell
+# gets a single track out. The top edge is placed so that the GCell boundary
+# lies between the obstruction's top and the north pins, whose GCell then
+# stays free.
 proc grid_top {top direction} {
   set step $::env(MACRO_GRID)
   set offset $::env(MACRO_GRID_OFFSET)

@@ -1,6 +1,6 @@
 # Setup repair at placement
 
-read_db $::env(FLOW_DIR)/3_4_detail_place.odb
+read_db $::env(FLOW_DIR)/3_5_detail_place.odb
 source $::env(FLOW_SCRIPTS)/load_timing.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -27,13 +27,13 @@ global_connect
 # Report area and timing
 estimate_parasitics -placement
 report_design_area
-report_design_area > $reports/3_5_area.rpt
+report_design_area > $reports/3_6_area.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/3_5_setup.rpt
-report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $reports/3_5_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $reports/3_5_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_5_electrical.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/3_6_setup.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $reports/3_6_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $reports/3_6_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_6_electrical.rpt
 
-write_db $::env(FLOW_DIR)/3_5_repair_timing.odb
+write_db $::env(FLOW_DIR)/3_6_repair_timing.odb
