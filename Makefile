@@ -272,9 +272,11 @@ congestion-map: $(CONGESTION_ODB)
 
 # Sign-off from a clean checkout
 # The layout is rebuilt to GDS, then the command and the project's own
-# checks run. Every step runs even after one fails, and the last lines give
-# the count and the wall time.
-SIGNOFF_STEPS = gds handoff signoff-run check-floorplan fourstate scan-shift scan-shift-case clock-tree clock-tree-case
+# checks run, first on the base and then on the area-limit revision, which
+# the ECO makes on the base's routed database. Every step runs even after one
+# fails, and the last lines give the count and the wall time.
+SIGNOFF_STEPS = gds handoff signoff-run check-floorplan fourstate scan-shift scan-shift-case clock-tree clock-tree-case \
+  eco eco-handoff eco-signoff-run eco-checks
 
 signoff:
 	mkdir -p build
