@@ -642,7 +642,14 @@ the accumulator and the A2 capture registers sit. The write data (``din0``, ``wm
 ``clk0`` are on the outer edge and the write address and controls on the west edge. They are
 reached through the gaps and the 25 um outer channels. The read address bits ``addr1[7:4]``
 also sit on the outer edge and ``addr1[3:1]`` and ``csb1`` on the east edge, so part of the
-read address passes through the gaps too. The gaps and outer channels carry no cells.
+read address passes through the gaps too. The gaps and outer channels carry no logic, only
+a ``buf_6`` beside each write-side input pin (the placement stage ``3_4_sram_inputs``; 441
+buffers, the farthest 18.3 um from its pin, in run G7). The long wire from the logic then
+ends on a standard-cell gate that a diode can protect, and the macro pin gets a short stub,
+since the macros' pins carry too little gate area for any met4 run to pass the antenna rule.
+Each macro's top edge sits 0.575 um above a boundary of the global router's 6.9 um GCells,
+between the top of its obstruction and its north pins, so that the GCell holding those pins
+stays open to the router (run G6).
 
 A0 drives the read address to all eight macros in one cycle. From the middle of the channel
 (x about 2,800) the farthest address pin is about 1,050 um along the channel plus 400 um

@@ -66,10 +66,12 @@ puts "SRAM input buffers: [llength $buffers]"
 # Legalize and hold the buffers beside their pins
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-# They are also kept from the resizer's buffer removal.
+# Each stub net is kept from the resizer, so that its buffer is not removed.
+# The buffers themselves stay free: repair may still buffer the long wire
+# ahead of them, which a fixed load pin would refuse (RSZ-3006).
 foreach inst $buffers {
   $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
+  [[$inst findITerm X] getNet] setDoNotTouch 1
 }
 check_placement -verbose
 global_connect
