@@ -93,10 +93,11 @@ proc next_size {master} {
 }
 
 # Find the cells whose wires must stay
-# A cell with a clock pin, or one that drives a reset or scan-enable pin,
-# keeps its size. Its nets reach many flops among routed neighbours, and in
-# W4 the reroute of an upsized reset buffer's net found a flop's RESET_B
-# without an access point (DRT-1231).
+# A cell with a clock pin, or one on a net that reaches a reset or
+# scan-enable pin (as driver or as another load), keeps its size, since
+# resizing a cell removes the wires of all its nets. Those nets reach many
+# flops among routed neighbours, and in W4 the reroute of a reset leaf net
+# found a flop's RESET_B without an access point (DRT-1231).
 set clock_pins {CLK CLK_N GATE GATE_N}
 set control_pins {RESET_B SET_B SCE}
 proc kept {inst} {
@@ -105,7 +106,7 @@ proc kept {inst} {
     if {[$inst findITerm $pin] ne "NULL"} { return 1 }
   }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
     foreach load [[$iterm getNet] getITerms] {
       if {[[$load getMTerm] getName] in $control_pins} { return 1 }
     }
@@ -200,61 +201,111 @@ global_route -end_incremental
 global_connect
 # Route the changed nets
 # The router can stop on a pin without an access point (DRT-1231) beside a
-# resized cell, on a net that was not touched (W4: a flop's RESET_B). The
-# nets of every cell within 3 um of a resized cell then lose their wires
-# too, and the route is run once more.
-proc near_changed_nets {changed} {
-  set margin [ord::microns_to_dbu 13.0]
-  set bucket [ord::microns_to_dbu 50.0]
-  set boxes {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-        dict lappend boxes $i,$j [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
+# cell that this stage changed, on a net that was not touched (W4: a flop's
+# RESET_B beside resized cells). The route's output is read for the pin.
+# Every resized cell within 5 um of the pin's cell gets its old size back,
+# every diode added there is removed, the nets on those cells and on the
+# pin's cell lose their wires, and the route runs again, four times at most.
+# A pin with no changed cell beside it has its cell moved by two sites.
+# In W4, routing the nets of every cell near any resized cell again (4,106
+# nets) stayed at 1,432 violations.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\[ [ \\] ]} $name]] }
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
+
+proc near {inst other distance} {
+  set a [$inst getBBox]
+  set b [$other getBBox]
+  set d [ord::microns_to_dbu $distance]
+  return [expr {[$b xMax] >= [$a xMin] - $d && [$b xMin] <= [$a xMax] + $d &&
+                [$b yMax] >= [$a yMin] - $d && [$b yMin] <= [$a yMax] + $d}]
+}
+
+proc clear_wires {insts} {
+  set cleared 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  set near [ord::microns_to_dbu 3.0]
-  set nets {}
-  foreach other [[ord::get_db_block] getInsts] {
-    set other_box [$other getBBox]
-    set key [expr {([$other_box xMin] + [$other_box xMax]) / 2 / $bucket}],[expr {([$other_box yMin] + [$other_box yMax]) / 2 / $bucket}]
-    if {![dict exists $boxes $key]} continue
-    foreach box [dict get $boxes $key] {
-      lassign $box x0 y0 x1 y1
-      if {[$other_box xMax] < $x0 - $near || [$other_box xMin] > $x1 + $near} continue
-      if {[$other_box yMax] < $y0 - $near || [$other_box yMin] > $y1 + $near} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        dict set nets [$net getName] $net
-      }
-      break
+  return $cleared
+}
+
+proc route_with_retry {drc} {
+  global before changed
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    # The route's output goes to the log and to a file of its own, which is
+    # read for the pin.
+    set route_file $drc.log
+    set stopped [catch {tee -file $route_file [list detailed_route -output_drc $drc -verbose 1]} message]
+    set file [open $route_file]
+    set route_log [read $file]
+    close $file
+    if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> name pin]} {
+      if {$stopped} { error "detailed route stopped: $message" }
+      return
     }
+    if {$try > 4} { error "detailed route stopped on $name/$pin (DRT-1231) after $try tries" }
+    set stuck [find_inst $name]
+    if {$stuck eq "NULL"} { error "DRT-1231 on $name/$pin, which is not in the design" }
+    set restored {}
+    set removed 0
+    set kept {}
+    foreach inst $changed {
+      if {[near $stuck $inst 5.0]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $before [$inst getName]]]
+        lappend restored $inst
+      } else {
+        lappend kept $inst
+      }
+    }
+    set changed $kept
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] || ![near $stuck $inst 5.0]} continue
+      clear_wires [list $inst]
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    puts "Pin without access: $name/$pin; cells given their old size: [llength $restored], added cells removed: $removed"
+    # With no changed cell beside it, the pin has no access point where its
+    # cell stands (W4's full route counted four such pins and routed past
+    # them), so the cell moves by two sites and is legalized with the rest.
+    if {![llength $restored] && !$removed && [$stuck getPlacementStatus] eq "PLACED"} {
+      lassign [$stuck getLocation] x y
+      $stuck setLocation [expr {$x + 2 * [[lindex [$block getRows] 0] getSpacing]}] $y
+      lappend restored $stuck
+      puts "Cell moved by two sites: [$stuck getName]"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $restored $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set stuck [find_inst $name]
+    set again $restored
+    if {$stuck ne "NULL"} { lappend again $stuck }
+    puts "Nets routed again: [clear_wires $again]"
+    global_route -end_incremental
   }
-  return [dict values $nets]
 }
 
 if {$unrouted} {
-  if {[catch {detailed_route -output_drc $reports/5_4_drc_timing.rpt -verbose 1} message]} {
-    puts "Detailed route stopped: $message"
-    set cleared 0
-    foreach net [near_changed_nets $changed] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "Nets beside the resized cells routed again: $cleared"
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route -output_drc $reports/5_4_drc_timing.rpt -verbose 1
-  }
+  route_with_retry $reports/5_4_drc_timing.rpt
 }
 
 # Repair the antennas left after detailed routing
@@ -276,7 +327,7 @@ for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  detailed_route -output_drc $reports/5_4_drc_antennas_$round.rpt -verbose 1
+  route_with_retry $reports/5_4_drc_antennas_$round.rpt
   set previous $violations
   set violations [check_antennas -report_file $reports/5_4_antennas.rpt]
   puts "Nets that break the antenna rule after round $round: $violations"
