@@ -135,15 +135,15 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make mutants` | the mutant runs of `signoff` |
 | `make synth` | synthesis with OpenROAD-flow-scripts |
 | `make floorplan` | floorplan, macros, taps, pins, power grid, scan flops |
-| `make place` | global placement, scan stitching, high-fanout trees, repair and detailed placement |
+| `make place` | global placement, scan stitching, high-fanout trees, a buffer beside each SRAM write-side input, repair and detailed placement |
 | `make place-timing` | setup repair at placement, to judge RTL and floorplan |
 | `make cts` | clock trees, then timing repair with the constraints read again |
 | `make global-route` | global routing, repair of slew, capacitance, setup and hold on its estimates, a second global routing with its own repair, antenna diodes on the global routes, and a repair after the diodes in a session of its own |
 | `make congestion-map` | a picture of the global routing, each GCell coloured by its fullest layer |
-| `make route` | detailed routing, then on the routed wires gate resizing for setup with extracted parasitics and detailed routing of the changed nets, diodes for the nets still over the antenna rule with the placed cells locked, and fill |
+| `make route` | detailed routing, then on the routed wires gate resizing for slew, capacitance and setup with extracted parasitics and detailed routing of the changed nets (where the router finds a pin without an access point, the changed cells beside it are undone and the route runs again), diodes for the nets still over the antenna rule with the placed cells locked, and fill |
 | `make gds` | the GDS, streamed with KLayout |
 | `make handoff` | LEF, netlist, and Liberty and SPEF for each corner, each corner in its own session, and the SDC of each mode |
-| `make signoff` | the layout from a clean checkout to GDS, the hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`), and the project's own checks below |
+| `make signoff` | the layout from a clean checkout to GDS, the hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`), and the project's own checks below; then the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
