@@ -141,40 +141,6 @@ module join_unit #(
     return {found[0], index[0]};
   endfunction
 
-  // Find the lowest set bit of a row of sixteen
-  function automatic logic [4:0] lowest_row(input logic [15:0] bits);
-    logic [15:0] found;
-    logic [3:0]  index [16];
-    for (int i = 0; i < 16; i++) begin
-      found[i] = bits[i];
-      index[i] = '0;
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 0; i < (8 >> level); i++) begin
-        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 4'(1 << level));
-        found[i] = found[2*i] | found[2*i+1];
-      end
-    end
-    return {found[0], index[0]};
-  endfunction
-
-  // Find the lowest row with a set bit, from each row's search
-  function automatic logic [8:0] lowest_of_rows(input logic [15:0] row_found, input logic [63:0] row_index);
-    logic [15:0] found;
-    logic [7:0]  index [16];
-    for (int i = 0; i < 16; i++) begin
-      found[i] = row_found[i];
-      index[i] = {4'd0, row_index[4*i +: 4]};
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 0; i < (8 >> level); i++) begin
-        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 8'(16 << level));
-        found[i] = found[2*i] | found[2*i+1];
-      end
-    end
-    return {found[0], index[0]};
-  endfunction
-
   logic j1_ready;
   logic take;
   assign ev_ready = j1_ready;
@@ -359,7 +325,6 @@ module join_unit #(
   logic [255:0] closing_new;
   logic [255:0] closing_added;
   logic [255:0] close_mask;
-  logic [255:0] closing_keep;
   logic [255:0] prev_next;
   logic [255:0] cur_next;
   logic [255:0] free_next;
@@ -398,8 +363,7 @@ module join_unit #(
     end
     if (is_tail)
       prev_next = prev_now & ~early_set;
-    closing_keep = closing | closing_added;
-    closing_next = closing_keep & ~close_mask;
+    closing_next = (closing | closing_added) & ~close_mask;
     close_flag_next = close_flag;
     if (line_flag_now || prev_line_flag)
       close_flag_next = close_flag | closing_added;
@@ -444,37 +408,7 @@ module join_unit #(
       free_left[i] = free[i] && !offer_mask[i];
   end
   assign free_search = lowest_set(free_left);
-  // The closing search runs on the map with and without the ID on offer, and the close
-  // decision picks one result at the end, so that the decision's 256-bit mask stays off the
-  // search. The two maps differ only in the offered ID's row, so each row is searched once,
-  // the offered row once more without the ID, and two searches over the rows' results give
-  // the two answers.
-  logic [15:0]  keep_row_found;
-  logic [63:0]  keep_row_index;
-  logic [15:0]  drop_row_found;
-  logic [63:0]  drop_row_index;
-  logic [15:0]  offer_row;
-  logic [4:0]   offer_row_search;
-  logic [8:0]   keep_search;
-  logic [8:0]   drop_search;
-  always_comb begin
-    offer_row = '0;
-    for (int r = 0; r < 16; r++)
-      offer_row = offer_row | (closing_keep[16*r +: 16] & {16{close_high[r]}});
-    offer_row = offer_row & ~close_low;
-  end
-  assign offer_row_search = lowest_row(offer_row);
-  for (genvar r = 0; r < 16; r++) begin : closing_rows
-    logic [4:0] row_search;
-    assign row_search = lowest_row(closing_keep[16*r +: 16]);
-    assign keep_row_found[r] = row_search[4];
-    assign keep_row_index[4*r +: 4] = row_search[3:0];
-    assign drop_row_found[r] = close_high[r] ? offer_row_search[4] : row_search[4];
-    assign drop_row_index[4*r +: 4] = close_high[r] ? offer_row_search[3:0] : row_search[3:0];
-  end
-  assign keep_search = lowest_of_rows(keep_row_found, keep_row_index);
-  assign drop_search = lowest_of_rows(drop_row_found, drop_row_index);
-  assign closing_search = close_issue ? drop_search : keep_search;
+  assign closing_search = lowest_set(closing_next);
 
   // Predecode the map change, the next free ID and the next close a cycle ahead
   // The map change's row is empty when no change is pending, so that no 256-bit enable

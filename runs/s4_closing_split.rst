@@ -36,3 +36,10 @@ Results
 Two other forms were synthesized in scratch folders and not taken: two full 256-bit searches
 with a 256-bit select of the next map came to 2,411,687 um2 (46.53%), and with the next map
 cleared by the mask to 2,411,145 um2 (46.52%), both over the limit.
+
+Outcome
+-------
+
+W7 took this change through placement, the tree and the first global route, beside W5
+without it (``runs/w7_closing_split.rst``). It was no better there, and the change was
+taken out of the RTL again: the RTL of the checkout is S3's.
