@@ -39,6 +39,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Edits on the routed wires
+# They are off unless ROUTE_ECO_EDITS is 1 in the environment, and the stage
+# then only extracts, reports and saves. Their reroute stops on standard-cell
+# pins without an access point (DRT-1231), which the full detailed route
+# passes (W5: four such pins), and the stopped route leaves most wires to be
+# routed again (R3, W5). The default sits here, so that a change of it
+# redoes the stage; a value given on make's command line does not.
+set edits [expr {[info exists ::env(ROUTE_ECO_EDITS)] ? $::env(ROUTE_ECO_EDITS) : 0}]
+puts "Edits on the routed wires: [expr {$edits ? {on} : {off}}]"
+if {!$edits} {
+  report_check_types -max_slew -max_capacitance -violators > $reports/5_4_electrical.rpt
+  check_antennas -report_file $reports/5_4_antennas.rpt
+} else {
+
 # Record the placed cells and their pins
 # Buffering needs global routes, which the routed database does not keep
 # (RSZ-0074 even after a fresh global route), so only gate sizes change
@@ -332,6 +346,8 @@ for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
   set violations [check_antennas -report_file $reports/5_4_antennas.rpt]
   puts "Nets that break the antenna rule after round $round: $violations"
   if {$violations >= $previous} break
+}
+
 }
 
 # Check and save
