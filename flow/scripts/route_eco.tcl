@@ -351,7 +351,9 @@ for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
 }
 
 # Check and save
-puts "Routing violations left: [drt::detailed_route_num_drvs]"
+if {$edits} {
+  puts "Routing violations left: [drt::detailed_route_num_drvs]"
+}
 check_placement -verbose
 if {![design_is_routed]} { error "unrouted nets remain" }
 
