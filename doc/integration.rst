@@ -168,22 +168,23 @@ own second stage.
      - Flops
      - Lockup latches
      - First flop
-   * - 0 to 5
-     - 1,400 each
+   * - 0 to 4, 6
+     - 1,451 each
      - 0
-     - record output and registers
-   * - 6
-     - 1,400
+     - record output, fragment table and registers
+   * - 5
+     - 1,451
      - 1
-     - ``registers.threshold[28]``
+     - ``registers.threshold[15]``
    * - 7
-     - 1,401
+     - 1,451
      - 0
-     - ``joiner.close_flag[211]``
+     - ``joiner.closing[200]``
 
-The chain lengths and order are those of run W3 and are written by each run to
-``reports/scan_chains.txt``. The area-limit revision puts its six flops into existing chains
-(E3: six chains of 1,400 flops, one of 1,401 and chain 6, which takes all six, of 1,406). ``make scan-shift`` flushes a pattern through every chain of
+The chain lengths and order are those of run W5 and are written by each run to
+``reports/scan_chains.txt``. The area-limit revision puts its six flops into existing chains;
+on W3's base (E3) that gave six chains of 1,400 flops, one of 1,401 and one of 1,406, and
+the revision has not yet been made on W5's base. ``make scan-shift`` flushes a pattern through every chain of
 the final netlist.
 
 Power
@@ -195,8 +196,8 @@ met4 and met5. Met5 carries five pairs of straps, 8 um wide with 4 um between th
 of the kit and the neighbours abut to the north and south, so the chip's grid joins the block
 only at the ends of these straps, on the east and west edges. Connect each strap end with a
 met5 wire of at least the strap's width. The sign-off drop is computed with the feed at those
-ten points on each net and 3 mW in each SRAM. On W3's layout, at the workload's 149 mW, it
-gave 27.5 mV (1.53%) on ``VDD`` and 27.2 mV (1.51%) on ``VSS`` (run G5), against the
+ten points on each net and 3 mW in each SRAM. On W5's layout, at the workload's 157.8 mW,
+it gave 28.3 mV (1.57%) on ``VDD`` and 28.1 mV (1.56%) on ``VSS`` (run W5), against the
 requirements' 2% per rail. The block is one level, so that limit is not shared with another
 level inside it, but the chip's own drop up to the strap ends adds to it.
 

@@ -18,55 +18,65 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run of a routed layout is W3 (commit
-6ab3bbc), on the RTL as frozen. Its verdict was SIGNOFF FAIL with 26 checks passing, antenna
-and electrical open, and slack failing only on a stale pending row (runs/w3_signoff.rst).
-Since then the RTL carries three functional fixes (T2, S2, M4), the route ECO upsizes the
-drivers of electrical misses (R2), and the drop analysis is fed only at the met5 strap ends
-(G5). W4, `make signoff` from an empty build folder at f23d244, routed the fixed RTL but stopped in
-its route ECO: the reroute of the resized cells stayed at 1,432 violations, and the join
-unit's closing search was still 0.315 ns short after resizing (runs/w4_signoff.rst). So no
-sign-off verdict exists for the fixed RTL, and the layout figures below are W3's, on the
-frozen RTL, and name it.
+The design is **not signed off**. The last whole sign-off run is W5, `make signoff` from an
+empty build folder on S3's RTL with the SRAM input buffers (commit 47def94; its route ECO's
+script then changed twice, and its build inputs equal those of this checkout's RTL and
+flow). Its verdict is SIGNOFF FAIL with 25 checks passing (runs/w5_signoff.rst):
+
+- slack: setup at ss in the functional mode is -0.705 ns at 58 endpoints, all in the join
+  unit's closing search, a single-cycle loop from the close decision into a 256-bit search,
+  with the unit placed in two parts on either side of the matcher. Resizing on the routed
+  wires does not move the worst slack, and taking the decision off the mask alone made it
+  worse (W7, taken out again).
+- antenna: 164 nets, none on an SRAM pin, left after detailed routing, because the route
+  ECO's diode rounds are off (below).
+- electrical: the only failed item was the pending row for W3's misses, which covered
+  nothing any more, and it is removed; every slew and capacitance item passes.
+
+The route ECO's edits (resizing and diodes on the routed wires) are off by default: on W4,
+R3 and W5 their reroute stopped on a flop's reset pin without an access point (DRT-1231),
+with no changed cell beside it, and the route that followed started from about a full
+route's violations. The area-limit revision's steps in `make signoff` were not reached by
+W5 before the session's end, so the revision has no sign-off run on this base.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
 | Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | T2, M4, 894ec5e | met for the A1 arrangement; not for untouched runs behind a long split run (N1) |
 | Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | T2, M4, 894ec5e | met, except where early closes are refused (N3) |
-| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.061 ns | W3, 6ab3bbc | met on the frozen RTL; the fixed RTL misses by 0.315 ns after the route ECO's resizing (W4) |
-| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group) | W3, 6ab3bbc | met |
-| Scan shift 25 MHz, 8 chains | 8 chains of 1,400 and 1,401 flops shift in `make scan-shift`; shift setup +3.698 ns, hold +0.069 ns (ff) | W3, 6ab3bbc | met |
-| Hold at ff | +0.069 ns in both modes | W3, 6ab3bbc | met |
-| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W3, 6ab3bbc | set |
-| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and port skew pass; port registers within 0.214 ns of the mean clock arrival | W3, 6ab3bbc | met |
-| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; the fixed RTL fills 46.22% of the core | S2 | met (frozen) |
+| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup -0.705 ns at 58 endpoints of the join unit's closing search | W5, 47def94 | **missed** (the frozen RTL met it: +0.061 ns, W3) |
+| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W5, 47def94 | met |
+| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.411 ns (ss), hold +0.048 ns (ff) | W5, 47def94 | met |
+| Hold at ff | +0.048 ns in both modes | W5, 47def94 | met |
+| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W5, 47def94 | set |
+| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass | W5, 47def94 | met |
+| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S3's RTL fills 46.37% of the core (`make check-floorplan`) | W5, C3 | met (frozen) |
 | Insertion delay at most 4.0 ns | `clk_px` 3.355 ns at slow, 1.351 at fast, 1.963 at typical (skew 0.475, 0.236, 0.308); `pclk` 1.398 ns | W3, 6ab3bbc | met |
 | Clock slew 150 ps at typical | 100.2 ps | W3, 6ab3bbc | met |
-| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W3, 6ab3bbc | met |
-| Static IR drop 2% per rail at 3 mW per SRAM | 1.53% (27.5 mV) on VDD and 1.51% on VSS at 149 mW, fed only at the ten met5 strap ends of each rail | G5 on W3's layout | met |
-| Slew and capacitance limits | 8 slew and 2 capacitance pins over at ss (W3); the route ECO now upsizes their drivers, none over at 1.5 ns on the flow's extraction (R2) | W3, R2 | open until a sign-off run |
-| Antenna rules | 17 nets over, each into an SRAM input pin | W3, 6ab3bbc | open |
+| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W5, 47def94 | met |
+| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.3 mV) on VDD and 1.56% (28.1 mV) on VSS at 157.8 mW, fed only at the ten met5 strap ends of each rail | W5, 47def94 | met |
+| Slew and capacitance limits | none over at any corner (`electrical`, whose only failed item was a pending row left with nothing to cover, now removed) | W5, 47def94 | met |
+| Antenna rules | 164 nets over after detailed routing, none on an SRAM pin (W3: 17, each on an SRAM input pin); the route ECO's diode rounds are off | W5, 47def94 | open |
 | Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | met |
-| About 38,000 cells (an estimate) | 71,779 synthesized cells with `RENAME_ENTRIES` 16 | S2 | plan corrected to the measured count |
-| Coverage of the RTL by the bench | lines 99.87%, branches 99.41% | M4, 894ec5e | met |
-| No control output unknown after reset (four-state, Icarus) | none unknown, `make fourstate` on the committed RTL | S2 | met |
-| Mutants | 29 of 30 caught, control 17 of 20 (survivors 30, 91, 92, 94) | M4, 0476cb2 | met, with 4 survivors |
+| About 38,000 cells (an estimate) | 73,270 synthesized cells with `RENAME_ENTRIES` 16 | W5 | plan corrected to the measured count |
+| Coverage of the RTL by the bench | lines 99.87%, branches 99.42% | C3, W5 | met |
+| No control output unknown after reset (four-state, Icarus) | none unknown, `make fourstate` on the committed RTL | W5, C3 | met |
+| Mutants | 30 of 30 caught, control 17 of 20 (survivors 91, 92, 94) | M5, W5 | met, with 3 survivors |
 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last whole
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending`:
 
-- Antennas: W3 left 17 nets, each a long met4 run into a fragment macro's write-port pin.
-  A buffer beside every SRAM input at placement clears those pins (G5), but its stubs
-  overflowed the global router at the north macros' outer edge. G6 found the cause (the
-  router blocks the GCell that holds the north pins when the top edge is 0.8 um above a
-  GCell boundary) and an offset of 0.575 um that frees it. Neither is in the flow yet,
-  because the stage's second route and diodes have not been judged.
-- Timing of the fixed RTL: the join unit's closing search (the closing map into
-  `joiner.close_low`) stays 0.315 ns short at ss after the route ECO's resizing (W4).
-- Route ECO: on W4 its reroute stopped on a pin without an access point (DRT-1231) and,
-  rerouted with its neighbours, stayed at 1,432 violations.
-- Electrical: 8 slew and 2 capacitance pins at ss in W3. The route ECO's upsizing (R2) has
-  not yet been through a sign-off run.
+- Timing: the join unit's closing search misses setup at ss by 0.705 ns (W5). The next
+  step is in the RTL and the floorplan: a split of the search that covers the event's take
+  as well as the close decision (W7 shows that the decision alone is not enough), and a
+  region that keeps the join unit in one piece beside the matcher.
+- Antennas: 164 nets after detailed routing, none on an SRAM pin (W5). The SRAM input
+  buffers and the 0.575 um edge offset (G5, G6, G7) are in the flow and took the SRAM nets,
+  and the diodes on the global routes left no net over. The rest need the route ECO's diode
+  rounds, which are off with its edits.
+- Route ECO: its reroute stops on standard-cell pins without an access point (DRT-1231) on
+  cells that no edit touched (R3, W5), and the route after the stop starts from about a full
+  route's violations. The full detailed route passes the same four pins. The edits are off
+  by default (`ROUTE_ECO_EDITS=1` turns them on).
 - Throughput: a line of one long previous run and 254 teeth, under 128 runs that split the
   long run and 127 that touch every second tooth, costs 256 cycles by the count but takes
   about 379, because the window holds eight previous runs and the line buffer gives one
@@ -74,11 +84,13 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
 - Close latency: when the join unit refuses its early closes (too few free IDs or rename
   entries, or a held rename entry whose survivor is not yet continued), a shape that closes
   alone leaves after 24 cycles when the last word makes more than four events (N3, M4).
-- Four mutants survive (M4). Three delay a merge by one cycle only where the matcher waits
-  on a read, and one removes the reset of a register that is always written before it is
-  read; none is proved.
-- The area-limit revision's ECO runs end to end on W3's database (E1), but its routed
-  setup, electrical and antenna checks do not pass yet.
+- Three mutants survive (M5): each delays a merge by one cycle only where the matcher
+  waits on a read; M4's survivor 30 was not drawn in M5 and is not shown caught; none is
+  proved.
+- The area-limit revision: its ECO ran end to end on W3's database (E1 to E3), and its trace
+  comparison passes on S3's RTL (equal with the limit off, 3 flagged records at 4,096
+  pixels). W5 did not reach the revision's steps, so it has no layout or sign-off run on
+  the current base, and release 1.0 is not made.
 
 ## RTL freeze
 
