@@ -19,6 +19,11 @@ Views
 is the revision that ships. The GDS is ``build/flow/6_final.gds`` for the base and
 ``build/eco/handoff/contour_tracer.gds`` for the revision.
 
+The views are not signed off. The last sign-off run, W5, misses setup at ss by 0.705 ns in
+the join unit and leaves 164 nets over the antenna rule (README, Status). Its pins, outline,
+grid, clocks and scan chains are those that the figures below give, and the timing views
+carry the missing slack as it is.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -111,28 +116,40 @@ with the block's own extracted parasitics, one corner a session (``make clock-tr
      - Run
    * - ``clk_px``
      - slow
-     - 3.355
-     - 2.880
-     - 0.475
-     - W3
+     - 3.374
+     - 2.923
+     - 0.450
+     - W5
    * - ``clk_px``
      - typical
-     - 1.963
-     -
-     - 0.308
-     - W3
+     - 1.955
+     - 1.703
+     - 0.252
+     - W5
    * - ``clk_px``
      - fast
-     - 1.351
-     -
-     - 0.236
-     - W3
+     - 1.345
+     - 1.150
+     - 0.195
+     - W5
    * - ``pclk``
      - slow
-     - 1.398
-     - 1.296
-     - 0.102
-     - W3
+     - 1.434
+     - 1.345
+     - 0.089
+     - W5
+   * - ``pclk``
+     - typical
+     - 0.828
+     - 0.772
+     - 0.056
+     - W5
+   * - ``pclk``
+     - fast
+     - 0.569
+     - 0.530
+     - 0.039
+     - W5
 
 The requirements allow at most 4.0 ns of insertion delay at every corner.
 

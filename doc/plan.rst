@@ -760,9 +760,10 @@ The met5 term sets the drop. It leaves 2 mV of the limit for the vias and the ma
 supply pins, so the estimate alone does not show that the grid holds. The IR check of the
 routed design is the figure that counts. On run W3's layout with the end feed it gives
 27.5 mV (1.53%) on VDD and 27.2 mV (1.51%) on VSS, worst at fragment-table macro 4
-(x 1,990, y 913 um). The current is not spread evenly along the strip, so the measured drop
-stays under the estimate. The grid therefore holds the limit with 8.5 mV to spare and is
-left as it is. If a later design needed more, wider met5 straps would be the first step:
+(x 1,990, y 913 um). On run W5's layout, at 157.8 mW, it gives 28.3 mV (1.57%) on VDD and
+28.1 mV (1.56%) on VSS. The current is not spread evenly along the strip, so the measured
+drop stays under the estimate. The grid therefore holds the limit with 7.7 mV to spare
+(W5) and is left as it is. If a later design needed more, wider met5 straps would be the first step:
 12 um straps take the met5 term to 22 mV and the layer's share to about 12%. The block is
 one level, so the whole 2% is available to it.
 

@@ -50,8 +50,8 @@ W5 before the session's end, so the revision has no sign-off run on this base.
 | Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W5, 47def94 | set |
 | Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass | W5, 47def94 | met |
 | Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S3's RTL fills 46.37% of the core (`make check-floorplan`) | W5, C3 | met (frozen) |
-| Insertion delay at most 4.0 ns | `clk_px` 3.355 ns at slow, 1.351 at fast, 1.963 at typical (skew 0.475, 0.236, 0.308); `pclk` 1.398 ns | W3, 6ab3bbc | met |
-| Clock slew 150 ps at typical | 100.2 ps | W3, 6ab3bbc | met |
+| Insertion delay at most 4.0 ns | `clk_px` 3.374 ns at slow, 1.955 at typical, 1.345 at fast (skew 0.450, 0.252, 0.195); `pclk` 1.434 ns at slow (`make clock-tree`) | W5, 47def94 | met |
+| Clock slew 150 ps at typical | `clocks` passes (16 of 16); 100.2 ps in W3 | W5, 47def94 | met |
 | Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W5, 47def94 | met |
 | Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.3 mV) on VDD and 1.56% (28.1 mV) on VSS at 157.8 mW, fed only at the ten met5 strap ends of each rail | W5, 47def94 | met |
 | Slew and capacitance limits | none over at any corner (`electrical`, whose only failed item was a pending row left with nothing to cover, now removed) | W5, 47def94 | met |
