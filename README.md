@@ -169,14 +169,12 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
 
-`make signoff` was run from a clean checkout for W2. With eight threads its stages took
-2 h 34 min up to the sign-off verdict (63 minutes of it in detailed routing and 40 in the
-`signoff` run) and about 8 minutes more for the project's own checks. The run stopped three
-times on a stage that the committed scripts then fixed, and was started again from that stage,
-so its clock time was longer (runs/w2_signoff.rst). W3 went on in the same folder from the
-global route and took 191 minutes to the end of the own checks, 70 of them in detailed
-routing, 46 in the route ECO and 38 in the `signoff` run. From a clean checkout, expect
-about 3 h 30 min at eight threads.
+`make signoff` was last run from a clean checkout for W5, at eight threads on a machine
+shared with two other layout runs and CI for most of its length. From its start to the end
+of the base's own checks it took 4 h 46 min, with 64 minutes in global routing, 99 in
+detailed routing and 39 in the `signoff` run, and with two stops in its route ECO that the
+committed scripts then fixed (runs/w5_signoff.rst). W2 and W3 took 2 h 34 min and 191
+minutes on a quieter machine.
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
 `/var/cache`); every result rebuilds from the committed files.
