@@ -142,3 +142,43 @@ Worst paths of each mode and corner, from the sign-off timing reports
    * - shift, ff
      - +9.310, as at ss
      - +0.048, as in func
+
+Own checks and the revision
+---------------------------
+
+After the ``signoff`` run the project's own checks on the base passed: ``make check-floorplan``
+(``starting utilization 46.37% of 2403373 um2 synthesized``, ``utilization 50.4%``),
+``make fourstate``, ``make scan-shift`` (``SCAN PASS: 8 of 8 chains shift at their lengths
+over 1707 cycles``, eight chains of 1,451 flops, one lockup latch on chain 5), and
+``make clock-tree``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow: latest / earliest, skew (ns)
+     - typical
+     - fast
+   * - ``clk_px``
+     - 3.374 / 2.923, 0.450
+     - 1.955 / 1.703, 0.252
+     - 1.345 / 1.150, 0.195
+   * - ``pclk``
+     - 1.434 / 1.345, 0.089
+     - 0.828 / 0.772, 0.056
+     - 0.569 / 0.530, 0.039
+
+The damaged cases of the scan-shift and clock-tree checks failed, as they must.
+
+The area-limit revision's ECO then ran on W5's final database. It copied the patch's logic
+in as on W3's base (``Cells added: 60, base cells moved: 0``, 137 nets to route), and its
+route of those nets stopped on the same pin as the route ECO::
+
+   [ERROR DRT-1231] Pin matcher.skip_group\[6\]$_DFF_PN0_/RESET_B does not have access point
+   Error: area_limit.tcl, 534 DRT-1231
+
+``make signoff`` goes on after a failed step, and each later revision step started the ECO
+again, so the run was stopped there. The revision has no layout, views or sign-off run on
+this base. The stop comes from the placement, not from the edits: that flop's reset pin has
+no access point where it stands, and any incremental route whose region holds it stops on
+it, while the full detailed route passes it.

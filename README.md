@@ -36,8 +36,9 @@ flow). Its verdict is SIGNOFF FAIL with 25 checks passing (runs/w5_signoff.rst):
 The route ECO's edits (resizing and diodes on the routed wires) are off by default: on W4,
 R3 and W5 their reroute stopped on a flop's reset pin without an access point (DRT-1231),
 with no changed cell beside it, and the route that followed started from about a full
-route's violations. The area-limit revision's steps in `make signoff` were not reached by
-W5 before the session's end, so the revision has no sign-off run on this base.
+route's violations. The area-limit revision's ECO in W5 stopped on the same pin without an
+access point (the reset pin of `matcher.skip_group[6]`), so the revision has no layout or
+sign-off run on this base.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -89,8 +90,9 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   proved.
 - The area-limit revision: its ECO ran end to end on W3's database (E1 to E3), and its trace
   comparison passes on S3's RTL (equal with the limit off, 3 flagged records at 4,096
-  pixels). W5 did not reach the revision's steps, so it has no layout or sign-off run on
-  the current base, and release 1.0 is not made.
+  pixels). On W5's base its ECO added 60 cells and moved none, and its route stopped on
+  the pin without an access point that stopped the route ECO, so it has no layout or
+  sign-off run on the current base, and release 1.0 is not made.
 
 ## RTL freeze
 
