@@ -429,3 +429,83 @@ after it. Overflow is global routing's total, in edges.
      - not run
      -
      - g7_buffers_edge_grid.rst
+   * - S3
+     - b287b4a
+     - RTL: the join unit's searches start from registers; bench, trace comparison (T3), synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,403,373 (synthesized, 46.37%)
+     - s3_search_registers.rst
+   * - M5
+     - b287b4a
+     - mutants: 30 of 30, control 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - m5_mutants.rst
+   * - W5
+     - 47def94, then the route ECO's script of e03cbbb and 35295c1 (RTL of b287b4a)
+     - make signoff from an empty folder to the sign-off verdict (FAIL, 25 passed) and the base's own checks; the revision's ECO stopped on DRT-1231
+     - -0.705 (sign-off)
+     - -18.65
+     - 0.048
+     - 0 (both routes)
+     - 0 (detailed route), drc passes
+     - 874,121 (standard cells)
+     - w5_signoff.rst
+   * - W6
+     - 09156e1 with 70ef159 (RTL of b287b4a), no SRAM input buffers
+     - to the repair after the diodes; stopped in detailed routing
+     - -0.58 (estimates)
+     - -13.71
+     - 0.07
+     - 0 (both routes)
+     - not run
+     -
+     - w6_no_input_buffers.rst
+   * - S4, W7
+     - 70ef159 (S4's RTL, taken out again in 3ac3110)
+     - RTL and trace comparison (T4); W7 to the second global route
+     - -2.05 (after the first route's repair)
+     -
+     -
+     - not judged
+     - not run
+     - 2,407,096 (synthesized, 46.44%)
+     - s4_closing_split.rst, w7_closing_split.rst
+   * - R3
+     - e03cbbb's route ECO on W4's routed database, scratch
+     - route ECO's retry; stopped in the second route
+     - -0.75 (extracted, before edits)
+     -
+     - 0.04
+     -
+     - not finished
+     -
+     - r3_route_eco_retry.rst
+   * - C3
+     - 3ac3110
+     - CI in a clean clone with an empty HOME: 8 of 8 in 943 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - c3_ci.rst
+   * - E4
+     - 47def94 (RTL of b287b4a) with eco/rtl.patch
+     - cycle trace of the revisions: equal with the limit off, 3 flagged records at 4,096
+     -
+     -
+     -
+     -
+     -
+     -
+     - e4_revision_trace.rst
