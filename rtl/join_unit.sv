@@ -300,14 +300,16 @@ module join_unit #(
   // returns one, which keeps the count equal to that of the available map.
   logic [RENAME_ENTRIES-1:0] held_open;
   logic [6:0]                entries_free;
+  logic                      early_ready;
   logic                      early_ok;
   logic [255:0]              excluded;
   logic [255:0]              early_set;
   always_comb begin
     held_open = entry_valid & ~entry_current;
-    early_ok = is_tail && (held_open == '0) && (next_free_valid || ev_index == 8'd0)
-             && (free_count >= {1'b0, ev_index})
-             && (entries_free >= 7'($countones(ev_exclude_valid)));
+    early_ready = (held_open == '0) && (next_free_valid || ev_index == 8'd0)
+                && (free_count >= {1'b0, ev_index})
+                && (entries_free >= 7'($countones(ev_exclude_valid)));
+    early_ok = is_tail && early_ready;
     for (int i = 0; i < 256; i++) begin
       excluded[i] = 1'b0;
       for (int s = 0; s < 8; s++)
@@ -324,6 +326,8 @@ module join_unit #(
   logic [255:0] prev_now;
   logic [255:0] closing_new;
   logic [255:0] closing_added;
+  logic [255:0] added_offer;
+  logic         added_kind;
   logic [255:0] close_mask;
   logic [255:0] prev_next;
   logic [255:0] cur_next;
@@ -337,7 +341,9 @@ module join_unit #(
     prev_now = map_set ? present_prev : (present_prev & ~pending_mask);
     closing_new = present_prev & ~present_cur & ~pending_mask;
     early_set = closing_new & ~excluded & {256{early_ok}};
-    closing_added = is_line ? closing_new : early_set;
+    added_offer = (ev_kind == EV_LINE) ? closing_new : (closing_new & ~excluded);
+    added_kind = ev_kind == EV_LINE || (ev_kind == EV_TAIL && early_ready);
+    closing_added = added_offer & {256{take && added_kind}};
     prev_next = prev_now;
     cur_next = cur_now;
     free_next = free;
@@ -408,7 +414,53 @@ module join_unit #(
       free_left[i] = free[i] && !offer_mask[i];
   end
   assign free_search = lowest_set(free_left);
-  assign closing_search = lowest_set(closing_next);
+
+  // The next close is the lowest closing ID after this cycle's close and additions. So that
+  // the close decision and the item's take stay out of the 256-bit search, two searches run
+  // on registered maps and the item's fields: the closing map without the ID on offer, which
+  // is the map's lowest (next_close), and the IDs that the item on offer would add. The
+  // decision and the take then pick between those results, the ID on offer and none, by
+  // comparisons made beside the searches. An ID on offer is never among the added ones: the
+  // added IDs are in the previous line's map, which no closing ID is in.
+  logic [255:0] closing_left;
+  logic [8:0]   left_search;
+  logic [8:0]   added_search;
+  logic         added_before_left;
+  logic         added_before_kept;
+  always_comb begin
+    for (int i = 0; i < 256; i++)
+      closing_left[i] = closing[i] && !(close_high[i/16] && close_low[i%16]);
+  end
+  assign left_search = lowest_set(closing_left);
+  assign added_search = lowest_set(added_offer);
+  always_comb begin
+    added_before_left = added_search[8] && (!left_search[8] || added_search[7:0] < left_search[7:0]);
+    added_before_kept = added_search[8] && (!next_close_valid || added_search[7:0] < next_close);
+    if (take && added_kind && (close_issue ? added_before_left : added_before_kept))
+      closing_search = added_search;
+    else if (close_issue)
+      closing_search = left_search;
+    else
+      closing_search = {next_close_valid, next_close};
+  end
+
+  // Check the next close and the closing additions
+  // The split search above equals a search of closing_next only while these hold.
+  logic [255:0] closing_below;
+  assign closing_below = closing & ((256'(1) << next_close) - 256'(1));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (next_close_valid == (closing != '0))
+      else $error("next_close_valid %0b with closing map %064h", next_close_valid, closing);
+      assert (!next_close_valid || (closing[next_close] && closing_below == '0
+                                    && close_high == 16'(1) << next_close[7:4]
+                                    && close_low == 16'(1) << next_close[3:0]))
+      else $error("next close %02h (%04h, %04h) is not the lowest of %064h", next_close,
+                  close_high, close_low, closing);
+      assert (!close_issue || (closing_added & close_mask) == '0)
+      else $error("an ID on offer is added to the closing map as it closes");
+    end
+  end
 
   // Predecode the map change, the next free ID and the next close a cycle ahead
   // The map change's row is empty when no change is pending, so that no 256-bit enable
