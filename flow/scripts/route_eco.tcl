@@ -214,15 +214,13 @@ puts "Nets to route again: $unrouted, of them clock nets: $unrouted_clocks"
 global_route -end_incremental
 global_connect
 # Route the changed nets
-# The router can stop on a pin without an access point (DRT-1231) beside a
-# cell that this stage changed, on a net that was not touched (W4: a flop's
-# RESET_B beside resized cells). The route's output is read for the pin.
-# Every resized cell within 5 um of the pin's cell gets its old size back,
-# every diode added there is removed, the nets on those cells and on the
-# pin's cell lose their wires, and the route runs again, four times at most.
-# A pin with no changed cell beside it has its cell moved by two sites.
-# In W4, routing the nets of every cell near any resized cell again (4,106
-# nets) stayed at 1,432 violations.
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched (W4, W5: a flop's RESET_B). The route's output is read
+# for the pin. The first time a pin stops the route, its net loses its wires
+# and the route runs again, which lets the router find the pin's access
+# afresh with the net's own wires gone. A pin that stops the route a second
+# time gets the resized cells within 5 um their old size, loses the diodes
+# added there, and has its cell moved by two sites if neither applies.
 proc find_inst {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -252,8 +250,17 @@ proc clear_wires {insts} {
   return $cleared
 }
 
+proc count_unrouted {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr count }
+  }
+  return $count
+}
+
 proc route_with_retry {drc} {
-  global before changed
+  global before changed stuck_pins
   set block [ord::get_db_block]
   for {set try 1} {1} {incr try} {
     # The route's output goes to the log and to a file of its own, which is
@@ -267,9 +274,22 @@ proc route_with_retry {drc} {
       if {$stopped} { error "detailed route stopped: $message" }
       return
     }
-    if {$try > 4} { error "detailed route stopped on $name/$pin (DRT-1231) after $try tries" }
+    if {$try > 8} { error "detailed route stopped on $name/$pin (DRT-1231) after $try tries" }
     set stuck [find_inst $name]
     if {$stuck eq "NULL"} { error "DRT-1231 on $name/$pin, which is not in the design" }
+    puts "Pin without access: $name/$pin; nets without wires after the stop: [count_unrouted]"
+
+    # Clear the pin's net on its first stop
+    set iterm [$stuck findITerm $pin]
+    if {[lsearch -exact $stuck_pins $name/$pin] < 0 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend stuck_pins $name/$pin
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "Net cleared: [$net getName]"
+      continue
+    }
+
+    # Undo the changes beside a pin that stops the route again
     set restored {}
     set removed 0
     set kept {}
@@ -288,10 +308,7 @@ proc route_with_retry {drc} {
       odb::dbInst_destroy $inst
       incr removed
     }
-    puts "Pin without access: $name/$pin; cells given their old size: [llength $restored], added cells removed: $removed"
-    # With no changed cell beside it, the pin has no access point where its
-    # cell stands (W4's full route counted four such pins and routed past
-    # them), so the cell moves by two sites and is legalized with the rest.
+    puts "Cells given their old size: [llength $restored], added cells removed: $removed"
     if {![llength $restored] && !$removed && [$stuck getPlacementStatus] eq "PLACED"} {
       lassign [$stuck getLocation] x y
       $stuck setLocation [expr {$x + 2 * [[lindex [$block getRows] 0] getSpacing]}] $y
@@ -317,6 +334,7 @@ proc route_with_retry {drc} {
     global_route -end_incremental
   }
 }
+set stuck_pins {}
 
 if {$unrouted} {
   route_with_retry $reports/5_4_drc_timing.rpt
