@@ -532,32 +532,11 @@ puts "Nets rerouted: [dict size $touched]"
 global_route -end_incremental
 global_connect
 
-# Route, clearing the net of a pin without an access point
-# The router can stop on a flop's pin without an access point (DRT-1231) on
-# a net that was not touched (the base's route ECO met it on RESET_B pins).
-# That net loses its wires and the route runs again, eight times at most.
-# Cells never move here, so the placement stays the base's.
-proc route_clearing {drc} {
-  for {set try 1} {$try <= 8} {incr try} {
-    set stopped [catch {tee -file $drc.log [list detailed_route -output_drc $drc -verbose 1]} message]
-    set file [open $drc.log]
-    set route_log [read $file]
-    close $file
-    if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> name pin]} {
-      if {$stopped} { error "detailed route stopped: $message" }
-      return
-    }
-    set inst [$::block findInst [string map {\\ ""} $name]]
-    if {$inst eq "NULL"} { set inst [$::block findInst $name] }
-    if {$inst eq "NULL"} { error "DRT-1231 on $name/$pin, which is not in the design" }
-    set net [[$inst findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "Pin without access: $name/$pin; net cleared: [$net getName]"
-  }
-  error "detailed route stopped on pins without access points $try times"
-}
-
-route_clearing $reports/eco_drc.rpt
+# Route the touched nets
+# A pin without an access point on an untouched net is handled as in the
+# base's route ECO. Cells never move here, so the placement stays the base's.
+source $::env(FLOW_SCRIPTS)/route_retry.tcl
+route_with_retry $reports/eco_drc.rpt
 
 # Protect the rerouted nets against antennas
 # Diodes go in with every other cell locked. The router also moves wires of
@@ -588,7 +567,7 @@ for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  route_clearing $reports/eco_drc_antennas_$round.rpt
+  route_with_retry $reports/eco_drc_antennas_$round.rpt
   set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
   set violations [new_violations $reports/eco_antennas.rpt]
   puts "Nets that break the antenna rule after round $round: $antennas, new $violations"

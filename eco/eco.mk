@@ -54,7 +54,8 @@ eco-synth: $(ECO_DIR)/design.json
 # database, DEF, netlist and scan chain report in ECO_DIR.
 eco-layout: $(ECO_DIR)/6_final.odb
 
-$(ECO_DIR)/6_final.odb: $(ECO_BASE)/6_final.odb $(ECO_SYNTH_DIR)/1_2_yosys.v eco/area_limit.tcl $(SDC_FILE) | views
+$(ECO_DIR)/6_final.odb: $(ECO_BASE)/6_final.odb $(ECO_SYNTH_DIR)/1_2_yosys.v eco/area_limit.tcl \
+  $(FLOW_SCRIPTS)/route_retry.tcl $(FLOW_SCRIPTS)/route_trial.tcl $(SDC_FILE) | views
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	ln -sf $(abspath $(ECO_BASE))/6_final.odb $(ECO_DIR)/start.odb
 	ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR) ECO_SYNTH=$(ECO_SYNTH_DIR)/1_2_yosys.v \

@@ -40,13 +40,11 @@ report_worst_slack -min
 report_tns
 
 # Edits on the routed wires
-# They are off unless ROUTE_ECO_EDITS is 1 in the environment, and the stage
-# then only extracts, reports and saves. Their reroute stops on standard-cell
-# pins without an access point (DRT-1231), which the full detailed route
-# passes (W5: four such pins), and the stopped route leaves most wires to be
-# routed again (R3, W5). The default sits here, so that a change of it
-# redoes the stage; a value given on make's command line does not.
-set edits [expr {[info exists ::env(ROUTE_ECO_EDITS)] ? $::env(ROUTE_ECO_EDITS) : 0}]
+# They are on unless ROUTE_ECO_EDITS is 0 in the environment, and the stage
+# then only extracts, reports and saves. The default sits here, so that a
+# change of it redoes the stage; a value given on make's command line does
+# not.
+set edits [expr {[info exists ::env(ROUTE_ECO_EDITS)] ? $::env(ROUTE_ECO_EDITS) : 1}]
 puts "Edits on the routed wires: [expr {$edits ? {on} : {off}}]"
 if {!$edits} {
   report_check_types -max_slew -max_capacitance -violators > $reports/5_4_electrical.rpt
@@ -214,128 +212,7 @@ puts "Nets to route again: $unrouted, of them clock nets: $unrouted_clocks"
 global_route -end_incremental
 global_connect
 # Route the changed nets
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched (W4, W5: a flop's RESET_B). The route's output is read
-# for the pin. The first time a pin stops the route, its net loses its wires
-# and the route runs again, which lets the router find the pin's access
-# afresh with the net's own wires gone. A pin that stops the route a second
-# time gets the resized cells within 5 um their old size, loses the diodes
-# added there, and has its cell moved by two sites if neither applies.
-proc find_inst {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\[ [ \\] ]} $name]] }
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-  return $inst
-}
-
-proc near {inst other distance} {
-  set a [$inst getBBox]
-  set b [$other getBBox]
-  set d [ord::microns_to_dbu $distance]
-  return [expr {[$b xMax] >= [$a xMin] - $d && [$b xMin] <= [$a xMax] + $d &&
-                [$b yMax] >= [$a yMin] - $d && [$b yMin] <= [$a yMax] + $d}]
-}
-
-proc clear_wires {insts} {
-  set cleared 0
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
-proc count_unrouted {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr count }
-  }
-  return $count
-}
-
-proc route_with_retry {drc} {
-  global before changed stuck_pins
-  set block [ord::get_db_block]
-  for {set try 1} {1} {incr try} {
-    # The route's output goes to the log and to a file of its own, which is
-    # read for the pin.
-    set route_file $drc.log
-    set stopped [catch {tee -file $route_file [list detailed_route -output_drc $drc -verbose 1]} message]
-    set file [open $route_file]
-    set route_log [read $file]
-    close $file
-    if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> name pin]} {
-      if {$stopped} { error "detailed route stopped: $message" }
-      return
-    }
-    if {$try > 8} { error "detailed route stopped on $name/$pin (DRT-1231) after $try tries" }
-    set stuck [find_inst $name]
-    if {$stuck eq "NULL"} { error "DRT-1231 on $name/$pin, which is not in the design" }
-    puts "Pin without access: $name/$pin; nets without wires after the stop: [count_unrouted]"
-
-    # Clear the pin's net on its first stop
-    set iterm [$stuck findITerm $pin]
-    if {[lsearch -exact $stuck_pins $name/$pin] < 0 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend stuck_pins $name/$pin
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      puts "Net cleared: [$net getName]"
-      continue
-    }
-
-    # Undo the changes beside a pin that stops the route again
-    set restored {}
-    set removed 0
-    set kept {}
-    foreach inst $changed {
-      if {[near $stuck $inst 5.0]} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $before [$inst getName]]]
-        lappend restored $inst
-      } else {
-        lappend kept $inst
-      }
-    }
-    set changed $kept
-    foreach inst [$block getInsts] {
-      if {[dict exists $before [$inst getName]] || ![near $stuck $inst 5.0]} continue
-      clear_wires [list $inst]
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-    puts "Cells given their old size: [llength $restored], added cells removed: $removed"
-    if {![llength $restored] && !$removed && [$stuck getPlacementStatus] eq "PLACED"} {
-      lassign [$stuck getLocation] x y
-      $stuck setLocation [expr {$x + 2 * [[lindex [$block getRows] 0] getSpacing]}] $y
-      lappend restored $stuck
-      puts "Cell moved by two sites: [$stuck getName]"
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $restored $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    global_route -start_incremental
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    set stuck [find_inst $name]
-    set again $restored
-    if {$stuck ne "NULL"} { lappend again $stuck }
-    puts "Nets routed again: [clear_wires $again]"
-    global_route -end_incremental
-  }
-}
-set stuck_pins {}
-
+source $::env(FLOW_SCRIPTS)/route_retry.tcl
 if {$unrouted} {
   route_with_retry $reports/5_4_drc_timing.rpt
 }
