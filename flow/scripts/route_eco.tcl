@@ -53,8 +53,8 @@ if {!$edits} {
 
 # Record the placed cells and their pins
 # Buffering needs global routes, which the routed database does not keep
-# (RSZ-0074 even after a fresh global route), so only gate sizes change
-# here. Hold passed after detailed routing and is left alone.
+# (RSZ-0074 even after a fresh global route), so setup repair only changes
+# gate sizes here, and hold delay cells are placed by hand.
 proc pin_box {iterm} {
   set box [$iterm getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -160,6 +160,40 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gat
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
+# Delay the hold misses
+# No stage after the second global route repairs hold, and W8's second route
+# left the decision stage's outputs to the accumulator 0.23 ns short on its
+# estimates. Each flop data pin under the margin on the extracted wires gets
+# a delay cell, if its setup slack can take one (1.5 ns), and the check runs
+# again once. find_timing_paths crashed when its results were read, so the
+# endpoints come from the text report.
+set hold_margin 0.08
+set delays 0
+for {set round 1} {$round <= 2} {incr round} {
+  set ends_report $reports/5_4_hold_ends_$round.rpt
+  report_checks -path_delay min -format end -group_path_count 1000 -slack_max $hold_margin > $ends_report
+  set ends {}
+  set file [open $ends_report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+/(D|SCD|DE)) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin_name lib_pin slack]} {
+      lappend ends $pin_name
+    }
+  }
+  close $file
+  set inserted 0
+  foreach pin_name $ends {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin slack_max] < 1.5} continue
+    incr delays
+    insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+      -buffer_name hold_delay_$delays -net_name hold_delay_net_$delays
+    incr inserted
+  }
+  puts "Hold endpoints under the margin in round $round: [llength $ends], delay cells added: $inserted"
+  if {!$inserted} break
+}
+report_worst_slack -min
 
 # Find the resized cells
 set changed {}
