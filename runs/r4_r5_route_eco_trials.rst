@@ -50,7 +50,7 @@ have their nets cleared and routed again.
      - 164 nets over the rule, 286 diodes; one trial; route from 12,846 violations to 0;
        11 nets left over the rule
    * - antenna round 2
-     - 20 diodes
+     - 20 diodes; R5 was stopped in this round's trial, to free its cores for W8
    * - wall time
      - 35 minutes to the end of the changed nets' route, then 70 minutes for the first
        diode round, most of it in its route
