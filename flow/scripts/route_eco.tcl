@@ -73,6 +73,125 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Move late clock gates onto an earlier branch
+# The tree is balanced on placement estimates. In W8 the express chain that
+# fed two lane gates ran along the north edge, and its routed wires left
+# those lanes' 144 port registers 0.6 ns after the rest (signoff's limit is
+# 0.5 ns from the mean). A lane gate whose registers arrive more than 0.3 ns
+# after the mean of all the pixel clock's registers takes its clock from the
+# input net of the nearest gate that is not late, and the tree cells left
+# without loads are removed. The nets concerned lose their wires and are
+# routed again. The stage gate, with over 500 registers, keeps its place.
+proc latest_clk_px {pin} {
+  set latest ""
+  dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    if {[lindex $key 0] eq "clk_px" && ($latest eq "" || $seconds > $latest)} { set latest $seconds }
+  }
+  return $latest
+}
+
+proc gate_mean_arrival {gate} {
+  set total 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach sink [sinks_of [$iterm getInst]] {
+      set pin [get_pins -quiet [string map {\\ ""} $sink]]
+      if {$pin eq ""} continue
+      set latest [latest_clk_px $pin]
+      if {$latest eq ""} continue
+      set total [expr {$total + $latest * 1e9}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+proc sinks_of {inst} {
+  if {![regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+    return [list "[$inst getName]/CLK"]
+  }
+  set found {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend found {*}[sinks_of [$iterm getInst]] }
+  }
+  return $found
+}
+
+set gate_means {}
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr sinks [llength [sinks_of [$iterm getInst]]] }
+  }
+  if {$sinks > 500} continue
+  set mean [gate_mean_arrival $inst]
+  if {$mean ne ""} { lappend gate_means [list $inst $mean] }
+}
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set latest [latest_clk_px $pin]
+  if {$latest eq ""} continue
+  set total [expr {$total + $latest * 1e9}]
+  incr count
+}
+set reference [expr {$total / $count}]
+set rebalanced {}
+foreach entry $gate_means {
+  lassign $entry gate mean
+  puts [format "Clock gate %s: registers at %.3f ns (all registers %.3f)" [$gate getName] $mean $reference]
+}
+foreach entry $gate_means {
+  lassign $entry gate mean
+  if {$mean <= $reference + 0.3} continue
+  lassign [$gate getLocation] x y
+  set best ""
+  foreach other $gate_means {
+    lassign $other candidate other_mean
+    if {$other_mean > $reference + 0.3} continue
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+  }
+  if {$best eq ""} continue
+  lassign $best donor distance
+  set old_net [[$gate findITerm CLK] getNet]
+  set new_net [[$donor findITerm CLK] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $new_net
+  foreach net [list $old_net $new_net] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  lappend rebalanced [$gate getName]
+  puts [format "Clock gate %s moved to the clock of %s, %.0f um away" [$gate getName] [$donor getName] [ord::dbu_to_microns $distance]]
+}
+
+# Remove tree cells left without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clk*_tree_* [$inst getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL" && [$input_net getWire] ne "NULL"} { odb::dbWire_destroy [$input_net getWire] }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+puts "Clock gates moved: [llength $rebalanced], tree cells removed: $removed"
+
 # Find the drivers of the pins in a violator report
 proc violating_drivers {report} {
   set block [ord::get_db_block]
