@@ -509,3 +509,33 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - e4_revision_trace.rst
+   * - S5
+     - 5a8f3d8
+     - RTL: the close decision and the take leave the closing search; bench, trace comparison (T5), four-state, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,408,011 (synthesized, 46.46%)
+     - s5_close_take_split.rst
+   * - R4, R5
+     - cd0021d (R4) and 79f96ed (R5) route ECO on W5's routed database, scratch
+     - R4: route after two cleared pins, 1,023 violations left; R5: trial routes, changed nets to 0 violations, antenna nets 164 to 11 in one round; stopped in the second round
+     - -0.70 (extracted, before edits)
+     -
+     - 0.05
+     -
+     - R5: 0 after each route
+     -
+     - r4_r5_route_eco_trials.rst
+   * - W8, W8a
+     - cd0021d (W8 to detailed route; W8a sign-off with the route ECO's edits off); 032b39d (route ECO again, cut off)
+     - W8a: SIGNOFF FAIL, 25 passed; failed clocks (port skew 0.586 ns) and record; open antenna (133 nets) and slack
+     - -0.451
+     - -0.172 (ff)
+     -
+     -
+     - 0 (W8 detailed route)
+     - 2,408,011 (synthesized, 46.46%)
+     - w8_signoff.rst
