@@ -539,3 +539,13 @@ after it. Overflow is global routing's total, in edges.
      - 0 (W8 detailed route)
      - 2,408,011 (synthesized, 46.46%)
      - w8_signoff.rst
+   * - E5
+     - 032b39d (RTL of 5a8f3d8) with both patches
+     - cycle-trace comparison of the revisions: equal with the limit off; at 4,096 pixels 3 flagged records differ only in the rule's fields
+     -
+     -
+     -
+     -
+     -
+     -
+     - e5_revision_trace.rst
