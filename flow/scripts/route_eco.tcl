@@ -343,6 +343,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The clear site serves this legalization only. Left set, it made the final
+# placement check fail in W9, where a later round's diode was legalized
+# beside a delay cell (DPL-0033 on hold_delay_57307); the router then had no
+# violation, and drc judges the real spacing.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
+
 # Reroute only the nets whose pins moved
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
