@@ -18,50 +18,54 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is W5, `make signoff` from an
-empty build folder on S3's RTL with the SRAM input buffers (commit 47def94; its route ECO's
-script then changed twice, and its build inputs equal those of this checkout's RTL and
-flow). Its verdict is SIGNOFF FAIL with 25 checks passing (runs/w5_signoff.rst):
+The design is **not signed off**. The last whole sign-off run is W9: the steps of `make
+signoff` from an empty build folder in a clean clone, on S5's RTL (5a8f3d8) and the route ECO
+of 91a4601, whose build inputs equal this checkout's (runs/w9_signoff.rst). The base's
+verdict is SIGNOFF FAIL, with the clock figures, hold, drop, DRC, LVS, equivalence, the bench,
+gate simulation, coverage and mutants passing:
 
-- slack: setup at ss in the functional mode is -0.705 ns at 58 endpoints, all in the join
-  unit's closing search, a single-cycle loop from the close decision into a 256-bit search,
-  with the unit placed in two parts on either side of the matcher. Resizing on the routed
-  wires does not move the worst slack, and taking the decision off the mask alone made it
-  worse (W7, taken out again).
-- antenna: 164 nets, none on an SRAM pin, left after detailed routing, because the route
-  ECO's diode rounds are off (below).
-- electrical: the only failed item was the pending row for W3's misses, which covered
-  nothing any more, and it is removed; every slew and capacitance item passes.
+- slack: setup at ss in the functional mode is -0.727 ns at 41 endpoints, all in the join
+  unit's closing search. Before the route ECO it stood at -0.451 ns (W8a, same database).
+  The route ECO's resizing read +0.022 ns on its own extraction, but the reroute of the
+  resized cells' nets through the join unit's full GCells tripled some of them (the worst
+  path's `_029831_` from 56 to 184 fF), and no timing check runs after that reroute.
+- electrical: two cells that the route ECO resized drive 169 fF against 154.7 and 54 fF
+  against 50.4 at ss, with up to 1.63 ns of slew against 1.5 on their nets; the same
+  reroute is the cause.
+- antenna: 1 net (met2, ratio 481 against 400) after the route ECO's three diode rounds,
+  which took detailed routing's 133 nets to 10, 1 and 1 (W5: 164 with the rounds off).
+- The port skew of `clk_px` that failed `clocks` in W8a (0.586 ns against 0.5) now passes:
+  the route ECO moves the gates of lanes 0 and 3 off the long express branch along the north
+  edge onto the nearest earlier gate's clock net.
 
-The route ECO's edits (resizing and diodes on the routed wires) are off by default: on W4,
-R3 and W5 their reroute stopped on a flop's reset pin without an access point (DRT-1231),
-with no changed cell beside it, and the route that followed started from about a full
-route's violations. The area-limit revision's ECO in W5 stopped on the same pin without an
-access point (the reset pin of `matcher.skip_group[6]`), so the revision has no layout or
-sign-off run on this base.
+Three rows of `signoff/pending` are functional (the throughput case N1, the close latency
+when early closes are refused, N3 C, and the three mutant survivors). They are not `tool:`
+rows, so `make signoff` cannot give SIGNOFF PASS until the RTL or the bench answers them.
+The area-limit revision's ECO ran on W9's base (below and runs/w9_signoff.rst), and release
+1.0 is not made.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
 | Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | T2, M4, 894ec5e | met for the A1 arrangement; not for untouched runs behind a long split run (N1) |
 | Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | T2, M4, 894ec5e | met, except where early closes are refused (N3) |
-| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup -0.705 ns at 58 endpoints of the join unit's closing search | W5, 47def94 | **missed** (the frozen RTL met it: +0.061 ns, W3) |
-| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W5, 47def94 | met |
+| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup -0.727 ns at 41 endpoints of the join unit's closing search (-0.451 before the route ECO, W8a) | W9, 91a4601 | **missed** (the frozen RTL met it: +0.061 ns, W3) |
+| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W9, 91a4601 | met |
 | Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.411 ns (ss), hold +0.048 ns (ff) | W5, 47def94 | met |
-| Hold at ff | +0.048 ns in both modes | W5, 47def94 | met |
-| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W5, 47def94 | set |
-| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass | W5, 47def94 | met |
+| Hold at ff | +0.082 ns in both modes, after the route ECO's 24 delay cells (-0.172 without them, W8a) | W9, 91a4601 | met |
+| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W9, 91a4601 | set |
+| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; the port skew of `clk_px`, 0.586 ns in W8a, is within 0.5 ns after the route ECO's move of two lane gates | W9, 91a4601 | met |
 | Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S3's RTL fills 46.37% of the core (`make check-floorplan`) | W5, C3 | met (frozen) |
 | Insertion delay at most 4.0 ns | `clk_px` 3.374 ns at slow, 1.955 at typical, 1.345 at fast (skew 0.450, 0.252, 0.195); `pclk` 1.434 ns at slow (`make clock-tree`) | W5, 47def94 | met |
-| Clock slew 150 ps at typical | `clocks` passes (16 of 16); 100.2 ps in W3 | W5, 47def94 | met |
-| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W5, 47def94 | met |
+| Clock slew 150 ps at typical | `clocks` passes (16 of 16) | W9, 91a4601 | met |
+| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W9, 91a4601 | met |
 | Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.3 mV) on VDD and 1.56% (28.1 mV) on VSS at 157.8 mW, fed only at the ten met5 strap ends of each rail | W5, 47def94 | met |
-| Slew and capacitance limits | none over at any corner (`electrical`, whose only failed item was a pending row left with nothing to cover, now removed) | W5, 47def94 | met |
-| Antenna rules | 164 nets over after detailed routing, none on an SRAM pin (W3: 17, each on an SRAM input pin); the route ECO's diode rounds are off | W5, 47def94 | open |
+| Slew and capacitance limits | at ss, 2 pins over their capacitance limit (169.1 fF against 154.7, 54.0 against 50.4) and 6 over 1.5 ns of slew (up to 1.63 ns), on two nets that the route ECO's reroute lengthened; tt and ff clean | W9, 91a4601 | **missed** |
+| Antenna rules | 1 net over (met2, ratio 481 against 400) after the route ECO's diode rounds took detailed routing's 133 to 1; 4,835 diodes on the global routes and 221 in the rounds | W9, 91a4601 | open |
 | Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | met |
-| About 38,000 cells (an estimate) | 73,270 synthesized cells with `RENAME_ENTRIES` 16 | W5 | plan corrected to the measured count |
+| About 38,000 cells (an estimate) | 74,435 synthesized cells with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W9 | plan corrected to the measured count |
 | Coverage of the RTL by the bench | lines 99.87%, branches 99.42% | C3, W5 | met |
 | No control output unknown after reset (four-state, Icarus) | none unknown, `make fourstate` on the committed RTL | W5, C3 | met |
-| Mutants | 30 of 30 caught, control 17 of 20 (survivors 91, 92, 94) | M5, W5 | met, with 3 survivors |
+| Mutants | 30 of 30 caught (1 more proved equivalent), control 17 of 20 (survivors 91, 92, 94) | W9 | met, with 3 survivors listed as open |
 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last whole
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending`:
