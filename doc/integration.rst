@@ -19,10 +19,10 @@ Views
 is the revision that ships. The GDS is ``build/flow/6_final.gds`` for the base and
 ``build/eco/handoff/contour_tracer.gds`` for the revision.
 
-The views are not signed off. The last sign-off run, W5, misses setup at ss by 0.705 ns in
-the join unit and leaves 164 nets over the antenna rule (README, Status). Its pins, outline,
-grid, clocks and scan chains are those that the figures below give, and the timing views
-carry the missing slack as it is.
+The views are not signed off. The last sign-off run, W9, misses setup at ss by 0.727 ns in
+the join unit, has two nets over their capacitance limit at ss and one net over the antenna
+rule (README, Status). Its pins, outline, grid, clocks and scan chains are those that the
+figures below give, and the timing views carry the missing slack as it is.
 
 .. list-table::
    :header-rows: 1
@@ -192,16 +192,15 @@ own second stage.
    * - 5
      - 1,451
      - 1
-     - ``registers.threshold[15]``
+     - ``registers.apb_prdata[26]``
    * - 7
      - 1,451
      - 0
-     - ``joiner.closing[200]``
+     - ``fragment_table.rec_push_data[239]``
 
-The chain lengths and order are those of run W5 and are written by each run to
+The chain lengths and order are those of run W9 and are written by each run to
 ``reports/scan_chains.txt``. The area-limit revision puts its six flops into existing chains;
-on W3's base (E3) that gave six chains of 1,400 flops, one of 1,401 and one of 1,406, and
-the revision has not yet been made on W5's base. ``make scan-shift`` flushes a pattern through every chain of
+on W3's base (E3) that gave six chains of 1,400 flops, one of 1,401 and one of 1,406. ``make scan-shift`` flushes a pattern through every chain of
 the final netlist.
 
 Power
@@ -213,8 +212,8 @@ met4 and met5. Met5 carries five pairs of straps, 8 um wide with 4 um between th
 of the kit and the neighbours abut to the north and south, so the chip's grid joins the block
 only at the ends of these straps, on the east and west edges. Connect each strap end with a
 met5 wire of at least the strap's width. The sign-off drop is computed with the feed at those
-ten points on each net and 3 mW in each SRAM. On W5's layout, at the workload's 157.8 mW,
-it gave 28.3 mV (1.57%) on ``VDD`` and 28.1 mV (1.56%) on ``VSS`` (run W5), against the
+ten points on each net and 3 mW in each SRAM. On W9's layout it gave 28.2 mV (1.57%) on
+``VDD`` and 28.0 mV (1.55%) on ``VSS`` (run W9), against the
 requirements' 2% per rail. The block is one level, so that limit is not shared with another
 level inside it, but the chip's own drop up to the strap ends adds to it.
 
