@@ -101,8 +101,12 @@ The routed layout (``5_4_route_eco.odb``), coloured by unit as in the README.
 Sign-off of the base
 --------------------
 
-``signoff run signoff/contour_tracer.toml -j 7 --record`` on the final database (19:21 on),
-with the ``signoff/pending`` rows of 91a4601, whose texts still gave W5's figures:
+``signoff run signoff/contour_tracer.toml -j 7 --record`` on the final database (19:21 to
+19:59), with the ``signoff/pending`` rows of 91a4601, whose texts still gave W5's figures::
+
+   SIGNOFF FAIL contour_tracer-base (not signed off): 25 passed; failed: electrical; open:
+   antenna, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 
 * slack: ``setup/func/ss_100C_1v60: -0.72684 ns, joiner.map_high[3]$_DFF_PN0_/Q to
   joiner.close_high[5]$_DFF_PN0_/D; 41 of 28889 endpoints miss, by 24.42 ns in all``
@@ -116,7 +120,8 @@ with the ``signoff/pending`` rows of 91a4601, whose texts still gave W5's figure
 * clocks passes, 16 of 16: the port skew that failed in W8a is within its limit.
 * design, size, bench (16 of 16), structure, coverage, crossings, equiv, placement, grid,
   macros, parasitics, corners, gatesim (24 of 24), power, exceptions, constrained, sdc,
-  routing, ir and mutants pass. The drop with the feed at the met5 strap ends is 28.2 mV
+  routing, ir, mutants, rtl, lvs (11 of 11), drc (3 of 3, 38 min) and goals pass; lock is
+  not applicable in the clean clone, which has no locked limits beside it. The drop with the feed at the met5 strap ends is 28.2 mV
   (1.57%) on ``VDD`` and 28.0 mV (1.55%) on ``VSS`` (``ir/VDD.log``, ``ir/VSS.log``).
   Mutants: 30 of 30 caught with 1 more proved equivalent, control 17 of 20, with the same
   survivors 91, 92 and 94 (``rtl/join_unit.sv`` lines 572, 718 and 674 of S5's RTL).
@@ -186,3 +191,17 @@ Worst paths of each mode and corner, from the sign-off timing reports
    * - shift, ff
      - +9.417, as at ss
      - +0.082, as in func
+
+The figures went to ``runs/signoff.csv`` (``--record``): power 157.55 mW, setup -0.727 ns,
+hold +0.082 ns, 74,426 synthesized cells by the command's count (the flow's synthesis report
+gives 74,435), 871,939 um2 of standard cells, 5,726,330 um of wire, 64,036 timed endpoints.
+
+Own checks of the base
+----------------------
+
+After the ``signoff`` run (each step is its own make):
+
+* ``make check-floorplan``: ``starting utilization 46.46% of 2408011 um2 synthesized (46%
+  within 0.5)``, ``utilization 50.5% (at most 55%)``, chains balanced (1,451 flops each),
+  every scan flop on exactly one chain; passed.
+* ``make fourstate``: passed.

@@ -54,15 +54,15 @@ The area-limit revision's ECO ran on W9's base (below and runs/w9_signoff.rst), 
 | Hold at ff | +0.082 ns in both modes, after the route ECO's 24 delay cells (-0.172 without them, W8a) | W9, 91a4601 | met |
 | Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W9, 91a4601 | set |
 | Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; the port skew of `clk_px`, 0.586 ns in W8a, is within 0.5 ns after the route ECO's move of two lane gates | W9, 91a4601 | met |
-| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S3's RTL fills 46.37% of the core (`make check-floorplan`) | W5, C3 | met (frozen) |
+| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S5's RTL fills 46.46% of the core, and 50.5% after placement (`make check-floorplan`) | W9 | met (frozen) |
 | Insertion delay at most 4.0 ns | `clk_px` 3.374 ns at slow, 1.955 at typical, 1.345 at fast (skew 0.450, 0.252, 0.195); `pclk` 1.434 ns at slow (`make clock-tree`) | W5, 47def94 | met |
 | Clock slew 150 ps at typical | `clocks` passes (16 of 16) | W9, 91a4601 | met |
 | Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W9, 91a4601 | met |
-| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.3 mV) on VDD and 1.56% (28.1 mV) on VSS at 157.8 mW, fed only at the ten met5 strap ends of each rail | W5, 47def94 | met |
+| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.2 mV) on VDD and 1.55% (28.0 mV) on VSS at 157.6 mW, fed only at the ten met5 strap ends of each rail | W9, 91a4601 | met |
 | Slew and capacitance limits | at ss, 2 pins over their capacitance limit (169.1 fF against 154.7, 54.0 against 50.4) and 6 over 1.5 ns of slew (up to 1.63 ns), on two nets that the route ECO's reroute lengthened; tt and ff clean | W9, 91a4601 | **missed** |
 | Antenna rules | 1 net over (met2, ratio 481 against 400) after the route ECO's diode rounds took detailed routing's 133 to 1; 4,835 diodes on the global routes and 221 in the rounds | W9, 91a4601 | open |
 | Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | met |
-| About 38,000 cells (an estimate) | 74,435 synthesized cells with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W9 | plan corrected to the measured count |
+| About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W9 | plan corrected to the measured count |
 | Coverage of the RTL by the bench | lines 99.87%, branches 99.42% | C3, W5 | met |
 | No control output unknown after reset (four-state, Icarus) | none unknown, `make fourstate` on the committed RTL | W5, C3 | met |
 | Mutants | 30 of 30 caught (1 more proved equivalent), control 17 of 20 (survivors 91, 92, 94) | W9 | met, with 3 survivors listed as open |
