@@ -212,8 +212,8 @@ met4 and met5. Met5 carries five pairs of straps, 8 um wide with 4 um between th
 of the kit and the neighbours abut to the north and south, so the chip's grid joins the block
 only at the ends of these straps, on the east and west edges. Connect each strap end with a
 met5 wire of at least the strap's width. The sign-off drop is computed with the feed at those
-ten points on each net and 3 mW in each SRAM. On W9's layout, at the workload's 157.6 mW, it gave 28.2
-mV (1.57%) on ``VDD`` and 28.0 mV (1.55%) on ``VSS`` (run W9), against the
+ten points on each net and 3 mW in each SRAM. On W9's layout, at the workload's 157.6 mW,
+it gave 28.2 mV (1.57%) on ``VDD`` and 28.0 mV (1.55%) on ``VSS`` (run W9), against the
 requirements' 2% per rail. The block is one level, so that limit is not shared with another
 level inside it, but the chip's own drop up to the strap ends adds to it.
 
