@@ -116,42 +116,45 @@ with the block's own extracted parasitics, one corner a session (``make clock-tr
      - Run
    * - ``clk_px``
      - slow
-     - 3.374
-     - 2.923
-     - 0.450
-     - W5
+     - 3.953
+     - 3.000
+     - 0.953
+     - W9
    * - ``clk_px``
      - typical
-     - 1.955
-     - 1.703
-     - 0.252
-     - W5
+     - 2.359
+     - 1.736
+     - 0.623
+     - W9
    * - ``clk_px``
      - fast
-     - 1.345
-     - 1.150
-     - 0.195
-     - W5
+     - 1.613
+     - 1.182
+     - 0.431
+     - W9
    * - ``pclk``
      - slow
-     - 1.434
-     - 1.345
-     - 0.089
-     - W5
+     - 1.157
+     - 1.082
+     - 0.076
+     - W9
    * - ``pclk``
      - typical
-     - 0.828
-     - 0.772
-     - 0.056
-     - W5
+     - 0.673
+     - 0.625
+     - 0.048
+     - W9
    * - ``pclk``
      - fast
-     - 0.569
-     - 0.530
-     - 0.039
-     - W5
+     - 0.465
+     - 0.431
+     - 0.035
+     - W9
 
-The requirements allow at most 4.0 ns of insertion delay at every corner.
+The requirements allow at most 4.0 ns of insertion delay at every corner. In W9 the latest
+``clk_px`` sinks at slow are the join unit's ``op_*`` registers at 3.953 ns, 47 ps inside that
+limit, and the spread is twice W5's (0.953 ns against 0.450): the registers' mean arrival is
+3.223 ns. The port skew that sign-off judges (``clocks``) passes.
 
 Resets
 ------

@@ -50,12 +50,12 @@ The area-limit revision's ECO ran on W9's base (below and runs/w9_signoff.rst), 
 | Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | T2, M4, 894ec5e | met, except where early closes are refused (N3) |
 | clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup -0.727 ns at 41 endpoints of the join unit's closing search (-0.451 before the route ECO, W8a) | W9, 91a4601 | **missed** (the frozen RTL met it: +0.061 ns, W3) |
 | pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W9, 91a4601 | met |
-| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.411 ns (ss), hold +0.048 ns (ff) | W5, 47def94 | met |
+| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.564 ns (ss), hold +0.082 ns (ff) | W9, 91a4601 | met |
 | Hold at ff | +0.082 ns in both modes, after the route ECO's 24 delay cells (-0.172 without them, W8a) | W9, 91a4601 | met |
 | Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W9, 91a4601 | set |
 | Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; the port skew of `clk_px`, 0.586 ns in W8a, is within 0.5 ns after the route ECO's move of two lane gates | W9, 91a4601 | met |
 | Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S5's RTL fills 46.46% of the core, and 50.5% after placement (`make check-floorplan`) | W9 | met (frozen) |
-| Insertion delay at most 4.0 ns | `clk_px` 3.374 ns at slow, 1.955 at typical, 1.345 at fast (skew 0.450, 0.252, 0.195); `pclk` 1.434 ns at slow (`make clock-tree`) | W5, 47def94 | met |
+| Insertion delay at most 4.0 ns | `clk_px` 3.953 ns at slow, 2.359 at typical, 1.613 at fast (skew 0.953, 0.623, 0.431), latest at the join unit's `op_*` registers; `pclk` 1.157 ns at slow (`make clock-tree`) | W9, 91a4601 | met, 47 ps inside the limit at slow |
 | Clock slew 150 ps at typical | `clocks` passes (16 of 16) | W9, 91a4601 | met |
 | Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W9, 91a4601 | met |
 | Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.2 mV) on VDD and 1.55% (28.0 mV) on VSS at 157.6 mW, fed only at the ten met5 strap ends of each rail | W9, 91a4601 | met |
