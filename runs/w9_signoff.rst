@@ -205,3 +205,30 @@ After the ``signoff`` run (each step is its own make):
   within 0.5)``, ``utilization 50.5% (at most 55%)``, chains balanced (1,451 flops each),
   every scan flop on exactly one chain; passed.
 * ``make fourstate``: passed.
+* ``make scan-shift``: ``PASS scan_shift: 8 of 8 chains in 90 s``; and its damaged case
+  fails as it must (``chains 3 failed, 1 of 8 chains do not shift at their lengths``).
+* ``make clock-tree`` (each corner in a session of its own, on the hand-off SPEF):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - ``clk_px`` latest / earliest / skew (ns)
+       - ``pclk`` latest / earliest / skew (ns)
+     * - slow
+       - 3.953 / 3.000 / 0.953
+       - 1.157 / 1.082 / 0.076
+     * - typical
+       - 2.359 / 1.736 / 0.623
+       - 0.673 / 0.625 / 0.048
+     * - fast
+       - 1.613 / 1.182 / 0.431
+       - 0.465 / 0.431 / 0.035
+
+  The latest ``clk_px`` sinks are the join unit's ``op_prev_xe`` and ``op_xe`` registers
+  (3.953 ns), 47 ps inside the 4.0 ns limit; W5 had 3.374 ns and a skew of 0.450. These are
+  the registers whose hold from ``joiner.d_*`` missed after the repair following the diodes
+  (5_2), which their late clock explains. The clock tree's damaged case fails as it must.
+
+The base's steps counted ``7 passed, 1 failed, wall time 51 min``; the failed step is the
+``signoff`` run.
