@@ -232,3 +232,37 @@ After the ``signoff`` run (each step is its own make):
 
 The base's steps counted ``7 passed, 1 failed, wall time 51 min``; the failed step is the
 ``signoff`` run.
+
+The area-limit revision
+-----------------------
+
+``make eco-synth`` ran beside the base's placement (the patched RTL synthesizes to 2,405,685
+um2 by the revision's floorplan check). ``eco/area_limit.tcl`` then ran on W9's routed base
+(19:20 to 20:22):
+
+* six new flops (``ctrl_area_limit``, ``apb_hold_area_limit``, ``cfg_area_limit``, two
+  bits each), each on the nearest existing leaf of its own clock and put into the chain
+  after the matching ``enable`` flop; the written flag has 8 readers;
+* ``Cells added: 60, base cells moved: 0``, largest legalization move 27.3 um;
+  ``Nets rerouted: 138``;
+* antenna: 11 nets after the reroute (the base's 1 and 10 new), then 3, 1 and 0 after three
+  rounds (20, 5 and 1 diodes), so the revision has no net over the rule;
+* routing violations left: 0.
+
+The first ``eco`` step of the run failed at once, and so did the two after it, because two
+makes computed the base's stage stamps in the same folder at the same moment
+(``mv: cannot stat 'build/flow/stamps/2_1_floorplan.new'``); no database was rebuilt. The
+revision's layout was then made by ``eco-checks`` (its clock-tree step needs it), and
+``eco-gds eco-signoff-run`` and ``eco-scan-shift eco-handoff`` ran afterwards with
+``ECO_BASE`` set to a hard link of the base's final database, so that they computed no
+stamp of the base. ``make signoff`` runs its steps one after another and does not meet this.
+
+Own checks of the revision:
+
+* ``make eco-fourstate``: ``FOURSTATE PASS: 3085 checks, every control output known``.
+* ``make eco-clock-tree``: ``clk_px`` 3.953 / 3.000 ns (skew 0.953) at slow, as in the base;
+  ``pclk`` 1.174 / 1.082 ns at slow, 0.683 at typical, 0.472 at fast.
+* ``make eco-check-floorplan``: starting utilization 46.42%, utilization 52.8% (at most
+  55%), chains balanced within 5% (1,451 to 1,457 flops).
+* ``make eco-scan-shift``: ``SCAN PASS: 8 of 8 chains shift at their lengths over 1713
+  cycles`` (chain 5 at 1,457).
