@@ -242,7 +242,7 @@ um2 by the revision's floorplan check). ``eco/area_limit.tcl`` then ran on W9's 
 
 * six new flops (``ctrl_area_limit``, ``apb_hold_area_limit``, ``cfg_area_limit``, two
   bits each), each on the nearest existing leaf of its own clock and put into the chain
-  after the matching ``enable`` flop; the written flag has 8 readers;
+  after the matching ``enable`` flop;
 * ``Cells added: 60, base cells moved: 0``, largest legalization move 27.3 um;
   ``Nets rerouted: 138``;
 * antenna: 11 nets after the reroute (the base's 1 and 10 new), then 3, 1 and 0 after three
