@@ -266,3 +266,13 @@ Own checks of the revision:
   55%), chains balanced within 5% (1,451 to 1,457 flops).
 * ``make eco-scan-shift``: ``SCAN PASS: 8 of 8 chains shift at their lengths over 1713
   cycles`` (chain 5 at 1,457).
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make eco-handoff`` wrote the LEF, the netlist, Liberty and SPEF for
+slow, typical and fast, and the SDC of each mode, for each revision; the revision's folder
+also holds its GDS. Each Liberty corner is written in a session of its own. As a check that
+the fast view does not carry the slow corner's delays, the first ``cell_rise`` entry of
+``rec_valid``'s clock-to-output arc reads 4.182 ns in the slow view, 2.383 ns in the typical
+and 1.618 ns in the fast one (base).

@@ -70,18 +70,22 @@ The area-limit revision's ECO ran on W9's base (below and runs/w9_signoff.rst), 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last whole
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending`:
 
-- Timing: the join unit's closing search misses setup at ss by 0.705 ns (W5). The next
-  step is in the RTL and the floorplan: a split of the search that covers the event's take
-  as well as the close decision (W7 shows that the decision alone is not enough), and a
+- Timing: the join unit's closing search misses setup at ss by 0.727 ns (W9), 0.451 ns
+  before the route ECO (W8a). The route ECO judges its resizing before it routes the changed
+  nets again, and in the join unit's full GCells that reroute made some nets two to three
+  times longer. The next steps are to extract again after the reroute and repeat repair and
+  route until the slack holds, to resize in place where the wires allow it, and, in the RTL
+  and floorplan, a search that covers the event's take as well as the close decision and a
   region that keeps the join unit in one piece beside the matcher.
-- Antennas: 164 nets after detailed routing, none on an SRAM pin (W5). The SRAM input
-  buffers and the 0.575 um edge offset (G5, G6, G7) are in the flow and took the SRAM nets,
-  and the diodes on the global routes left no net over. The rest need the route ECO's diode
-  rounds, which are off with its edits.
-- Route ECO: its reroute stops on standard-cell pins without an access point (DRT-1231) on
-  cells that no edit touched (R3, W5), and the route after the stop starts from about a full
-  route's violations. The full detailed route passes the same four pins. The edits are off
-  by default (`ROUTE_ECO_EDITS=1` turns them on).
+- Electrical: two nets lengthened by the same reroute are over their capacitance limit at
+  ss, and six pins on them over 1.5 ns of slew (W9).
+- Antennas: 1 net on the base (met2, ratio 481 against 400), where the route ECO's diode
+  repair cannot add a diode (W9); the revision's diode rounds took it.
+- Route ECO: a trial route in a session of its own now finds pins without an access point
+  (DRT-1231) and their nets are cleared before the real route (R5, W9), so the edits are on.
+  The move of late lane clock gates took the port skew of `clk_px` within its limit, but
+  the latest `clk_px` sinks, the join unit's `op_*` registers, arrive at 3.953 ns at slow,
+  47 ps inside the 4.0 ns limit (W9).
 - Throughput: a line of one long previous run and 254 teeth, under 128 runs that split the
   long run and 127 that touch every second tooth, costs 256 cycles by the count but takes
   about 379, because the window holds eight previous runs and the line buffer gives one
@@ -89,14 +93,13 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
 - Close latency: when the join unit refuses its early closes (too few free IDs or rename
   entries, or a held rename entry whose survivor is not yet continued), a shape that closes
   alone leaves after 24 cycles when the last word makes more than four events (N3, M4).
-- Three mutants survive (M5): each delays a merge by one cycle only where the matcher
-  waits on a read; M4's survivor 30 was not drawn in M5 and is not shown caught; none is
+- Three mutants survive (W9, as in M5): each delays a merge by one cycle only where the
+  matcher waits on a read; M4's survivor 30 was not drawn and is not shown caught; none is
   proved.
-- The area-limit revision: its ECO ran end to end on W3's database (E1 to E3), and its trace
-  comparison passes on S3's RTL (equal with the limit off, 3 flagged records at 4,096
-  pixels). On W5's base its ECO added 60 cells and moved none, and its route stopped on
-  the pin without an access point that stopped the route ECO, so it has no layout or
-  sign-off run on the current base, and release 1.0 is not made.
+- The area-limit revision: on W9's base its ECO added 60 cells, moved none, rerouted 138
+  nets and left no net over the antenna rule. Its trace comparison passes on S5's RTL (E5).
+  Its sign-off (W9) is ECO_VERDICT. Release 1.0 is not made, since neither revision is signed
+  off.
 
 ## RTL freeze
 
@@ -175,12 +178,14 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
 
-`make signoff` was last run from a clean checkout for W5, at eight threads on a machine
-shared with two other layout runs and CI for most of its length. From its start to the end
-of the base's own checks it took 4 h 46 min, with 64 minutes in global routing, 99 in
-detailed routing and 39 in the `signoff` run, and with two stops in its route ECO that the
-committed scripts then fixed (runs/w5_signoff.rst). W2 and W3 took 2 h 34 min and 191
-minutes on a quieter machine.
+The steps of `make signoff` were last run from an empty build folder for W9, at eight
+threads on a machine with no other layout run. Synthesis to the base's GDS took 5 h 6 min
+with one restart of the route ECO: 11 min to placement, 53 min of global routing, 46 of
+detailed routing and 80 for the route ECO. The base's sign-off run and own checks took 51
+minutes, and beside them the revision's ECO took 62 minutes and its sign-off run about 40
+(runs/w9_signoff.rst). `make signoff` runs these one after another; from the stage times,
+a pass with no restart would take about 6 h 45 min. That is an estimate, not a measured
+run.
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
 `/var/cache`); every result rebuilds from the committed files.
