@@ -276,3 +276,17 @@ also holds its GDS. Each Liberty corner is written in a session of its own. As a
 the fast view does not carry the slow corner's delays, the first ``cell_rise`` entry of
 ``rec_valid``'s clock-to-output arc reads 4.182 ns in the slow view, 2.383 ns in the typical
 and 1.618 ns in the fast one (base).
+
+The release bars
+----------------
+
+``signoff run signoff/contour_tracer.toml --release -j 7`` on the base, with its own
+``--out`` (20:12 to 20:55)::
+
+   SIGNOFF FAIL contour_tracer-base (not signed off): 26 passed; failed: antenna, slack,
+   electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars an open item fails: the antenna and slack items that the pending rows
+hold open in the ordinary run are failures here, with the same figures. The revision was not
+run with ``--release``: there was no time left in the session for a third sign-off run, and
+its ordinary run already fails.
