@@ -82,7 +82,7 @@ eco-scan-shift: $(ECO_DIR)/6_final.odb
 
 # Sign-off of the revision
 eco-signoff-run: $(ECO_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D eco=$(ECO_DIR) -j $(NUM_CORES) --out build/signoff/contour_tracer-eco
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D eco=$(ECO_DIR) -j $(NUM_CORES) --out build/signoff/contour_tracer-eco --record
 
 # Four-state reset check of the patched RTL
 # The script reads a tree laid out like the checkout, so the copy's RTL and

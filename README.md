@@ -98,8 +98,12 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   proved.
 - The area-limit revision: on W9's base its ECO added 60 cells, moved none, rerouted 138
   nets and left no net over the antenna rule. Its trace comparison passes on S5's RTL (E5).
-  Its sign-off (W9) is ECO_VERDICT. Release 1.0 is not made, since neither revision is signed
-  off.
+  Its sign-off (W9) is SIGNOFF FAIL with 26 checks passing, `frozen` (6 of 6) and the
+  300-cell goal among them. It fails on the same setup and electrical misses as the base, on
+  the antenna row, which then covered both revisions and is now narrowed to the base, and on
+  `record`, because its make step did not pass `--record` (it does now). Release 1.0 is not
+  made, since neither revision is signed off, and `signoff run --release` on the base fails
+  on the antenna, slack and electrical items.
 
 ## RTL freeze
 
