@@ -533,8 +533,8 @@ after it. Overflow is global routing's total, in edges.
      - cd0021d (W8 to detailed route; W8a sign-off with the route ECO's edits off); 032b39d (route ECO again, cut off)
      - W8a: SIGNOFF FAIL, 25 passed; failed clocks (port skew 0.586 ns) and record; open antenna (133 nets) and slack
      - -0.451
-     - -0.172 (ff)
      -
+     - -0.172 (ff)
      -
      - 0 (W8 detailed route)
      - 2,408,011 (synthesized, 46.46%)
@@ -549,3 +549,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - e5_revision_trace.rst
+   * - W9
+     - 032b39d, then 91a4601 for the route ECO (RTL of 5a8f3d8), from an empty build folder
+     - the steps of make signoff: base SIGNOFF FAIL (25 passed; failed electrical; open antenna, slack), revision SIGNOFF FAIL (26 passed; failed antenna, electrical, record; open slack); --release on the base fails antenna, slack and electrical
+     - -0.727 (sign-off)
+     - -24.42
+     - 0.082 (ff)
+     - 0 (both routes)
+     - 0 (route ECO), drc passes
+     - 871,939 (standard cells)
+     - w9_signoff.rst

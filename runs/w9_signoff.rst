@@ -257,6 +257,24 @@ revision's layout was then made by ``eco-checks`` (its clock-tree step needs it)
 ``ECO_BASE`` set to a hard link of the base's final database, so that they computed no
 stamp of the base. ``make signoff`` runs its steps one after another and does not meet this.
 
+Sign-off of the revision, ``make eco-signoff-run NUM_CORES=6`` (20:24 to 21:01)::
+
+   SIGNOFF FAIL contour_tracer-eco (not signed off): 26 passed; failed: antenna, electrical,
+   record; open: slack; not applicable: lock, rebuilt, levels, faults
+
+* frozen passes (6 of 6) against the base's routed database, and goals (5 of 5), with
+  ``eco_cells=60`` against at most 300.
+* slack and electrical: the base's misses, unchanged (setup -0.727 ns at 41 endpoints; the
+  same 2 capacitance and 6 slew pins). Hold +0.053 ns.
+* antenna: no net breaks the rule, and the check failed because the pending row for the
+  base's one net then covered both revisions (``nothing fails under the pending row
+  contour_tracer:antenna:nets: remove the row``). The row is now keyed to the base alone.
+* record: ``runs/signoff.csv has no row for contour_tracer-eco``; the make step had no
+  ``--record``. It has now, and the revision's figures will go to the file at its next run.
+* bench, coverage, crossings, equiv, rtl, gatesim, mutants, lvs, drc, ir, clocks and the rest
+  pass. Figures: 74,127 synthesized cells by the command's count, 872,630 um2 of standard
+  cells, power 157.6 mW.
+
 Own checks of the revision:
 
 * ``make eco-fourstate``: ``FOURSTATE PASS: 3085 checks, every control output known``.
