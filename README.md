@@ -63,8 +63,8 @@ The area-limit revision's ECO ran on W9's base (below and runs/w9_signoff.rst), 
 | Antenna rules | 1 net over (met2, ratio 481 against 400) after the route ECO's diode rounds took detailed routing's 133 to 1; 4,835 diodes on the global routes and 221 in the rounds | W9, 91a4601 | open |
 | Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | met |
 | About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W9 | plan corrected to the measured count |
-| Coverage of the RTL by the bench | lines 99.87%, branches 99.42% | C3, W5 | met |
-| No control output unknown after reset (four-state, Icarus) | none unknown, `make fourstate` on the committed RTL | W5, C3 | met |
+| Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W9 | met |
+| No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W9 | met |
 | Mutants | 30 of 30 caught (1 more proved equivalent), control 17 of 20 (survivors 91, 92, 94) | W9 | met, with 3 survivors listed as open |
 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last whole
