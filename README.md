@@ -8,9 +8,9 @@ and second-order moments, perimeter steps, flags) on a 64-bit valid/ready stream
 flat sky130hd block, a 4:1 strip between the comparator (north) and the report engine
 (south), with nine SRAMs, clocked at 80 MHz, and configured over APB3 on its own clock.
 
-![Routed layout, run W3](runs/w3_routed.png)
+![Routed layout, run W9](runs/w9_routed.png)
 
-The picture is the routed database of run W3, with its cells coloured by unit: comparator
+The picture is the routed database of run W9, with its cells coloured by unit: comparator
 (blue), run encoder (cyan), run queue (green), matcher (light green), line buffer (olive),
 join unit (orange), fragment table with its accumulator between the two rows of fragment
 macros (red), record output (purple), registers (brown), and cells whose names carry no unit,
