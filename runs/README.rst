@@ -559,3 +559,13 @@ after it. Overflow is global routing's total, in edges.
      - 0 (route ECO), drc passes
      - 871,939 (standard cells)
      - w9_signoff.rst
+   * - R6
+     - 91a4601, W9's databases, scratch
+     - cause of the route ECO's lost setup: its incremental global route detoured resized cells' nets (``_029831_`` 264 to 910 um); with their old guides back and a new route, -0.05 ns and no slew or capacitance pin over; the antenna diode of W9's last round went to another net, and a round in a new session fixed it
+     - -0.05 (trial, extracted)
+     - -0.23
+     - 0.08 (ff)
+     -
+     - 0
+     -
+     - r6_route_eco_guides.rst
