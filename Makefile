@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED = $(FLOW_DIR)/3_5_detail_place.odb
 GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 
-.PHONY: ci bench coverage mutants fourstate picture synth floorplan place place-timing cts global-route route gds handoff scan-shift scan-shift-case clock-tree clock-tree-case signoff signoff-run congestion-map check-place early check-floorplan check-floorplan-cases views
+.PHONY: ci bench coverage mutants fourstate picture synth floorplan place place-timing cts global-route route gds handoff scan-shift scan-shift-case clock-tree clock-tree-case signoff signoff-run signoff-lane congestion-map check-place early check-floorplan check-floorplan-cases views
 
 # Continuous integration
 # The mutant runs go in the background beside the flow, which they do not
@@ -271,29 +271,58 @@ congestion-map: $(CONGESTION_ODB)
 	  $(FLOW_DIR)/reports/congestion_map_outline.csv $(FLOW_DIR)/reports/congestion_map.png
 
 # Sign-off from a clean checkout
-# The layout is rebuilt to GDS, then the command and the project's own
-# checks run, first on the base and then on the area-limit revision, which
-# the ECO makes on the base's routed database. Every step runs even after one
-# fails, and the last lines give the count and the wall time.
-SIGNOFF_STEPS = gds handoff signoff-run check-floorplan fourstate scan-shift scan-shift-case clock-tree clock-tree-case \
-  eco eco-handoff eco-signoff-run eco-checks
+# The layout is rebuilt to GDS. Then two lanes run side by side: the base's
+# views, the command and the project's own checks, and the area-limit
+# revision, which the ECO makes on the base's routed database, with its views,
+# its sign-off run and its own checks. The revision's lane reads the base
+# through a hard link of its final database in a folder of its own, so that
+# the two makes never rebuild the same stage stamps (two makes that did raced
+# on them in W9). The base lane's sign-off run takes SIGNOFF_LANE_JOBS checks
+# at a time, so that beside the revision's NUM_CORES threads the machine is
+# not oversubscribed; the number of jobs changes no result. Every step runs even
+# after one fails, and the last lines give the count and the wall time.
+BASE_STEPS = handoff signoff-run check-floorplan fourstate scan-shift scan-shift-case clock-tree clock-tree-case
+ECO_STEPS = eco eco-handoff eco-signoff-run eco-checks
+SIGNOFF_LANE_JOBS ?= 7
+SIGNOFF_ECO_BASE = $(FLOW_DIR)/eco_base
 
 signoff:
 	mkdir -p build
-	start=$$SECONDS; passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "Step $$step"; \
+	start=$$SECONDS; gds=0; \
+	$(MAKE) --no-print-directory gds || { gds=1; echo "Step gds failed"; }; \
+	mkdir -p $(FLOW_DIR)/logs $(SIGNOFF_ECO_BASE); \
+	rm -f $(SIGNOFF_ECO_BASE)/6_final.odb $(FLOW_DIR)/logs/signoff_*.count; \
+	ln $(FLOW_DIR)/6_final.odb $(SIGNOFF_ECO_BASE)/6_final.odb || gds=1; \
+	$(MAKE) --no-print-directory signoff-lane LANE=base LANE_STEPS="$(BASE_STEPS)" \
+	  SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) > $(FLOW_DIR)/logs/signoff_base.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-lane LANE=eco LANE_STEPS="$(ECO_STEPS)" \
+	  ECO_BASE=$(SIGNOFF_ECO_BASE) > $(FLOW_DIR)/logs/signoff_eco.log 2>&1 & \
+	wait; \
+	grep -h "^Step .* failed$$" $(FLOW_DIR)/logs/signoff_base.log $(FLOW_DIR)/logs/signoff_eco.log || true; \
+	echo "Base lane: $$(cat $(FLOW_DIR)/logs/signoff_base.count)"; \
+	echo "Revision lane: $$(cat $(FLOW_DIR)/logs/signoff_eco.count)"; \
+	echo "Step gds $$( [ $$gds -eq 0 ] && echo passed || echo failed ), wall time $$(( (SECONDS - start) / 60 )) min"; \
+	test $$gds -eq 0 && grep -qx "[0-9]* passed, 0 failed" $(FLOW_DIR)/logs/signoff_base.count \
+	  && grep -qx "[0-9]* passed, 0 failed" $(FLOW_DIR)/logs/signoff_eco.count
+
+# One lane of sign-off: every step runs even after one fails
+signoff-lane:
+	passed=0; failed=0; \
+	for step in $(LANE_STEPS); do \
+	  echo "Step $$step $$(date +%H:%M)"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "Step $$step failed"; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed, wall time $$(( (SECONDS - start) / 60 )) min"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$failed failed" > $(FLOW_DIR)/logs/signoff_$(LANE).count; \
+	echo "$$passed passed, $$failed failed"
+
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
 signoff-run: $(GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # Layout picture of a database, coloured by unit
 PICTURE_ODB ?= $(FLOW_DIR)/3_6_repair_timing.odb

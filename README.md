@@ -168,7 +168,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make route` | detailed routing, then the route ECO in passes, each in sessions of its own: on the parasitics extracted at both corners, gate resizing for slew, capacitance and setup and a delay cell on each flop data pin under 0.08 ns of hold; detailed routing of the changed nets inside the global routes that they had; diodes for the nets still over the antenna rule, one round a session; and a new extraction, whose setup, hold, slew and capacitance decide whether another pass runs (three at most); then fill. Each route on the routed database is tried first for one pass in a session of its own, and the net of any pin without an access point (DRT-1231) is cleared before the real route. `ROUTE_ECO_EDITS=0` leaves out the edits |
 | `make gds` | the GDS, streamed with KLayout |
 | `make handoff` | LEF, netlist, and Liberty and SPEF for each corner, each corner in its own session, and the SDC of each mode |
-| `make signoff` | the layout from a clean checkout to GDS, the hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`), and the project's own checks below; then the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks |
+| `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
