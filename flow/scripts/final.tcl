@@ -1,6 +1,6 @@
 # Fill and final views
 
-read_db $::env(FLOW_DIR)/5_4_route_eco.odb
+read_db $::env(FLOW_DIR)/5_5_clock_skew.odb
 
 # Fill the empty sites
 filler_placement $::env(FILL_CELLS)
