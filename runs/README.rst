@@ -569,3 +569,13 @@ after it. Overflow is global routing's total, in edges.
      - 0
      -
      - r6_route_eco_guides.rst
+   * - W10
+     - 7858118 (route ECO in passes), a9b9d92 (two-lane make signoff), at ffed4e3 (RTL of 5a8f3d8); W9's stages up to detailed routing
+     - route ECO and make signoff: base SIGNOFF OPEN (27 passed; open slack), revision SIGNOFF OPEN (28 passed; open slack); a last stage with pin swaps tried and not kept (-0.025)
+     - -0.007 (sign-off)
+     - -0.011
+     - 0.083 (ff)
+     - 0 (W9's routes)
+     - 0 (route ECO), drc passes
+     - 872,055 (standard cells)
+     - w10_signoff.rst
