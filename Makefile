@@ -176,7 +176,9 @@ gds: $(GDS)
 scan-shift: $(FLOW_DIR)/6_final.odb
 	bash scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
 
-# The shift check must fail on a netlist with one chain cut.
+# The shift check must fail on a netlist with one chain cut, and for that
+# reason: in W11 a build folder without the chain report made the check fail
+# on the missing file, and the case took that for the cut chain.
 scan-shift-case: $(FLOW_DIR)/6_final.odb
 	mkdir -p $(FLOW_DIR)/cases
 	ODB=$(FLOW_DIR)/6_final.odb NETLIST_OUT=$(FLOW_DIR)/cases/scan_chain_cut.v \
@@ -185,7 +187,7 @@ scan-shift-case: $(FLOW_DIR)/6_final.odb
 	  $(FLOW_DIR)/reports/scan_chains.txt > $(FLOW_DIR)/logs/scan_chain_cut.check.log 2>&1; then \
 	  echo "The shift check passed a netlist with a cut chain"; exit 1; \
 	fi
-	grep "FAIL" $(FLOW_DIR)/logs/scan_chain_cut.check.log
+	grep "^FAIL scan_shift: chains .* failed" $(FLOW_DIR)/logs/scan_chain_cut.check.log
 
 # Hand-off views
 ROUTED ?= $(FLOW_DIR)/6_final.odb
