@@ -579,3 +579,13 @@ after it. Overflow is global routing's total, in edges.
      - 0 (route ECO), drc passes
      - 872,055 (standard cells)
      - w10_signoff.rst
+   * - W11
+     - a47036f (clock skew stage) at 7492541 (RTL of 5a8f3d8); W10's route ECO database
+     - clock skew stage and make signoff: base SIGNOFF PASS (28 passed); revision SIGNOFF PASS (29 passed); --release on the base SIGNOFF PASS; scan-shift step failed on a missing chain report of the reused folder and passed when rerun
+     - +0.030 (sign-off)
+     - 0
+     - 0.065 (ff)
+     - 0 (W9's routes)
+     - 0, drc passes
+     - 872,080 (standard cells)
+     - w11_signoff.rst
