@@ -19,10 +19,10 @@ Views
 is the revision that ships. The GDS is ``build/flow/6_final.gds`` for the base and
 ``build/eco/handoff/contour_tracer.gds`` for the revision.
 
-The views are not signed off. The last sign-off run, W9, misses setup at ss by 0.727 ns in
-the join unit, has two nets over their capacitance limit at ss and one net over the antenna
-rule (README, Status). Its pins, outline, grid, clocks and scan chains are those that the
-figures below give, and the timing views carry the missing slack as it is.
+The base's views are from run W11, which gives SIGNOFF PASS for the base (README, Status).
+W11 is not a run from an empty build folder, and three functional misses of the design
+stand open, so the views are not those of a release. Their pins, outline, grid, clocks and
+scan chains are those that the figures below give.
 
 .. list-table::
    :header-rows: 1
@@ -116,45 +116,47 @@ with the block's own extracted parasitics, one corner a session (``make clock-tr
      - Run
    * - ``clk_px``
      - slow
-     - 3.953
-     - 3.000
-     - 0.953
-     - W9
+     - 3.949
+     - 2.995
+     - 0.954
+     - W11
    * - ``clk_px``
      - typical
-     - 2.359
-     - 1.736
-     - 0.623
-     - W9
+     - 2.357
+     - 1.733
+     - 0.624
+     - W11
    * - ``clk_px``
      - fast
-     - 1.613
-     - 1.182
+     - 1.612
+     - 1.180
      - 0.431
-     - W9
+     - W11
    * - ``pclk``
      - slow
-     - 1.157
-     - 1.082
-     - 0.076
-     - W9
+     - 1.158
+     - 1.081
+     - 0.077
+     - W11
    * - ``pclk``
      - typical
      - 0.673
      - 0.625
-     - 0.048
-     - W9
+     - 0.049
+     - W11
    * - ``pclk``
      - fast
      - 0.465
-     - 0.431
+     - 0.430
      - 0.035
-     - W9
+     - W11
 
-The requirements allow at most 4.0 ns of insertion delay at every corner. In W9 the latest
-``clk_px`` sinks at slow are the join unit's ``op_*`` registers at 3.953 ns, 47 ps inside that
-limit, and the spread is twice W5's (0.953 ns against 0.450): the registers' mean arrival is
-3.223 ns. The port skew that sign-off judges (``clocks``) passes.
+The requirements allow at most 4.0 ns of insertion delay at every corner. In W11 the latest
+``clk_px`` sinks at slow are the join unit's ``op_*`` registers at 3.949 ns, 51 ps inside that
+limit. Seven of the join unit's ``close_high`` registers take their clock through a
+``clkbuf_2`` of their own (``skew_buffer_1`` to ``_5``), which delays them for setup; they
+were among the early registers, so the extremes are unchanged. The port skew that sign-off
+judges (``clocks``) passes, at 0.182 ns for ``clk_px`` at ss.
 
 Resets
 ------
@@ -201,7 +203,7 @@ own second stage.
      - 0
      - ``fragment_table.rec_push_data[239]``
 
-The chain lengths and order are those of run W9 and are written by each run to
+The chain lengths and order are those of run W11 and are written by each run to
 ``reports/scan_chains.txt``. The area-limit revision puts its six flops into existing chains;
 on W3's base (E3) that gave six chains of 1,400 flops, one of 1,401 and one of 1,406. ``make scan-shift`` flushes a pattern through every chain of
 the final netlist.
@@ -215,8 +217,8 @@ met4 and met5. Met5 carries five pairs of straps, 8 um wide with 4 um between th
 of the kit and the neighbours abut to the north and south, so the chip's grid joins the block
 only at the ends of these straps, on the east and west edges. Connect each strap end with a
 met5 wire of at least the strap's width. The sign-off drop is computed with the feed at those
-ten points on each net and 3 mW in each SRAM. On W9's layout, at the workload's 157.6 mW,
-it gave 28.2 mV (1.57%) on ``VDD`` and 28.0 mV (1.55%) on ``VSS`` (run W9), against the
+ten points on each net and 3 mW in each SRAM. On W11's layout, at the workload's 157.6 mW,
+it gave 28.2 mV (1.57%) on ``VDD`` and 28.0 mV (1.55%) on ``VSS`` (run W11), against the
 requirements' 2% per rail. The block is one level, so that limit is not shared with another
 level inside it, but the chip's own drop up to the strap ends adds to it.
 

@@ -8,9 +8,9 @@ and second-order moments, perimeter steps, flags) on a 64-bit valid/ready stream
 flat sky130hd block, a 4:1 strip between the comparator (north) and the report engine
 (south), with nine SRAMs, clocked at 80 MHz, and configured over APB3 on its own clock.
 
-![Routed layout, run W9](runs/w9_routed.png)
+![Routed layout, run W11](runs/w11_routed.png)
 
-The picture is the routed database of run W9, with its cells coloured by unit: comparator
+The picture is the routed database of run W11, with its cells coloured by unit: comparator
 (blue), run encoder (cyan), run queue (green), matcher (light green), line buffer (olive),
 join unit (orange), fragment table with its accumulator between the two rows of fragment
 macros (red), record output (purple), registers (brown), and cells whose names carry no unit,
@@ -18,74 +18,51 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is W9: the steps of `make
-signoff` from an empty build folder in a clean clone, on S5's RTL (5a8f3d8) and the route ECO
-of 91a4601, whose build inputs equal this checkout's (runs/w9_signoff.rst). The base's
-verdict is SIGNOFF FAIL, with the clock figures, hold, drop, DRC, LVS, equivalence, the bench,
-gate simulation, coverage and mutants passing:
+The base revision gives **SIGNOFF PASS** in run W11 (runs/w11_signoff.rst), at 7492541 on
+S5's RTL (5a8f3d8): 28 checks pass, setup +0.030 ns at ss after the clock skew stage, with
+hold, electrical, antenna, drop, DRC, LVS, equivalence, the bench, gate simulation,
+coverage and mutants passing. The area-limit revision, made by ECO on that base in the same
+`make signoff`, gives **SIGNOFF PASS** as well (29 passed, 60 cells added and none moved,
+`frozen` and the 300-cell goal passing). Three things keep this from being the release:
 
-- slack: setup at ss in the functional mode is -0.727 ns at 41 endpoints, all in the join
-  unit's closing search. Before the route ECO it stood at -0.451 ns (W8a, same database).
-  The route ECO's resizing read +0.022 ns on its own extraction, but the reroute of the
-  resized cells' nets through the join unit's full GCells tripled some of them (the worst
-  path's `_029831_` from 56 to 184 fF), and no timing check runs after that reroute.
-- electrical: two cells that the route ECO resized drive 169 fF against 154.7 and 54 fF
-  against 50.4 at ss, with up to 1.63 ns of slew against 1.5 on their nets; the same
-  reroute is the cause.
-- antenna: 1 net (met2, ratio 481 against 400) after the route ECO's three diode rounds,
-  which took detailed routing's 133 nets to 10, 1 and 1 (W5: 164 with the rounds off).
-- The port skew of `clk_px` that failed `clocks` in W8a (0.586 ns against 0.5) now passes:
-  the route ECO moves the gates of lanes 0 and 3 off the long express branch along the north
-  edge onto the nearest earlier gate's clock net.
-
-Three rows of `signoff/pending` are functional (the throughput case N1, the close latency
-when early closes are refused, N3 C, and the three mutant survivors). They are not `tool:`
-rows, so `make signoff` cannot give SIGNOFF PASS until the RTL or the bench answers them.
-The area-limit revision's ECO ran on W9's base (below and runs/w9_signoff.rst), and release
-1.0 is not made.
+- W11 is not a run from an empty build folder. It took W9's build folder up to detailed
+  routing, whose stages' inputs had not changed, and redid the route ECO (W10), the clock
+  skew stage, the final stage and every sign-off step. A whole `make signoff` from an empty
+  folder would take about 5 h 15 min by the stage times of W9 to W11 (an estimate), and has
+  not been run on this commit.
+- Three rows of `signoff/pending` are functional misses that `signoff`'s checks do not
+  cover, so its verdict does not show them: the throughput case N1, the close latency when
+  early closes are refused (N3 C), and the three surviving mutants. They stand until the RTL
+  or the bench answers them.
+- Release 1.0 is therefore not made, although `signoff run --release` gives SIGNOFF PASS
+  on the base (29 passed) RELEASE_ECO_README.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
 | Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | T2, M4, 894ec5e | met for the A1 arrangement; not for untouched runs behind a long split run (N1) |
 | Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | T2, M4, 894ec5e | met, except where early closes are refused (N3) |
-| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup -0.727 ns at 41 endpoints of the join unit's closing search (-0.451 before the route ECO, W8a) | W9, 91a4601 | **missed** (the frozen RTL met it: +0.061 ns, W3) |
-| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W9, 91a4601 | met |
-| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.564 ns (ss), hold +0.082 ns (ff) | W9, 91a4601 | met |
-| Hold at ff | +0.082 ns in both modes, after the route ECO's 24 delay cells (-0.172 without them, W8a) | W9, 91a4601 | met |
-| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W9, 91a4601 | set |
-| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; the port skew of `clk_px`, 0.586 ns in W8a, is within 0.5 ns after the route ECO's move of two lane gates | W9, 91a4601 | met |
-| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S5's RTL fills 46.46% of the core, and 50.5% after placement (`make check-floorplan`) | W9 | met (frozen) |
-| Insertion delay at most 4.0 ns | `clk_px` 3.953 ns at slow, 2.359 at typical, 1.613 at fast (skew 0.953, 0.623, 0.431), latest at the join unit's `op_*` registers; `pclk` 1.157 ns at slow (`make clock-tree`) | W9, 91a4601 | met, 47 ps inside the limit at slow |
-| Clock slew 150 ps at typical | `clocks` passes (16 of 16) | W9, 91a4601 | met |
-| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W9, 91a4601 | met |
-| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.2 mV) on VDD and 1.55% (28.0 mV) on VSS at 157.6 mW, fed only at the ten met5 strap ends of each rail | W9, 91a4601 | met |
-| Slew and capacitance limits | at ss, 2 pins over their capacitance limit (169.1 fF against 154.7, 54.0 against 50.4) and 6 over 1.5 ns of slew (up to 1.63 ns), on two nets that the route ECO's reroute lengthened; tt and ff clean | W9, 91a4601 | **missed** |
-| Antenna rules | 1 net over (met2, ratio 481 against 400) after the route ECO's diode rounds took detailed routing's 133 to 1; 4,835 diodes on the global routes and 221 in the rounds | W9, 91a4601 | open |
+| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.030 ns at ss, after the clock skew stage delayed seven of the join unit's `close_high` registers (-0.007 ns in W10, -0.727 in W9) | W11, 7492541 | met |
+| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W11, 7492541 | met |
+| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.551 ns (ss), hold +0.065 ns (ff) | W11, 7492541 | met |
+| Hold at ff | +0.065 ns in both modes, at the scan input of a delayed `close_high` register (+0.083 in W10; -0.159 before the route ECO's 24 delay cells) | W11, 7492541 | met |
+| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W11, 7492541 | set |
+| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; port skew of `clk_px` 0.182 ns at ss (at most 0.5) | W11, 7492541 | met |
+| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S5's RTL fills 46.46% of the core, and 50.5% after placement (`make check-floorplan`) | W11 | met (frozen) |
+| Insertion delay at most 4.0 ns | `clk_px` 3.949 ns at slow, 2.357 at typical, 1.612 at fast (skew 0.954, 0.624, 0.431), latest at the join unit's `op_*` registers; `pclk` 1.158 ns at slow (`make clock-tree`) | W11, 7492541 | met, 51 ps inside the limit at slow |
+| Clock slew 150 ps at typical | 105 ps, `clocks` passes (16 of 16) | W11, 7492541 | met |
+| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W11, 7492541 | met |
+| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.2 mV) on VDD and 1.55% (28.0 mV) on VSS at 157.6 mW, fed only at the ten met5 strap ends of each rail | W11, 7492541 | met |
+| Slew and capacitance limits | no pin over at any corner in either mode (`electrical` 19 of 19); W9's eight pins came from the route ECO's detoured reroute (R6) | W11, 7492541 | met |
+| Antenna rules | no net over; 4,835 diodes on the global routes and 213 in the route ECO's rounds (W10) | W11, 7492541 | met |
 | Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | met |
-| About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W9 | plan corrected to the measured count |
-| Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W9 | met |
-| No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W9 | met |
-| Mutants | 30 of 30 caught (1 more proved equivalent), control 17 of 20 (survivors 91, 92, 94) | W9 | met, with 3 survivors listed as open |
+| About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W11 | plan corrected to the measured count |
+| Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W11 | met |
+| No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W11 | met |
+| Mutants | 30 of 30 caught, control 17 of 20 (survivors 91, 92, 94) | W11 | met, with 3 survivors listed as open |
 
-The run records are in [runs/](runs/), each with its reports and pictures, and the last whole
-run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending`:
+The run records are in [runs/](runs/), each with its reports and pictures, and the last
+run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
 
-- Timing: the join unit's closing search misses setup at ss by 0.727 ns (W9), 0.451 ns
-  before the route ECO (W8a). The route ECO judges its resizing before it routes the changed
-  nets again, and in the join unit's full GCells that reroute made some nets two to three
-  times longer. The next steps are to extract again after the reroute and repeat repair and
-  route until the slack holds, to resize in place where the wires allow it, and, in the RTL
-  and floorplan, a search that covers the event's take as well as the close decision and a
-  region that keeps the join unit in one piece beside the matcher.
-- Electrical: two nets lengthened by the same reroute are over their capacitance limit at
-  ss, and six pins on them over 1.5 ns of slew (W9).
-- Antennas: 1 net on the base (met2, ratio 481 against 400), where the route ECO's diode
-  repair cannot add a diode (W9); the revision's diode rounds took it.
-- Route ECO: a trial route in a session of its own now finds pins without an access point
-  (DRT-1231) and their nets are cleared before the real route (R5, W9), so the edits are on.
-  The move of late lane clock gates took the port skew of `clk_px` within its limit, but
-  the latest `clk_px` sinks, the join unit's `op_*` registers, arrive at 3.953 ns at slow,
-  47 ps inside the 4.0 ns limit (W9).
 - Throughput: a line of one long previous run and 254 teeth, under 128 runs that split the
   long run and 127 that touch every second tooth, costs 256 cycles by the count but takes
   about 379, because the window holds eight previous runs and the line buffer gives one
@@ -93,17 +70,26 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
 - Close latency: when the join unit refuses its early closes (too few free IDs or rename
   entries, or a held rename entry whose survivor is not yet continued), a shape that closes
   alone leaves after 24 cycles when the last word makes more than four events (N3, M4).
-- Three mutants survive (W9, as in M5): each delays a merge by one cycle only where the
-  matcher waits on a read; M4's survivor 30 was not drawn and is not shown caught; none is
-  proved.
-- The area-limit revision: on W9's base its ECO added 60 cells, moved none, rerouted 138
-  nets and left no net over the antenna rule. Its trace comparison passes on S5's RTL (E5).
-  Its sign-off (W9) is SIGNOFF FAIL with 26 checks passing, `frozen` (6 of 6) and the
-  300-cell goal among them. It fails on the same setup and electrical misses as the base, on
-  the antenna row, which then covered both revisions and is now narrowed to the base, and on
-  `record`, because its make step did not pass `--record` (it does now). Release 1.0 is not
-  made, since neither revision is signed off, and `signoff run --release` on the base fails
-  on the antenna, slack and electrical items.
+- Three mutants survive (W9 to W11, as in M5): each delays a merge by one cycle only where
+  the matcher waits on a read; M4's survivor 30 was not drawn and is not shown caught; none
+  is proved.
+- No whole `make signoff` from an empty build folder has run on the current flow. W11 redid
+  the stages from the route ECO on; its earlier stages are W9's, with the same inputs.
+- Timing margin: setup at ss holds by 30 ps, after the clock skew stage delayed seven
+  `close_high` registers. The join unit's closing search stays one long single-cycle loop
+  (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
+  -0.004 ns on their own extraction; its last pass found only three cells to resize, and
+  pin swaps read -0.025 ns once routed. A search that covers the event's take as well as
+  the close decision, or a region that keeps the join unit in one piece beside the matcher
+  (it is now placed in two parts, one north of the other; see the picture), would give
+  margin back.
+- The latest `clk_px` sinks, the join unit's `op_*` registers, arrive at 3.949 ns at slow,
+  51 ps inside the 4.0 ns limit.
+- The area-limit revision's cycle-trace comparison with the base was last run on S5's RTL
+  (E5), which is still the RTL of both revisions.
+- `route_eco.tcl` holds its own copy of the session procedures that `eco_sessions.tcl` gives
+  the clock skew stage, so that W10's route ECO stage stayed as it was built; the next run
+  from an empty folder can take the shared file.
 
 ## RTL freeze
 
@@ -165,7 +151,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make cts` | clock trees, then timing repair with the constraints read again |
 | `make global-route` | global routing, repair of slew, capacitance, setup and hold on its estimates, a second global routing with its own repair, antenna diodes on the global routes, and a repair after the diodes in a session of its own |
 | `make congestion-map` | a picture of the global routing, each GCell coloured by its fullest layer |
-| `make route` | detailed routing, then the route ECO in passes, each in sessions of its own: on the parasitics extracted at both corners, gate resizing for slew, capacitance and setup and a delay cell on each flop data pin under 0.08 ns of hold; detailed routing of the changed nets inside the global routes that they had; diodes for the nets still over the antenna rule, one round a session; and a new extraction, whose setup, hold, slew and capacitance decide whether another pass runs (three at most); then fill. Each route on the routed database is tried first for one pass in a session of its own, and the net of any pin without an access point (DRT-1231) is cleared before the real route. `ROUTE_ECO_EDITS=0` leaves out the edits |
+| `make route` | detailed routing, then the route ECO in passes, each in sessions of its own: on the parasitics extracted at both corners, gate resizing for slew, capacitance and setup and a delay cell on each flop data pin under 0.08 ns of hold; detailed routing of the changed nets inside the global routes that they had; diodes for the nets still over the antenna rule, one round a session; and a new extraction, whose setup, hold, slew and capacitance decide whether another pass runs (three at most); then the clock skew stage, which gives each flop that still misses setup by less than 30 ps, with room after its output and in hold, a clock buffer of its own on its leaf, and keeps its result only if it is better; then fill. Each route on the routed database is tried first for one pass in a session of its own, and the net of any pin without an access point (DRT-1231) is cleared before the real route. `ROUTE_ECO_EDITS=0` leaves out the edits |
 | `make gds` | the GDS, streamed with KLayout |
 | `make handoff` | LEF, netlist, and Liberty and SPEF for each corner, each corner in its own session, and the SDC of each mode |
 | `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
@@ -183,7 +169,13 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
 
 The steps of `make signoff` were last run from an empty build folder for W9, at eight
-threads on a machine with no other layout run. Synthesis to the base's GDS took 5 h 6 min
+threads on a machine with no other layout run: synthesis to the base's GDS took 5 h 6 min,
+80 minutes of it a second run of the route ECO after a stop (runs/w9_signoff.rst). On the
+current flow, the route ECO's three passes took 83 minutes (W10) and the clock skew stage
+13 (W11), and `make signoff` runs the base's checks and the revision beside each other
+after the GDS: the GDS and both lanes took 72 minutes in W10. From these stage times a whole
+`make signoff` from an empty build folder would take about 5 h 15 min. That is an
+estimate, not a measured run. Synthesis to the base's GDS took 5 h 6 min
 with one restart of the route ECO: 11 min to placement, 53 min of global routing, 46 of
 detailed routing and 80 for the route ECO. The base's sign-off run and own checks took 51
 minutes, and beside them the revision's ECO took 62 minutes and its sign-off run about 40
