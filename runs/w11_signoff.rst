@@ -197,4 +197,5 @@ The release bars
 not applicable in a clone outside the project's folder; ``signoff run ... --only lock`` in
 the project's folder passes (2 of 2).
 
-RELEASE_ECO
+``signoff run ... -D variant=eco --release -j 10`` on the revision started at 02:07 and
+had not finished when this record was written.
