@@ -6,8 +6,8 @@ left two capacitance and six slew pins over their limits at ss. This record give
 cause, a trial of the fix on W9's databases, and the antenna net that its diode rounds left.
 Everything here ran in scratch folders on the databases of W9 (build inputs of 91a4601),
 with OpenROAD at 8 threads unless stated; the scratch scripts are not part of the
-repository. The fix itself is in the route ECO from the commit after this record, and W10
-is its first run.
+repository. The fix is in the route ECO of the commit that adds this record (7858118),
+and W10 is its first run.
 
 Where the setup went
 --------------------
