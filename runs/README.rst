@@ -581,7 +581,7 @@ after it. Overflow is global routing's total, in edges.
      - w10_signoff.rst
    * - W11
      - a47036f (clock skew stage) at 7492541 (RTL of 5a8f3d8); W10's route ECO database
-     - clock skew stage and make signoff: base SIGNOFF PASS (28 passed); revision SIGNOFF PASS (29 passed); --release on the base SIGNOFF PASS; scan-shift step failed on a missing chain report of the reused folder and passed when rerun
+     - clock skew stage and make signoff: base SIGNOFF PASS (28 passed); revision SIGNOFF PASS (29 passed); --release SIGNOFF PASS on both; scan-shift step failed on a missing chain report of the reused folder and passed when rerun
      - +0.030 (sign-off)
      - 0
      - 0.065 (ff)

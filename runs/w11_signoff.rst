@@ -197,5 +197,11 @@ The release bars
 not applicable in a clone outside the project's folder; ``signoff run ... --only lock`` in
 the project's folder passes (2 of 2).
 
-``signoff run ... -D variant=eco --release -j 10`` on the revision started at 02:07 and
-had not finished when this record was written.
+``signoff run signoff/contour_tracer.toml -D variant=eco -D eco=build/eco --release -j 10``
+on the revision, with its own ``--out`` (02:07 to 02:42, beside the end of the revision's
+own checks)::
+
+   SIGNOFF PASS contour_tracer-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Under the release bars both revisions pass. The release is still not made: W11 is not a
+run from an empty build folder, and the functional rows of ``signoff/pending`` stand.

@@ -35,7 +35,7 @@ coverage and mutants passing. The area-limit revision, made by ECO on that base 
   early closes are refused (N3 C), and the three surviving mutants. They stand until the RTL
   or the bench answers them.
 - Release 1.0 is therefore not made, although `signoff run --release` gives SIGNOFF PASS
-  on the base (29 passed); on the revision it had not finished when this was written.
+  on the base (29 passed) and on the revision (30 passed).
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
