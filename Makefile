@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED = $(FLOW_DIR)/3_5_detail_place.odb
 GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 
-.PHONY: ci bench coverage mutants fourstate picture synth floorplan place place-timing cts global-route route gds handoff scan-shift scan-shift-case clock-tree clock-tree-case signoff signoff-run signoff-lane congestion-map check-place early check-floorplan check-floorplan-cases views
+.PHONY: ci bench coverage mutants fourstate review-cases picture synth floorplan place place-timing cts global-route route gds handoff scan-shift scan-shift-case clock-tree clock-tree-case signoff signoff-run signoff-lane congestion-map check-place early check-floorplan check-floorplan-cases views
 
 # Continuous integration
 # The mutant runs go in the background beside the flow, which they do not
@@ -65,6 +65,16 @@ mutants:
 # Four-state reset check in Icarus
 fourstate:
 	bash scripts/fourstate.sh
+
+# Design review cases that the RTL still misses
+# They run outside the sign-off bench's list and outside CI. Each prints PASS,
+# MISS with its figures, or FAIL when it could not run, and the target fails
+# unless every case passes.
+REVIEW_CASES ?= n1_split_teeth n3c_held_rename
+REVIEW_TIMEOUT ?= 300
+
+review-cases:
+	python3 scripts/review_cases.py --timeout $(REVIEW_TIMEOUT) $(REVIEW_CASES)
 
 # Run-time SRAM views
 # Each input pin of the LEF copy gets an antenna gate area, because the kit's

@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+# Design review cases on the RTL
+
+import argparse
+import glob
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import make_review_cases as review  # noqa: E402
+
+OUT = os.path.join(ROOT, "build", "review_cases")
+BENCH = os.path.join(ROOT, "tb", "contour_tracer_tb.sv")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# Bench failures that the figures already state
+EXPLAINED = ("read of 018 gave", "cycles after its line end")
+
+
+def bench_limit(name):
+    # Read a limit from the bench, so that the figures name the bench's own value
+    with open(BENCH) as f:
+        found = re.search(r"localparam int %s = (\d+);" % name, f.read())
+    if not found:
+        raise RuntimeError("the bench has no %s" % name)
+    return int(found.group(1))
+
+
+def build():
+    # Check the tools and the kit
+    if shutil.which("verilator") is None:
+        return "verilator is not on PATH"
+    kit = os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A", "libs.ref", "sky130_fd_sc_hd",
+                       "verilog")
+    cells = [os.path.join(kit, "primitives.v"), os.path.join(kit, "sky130_fd_sc_hd.v")]
+    for path in cells:
+        if not os.path.isfile(path):
+            return "missing %s (is PDK_ROOT set?)" % path
+
+    # Collect the RTL and the bench from the design description
+    with open(os.path.join(ROOT, "design.json")) as f:
+        design = json.load(f)
+    sources = design["files"] + design["bench"]["files"]
+    models = sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
+    if not models:
+        return "no SRAM models in tb/models"
+    for name in sources:
+        if not os.path.isfile(os.path.join(ROOT, name)):
+            return "missing %s" % name
+
+    # Build the bench
+    os.makedirs(OUT, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "--top-module", design["bench"]["top"],
+               "--Mdir", os.path.join(OUT, "obj"), "-o", "bench"]
+    command += cells + models + [os.path.join(ROOT, name) for name in sources]
+    with open(os.path.join(OUT, "build.log"), "w") as log:
+        status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        return "the build failed with status %d, see %s" % (status, os.path.join(OUT, "build.log"))
+    return None
+
+
+def beats_by_record(lines):
+    # Group the traced beats into records of four, as (cycle of the last beat, beat 0)
+    beats = [line.split() for line in lines if line.startswith("BEAT ")]
+    return [(int(beats[i + 3][1]), int(beats[i][2], 16)) for i in range(0, len(beats) - 3, 4)]
+
+
+def split_line_figures(lines, passed):
+    # Time the split line between the two probe records, and count the overflow lines
+    figures = []
+    leaving = {}
+    for cycle, beat in beats_by_record(lines):
+        leaving.setdefault(beat & 0xFFF, cycle)
+    if review.BEFORE_PROBE_X in leaving and review.SPLIT_PROBE_X in leaving:
+        cycles = leaving[review.SPLIT_PROBE_X] - leaving[review.BEFORE_PROBE_X]
+        figures.append("split line %d cycles against 256 by the count" % cycles)
+    else:
+        figures.append("split line not timed, a probe record is missing")
+    counted = re.search(r"read of 018 gave ([0-9a-f]{8})", "\n".join(lines))
+    if counted:
+        figures.append("%d of the stretch's %d lines flagged overflow" %
+                       (int(counted.group(1), 16), review.STRETCH_LINES))
+    elif passed:
+        figures.append("no line flagged overflow")
+    return figures
+
+
+def latency_figures(lines, passed):
+    limit = bench_limit("LATENCY_LIMIT")
+    text = "\n".join(lines)
+    late = re.search(r"left (\d+) cycles after its line end", text)
+    if late:
+        return ["close latency %s cycles, limit %d" % (late.group(1), limit)]
+    measured = re.search(r"^FIGURE close_latency_cycles (\d+)", text, re.M)
+    if measured:
+        return ["close latency %s cycles, limit %d" % (measured.group(1), limit)]
+    if passed:
+        return ["every timed close within %d cycles" % limit]
+    return []
+
+
+FIGURES = {
+    "n1_split_teeth": split_line_figures,
+    "n3c_held_rename": latency_figures,
+    "latency": latency_figures,
+}
+
+
+def run(name, timeout):
+    # Check the case files
+    for kind in ("stim", "expected"):
+        path = os.path.join(CASES, "%s_%s.hex" % (name, kind))
+        if not os.path.isfile(path):
+            return "FAIL", ["missing %s" % os.path.relpath(path, ROOT)]
+
+    # Play the case, with every record beat traced
+    log_path = os.path.join(OUT, name + ".log")
+    start = time.time()
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run([os.path.join(OUT, "obj", "bench"), "+test=" + name, "+trace"],
+                                    cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        return "FAIL", ["no verdict within %d s" % timeout]
+    with open(log_path) as f:
+        lines = f.read().splitlines()
+    print("  %s ran in %.1f s, log in %s" % (name, time.time() - start,
+                                            os.path.relpath(log_path, ROOT)))
+
+    # Judge the bench's verdict
+    verdicts = [line for line in lines if re.match(r"BENCH (PASS|FAIL)", line)]
+    if status != 0:
+        return "FAIL", ["the simulator exited with status %d" % status]
+    if not verdicts:
+        return "FAIL", ["the bench gave no verdict"]
+    verdict = verdicts[-1]
+    if "watchdog" in verdict:
+        return "FAIL", [verdict.split(": ", 1)[1]]
+    passed = verdict == "BENCH PASS"
+    figures = FIGURES.get(name, lambda lines, passed: [])(lines, passed)
+    if passed:
+        return "PASS", figures or ["BENCH PASS"]
+    reason = re.sub(r" \(clk_px cycle.*$", "", verdict.split(": ", 1)[1])
+    if not any(text in reason for text in EXPLAINED):
+        figures.append("bench: " + reason)
+    return "MISS", figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Design review cases on the RTL")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each case")
+    parser.add_argument("cases", nargs="+")
+    args = parser.parse_args()
+
+    print("Building the bench on the RTL with Verilator")
+    problem = build()
+    if problem:
+        print("FAIL build: %s" % problem)
+        return 1
+
+    results = []
+    for name in args.cases:
+        print("Running %s" % name)
+        try:
+            outcome, figures = run(name, args.timeout)
+        except (OSError, RuntimeError) as error:
+            outcome, figures = "FAIL", [str(error)]
+        results.append((outcome, name, figures))
+
+    # Summary
+    for outcome, name, figures in results:
+        print("%s %s: %s" % (outcome, name, ", ".join(figures)))
+    passed = sum(1 for outcome, _, _ in results if outcome == "PASS")
+    print("%d of %d cases pass" % (passed, len(results)))
+    return 0 if passed == len(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
