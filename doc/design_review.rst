@@ -160,7 +160,8 @@ reads ahead, a tail item that lets the join unit close unreachable fragments bef
 events of a line, and counted line ends in the run queue. The new scheme was described in the
 specification first and read by one reviewer who had no part in it, with the requirements,
 before its RTL was checked. The reviewer worked cases through the description only. Results
-are for the RTL at commit 0476cb2.
+are for the RTL at commit 0476cb2. N1 and N3 C are measured by ``make review-cases``, which
+plays their cases on the RTL with the testbench outside its sign-off runs, at commit ccc845e.
 
 .. list-table::
    :header-rows: 1
@@ -183,9 +184,14 @@ are for the RTL at commit 0476cb2.
        or a second read port, which the line buffer does not have. The real cost rule is
        stated in *Contour tracer interface*, Throughput and latency, so that such lines are
        predicted to overflow.
-     - ``test=workload`` holds the A1 arrangement at exactly 256 cycles for 203 lines; the
-       reviewer's arrangement is not in the bench
-     - open, listed
+     - ``n1_split_teeth`` in ``make review-cases``: the reviewer's arrangement timed once from
+       an empty queue, then eight periods of teeth, split and bridge lines, held back only where
+       a queue at the count's rate would pass 16 entries, because the teeth line alone brings
+       254 runs in 127 words. ``test=workload`` holds the A1 arrangement at exactly 256 cycles
+       for 203 lines.
+     - open, listed. At ccc845e the split line takes 377 cycles. Timed alone it is not
+       flagged, but in the stretch every split line overflows, and so does each bridge line
+       after one, 15 of 24 lines.
    * - N2
      - A shape closes alone behind a last line of 246 runs, and the next line's only run, in
        its last word, touches nine shapes. Without a current run the window had no bound to
@@ -205,8 +211,10 @@ are for the RTL at commit 0476cb2.
        the run guard counts runs taken and queued against 256. C: not fixed, because it needs
        a rename lookup of up to eight IDs at once (about 5,000 cells); stated as an exception
        in *Contour tracer interface*, Throughput and latency.
-     - A and B by scratch stimuli (20 cycles each); C by none
-     - A, B pass outside the bench; C open, listed
+     - A and B by scratch stimuli (20 cycles each). C by ``n3c_held_rename`` in
+       ``make review-cases``, a lone dot behind a held entry whose survivor only the last
+       word's run continues, with five to eight previous runs in its reach.
+     - A, B pass outside the bench. C open, listed, 29 cycles with eight events at ccc845e.
    * - N4
      - One-word lines back to back: is the last run's line-buffer write still in the bypass
        when the line-end read is latched?

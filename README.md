@@ -39,8 +39,8 @@ coverage and mutants passing. The area-limit revision, made by ECO on that base 
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
-| Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | T2, M4, 894ec5e | met for the A1 arrangement; not for untouched runs behind a long split run (N1) |
-| Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | T2, M4, 894ec5e | met, except where early closes are refused (N3) |
+| Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | T2, M4, 894ec5e | met for the A1 arrangement; not for untouched runs behind a long split run, where a line takes 377 cycles (N1, `make review-cases` at ccc845e) |
+| Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | T2, M4, 894ec5e | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e) |
 | clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.030 ns at ss, after the clock skew stage delayed seven of the join unit's `close_high` registers (-0.007 ns in W10, -0.727 in W9) | W11, 7492541 | met |
 | pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W11, 7492541 | met |
 | Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.551 ns (ss), hold +0.065 ns (ff) | W11, 7492541 | met |
@@ -63,13 +63,15 @@ coverage and mutants passing. The area-limit revision, made by ECO on that base 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
 
-- Throughput: a line of one long previous run and 254 teeth, under 128 runs that split the
-  long run and 127 that touch every second tooth, costs 256 cycles by the count but takes
-  about 379, because the window holds eight previous runs and the line buffer gives one
-  read a cycle (design review N1).
+- Throughput: a line of 128 runs that split one long previous run and 127 runs that touch
+  every second one of 254 teeth behind it costs 256 cycles by the count but takes 377,
+  because the window holds eight previous runs and the line buffer gives one read a cycle
+  (design review N1). In a stretch of such lines, 15 of 24 lines overflow the run queue
+  (`make review-cases` at ccc845e).
 - Close latency: when the join unit refuses its early closes (too few free IDs or rename
   entries, or a held rename entry whose survivor is not yet continued), a shape that closes
-  alone leaves after 24 cycles when the last word makes more than four events (N3, M4).
+  alone leaves after 24 cycles when the last word makes more than four events, 29 cycles
+  with eight events behind a held entry (N3 C, `make review-cases` at ccc845e).
 - Three mutants survive (W9 to W11, as in M5): each delays a merge by one cycle only where
   the matcher waits on a read; M4's survivor 30 was not drawn and is not shown caught; none
   is proved.
@@ -157,6 +159,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
+| `make review-cases` | plays the design review's cases that the RTL still misses (N1 and N3 C) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. At ccc845e it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow) and `MISS n3c_held_rename` (close latency 29 cycles, limit 24). `REVIEW_CASES=latency` plays another case, which passes at 23 cycles |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
 | `make clock-tree` | insertion delay and skew of each clock at the slow, fast and typical corners, one corner a session, on the routed design with its extracted parasitics; fails over 4.0 ns |
 | `make scan-shift-case`, `make clock-tree-case`, `make check-floorplan-cases` | run each check on a damaged design, where it must fail |
@@ -167,6 +170,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make eco-trace` | compares the record streams of the two revisions on the workload, cycle for cycle, with the area limit off and at 4,096 pixels |
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
+| `python3 model/make_review_cases.py` | writes the design review's cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`) from the reference model |
 
 The steps of `make signoff` were last run from an empty build folder for W9, at eight
 threads on a machine with no other layout run: synthesis to the base's GDS took 5 h 6 min,
@@ -192,10 +196,10 @@ run.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking bench and the SRAM simulation models |
-| `model/` | the reference model and the case generator |
+| `model/` | the reference model and the case generators |
 | `tests/` | the scan shift and four-state benches, clock gate models for netlist simulation, and in `cases/` the bench cases and the damaged designs, all written by this project |
 | `flow/` | flow settings, constraints by mode, Tcl stages |
-| `scripts/` | floorplan check, clock tree report, scan shift simulation, congestion map, layout picture, cycle-trace comparison, four-state run |
+| `scripts/` | floorplan check, clock tree report, scan shift simulation, congestion map, layout picture, cycle-trace comparison, four-state run, design review cases |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
