@@ -743,9 +743,10 @@ ahead of a merge. With empty queues the join unit refuses the early closes only 
 before left a rename entry held (*Overflow*) whose survivor has not been continued when the
 tail item arrives, or when fewer free IDs remain than runs are left on the line, or fewer free
 rename entries than previous runs can still be touched. The shape then closes at the line
-end, one cycle after the last word's last event, and the limit of 24 cycles is not kept when
-the last word makes more than four events. The largest latency on the bench is 23 cycles, with
-a last word whose run touches nine shapes (run T2).
+end, one cycle after the last word's last event, so the limit of 24 cycles can be missed. In
+the design review's case N3 C, with eight events in the last word, the record leaves 29 cycles
+after its line end (``make review-cases``). Where the early closes are taken, the largest
+latency on the bench is 23 cycles, with a last word whose run touches nine shapes (run T2).
 
 Requests that meet
 ------------------

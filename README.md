@@ -70,8 +70,9 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   (`make review-cases` at ccc845e).
 - Close latency: when the join unit refuses its early closes (too few free IDs or rename
   entries, or a held rename entry whose survivor is not yet continued), a shape that closes
-  alone leaves after 24 cycles when the last word makes more than four events, 29 cycles
-  with eight events behind a held entry (N3 C, `make review-cases` at ccc845e).
+  alone leaves at the line end, one cycle after the last word's last event, which can be
+  later than 24 cycles. Behind a held entry with eight events in the last word it leaves after
+  29 cycles (N3 C, `make review-cases` at ccc845e).
 - Three mutants survive (W9 to W11, as in M5): each delays a merge by one cycle only where
   the matcher waits on a read; M4's survivor 30 was not drawn and is not shown caught; none
   is proved.
