@@ -19,10 +19,11 @@ Views
 is the revision that ships. The GDS is ``build/flow/6_final.gds`` for the base and
 ``build/eco/handoff/contour_tracer.gds`` for the revision.
 
-The base's views are from run W11, which gives SIGNOFF PASS for the base (README, Status).
-W11 is not a run from an empty build folder, and three functional misses of the design
-stand open, so the views are not those of a release. Their pins, outline, grid, clocks and
-scan chains are those that the figures below give.
+The base's views are those of runs W11 and W12, which built the same layout byte for byte;
+W12 built it from an empty build folder at commit 5ffe1fa, and both give SIGNOFF PASS for the
+base (README, Status). The revision's views are W11's, which gives SIGNOFF PASS for the
+revision. Three functional misses of the design stand open (README, Status). The views'
+pins, outline, grid, clocks and scan chains are those that the figures below give.
 
 .. list-table::
    :header-rows: 1
@@ -119,40 +120,40 @@ with the block's own extracted parasitics, one corner a session (``make clock-tr
      - 3.949
      - 2.995
      - 0.954
-     - W11
+     - W11, W12
    * - ``clk_px``
      - typical
      - 2.357
      - 1.733
      - 0.624
-     - W11
+     - W11, W12
    * - ``clk_px``
      - fast
      - 1.612
      - 1.180
      - 0.431
-     - W11
+     - W11, W12
    * - ``pclk``
      - slow
      - 1.158
      - 1.081
      - 0.077
-     - W11
+     - W11, W12
    * - ``pclk``
      - typical
      - 0.673
      - 0.625
      - 0.049
-     - W11
+     - W11, W12
    * - ``pclk``
      - fast
      - 0.465
      - 0.430
      - 0.035
-     - W11
+     - W11, W12
 
-The requirements allow at most 4.0 ns of insertion delay at every corner. In W11 the latest
-``clk_px`` sinks at slow are the join unit's ``op_*`` registers at 3.949 ns, 51 ps inside that
+The requirements allow at most 4.0 ns of insertion delay at every corner. In W11 and W12 the
+latest ``clk_px`` sinks at slow are the join unit's ``op_*`` registers at 3.949 ns, 51 ps inside that
 limit. Seven of the join unit's ``close_high`` registers take their clock through a
 ``clkbuf_2`` of their own (``skew_buffer_1`` to ``_5``), which delays them for setup; they
 were among the early registers, so the extremes are unchanged. The port skew that sign-off
@@ -203,9 +204,10 @@ own second stage.
      - 0
      - ``fragment_table.rec_push_data[239]``
 
-The chain lengths and order are those of run W11 and are written by each run to
-``reports/scan_chains.txt``. The area-limit revision puts its six flops into existing chains;
-on W3's base (E3) that gave six chains of 1,400 flops, one of 1,401 and one of 1,406. ``make scan-shift`` flushes a pattern through every chain of
+The chain lengths and order are those of runs W11 and W12 and are written by each run to
+``reports/scan_chains.txt``. The area-limit revision puts its six flops into existing chains:
+in W9 that gave chains of 1,451 to 1,457 flops, chain 5 the longest at 1,457, within 5% of
+each other, and W11 put the flops into the same places. ``make scan-shift`` flushes a pattern through every chain of
 the final netlist.
 
 Power
@@ -218,7 +220,7 @@ of the kit and the neighbours abut to the north and south, so the chip's grid jo
 only at the ends of these straps, on the east and west edges. Connect each strap end with a
 met5 wire of at least the strap's width. The sign-off drop is computed with the feed at those
 ten points on each net and 3 mW in each SRAM. On W11's layout, at the workload's 157.6 mW,
-it gave 28.2 mV (1.57%) on ``VDD`` and 28.0 mV (1.55%) on ``VSS`` (run W11), against the
+it gave 28.2 mV (1.57%) on ``VDD`` and 28.0 mV (1.55%) on ``VSS`` (runs W11 and W12), against the
 requirements' 2% per rail. The block is one level, so that limit is not shared with another
 level inside it, but the chip's own drop up to the strap ends adds to it.
 

@@ -589,3 +589,13 @@ after it. Overflow is global routing's total, in edges.
      - 0, drc passes
      - 872,080 (standard cells)
      - w11_signoff.rst
+   * - W12
+     - 5ffe1fa (RTL of 5a8f3d8), clean clone, empty build folder
+     - ``make signoff`` from synthesis: every stage's database equal to W9 to W11's; base SIGNOFF PASS (29 passed, ``lock`` among them), own checks 8 of 8, ``--release`` SIGNOFF PASS (30 passed); revision's ECO ran (60 cells added, none moved); machine shut down during the revision's ``signoff`` run, so no revision verdict
+     - +0.030 (sign-off)
+     - 0
+     - 0.065 (ff)
+     - 0
+     - 0, drc passes
+     - 872,080 (standard cells)
+     - w12_release.rst

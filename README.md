@@ -10,7 +10,7 @@ flat sky130hd block, a 4:1 strip between the comparator (north) and the report e
 
 ![Routed layout, run W11](runs/w11_routed.png)
 
-The picture is the routed database of run W11, with its cells coloured by unit: comparator
+The picture is the routed database of run W11, which W12 rebuilt equal byte for byte, with its cells coloured by unit: comparator
 (blue), run encoder (cyan), run queue (green), matcher (light green), line buffer (olive),
 join unit (orange), fragment table with its accumulator between the two rows of fragment
 macros (red), record output (purple), registers (brown), and cells whose names carry no unit,
@@ -18,47 +18,55 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
-The base revision gives **SIGNOFF PASS** in run W11 (runs/w11_signoff.rst), at 7492541 on
-S5's RTL (5a8f3d8): 28 checks pass, setup +0.030 ns at ss after the clock skew stage, with
-hold, electrical, antenna, drop, DRC, LVS, equivalence, the bench, gate simulation,
-coverage and mutants passing. The area-limit revision, made by ECO on that base in the same
-`make signoff`, gives **SIGNOFF PASS** as well (29 passed, 60 cells added and none moved,
-`frozen` and the 300-cell goal passing). Three things keep this from being the release:
+**Release candidate: commit 5ffe1fa.** Run W12 (runs/w12_release.rst) built it with one
+`make signoff` from an empty build folder. The base, which is the shipped revision and has
+no oversize rule, gives **SIGNOFF PASS** there: 29 checks pass, `lock` among them, with
+setup +0.030 ns at ss and hold +0.065 ns at ff, its own checks pass (8 of 8), and
+`signoff run --release` gives SIGNOFF PASS (30 passed). The area-limit revision's ECO ran
+(60 cells added, none moved), but the machine that ran W12 was shut down during the
+revision's `signoff` run, so W12 gives no verdict on the revision. Its last verdict at the
+same layout inputs is W11's: SIGNOFF PASS (29 passed), and SIGNOFF PASS with `--release`
+(30 passed). Run W13 repeats `make signoff` at 5ffe1fa on a new machine; release 1.0 is
+declared when both revisions pass in one such run.
 
-- W11 is not a run from an empty build folder. It took W9's build folder up to detailed
-  routing, whose stages' inputs had not changed, and redid the route ECO (W10), the clock
-  skew stage, the final stage and every sign-off step. A whole `make signoff` from an empty
-  folder would take about 5 h 15 min by the stage times of W9 to W11 (an estimate), and has
-  not been run on this commit.
-- Three rows of `signoff/pending` are functional misses that `signoff`'s checks do not
-  cover, so its verdict does not show them: the throughput case N1, the close latency when
-  early closes are refused (N3 C), and the three surviving mutants. They stand until the RTL
-  or the bench answers them.
-- Release 1.0 is therefore not made, although `signoff run --release` gives SIGNOFF PASS
-  on the base (29 passed) and on the revision (30 passed).
+The design is signed off by `signoff`, but not at every target of the requirements. Three
+rows of `signoff/pending` are the project's own, not keyed to a check of the command, so its
+verdict does not show them:
 
-| Target (requirements) | Measured | Run, commit | State |
-|---|---|---|---|
-| Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | T2, M4, 894ec5e | met for the A1 arrangement; not for untouched runs behind a long split run, where a line takes 377 cycles (N1, `make review-cases` at ccc845e) |
-| Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | T2, M4, 894ec5e | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e) |
-| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.030 ns at ss, after the clock skew stage delayed seven of the join unit's `close_high` registers (-0.007 ns in W10, -0.727 in W9) | W11, 7492541 | met |
-| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W11, 7492541 | met |
-| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.551 ns (ss), hold +0.065 ns (ff) | W11, 7492541 | met |
-| Hold at ff | +0.065 ns in both modes, at the scan input of a delayed `close_high` register (+0.083 in W10; -0.159 before the route ECO's 24 delay cells) | W11, 7492541 | met |
-| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W11, 7492541 | set |
-| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; port skew of `clk_px` 0.182 ns at ss (at most 0.5) | W11, 7492541 | met |
-| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S5's RTL fills 46.46% of the core, and 50.5% after placement (`make check-floorplan`) | W11 | met (frozen) |
-| Insertion delay at most 4.0 ns | `clk_px` 3.949 ns at slow, 2.357 at typical, 1.612 at fast (skew 0.954, 0.624, 0.431), latest at the join unit's `op_*` registers; `pclk` 1.158 ns at slow (`make clock-tree`) | W11, 7492541 | met, 51 ps inside the limit at slow |
-| Clock slew 150 ps at typical | 105 ps, `clocks` passes (16 of 16) | W11, 7492541 | met |
-| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W11, 7492541 | met |
-| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.2 mV) on VDD and 1.55% (28.0 mV) on VSS at 157.6 mW, fed only at the ten met5 strap ends of each rail | W11, 7492541 | met |
-| Slew and capacitance limits | no pin over at any corner in either mode (`electrical` 19 of 19); W9's eight pins came from the route ECO's detoured reroute (R6) | W11, 7492541 | met |
-| Antenna rules | no net over; 4,835 diodes on the global routes and 213 in the route ECO's rounds (W10) | W11, 7492541 | met |
-| Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | met |
-| About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W11 | plan corrected to the measured count |
-| Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W11 | met |
-| No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W11 | met |
-| Mutants | 30 of 30 caught, control 17 of 20 (survivors 91, 92, 94) | W11 | met, with 3 survivors listed as open |
+- the throughput case N1, in which a line that costs 256 cycles by the count takes 377;
+- the close latency when the join unit refuses its early closes (N3 C), 29 cycles against
+  24;
+- three surviving mutants.
+
+Both misses of the design are measured by `make review-cases`, and both would need an
+architecture change beyond the frozen outline (see the open items below).
+
+The targets table gives the base's figures from W12 and the area-limit revision's from W11,
+whose layout inputs are the same as W12's (every stage's database of the base is equal byte
+for byte between the two runs).
+
+| Target (requirements) | Base: measured | Run, commit | Area-limit revision (W11, same layout inputs) | State |
+|---|---|---|---|---|
+| Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | W12, 5ffe1fa (bench); T2, M4 | 16 pixels a cycle | met for the A1 arrangement; not for untouched runs behind a long split run, where a line takes 377 cycles (N1, `make review-cases` at ccc845e) |
+| Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | W12, 5ffe1fa (bench); T2, M4 | 23 cycles | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e) |
+| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.030 ns at ss, after the clock skew stage delayed seven of the join unit's `close_high` registers (-0.007 ns in W10, -0.727 in W9) | W12, 5ffe1fa | setup +0.030 ns at ss | met |
+| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W12, 5ffe1fa | `clocks` and `crossings` pass | met |
+| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.596 ns (ss), hold +0.065 ns (ff) | W12, 5ffe1fa | 8 chains shift (`make eco-checks`) | met |
+| Hold at ff | +0.065 ns in both modes, at the scan input of a delayed `close_high` register (+0.083 in W10; -0.159 before the route ECO's 24 delay cells) | W12, 5ffe1fa | +0.053 ns | met |
+| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W12, 5ffe1fa | `sdc` passes | set |
+| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; port skew of `clk_px` 0.182 ns at ss (at most 0.5) | W12, 5ffe1fa | `clocks` passes | met |
+| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S5's RTL fills 46.46% of the core, and 50.5% after placement (`make check-floorplan`) | W12, 5ffe1fa | frozen (`frozen` passes); 46.42% starting, 52.8% after the ECO | met (frozen) |
+| Insertion delay at most 4.0 ns | `clk_px` 3.949 ns at slow, 2.357 at typical, 1.612 at fast (skew 0.954, 0.624, 0.431), latest at the join unit's `op_*` registers; `pclk` 1.158 ns at slow (`make clock-tree`) | W12, 5ffe1fa | `clk_px` 3.949 ns, `pclk` 1.182 ns at slow | met, 51 ps inside the limit at slow |
+| Clock slew 150 ps at typical | 105 ps, `clocks` passes (16 of 16) | W12, 5ffe1fa | `clocks` passes | met |
+| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W12, 5ffe1fa | `routing` passes | met |
+| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.2 mV) on VDD and 1.55% (28.0 mV) on VSS at 157.6 mW, fed only at the ten met5 strap ends of each rail | W12, 5ffe1fa | 1.567% at 157.6 mW | met |
+| Slew and capacitance limits | no pin over at any corner in either mode (`electrical` 19 of 19); W9's eight pins came from the route ECO's detoured reroute (R6) | W12, 5ffe1fa | `electrical` passes | met |
+| Antenna rules | no net over; 4,835 diodes on the global routes and 213 in the route ECO's rounds (W10) | W12, 5ffe1fa | no net over, after three diode rounds | met |
+| Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | clock tree frozen, 0 changes | met |
+| About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W12, 5ffe1fa | 74,127 synthesized cells; 60 cells added by the ECO, none moved (at most 300) | plan corrected to the measured count |
+| Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W12, 5ffe1fa | lines 99.88%, branches 99.43% | met |
+| No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W12, 5ffe1fa | 3,085 checks, none unknown | met |
+| Mutants | 30 of 30 caught, control 17 of 20 (survivors 91, 92, 94) | W12, 5ffe1fa | control 17 of 20 | met, with 3 survivors listed as open |
 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
@@ -73,11 +81,11 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   alone leaves at the line end, one cycle after the last word's last event, which can be
   later than 24 cycles. Behind a held entry with eight events in the last word it leaves after
   29 cycles (N3 C, `make review-cases` at ccc845e).
-- Three mutants survive (W9 to W11, as in M5): each delays a merge by one cycle only where
+- Three mutants survive (W9 to W12, as in M5): each delays a merge by one cycle only where
   the matcher waits on a read; M4's survivor 30 was not drawn and is not shown caught; none
   is proved.
-- No whole `make signoff` from an empty build folder has run on the current flow. W11 redid
-  the stages from the route ECO on; its earlier stages are W9's, with the same inputs.
+- The area-limit revision has no verdict from a run from an empty build folder: W12's ended
+  with its machine during the revision's `signoff` run, and W13 repeats it.
 - Timing margin: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
@@ -173,20 +181,13 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
 | `python3 model/make_review_cases.py` | writes the design review's cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`) from the reference model |
 
-The steps of `make signoff` were last run from an empty build folder for W9, at eight
-threads on a machine with no other layout run: synthesis to the base's GDS took 5 h 6 min,
-80 minutes of it a second run of the route ECO after a stop (runs/w9_signoff.rst). On the
-current flow, the route ECO's three passes took 83 minutes (W10) and the clock skew stage
-13 (W11), and `make signoff` runs the base's checks and the revision beside each other
-after the GDS: the GDS and both lanes took 72 minutes in W10. From these stage times a whole
-`make signoff` from an empty build folder would take about 5 h 15 min. That is an
-estimate, not a measured run. Synthesis to the base's GDS took 5 h 6 min
-with one restart of the route ECO: 11 min to placement, 53 min of global routing, 46 of
-detailed routing and 80 for the route ECO. The base's sign-off run and own checks took 51
-minutes, and beside them the revision's ECO took 62 minutes and its sign-off run about 40
-(runs/w9_signoff.rst). `make signoff` runs these one after another; from the stage times,
-a pass with no restart would take about 6 h 45 min. That is an estimate, not a measured
-run.
+`make signoff` was run from an empty build folder in W12, at eight threads on a machine with
+no other layout run. Synthesis to the base's GDS took 3 h 48 min: 18 min to placement and its
+repair, 6 for the clock tree, 59 for global routing with its repairs and diodes, 38 for
+detailed routing, 92 for the route ECO's three passes and 13 for the clock skew stage. The
+base's lane then took 44 min. The revision's lane reached its `signoff` run 58 min after the
+GDS, when the machine was shut down; with W11's 40 min for the rest, the whole run would take
+about 5 h 30 min (an estimate). Run W13 measures it.
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
 `/var/cache`); every result rebuilds from the committed files.
