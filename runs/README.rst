@@ -599,3 +599,13 @@ after it. Overflow is global routing's total, in edges.
      - 0, drc passes
      - 872,080 (standard cells)
      - w12_release.rst
+   * - W13
+     - 5ffe1fa, clean clone, empty build folder, new machine
+     - ``make signoff`` stopped in the route ECO's second pass; figures up to its first pass equal W12's
+     - -0.046 (route ECO's first pass)
+     -
+     - 0.082
+     - 0
+     -
+     -
+     - w13_release.rst
