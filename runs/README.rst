@@ -609,3 +609,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - w13_release.rst
+   * - W14
+     - 5ffe1fa, clean clone, empty build folder, slower machine
+     - ``make signoff`` stopped in the route ECO's first pass; figures up to the detailed route equal W12's, stages 1.5 to 2.1 times as long
+     - -0.449 (detailed route)
+     -
+     - -0.159
+     - 0
+     - 0
+     -
+     - w14_release.rst

@@ -27,8 +27,9 @@ setup +0.030 ns at ss and hold +0.065 ns at ff, its own checks pass (8 of 8), an
 revision's `signoff` run, so W12 gives no verdict on the revision. Its last verdict at the
 same layout inputs is W11's: SIGNOFF PASS (29 passed), and SIGNOFF PASS with `--release`
 (30 passed). Run W13 repeated `make signoff` at 5ffe1fa on a new machine, but it was stopped in the route
-ECO with the session (runs/w13_release.rst). Its figures up to that point equal W12's.
-Release 1.0 is declared when both revisions pass in one such run.
+ECO with the session (runs/w13_release.rst). Run W14 repeated it on a slower machine and was
+stopped in the route ECO too (runs/w14_release.rst). The figures of both, up to where they
+stopped, equal W12's. Release 1.0 is declared when both revisions pass in one such run.
 
 The design is signed off by `signoff`, but not at every target of the requirements. Three
 rows of `signoff/pending` are the project's own, not keyed to a check of the command, so its
@@ -86,7 +87,8 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   the matcher waits on a read; M4's survivor 30 was not drawn and is not shown caught; none
   is proved.
 - The area-limit revision has no verdict from a run from an empty build folder: W12's ended
-  with its machine during the revision's `signoff` run, and W13 was stopped in the route ECO.
+  with its machine during the revision's `signoff` run, and W13 and W14 were stopped in the
+  route ECO.
 - Timing margin: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
@@ -188,7 +190,10 @@ repair, 6 for the clock tree, 59 for global routing with its repairs and diodes,
 detailed routing, 92 for the route ECO's three passes and 13 for the clock skew stage. The
 base's lane then took 44 min. The revision's lane reached its `signoff` run 58 min after the
 GDS, when the machine was shut down; with W11's 40 min for the rest, the whole run would take
-about 5 h 30 min (an estimate). On W13's machine, the stages took about 1.3 times as long.
+about 5 h 30 min (an estimate). On W13's machine, the stages took about 1.3 times as long,
+and on W14's, with 15 cores at 2.0 GHz, 1.5 to 2.1 times as long (global routing 121 min,
+detailed routing 80), which puts the whole run at about 11 hours. The run needs a machine
+close to W12's speed to end in one sitting.
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
 `/var/cache`); every result rebuilds from the committed files.
