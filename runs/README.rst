@@ -611,10 +611,10 @@ after it. Overflow is global routing's total, in edges.
      - w13_release.rst
    * - W14
      - 5ffe1fa, clean clone, empty build folder, slower machine
-     - ``make signoff`` stopped in the route ECO's first pass; figures up to the detailed route equal W12's, stages 1.5 to 2.1 times as long
-     - -0.449 (detailed route)
+     - ``make signoff`` stopped as the route ECO's second pass began; figures up to its first pass equal W12's, stages 1.5 to 2.1 times as long
+     - -0.046 (route ECO's first pass)
      -
-     - -0.159
+     - 0.082
      - 0
      - 0
      -

@@ -3,11 +3,12 @@ W14: make signoff from an empty build folder at 5ffe1fa, on a slower machine (st
 
 W14 runs W12's command, ``make signoff NUM_CORES=8``, in a clean clone of 5ffe1fa with an
 empty build folder, on the machine that replaced W13's. It started at 15:02 and was stopped
-with the session, in the route ECO, so it gives no verdict on either revision. No other
-layout run shared the machine.
+at 20:30 with the session, as the route ECO's second pass began, so it gives no verdict on
+either revision. No other layout run shared the machine.
 
 The machine has 15 cores at 2.0 GHz. Its stages took between 1.5 and 2.1 times as long as
-W12's, and the flow's figures at each stage that it reached were equal to W12's:
+W12's. The diode counts and the timing, antenna and routing figures that W12's record gives
+were equal at each stage that W14 reached:
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +16,7 @@ W12's, and the flow's figures at each stage that it reached were equal to W12's:
    * - Stage
      - W14 time
      - W12 time
-     - W14 figure (equal to W12's)
+     - W14 figure
    * - synthesis and floorplan (``2_6``)
      - 15:02 to 15:05 (3 min)
      - 2 min
@@ -37,18 +38,24 @@ W12's, and the flow's figures at each stage that it reached were equal to W12's:
      - 17:43 to 19:03 (80 min)
      - 38 min
      - 0 violations; setup -0.449 ns, hold -0.159 ns, 133 nets over the antenna rule
-   * - route ECO (``5_4``)
-     - from 19:03, stopped in its first pass
-     - 92 min
-     -
+   * - route ECO, first pass (``5_4_pass1``)
+     - 19:03 to 20:30 (87 min)
+     - 92 min for all three passes
+     - 430 nets routed again, two diode rounds (135, 4, 0 nets over the rule); setup
+       -0.046 ns, hold +0.082 ns, 0 slew, capacitance and antenna
 
 The route ECO's first check, on the detailed route's extraction::
 
    5_3_detail_route.odb: setup -0.449 ns, hold -0.159 ns, 0 pins over the slew limit, 0 over
    the capacitance limit, 133 nets over the antenna rule
 
-W13 ran on another machine and took 86 min for the global route and 81 min for the detailed
-route.
+and after the first pass::
+
+   5_4_pass1_antennas2.odb: setup -0.046 ns, hold 0.082 ns, 0 pins over the slew limit, 0 over
+   the capacitance limit, 0 nets over the antenna rule
+
+W13 ran on another machine and took 86 min for the global route, 81 min for the detailed
+route and 88 min for the route ECO's first pass.
 
 Stage databases
 ---------------
@@ -71,7 +78,7 @@ layout inputs can be compared byte for byte:
 Time
 ----
 
-At twice W12's times, the route ECO would end at about 22:15, the GDS at about 22:45 and
+At twice W12's times for the rest, the route ECO would end at about 22:30, the GDS at about 22:45 and
 the revision's lane at about 02:00 the next day, some 11 h after the start. These are
 estimates. That is longer than a session on this machine, so release 1.0 still waits for a run
 that ends. During the global route the load stayed near one core, while the route ECO's
@@ -81,6 +88,6 @@ same databases, and was not tried.
 What this run does not show
 ---------------------------
 
-W14 gives no verdict on either revision and no stage after the detailed route. It shows again
-that the stages up to the detailed route rebuild from the committed files, with W12's
-figures.
+W14 gives no verdict on either revision and no database after the detailed route. It shows
+again that the stages up to the route ECO's first pass rebuild from the committed files, with
+W12's figures.
