@@ -145,7 +145,7 @@ $(eval $(call stage,4_2_post_cts,$(FLOW_DIR)/4_1_cts.odb $(SDC_FILE) $(FLOW_SCRI
 $(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_2_post_cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_route))
 $(eval $(call stage,5_2_global_repair,$(FLOW_DIR)/5_1_global_route.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_repair))
 $(eval $(call stage,5_3_detail_route,$(FLOW_DIR)/5_2_global_repair.odb,detail_route))
-$(eval $(call stage,5_4_route_eco,$(FLOW_DIR)/5_3_detail_route.odb $(FLOW_SCRIPTS)/route_retry.tcl $(FLOW_SCRIPTS)/route_trial.tcl $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/route_eco_pass.tcl $(FLOW_SCRIPTS)/route_antennas.tcl $(FLOW_SCRIPTS)/route_eco_check.tcl $(FLOW_SCRIPTS)/load_timing.tcl $(SDC_FILE),route_eco))
+$(eval $(call stage,5_4_route_eco,$(FLOW_DIR)/5_3_detail_route.odb $(FLOW_SCRIPTS)/eco_sessions.tcl $(FLOW_SCRIPTS)/route_retry.tcl $(FLOW_SCRIPTS)/route_trial.tcl $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/route_eco_pass.tcl $(FLOW_SCRIPTS)/route_antennas.tcl $(FLOW_SCRIPTS)/route_eco_check.tcl $(FLOW_SCRIPTS)/load_timing.tcl $(SDC_FILE),route_eco))
 $(eval $(call stage,5_5_clock_skew,$(FLOW_DIR)/5_4_route_eco.odb $(FLOW_SCRIPTS)/clock_skew_pass.tcl $(FLOW_SCRIPTS)/eco_sessions.tcl $(FLOW_SCRIPTS)/route_retry.tcl $(FLOW_SCRIPTS)/route_trial.tcl $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/route_antennas.tcl $(FLOW_SCRIPTS)/route_eco_check.tcl $(FLOW_SCRIPTS)/load_timing.tcl $(SDC_FILE),clock_skew))
 $(eval $(call stage,6_final,$(FLOW_DIR)/5_5_clock_skew.odb,final))
 

@@ -3,9 +3,8 @@
 # Procedures for a stage that works in sessions of its own: extraction of
 # both corners, a script run in a new session, and the figures of a routed
 # database on its extraction (route_eco_check.tcl). The caller sets flow,
-# reports, logs and threads. route_eco.tcl holds the same procedures in its
-# own text, so that the route ECO's stage, and with it its database, stays
-# as W10 built it.
+# reports, logs and threads. The route ECO (route_eco.tcl) and the clock
+# skew stage (clock_skew.tcl) source this file.
 
 # Extract both corners of a database
 # Each corner is extracted in a session of its own, with the kit's rules
