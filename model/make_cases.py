@@ -602,6 +602,9 @@ def latency():
     for folds in (11, 10):
         tail_after_folds(case, folds, 6)
 
+    # Dot closing while the last word's run waits for a read behind a full window
+    full_window_tail(case)
+
     # Dot closing at a frame-first line with eight runs in its last word
     case.image([[], [(2000, 2000)]], flush=False)
     case.line([(last_word + 2 * i, last_word + 2 * i) for i in range(8)], frame_start=True,
@@ -665,6 +668,22 @@ def tail_after_folds(case, folds, listed):
         case.image(rows, late_rows={3})
     else:
         case.image(rows, latency_rows={3})
+
+
+def full_window_tail(case):
+    # Six teeth of a comb lie between the last two runs of the timed line. The matcher reads
+    # them into its window while it waits for the line's runs, so the last word's run passes
+    # them in two cycles and finds its second shape only after a read. The join unit fills
+    # that wait with a TOUCH of the survivor, so that the FOLD and the tail item follow
+    # without a further cycle, and the dot's record leaves at the limit of 24 cycles.
+    last_word = 16 * 255
+    teeth = [(last_word - 4 + 2 * i, last_word - 4 + 2 * i) for i in range(6)]
+    ends = [(last_word + 8 + 2 * i, last_word + 8 + 2 * i) for i in range(3)]
+    rows = [[(last_word - 7, last_word + 6), (last_word + 10, last_word + 12)],
+            [(2, 2), (last_word - 7, last_word - 6)] + teeth + ends,
+            [(last_word - 7, last_word - 7), (last_word + 8, last_word + 10)],
+            [], []]
+    case.image(rows, latency_rows={2})
 
 
 def merges_in_last_word(case, bars, runs):
