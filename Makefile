@@ -66,11 +66,11 @@ mutants:
 fourstate:
 	bash scripts/fourstate.sh
 
-# Design review cases that the RTL still misses
+# Cases that the RTL still misses
 # They run outside the sign-off bench's list and outside CI. Each prints PASS,
 # MISS with its figures, or FAIL when it could not run, and the target fails
 # unless every case passes.
-REVIEW_CASES ?= n1_split_teeth n3c_held_rename
+REVIEW_CASES ?= n1_split_teeth n3c_held_rename full_window_tail
 REVIEW_TIMEOUT ?= 300
 
 review-cases:

@@ -670,18 +670,20 @@ def tail_after_folds(case, folds, listed):
         case.image(rows, latency_rows={3})
 
 
-def full_window_tail(case):
-    # Six teeth of a comb lie between the last two runs of the timed line. The matcher reads
-    # them into its window while it waits for the line's runs, so the last word's run passes
-    # them in two cycles and finds its second shape only after a read. The join unit fills
-    # that wait with a TOUCH of the survivor, so that the FOLD and the tail item follow
-    # without a further cycle, and the dot's record leaves at the limit of 24 cycles.
+def full_window_tail(case, teeth=6):
+    # Teeth of a comb lie between the last two runs of the timed line. The matcher reads them
+    # into its window while it waits for the line's runs, so the last word's run passes them
+    # in two cycles and finds its second shape only after a read. The join unit fills that
+    # wait with a TOUCH of the survivor, so that the FOLD and the tail item follow without a
+    # further cycle. With six teeth the dot's record leaves at the limit of 24 cycles, and
+    # with seven to thirteen it leaves later (make review-cases).
     last_word = 16 * 255
-    teeth = [(last_word - 4 + 2 * i, last_word - 4 + 2 * i) for i in range(6)]
+    first = last_word + 6 - 2 * (teeth - 1)
+    comb = [(first + 2 * i, first + 2 * i) for i in range(teeth)]
     ends = [(last_word + 8 + 2 * i, last_word + 8 + 2 * i) for i in range(3)]
-    rows = [[(last_word - 7, last_word + 6), (last_word + 10, last_word + 12)],
-            [(2, 2), (last_word - 7, last_word - 6)] + teeth + ends,
-            [(last_word - 7, last_word - 7), (last_word + 8, last_word + 10)],
+    rows = [[(first - 3, last_word + 6), (last_word + 10, last_word + 12)],
+            [(2, 2), (first - 3, first - 2)] + comb + ends,
+            [(first - 3, first - 3), (last_word + 8, last_word + 10)],
             [], []]
     case.image(rows, latency_rows={2})
 

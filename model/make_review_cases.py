@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Design review cases
+# Cases that the RTL still misses
 
 import os
 import sys
@@ -211,6 +211,20 @@ def n3c_held_rename():
     return case
 
 
+def full_window_tail():
+    # A lone dot closes while seven to nine teeth, read ahead into the matcher's window, stand
+    # between the last two runs of the line below it. Most teeth first, so that the first late
+    # close is the worst.
+    case = mc.Case("full_window_tail")
+    case.setup()
+    for teeth in (9, 8, 7):
+        mc.full_window_tail(case, teeth)
+    case.wait()
+    case.counters()
+    case.finish()
+    return case
+
+
 def main():
     # Remove this script's old cases, and leave files from other generators
     for name in os.listdir(mc.OUT) if os.path.isdir(mc.OUT) else []:
@@ -221,6 +235,7 @@ def main():
                     os.remove(path)
     n1_split_teeth()
     n3c_held_rename()
+    full_window_tail()
 
 
 if __name__ == "__main__":

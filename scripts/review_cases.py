@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Design review cases on the RTL
+# Cases that the RTL still misses
 
 import argparse
 import glob
@@ -111,6 +111,7 @@ def latency_figures(lines, passed):
 FIGURES = {
     "n1_split_teeth": split_line_figures,
     "n3c_held_rename": latency_figures,
+    "full_window_tail": latency_figures,
     "latency": latency_figures,
 }
 
@@ -157,7 +158,7 @@ def run(name, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Design review cases on the RTL")
+    parser = argparse.ArgumentParser(description="Cases that the RTL still misses")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each case")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
