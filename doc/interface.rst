@@ -745,8 +745,17 @@ tail item arrives, or when fewer free IDs remain than runs are left on the line,
 rename entries than previous runs can still be touched. The shape then closes at the line
 end, one cycle after the last word's last event, so the limit of 24 cycles can be missed. In
 the design review's case N3 C, with eight events in the last word, the record leaves 29 cycles
-after its line end (``make review-cases``). Where the early closes are taken, the largest
-latency on the bench is 23 cycles, with a last word whose run touches nine shapes (run T2).
+after its line end (``make review-cases``).
+
+The tail item also waits until the previous line has been read to its end, and the matcher
+reads only while its window has room. Previous runs that no run of the line touches, read
+into the window while the matcher waited for the line's runs, are passed four a cycle when
+the last word's run arrives, and only then do the reads go on. With seven to thirteen such
+runs between the last two runs of the line, the record leaves 25 to 27 cycles after its line
+end, 27 with nine (``make review-cases``, run M6). Where the early closes are taken, the
+largest latency on the bench is 24 cycles, behind six such runs, and behind three runs that
+got no fragment ID between two merges of the last word's run (run M6). A last word whose run
+touches nine shapes gives 23 cycles (run T2).
 
 Requests that meet
 ------------------

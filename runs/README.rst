@@ -619,3 +619,13 @@ after it. Overflow is global routing's total, in edges.
      - 0
      -
      - w14_release.rst
+   * - M6
+     - 635527b, 5841a0e, 24b0996 (RTL of 5a8f3d8)
+     - mutants: 30 of 30, control 17 of 20 before and 20 of 20 after
+     -
+     -
+     -
+     -
+     -
+     -
+     - m6_mutants.rst

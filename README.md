@@ -38,10 +38,11 @@ verdict does not show them:
 - the throughput case N1, in which a line that costs 256 cycles by the count takes 377;
 - the close latency when the join unit refuses its early closes (N3 C), 29 cycles against
   24;
-- three surviving mutants.
+- the close latency behind seven to thirteen untouched previous runs that fill the matcher's
+  window ahead of the last word's run, 27 cycles against 24 (run M6).
 
-Both misses of the design are measured by `make review-cases`, and both would need an
-architecture change beyond the frozen outline (see the open items below).
+All three misses of the design are measured by `make review-cases`, and each would need an
+RTL change after freeze (see the open items below).
 
 The targets table gives the base's figures from W12 and the area-limit revision's from W11,
 whose layout inputs are the same as W12's (every stage's database of the base is equal byte
@@ -50,7 +51,7 @@ for byte between the two runs).
 | Target (requirements) | Base: measured | Run, commit | Area-limit revision (W11, same layout inputs) | State |
 |---|---|---|---|---|
 | Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | W12, 5ffe1fa (bench); T2, M4 | 16 pixels a cycle | met for the A1 arrangement; not for untouched runs behind a long split run, where a line takes 377 cycles (N1, `make review-cases` at ccc845e) |
-| Close latency at most 24 cycles | 23 cycles, `test=latency`, last word touching up to 9 shapes | W12, 5ffe1fa (bench); T2, M4 | 23 cycles | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e) |
+| Close latency at most 24 cycles | 24 cycles, `test=latency`, behind six untouched previous runs in the matcher's window and behind runs without a fragment ID; 23 with a last word touching up to 9 shapes (W12) | M6, 24b0996 (bench); W12, 5ffe1fa; T2, M4 | 24 cycles (M6, bench only, `-D variant=eco`); 23 in W11 | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e), and behind seven to thirteen untouched previous runs, 27 cycles (`full_window_tail`, M6) |
 | clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.030 ns at ss, after the clock skew stage delayed seven of the join unit's `close_high` registers (-0.007 ns in W10, -0.727 in W9) | W12, 5ffe1fa | setup +0.030 ns at ss | met |
 | pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W12, 5ffe1fa | `clocks` and `crossings` pass | met |
 | Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.596 ns (ss), hold +0.065 ns (ff) | W12, 5ffe1fa | 8 chains shift (`make eco-checks`) | met |
@@ -68,7 +69,7 @@ for byte between the two runs).
 | About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W12, 5ffe1fa | 74,127 synthesized cells; 60 cells added by the ECO, none moved (at most 300) | plan corrected to the measured count |
 | Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W12, 5ffe1fa | lines 99.88%, branches 99.43% | met |
 | No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W12, 5ffe1fa | 3,085 checks, none unknown | met |
-| Mutants | 30 of 30 caught, control 17 of 20 (survivors 91, 92, 94) | W12, 5ffe1fa | control 17 of 20 | met, with 3 survivors listed as open |
+| Mutants | 30 of 30 caught, control 20 of 20 (17 of 20 before, survivors 91, 92, 94) | M6, 24b0996 (mutant check only); W12, 5ffe1fa | control 17 of 20 (W11, before M6's cases) | met |
 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
@@ -83,9 +84,12 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   alone leaves at the line end, one cycle after the last word's last event, which can be
   later than 24 cycles. Behind a held entry with eight events in the last word it leaves after
   29 cycles (N3 C, `make review-cases` at ccc845e).
-- Three mutants survive (W9 to W12, as in M5): each delays a merge by one cycle only where
-  the matcher waits on a read; M4's survivor 30 was not drawn and is not shown caught; none
-  is proved.
+- Close latency behind a full window: previous runs that no run of the line touches, read into
+  the matcher's window while it waited, are passed four a cycle when the last word's run
+  arrives, and the tail item waits for the reads behind them. With seven to thirteen such runs
+  a shape that closes alone leaves after 25 to 27 cycles (`full_window_tail`, run M6).
+- M6's cases catch the three mutants that survived W9 to W12 (control 20 of 20 in the mutant
+  check at 24b0996). M4's survivor 30 was not drawn and is not shown caught.
 - The area-limit revision has no verdict from a run from an empty build folder: W12's ended
   with its machine during the revision's `signoff` run, and W13 and W14 were stopped in the
   route ECO.
@@ -171,7 +175,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
-| `make review-cases` | plays the design review's cases that the RTL still misses (N1 and N3 C) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. At ccc845e it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow) and `MISS n3c_held_rename` (close latency 29 cycles, limit 24). `REVIEW_CASES=latency` plays another case, which passes at 23 cycles |
+| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, and M6's full window) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. At ccc845e it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow) and `MISS n3c_held_rename` (close latency 29 cycles, limit 24), and in M6 `MISS full_window_tail` (close latency 27 cycles, limit 24). `REVIEW_CASES=latency` plays another case, which passes at 23 cycles at ccc845e and at 24 with M6's cases |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
 | `make clock-tree` | insertion delay and skew of each clock at the slow, fast and typical corners, one corner a session, on the routed design with its extracted parasitics; fails over 4.0 ns |
 | `make scan-shift-case`, `make clock-tree-case`, `make check-floorplan-cases` | run each check on a damaged design, where it must fail |
@@ -182,7 +186,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make eco-trace` | compares the record streams of the two revisions on the workload, cycle for cycle, with the area limit off and at 4,096 pixels |
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
-| `python3 model/make_review_cases.py` | writes the design review's cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`) from the reference model |
+| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, `full_window_tail`) from the reference model |
 
 `make signoff` was run from an empty build folder in W12, at eight threads on a machine with
 no other layout run. Synthesis to the base's GDS took 3 h 48 min: 18 min to placement and its
@@ -207,7 +211,7 @@ close to W12's speed to end in one sitting.
 | `model/` | the reference model and the case generators |
 | `tests/` | the scan shift and four-state benches, clock gate models for netlist simulation, and in `cases/` the bench cases and the damaged designs, all written by this project |
 | `flow/` | flow settings, constraints by mode, Tcl stages |
-| `scripts/` | floorplan check, clock tree report, scan shift simulation, congestion map, layout picture, cycle-trace comparison, four-state run, design review cases |
+| `scripts/` | floorplan check, clock tree report, scan shift simulation, congestion map, layout picture, cycle-trace comparison, four-state run, cases that the RTL still misses |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
