@@ -131,6 +131,15 @@ counted.
 Not run
 -------
 
-Coverage, gate-level simulation and the area-limit revision's mutant check were not run.
+Gate-level simulation and the area-limit revision's mutant check were not run. Coverage was
+run afterwards at f19fb9f, which holds both cases::
+
+   signoff run signoff/contour_tracer.toml --only coverage -j 3 --out build/signoff/coverage_m6
+
+   PASS  coverage     3 of 3 items passed, 49 s
+   lines 99.874 % (at least 90), 1587 of 1589 covered
+   branches 99.424 % (at least 90), 518 of 521 covered
+
+The figures equal W12's, so the new cases reach no line or branch that the bench missed.
 ``make review-cases`` was run for ``full_window_tail`` alone. No mutant was proved
 equivalent or not by hand, and M4's survivor 30 is still not drawn.
