@@ -619,6 +619,16 @@ after it. Overflow is global routing's total, in edges.
      - 0
      -
      - w14_release.rst
+   * - W15
+     - 635527b, W14's build folder up to the detailed route, W14's machine
+     - ``make signoff`` from the route ECO on: base SIGNOFF PASS (29 passed, own checks 8 of 8); route ECO's first pass equal byte for byte to W14's, every later figure equal to W12's; detailed route at three threads equal to W14's at eight
+     - +0.030
+     -
+     - 0.065
+     - 0
+     - 0
+     - 872,080 (standard cells)
+     - w15_release.rst
    * - M6
      - 635527b, 5841a0e, 24b0996 (RTL of 5a8f3d8)
      - mutants: 30 of 30, control 17 of 20 before and 20 of 20 after

@@ -123,10 +123,12 @@ The base lane (06:45 to 07:29). ``signoff run signoff/contour_tracer.toml -j 7 -
      - +0.065
      - ``joiner.close_flag[205]`` to ``joiner.close_high[9]`` (scan input)
 
-The functional mode's figures equal W11's. On the same layout the command now names a diode
-on the reset net as the shift mode's worst setup endpoint (+3.596 ns at ss, where W11's run
-gave +3.551 ns at ``matcher.ev_prev_xs[3]``), so the command's reading of that mode changed
-between the two runs, not the design.
+The functional mode's figures equal W11's. The shift mode's setup row gives the ``setup``
+item of the ``slack`` check, +3.596 ns at a diode on the reset net, where W11's record gave
++3.551 ns at ``matcher.ev_prev_xs[3]``. This record first read that as a change in the
+command. W15's report lists both items on the same layout, and +3.551 ns is the
+``recovery`` item (``rst_px_n`` to the register's ``RESET_B``), which W10's and W11's records
+had taken into their setup column (``w15_release.rst``).
 
 Own checks of the base, all passing (``8 passed, 0 failed``):
 

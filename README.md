@@ -18,18 +18,28 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
-**Release candidate: commit 5ffe1fa.** Run W12 (runs/w12_release.rst) built it with one
-`make signoff` from an empty build folder. The base, which is the shipped revision and has
-no oversize rule, gives **SIGNOFF PASS** there: 29 checks pass, `lock` among them, with
-setup +0.030 ns at ss and hold +0.065 ns at ff, its own checks pass (8 of 8), and
-`signoff run --release` gives SIGNOFF PASS (30 passed). The area-limit revision's ECO ran
-(60 cells added, none moved), but the machine that ran W12 was shut down during the
-revision's `signoff` run, so W12 gives no verdict on the revision. Its last verdict at the
-same layout inputs is W11's: SIGNOFF PASS (29 passed), and SIGNOFF PASS with `--release`
-(30 passed). Run W13 repeated `make signoff` at 5ffe1fa on a new machine, but it was stopped in the route
-ECO with the session (runs/w13_release.rst). Run W14 repeated it on a slower machine and was
-stopped in the route ECO too (runs/w14_release.rst). The figures of both, up to where they
-stopped, equal W12's. Release 1.0 is declared when both revisions pass in one such run.
+**Release candidate: commit 871469f** (later commits change only records and documents).
+Its layout inputs are 5ffe1fa's, except that the route ECO script sources the session
+procedures from `eco_sessions.tcl` in place of its own copy of the same text (635527b), and
+its bench holds M6's cases (runs/m6_mutants.rst), which catch the three mutants that survived
+before.
+
+Run W12 (runs/w12_release.rst) built 5ffe1fa with one `make signoff` from an empty build
+folder. The base, which is the shipped revision and has no oversize rule, gives **SIGNOFF
+PASS** there: 29 checks pass, `lock` among them, with setup +0.030 ns at ss and hold
++0.065 ns at ff, its own checks pass (8 of 8), and `signoff run --release` gives SIGNOFF PASS
+(30 passed). The area-limit revision's ECO ran (60 cells added, none moved), but the machine
+that ran W12 was shut down during the revision's `signoff` run, so W12 gives no verdict on the
+revision. Its last verdict at the same layout inputs is W11's: SIGNOFF PASS (29 passed), and
+SIGNOFF PASS with `--release` (30 passed).
+
+Runs W13 and W14 repeated `make signoff` at 5ffe1fa from an empty build folder on slower
+machines and were stopped in the route ECO with their sessions (runs/w13_release.rst,
+runs/w14_release.rst). Run W15 (runs/w15_release.rst) continued W14's build folder at 635527b
+from the route ECO on. Its route ECO's first pass wrote the same databases as W14's, byte for
+byte, and every later figure equals W12's. The base gives SIGNOFF PASS there too (29 passed, 8 of 8 own
+checks). W15 is not a run from an empty build folder. Release 1.0 is declared when both
+revisions pass in one such run, which takes about 11 hours on the machine of W14 and W15.
 
 The design is signed off by `signoff`, but not at every target of the requirements. Three
 rows of `signoff/pending` are the project's own, not keyed to a check of the command, so its
@@ -91,8 +101,8 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
 - M6's cases catch the three mutants that survived W9 to W12 (control 20 of 20 in the mutant
   check at 24b0996). M4's survivor 30 was not drawn and is not shown caught.
 - The area-limit revision has no verdict from a run from an empty build folder: W12's ended
-  with its machine during the revision's `signoff` run, and W13 and W14 were stopped in the
-  route ECO.
+  with its machine during the revision's `signoff` run, W13 and W14 were stopped in the
+  route ECO, and W15 did not start from an empty folder.
 - Timing margin: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
@@ -105,9 +115,6 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   51 ps inside the 4.0 ns limit.
 - The area-limit revision's cycle-trace comparison with the base was last run on S5's RTL
   (E5), which is still the RTL of both revisions.
-- `route_eco.tcl` holds its own copy of the session procedures that `eco_sessions.tcl` gives
-  the clock skew stage, so that W10's route ECO stage stayed as it was built; the next run
-  from an empty folder can take the shared file.
 
 ## RTL freeze
 
@@ -175,7 +182,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
-| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, and M6's full window) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. At ccc845e it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow) and `MISS n3c_held_rename` (close latency 29 cycles, limit 24), and in M6 `MISS full_window_tail` (close latency 27 cycles, limit 24). `REVIEW_CASES=latency` plays another case, which passes at 23 cycles at ccc845e and at 24 with M6's cases |
+| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, and M6's full window) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. At 871469f it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24) and `MISS full_window_tail` (close latency 27 cycles, limit 24). `REVIEW_CASES=latency` plays another case, which passes at 23 cycles at ccc845e and at 24 with M6's cases |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
 | `make clock-tree` | insertion delay and skew of each clock at the slow, fast and typical corners, one corner a session, on the routed design with its extracted parasitics; fails over 4.0 ns |
 | `make scan-shift-case`, `make clock-tree-case`, `make check-floorplan-cases` | run each check on a damaged design, where it must fail |
@@ -196,8 +203,11 @@ base's lane then took 44 min. The revision's lane reached its `signoff` run 58 m
 GDS, when the machine was shut down; with W11's 40 min for the rest, the whole run would take
 about 5 h 30 min (an estimate). On W13's machine, the stages took about 1.3 times as long,
 and on W14's, with 15 cores at 2.0 GHz, 1.5 to 2.1 times as long (global routing 121 min,
-detailed routing 80), which puts the whole run at about 11 hours. The run needs a machine
-close to W12's speed to end in one sitting.
+detailed routing 80). On that machine W15 took 167 min for the route ECO, 25 for the clock
+skew stage and 84 for the base's lane, which puts the GDS at about 7 h 15 min and the whole
+run at about 11 hours. The run needs a machine close to W12's speed to end in one sitting.
+The detailed route gives the same database at three threads as at eight (W15); the other
+stages were not tried at another thread count, so keep `NUM_CORES=8`.
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
 `/var/cache`); every result rebuilds from the committed files.
