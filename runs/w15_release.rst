@@ -60,6 +60,8 @@ Each diode round of the route ECO took about 20 minutes here, whatever the numbe
 so the five rounds took 100 of its 167 minutes. The layout picture drawn from W15's
 ``6_final.odb`` by ``make picture`` is equal byte for byte to ``w11_routed.png``.
 
+.. image:: w11_routed.png
+
 The sums of the later databases are kept for a run from an empty build folder to compare:
 
 .. code-block:: text
