@@ -121,8 +121,27 @@ their setup column, and W12's took the setup item. Both figures pass.
 The revision's lane
 -------------------
 
-The revision's lane started at 00:19 beside the base lane. It was still in ``make eco`` at
-01:46, when this record was written (W12: 53 min for that step).
+The revision's lane ran beside the base lane from 00:19 to about 02:55 (156 min). ``make
+eco`` took 00:19 to 01:53 and reported ``Cells added: 60, base cells moved: 0``. Its
+``signoff`` run (02:01 to 02:49) read the revision's bench as committed at 635527b::
+
+   PASS  frozen       6 of 6 items passed, 579 s
+   PASS  lvs          11 of 11 items passed, 1728 s
+   PASS  drc          3 of 3 items passed, 2889 s
+   figures: bench_pixels_per_cycle=16 bench_close_latency_cycles=23 synth_cells=74127 ...
+   ... power_mw=157.62 period_ns=12.5 setup_slack_ns=0.029603 hold_slack_ns=0.05262
+   SIGNOFF PASS contour_tracer-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The revision's own checks passed (``4 passed, 0 failed``): eight chains shifting in 111 s,
+``FOURSTATE PASS: 3085 checks``, ``clk_px`` at 3.949 ns and ``pclk`` at 1.182 ns at slow,
+46.42% starting utilization and chains of 1,451 to 1,457 flops. ``make signoff`` ended with::
+
+   Base lane: 8 passed, 0 failed
+   Revision lane: 4 passed, 0 failed
+   Step gds passed, wall time 349 min
+
+The 349 min count from 21:06, with W14's databases up to the detailed route already built.
+``signoff run --release`` was not run on either variant in W15.
 
 Time
 ----
@@ -130,10 +149,12 @@ Time
 On this machine the route ECO took 167 minutes (W12: 92), the clock skew stage 25 (W12: 13)
 and the base lane 84 (W12: 44). With W14's times up to the detailed route (4 h 01 min), a run
 from an empty build folder reaches the GDS after about 7 h 15 min here, against 3 h 48 min on
-W12's machine, and the revision's lane comes after that. A session here cannot hold it.
+W12's machine, and the revision's lane adds about 2 h 36 min, about 9 h 50 min in all. A session here cannot
+hold it.
 
 What this run does not show
 ---------------------------
 
 W15 does not start from an empty build folder, so it does not give the one-run verdict that
-release 1.0 needs. Its base verdict was reached on the bench of W12, not on M6's.
+release 1.0 needs, although both revisions pass in it. Its verdicts were reached on the bench
+of W12, not on M6's.

@@ -37,9 +37,11 @@ Runs W13 and W14 repeated `make signoff` at 5ffe1fa from an empty build folder o
 machines and were stopped in the route ECO with their sessions (runs/w13_release.rst,
 runs/w14_release.rst). Run W15 (runs/w15_release.rst) continued W14's build folder at 635527b
 from the route ECO on. Its route ECO's first pass wrote the same databases as W14's, byte for
-byte, and every later figure equals W12's. The base gives SIGNOFF PASS there too (29 passed, 8 of 8 own
-checks). W15 is not a run from an empty build folder. Release 1.0 is declared when both
-revisions pass in one such run, which takes about 11 hours on the machine of W14 and W15.
+byte, and every later figure equals W12's. Both revisions give SIGNOFF PASS in that one
+`make signoff` (base 29 passed, revision 30 passed, own checks 8 of 8 and 4 of 4, 349 min
+from the route ECO on). W15 is not a run from an empty build folder. Release 1.0 is declared
+when both revisions pass in one such run, which takes about 10 hours on the machine of W14 and
+W15.
 
 The design is signed off by `signoff`, but not at every target of the requirements. Three
 rows of `signoff/pending` are the project's own, not keyed to a check of the command, so its
@@ -101,8 +103,9 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
 - M6's cases catch the three mutants that survived W9 to W12 (control 20 of 20 in the mutant
   check at 24b0996). M4's survivor 30 was not drawn and is not shown caught.
 - The area-limit revision has no verdict from a run from an empty build folder: W12's ended
-  with its machine during the revision's `signoff` run, W13 and W14 were stopped in the
-  route ECO, and W15 did not start from an empty folder.
+  with its machine during the revision's `signoff` run, and W13 and W14 were stopped in the
+  route ECO. W15 gives it SIGNOFF PASS (30 passed), but W15 did not start from an empty
+  folder.
 - Timing margin: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
@@ -204,8 +207,8 @@ GDS, when the machine was shut down; with W11's 40 min for the rest, the whole r
 about 5 h 30 min (an estimate). On W13's machine, the stages took about 1.3 times as long,
 and on W14's, with 15 cores at 2.0 GHz, 1.5 to 2.1 times as long (global routing 121 min,
 detailed routing 80). On that machine W15 took 167 min for the route ECO, 25 for the clock
-skew stage and 84 for the base's lane, which puts the GDS at about 7 h 15 min and the whole
-run at about 11 hours. The run needs a machine close to W12's speed to end in one sitting.
+skew stage, 84 for the base's lane and 156 for the revision's, which puts the GDS at about
+7 h 15 min and the whole run at about 9 h 50 min. The run needs a machine close to W12's speed to end in one sitting.
 The detailed route gives the same database at three threads as at eight (W15); the other
 stages were not tried at another thread count, so keep `NUM_CORES=8`.
 
