@@ -1,5 +1,5 @@
 name,figure,value
-contour_tracer-base,bench_close_latency_cycles,23
+contour_tracer-base,bench_close_latency_cycles,24
 contour_tracer-base,bench_pixels_per_cycle,16
 contour_tracer-base,cell_area_um2,872080
 contour_tracer-base,core_area_um2,5.18255e+06
@@ -14,7 +14,7 @@ contour_tracer-base,setup_slack_ns,0.029603
 contour_tracer-base,synth_cells,74426
 contour_tracer-base,timed_endpoints,64036
 contour_tracer-base,wire_length_um,5.72371e+06
-contour_tracer-eco,bench_close_latency_cycles,23
+contour_tracer-eco,bench_close_latency_cycles,24
 contour_tracer-eco,bench_pixels_per_cycle,16
 contour_tracer-eco,cell_area_um2,872755
 contour_tracer-eco,core_area_um2,5.18255e+06
