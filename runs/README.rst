@@ -621,7 +621,7 @@ after it. Overflow is global routing's total, in edges.
      - w14_release.rst
    * - W15
      - 635527b, W14's build folder up to the detailed route, W14's machine
-     - ``make signoff`` from the route ECO on, 349 min: base SIGNOFF PASS (29 passed, own checks 8 of 8), revision SIGNOFF PASS (30 passed, own checks 4 of 4); route ECO's first pass equal byte for byte to W14's, every later figure equal to W12's; detailed route at three threads equal to W14's at eight
+     - ``make signoff`` from the route ECO on, 349 min: base SIGNOFF PASS (29 passed, own checks 8 of 8), revision SIGNOFF PASS (30 passed, own checks 4 of 4); route ECO's first pass equal byte for byte to W14's, every later figure equal to W12's; detailed route at three threads equal to W14's at eight; later, at a560792 with M6's bench, ``--release`` SIGNOFF PASS on the base (30 passed) and the revision (31 passed), after ``record`` had failed on the base at 000b571 (close latency 24, recorded 23)
      - +0.030
      -
      - 0.065

@@ -158,3 +158,46 @@ What this run does not show
 W15 does not start from an empty build folder, so it does not give the one-run verdict that
 release 1.0 needs, although both revisions pass in it. Its verdicts were reached on the bench
 of W12, not on M6's.
+
+Release bars on W15's build
+---------------------------
+
+A later session judged W15's build folder again, from a clean clone of a later commit whose
+RTL, bench and layout inputs are those of 871469f, so that the bench now holds M6's cases.
+The first base run with ``--release``, at 000b571, failed one check::
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail bench_close_latency_cycles: 24, recorded as 23 (within 0.46)
+   SIGNOFF FAIL contour_tracer-base (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+M6 had moved the bench's close latency from 23 to 24 cycles, but ``runs/signoff.csv`` still
+held W12's figure, because a bench run without ``--record`` does not write it. The bench was
+then run with ``--only bench --record`` for each variant, which renewed that figure alone
+(24 for both), and a560792 commits the file. At a560792, ``--release`` passes on both
+variants::
+
+   signoff run signoff/contour_tracer.toml --release -j 4
+   PASS  mutants      2 of 2 items passed, 2203 s
+   PASS  drc          3 of 3 items passed, 3765 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS contour_tracer-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/contour_tracer.toml -D variant=eco -D eco=build/eco --release -j 4
+   PASS  frozen       6 of 6 items passed, 801 s
+   PASS  mutants      2 of 2 items passed, 2973 s
+   PASS  drc          3 of 3 items passed, 4094 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS contour_tracer-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both read ``bench_close_latency_cycles=24`` and catch 30 of 30 mutants, 20 of 20 in control
+logic. The revision's coverage is 99.875% of lines (1,602 of 1,604) and 99.429% of branches
+(522 of 525), and its ECO figures are W15's (60 cells added, none moved, 341 nets rerouted).
+Every timing, power and IR figure equals W15's.
+
+The revision's first ``--release`` run at a560792 was killed by the kernel's out-of-memory
+killer after 17 minutes (``Out of memory: Killed process ... (python3) ... anon-rss:10830768kB``),
+while both variants' ``signoff`` runs and a global route of another build shared the 47 GB
+machine. It gave no verdict and was run again, alone beside a detailed route, to the verdict
+above. In W15's ``make signoff`` the two lanes' ``signoff`` runs did not overlap: the base's
+ended at 01:27 and the revision's began at 02:01.

@@ -39,7 +39,10 @@ runs/w14_release.rst). Run W15 (runs/w15_release.rst) continued W14's build fold
 from the route ECO on. Its route ECO's first pass wrote the same databases as W14's, byte for
 byte, and every later figure equals W12's. Both revisions give SIGNOFF PASS in that one
 `make signoff` (base 29 passed, revision 30 passed, own checks 8 of 8 and 4 of 4, 349 min
-from the route ECO on). W15 is not a run from an empty build folder. Release 1.0 is declared
+from the route ECO on). W15 is not a run from an empty build folder. Judged again at a560792,
+with M6's bench, W15's build gives SIGNOFF PASS with `--release` on both revisions (base 30
+passed, revision 31 passed), once `runs/signoff.csv` held the bench's new close latency of 24
+cycles (runs/w15_release.rst, Release bars on W15's build). Release 1.0 is declared
 when both revisions pass in one such run, which takes about 10 hours on the machine of W14 and
 W15.
 
@@ -63,7 +66,7 @@ for byte between the two runs).
 | Target (requirements) | Base: measured | Run, commit | Area-limit revision (W11, same layout inputs) | State |
 |---|---|---|---|---|
 | Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | W12, 5ffe1fa (bench); T2, M4 | 16 pixels a cycle | met for the A1 arrangement; not for untouched runs behind a long split run, where a line takes 377 cycles (N1, `make review-cases` at ccc845e) |
-| Close latency at most 24 cycles | 24 cycles, `test=latency`, behind six untouched previous runs in the matcher's window and behind runs without a fragment ID; 23 with a last word touching up to 9 shapes (W12) | M6, 24b0996 (bench); W12, 5ffe1fa; T2, M4 | 24 cycles (M6, bench only, `-D variant=eco`); 23 in W11 | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e), and behind seven to thirteen untouched previous runs, 27 cycles (`full_window_tail`, M6) |
+| Close latency at most 24 cycles | 24 cycles, `test=latency`, behind six untouched previous runs in the matcher's window and behind runs without a fragment ID; 23 with a last word touching up to 9 shapes (W12) | M6, 24b0996 (bench); W15's build at a560792 (`--release`); W12, 5ffe1fa; T2, M4 | 24 cycles (W15's build judged at a560792 with `--release`) | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e), and behind seven to thirteen untouched previous runs, 27 cycles (`full_window_tail`, M6) |
 | clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.030 ns at ss, after the clock skew stage delayed seven of the join unit's `close_high` registers (-0.007 ns in W10, -0.727 in W9) | W12, 5ffe1fa | setup +0.030 ns at ss | met |
 | pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W12, 5ffe1fa | `clocks` and `crossings` pass | met |
 | Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.596 ns (ss), hold +0.065 ns (ff) | W12, 5ffe1fa | 8 chains shift (`make eco-checks`) | met |
@@ -81,7 +84,7 @@ for byte between the two runs).
 | About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W12, 5ffe1fa | 74,127 synthesized cells; 60 cells added by the ECO, none moved (at most 300) | plan corrected to the measured count |
 | Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W12, 5ffe1fa | lines 99.88%, branches 99.43% | met |
 | No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W12, 5ffe1fa | 3,085 checks, none unknown | met |
-| Mutants | 30 of 30 caught, control 20 of 20 (17 of 20 before, survivors 91, 92, 94) | M6, 24b0996 (mutant check only); W12, 5ffe1fa | control 17 of 20 (W11, before M6's cases) | met |
+| Mutants | 30 of 30 caught, control 20 of 20 (17 of 20 before, survivors 91, 92, 94) | M6, 24b0996 (mutant check); W15's build at a560792 (`--release`) | 30 of 30 caught, control 20 of 20 (W15's build judged at a560792) | met |
 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
