@@ -639,3 +639,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - m6_mutants.rst
+   * - W16
+     - 000b571 (layout inputs and bench of 871469f), clean clone, empty build folder, W14's machine
+     - ``make signoff``, in progress at its record: every database up to the detailed route equal byte for byte to W14's
+     - -0.449 (detailed route)
+     -
+     - -0.159
+     - 0
+     - 0
+     -
+     - w16_release.rst
