@@ -641,7 +641,7 @@ after it. Overflow is global routing's total, in edges.
      - m6_mutants.rst
    * - W16
      - 000b571 (layout inputs and bench of 871469f), clean clone, empty build folder, W14's machine
-     - ``make signoff``, in progress at its record: every database up to the detailed route equal byte for byte to W14's
+     - ``make signoff``, stopped in the route ECO when its machine was shut down: every database up to the detailed route equal byte for byte to W14's; no verdict
      - -0.449 (detailed route)
      -
      - -0.159
@@ -649,3 +649,13 @@ after it. Overflow is global routing's total, in edges.
      - 0
      -
      - w16_release.rst
+   * - C4
+     - 74d54ec, clean clone, empty HOME, W17's machine
+     - CI: 8 of 8 in 600 s; coverage 99.874% of lines, mutants 30 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - c4_ci.rst

@@ -1,5 +1,5 @@
-W16: make signoff from an empty build folder at 000b571 (in progress at this record)
-===================================================================================
+W16: make signoff from an empty build folder at 000b571 (stopped in the route ECO)
+================================================================================
 
 W16 runs ``make signoff NUM_CORES=8`` in a clean clone of 000b571 with an empty build folder,
 on the machine of W14 and W15 (15 cores at 2.0 GHz, 47 GB). Commit 000b571 has the layout
@@ -44,7 +44,7 @@ Stages
      - 80 min
      - 0 violations, ``elapsed time = 01:25:21``; 133 nets over the antenna rule
    * - route ECO (``5_4``)
-     - from 07:42
+     - from 07:42; stopped
      - 167 min in W15
      - first check: setup -0.449 ns, hold -0.159 ns, 0 slew, 0 capacitance, 133 antenna
 
@@ -67,9 +67,12 @@ an empty folder at 5ffe1fa (SHA-256 sums in runs/w14_release.rst):
 The synthesized netlist ``1_2_yosys.v`` differs from W14's only in the source paths of its
 ``src`` attributes, which name the clone's folder.
 
-What this run does not show yet
--------------------------------
+How the run ended
+-----------------
 
-At the time of this record W16 gives no verdict on either revision. The stages after the
-detailed route and both lanes were still to come. The route ECO, the clock skew stage and the
-GDS can be compared with W15's sums (runs/w15_release.rst).
+The machine that ran W16 was shut down a few minutes after the route ECO had begun, and its
+build folder went with it. W16 therefore gives no verdict on either revision. What it shows is
+that every database from synthesis to the detailed route rebuilt from an empty folder equals
+W14's, byte for byte, on a second machine. The route ECO, the clock skew stage, the GDS and
+both lanes did not run. Run W17 (runs/w17_release.rst) repeats the command from an empty
+build folder on the next machine.
