@@ -659,3 +659,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - c4_ci.rst
+   * - W17
+     - 74d54ec (layout inputs and bench of 871469f), clean clone, empty build folder, new machine
+     - ``make signoff``: every database equal byte for byte to W14's and W15's; base SIGNOFF PASS (29 passed), own checks 8 of 8
+     - +0.030
+     -
+     - 0.065
+     - 0
+     - 0
+     - 872,080 (standard cells)
+     - w17_release.rst
