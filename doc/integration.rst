@@ -19,11 +19,12 @@ Views
 is the revision that ships. The GDS is ``build/flow/6_final.gds`` for the base and
 ``build/eco/handoff/contour_tracer.gds`` for the revision.
 
-The base's views are those of runs W11 and W12, which built the same layout byte for byte;
-W12 built it from an empty build folder at commit 5ffe1fa, and both give SIGNOFF PASS for the
-base (README, Status). The revision's views are W11's, which gives SIGNOFF PASS for the
-revision. Three functional misses of the design stand open (README, Status). The views'
-pins, outline, grid, clocks and scan chains are those that the figures below give.
+The views are those of release 1.0, commit 74d54ec, built by run W17 from an empty build
+folder. W17 gives SIGNOFF PASS for both revisions, the revision's from its sign-off step run a
+second time in the same build folder (README, Status). Its databases are equal
+byte for byte to W15's, and it gives the same figures as W11 and W12, which the figures below
+name and which built the same layout inputs. Three functional misses of the design stand open
+(README, Status). The views' pins, outline, grid, clocks and scan chains are those that the figures below give.
 
 .. list-table::
    :header-rows: 1

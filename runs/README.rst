@@ -661,7 +661,7 @@ after it. Overflow is global routing's total, in edges.
      - c4_ci.rst
    * - W17
      - 74d54ec (layout inputs and bench of 871469f), clean clone, empty build folder, new machine
-     - ``make signoff``: every database equal byte for byte to W14's and W15's; base SIGNOFF PASS (29 passed), own checks 8 of 8
+     - ``make signoff``: every database equal byte for byte to W14's and W15's; base SIGNOFF PASS (29 passed), own checks 8 of 8; revision: 60 cells added, none moved, own checks 4 of 4, its ``signoff`` step killed for memory and then run alone in the same folder: SIGNOFF PASS (30 passed); ``--release``: SIGNOFF PASS on the base (30 passed) and the revision (31 passed)
      - +0.030
      -
      - 0.065

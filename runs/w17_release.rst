@@ -123,3 +123,85 @@ of each mode), ``make check-floorplan`` (chains balanced at 1,451 flops), ``make
 ``make scan-shift`` (``8 of 8 chains in 61 s``; its cut-chain case fails as it must) and
 ``make clock-tree`` (``clk_px`` 3.949 / 2.995 ns at slow, skew 0.954; its slow-root case fails
 as it must).
+
+The area-limit revision
+-----------------------
+
+The revision lane started beside the base lane at 11:09.
+
+* ``make eco`` (11:09 to 11:51): the patched RTL synthesized to 74,127 cells, and
+  ``eco/area_limit.tcl`` on the base's ``6_final.odb`` reported ``Cells added: 60, base cells
+  moved: 0`` and ``Nets rerouted: 138``, as in W11, W12 and W15.
+* ``make eco-handoff`` (11:51 to 11:56) passed.
+* ``make eco-signoff-run`` (from 11:56) was killed at 12:05 by the out-of-memory killer
+  (``Killed process 26467 (python3) ... anon-rss:12571952kB``), after 24 of its checks had
+  passed. The base's ``--release`` run (below) had been started beside it at 11:57, and the
+  two runs together needed more than the machine's 47 GB (38.9 GB in use at 12:05:40, sampled
+  every 30 s). ``make signoff`` went on to the revision's own checks and ended at 12:08 with::
+
+     Step eco-signoff-run failed
+     Base lane: 8 passed, 0 failed
+     Revision lane: 3 passed, 1 failed
+     Step gds passed, wall time 245 min
+
+* ``make eco-checks`` inside that lane passed 4 of 4: ``scan_shift: 8 of 8 chains in 69 s``,
+  ``FOURSTATE PASS: 3085 checks``, the clock tree (``clk_px`` 3.949 ns, ``pclk`` 1.182 ns at
+  slow) and ``make check-floorplan`` (starting utilization 46.42%, 52.8% after the ECO).
+
+``make eco-signoff-run NUM_CORES=8 ECO_BASE=build/flow/eco_base`` then ran alone in the same
+build folder, on the same databases, from 12:27 to 12:56. It is the command that the lane
+runs (``signoff run signoff/contour_tracer.toml -D variant=eco -D eco=build/eco -j 8 --out
+build/signoff/contour_tracer-eco --record``)::
+
+   SIGNOFF PASS contour_tracer-eco: 30 passed; not applicable: rebuilt, levels, faults,
+   record
+
+* ``frozen`` 6 of 6 (outline, pins, pin order, placement and clock tree with 0 changes),
+  ``goals`` 5 of 5 (60 cells added, at most 300), ``lvs`` 11 of 11 (1,062 s), ``drc`` 3 of 3
+  (1,730 s), ``equiv``, ``rtl``, ``mutants`` (30 of 30, control 20 of 20), ``coverage``
+  (99.875% of lines, 99.429% of branches) and the rest.
+* Setup +0.030 ns (func, ss), +3.603 (tt), +4.309 (ff); hold +0.364 (ss), +0.153 (tt),
+  +0.053 (ff). Shift mode: +3.492, +7.623 and +9.393 ns; hold as in func.
+* 157.62 mW, IR drop 1.567% (28.2 mV); port skew of ``clk_px`` 0.183 ns, clock slew 108 ps.
+* ``runs/signoff.csv`` came out unchanged in both lanes.
+
+So both revisions give SIGNOFF PASS on one build that started empty at one commit, but the
+revision's verdict comes from a second invocation of the lane's ``signoff`` step, not from
+the ``make signoff`` run itself.
+
+The release bars
+----------------
+
+``signoff run signoff/contour_tracer.toml --release -j 7 --out build/signoff/release_base``
+on the base, from 11:57 to 12:24, beside the revision lane::
+
+   SIGNOFF PASS contour_tracer-base: 30 passed; not applicable: frozen, rebuilt, levels,
+   faults
+
+``record`` passes there with 17 of 17 figures; ``mutants`` took 539 s and ``drc`` 1,642 s.
+
+``signoff run signoff/contour_tracer.toml -D variant=eco -D eco=build/eco --release -j 8 --out
+build/signoff/release_eco`` on the revision, alone, from 12:56 to 13:23::
+
+   SIGNOFF PASS contour_tracer-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passes there with 18 of 18 figures, ``frozen`` with 6 of 6 and ``goals`` with 5 of 5.
+
+Time
+----
+
+``make signoff`` took 245 min (08:03 to 12:08): 3 h 6 min to the base's GDS, 34 min for the
+base's lane and 59 min for the revision's, whose ``signoff`` step was cut short by the kill.
+Run alone, that step took 29 min, so an uninterrupted ``make signoff`` would end about 4 h
+25 min after it starts on this machine.
+
+What this run does not show
+---------------------------
+
+* No single invocation of ``make signoff`` printed a pass for both lanes: the revision's
+  ``signoff`` step passed in a second invocation, in the same build folder and on the same
+  databases.
+* The rows of ``signoff/pending`` are the project's own and not keyed to a check of the
+  command, so its verdict does not show them: the throughput case N1 and the close latencies
+  of N3 C and ``full_window_tail``, measured by ``make review-cases``. That target was not run
+  in W17.

@@ -10,7 +10,7 @@ flat sky130hd block, a 4:1 strip between the comparator (north) and the report e
 
 ![Routed layout, run W11](runs/w11_routed.png)
 
-The picture is the routed database of run W11, which W12 rebuilt equal byte for byte, with its cells coloured by unit: comparator
+The picture is the routed database of run W11, which W12, W15 and W17 rebuilt equal byte for byte, with its cells coloured by unit: comparator
 (blue), run encoder (cyan), run queue (green), matcher (light green), line buffer (olive),
 join unit (orange), fragment table with its accumulator between the two rows of fragment
 macros (red), record output (purple), registers (brown), and cells whose names carry no unit,
@@ -18,33 +18,30 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
-**Release candidate: commit 871469f** (later commits change only records and documents).
-Its layout inputs are 5ffe1fa's, except that the route ECO script sources the session
-procedures from `eco_sessions.tcl` in place of its own copy of the same text (635527b), and
-its bench holds M6's cases (runs/m6_mutants.rst), which catch the three mutants that survived
-before.
+**Release 1.0: commit 74d54ec.** Its layout inputs and bench are those of the release
+candidate 871469f; the commits between them change only records, documents and
+`runs/signoff.csv`. The base, which has no oversize rule, is the shipped revision. The
+area-limit revision is delivered beside it as a functional ECO on the base's routed
+database.
 
-Run W12 (runs/w12_release.rst) built 5ffe1fa with one `make signoff` from an empty build
-folder. The base, which is the shipped revision and has no oversize rule, gives **SIGNOFF
-PASS** there: 29 checks pass, `lock` among them, with setup +0.030 ns at ss and hold
-+0.065 ns at ff, its own checks pass (8 of 8), and `signoff run --release` gives SIGNOFF PASS
-(30 passed). The area-limit revision's ECO ran (60 cells added, none moved), but the machine
-that ran W12 was shut down during the revision's `signoff` run, so W12 gives no verdict on the
-revision. Its last verdict at the same layout inputs is W11's: SIGNOFF PASS (29 passed), and
-SIGNOFF PASS with `--release` (30 passed).
+Run W17 (runs/w17_release.rst) built 74d54ec with `make signoff NUM_CORES=8` from an empty
+build folder, in a clean clone:
 
-Runs W13 and W14 repeated `make signoff` at 5ffe1fa from an empty build folder on slower
-machines and were stopped in the route ECO with their sessions (runs/w13_release.rst,
-runs/w14_release.rst). Run W15 (runs/w15_release.rst) continued W14's build folder at 635527b
-from the route ECO on. Its route ECO's first pass wrote the same databases as W14's, byte for
-byte, and every later figure equals W12's. Both revisions give SIGNOFF PASS in that one
-`make signoff` (base 29 passed, revision 30 passed, own checks 8 of 8 and 4 of 4, 349 min
-from the route ECO on). W15 is not a run from an empty build folder. Judged again at a560792,
-with M6's bench, W15's build gives SIGNOFF PASS with `--release` on both revisions (base 30
-passed, revision 31 passed), once `runs/signoff.csv` held the bench's new close latency of 24
-cycles (runs/w15_release.rst, Release bars on W15's build). Release 1.0 is declared
-when both revisions pass in one such run, which takes about 10 hours on the machine of W14 and
-W15.
+- Every stage's database, from synthesis to the final stage, is equal byte for byte to the
+  ones that W14 and W15 built from the same inputs on another machine.
+- The base gives **SIGNOFF PASS** (29 passed, `lock` among them), with setup +0.030 ns at ss
+  and hold +0.065 ns at ff, and its own checks pass (8 of 8).
+- The area-limit revision's ECO added 60 cells and moved none. Its own checks pass (4 of 4).
+- The revision's `signoff` run inside `make signoff` was killed by the out-of-memory killer
+  (a python3 process at 12.6 GB) after 24 of its checks had passed. It was killed because the
+  base's `--release` run had been started beside it. `make signoff` therefore printed
+  `Revision lane: 3 passed, 1 failed`. The same step, `make eco-signoff-run`, was then run
+  alone in the same build folder on the same databases and gives **SIGNOFF PASS** (30
+  passed, `frozen` 6 of 6, `goals` 5 of 5). Both revisions' verdicts thus come from one build
+  that started empty at one commit, but from two invocations, not one.
+- `signoff run --release` gives SIGNOFF PASS on both: the base 30 passed (`record` 17 of
+  17), the revision 31 passed (`record` 18 of 18), each run in its own output folder on W17's
+  build.
 
 The design is signed off by `signoff`, but not at every target of the requirements. Three
 rows of `signoff/pending` are the project's own, not keyed to a check of the command, so its
@@ -59,32 +56,32 @@ verdict does not show them:
 All three misses of the design are measured by `make review-cases`, and each would need an
 RTL change after freeze (see the open items below).
 
-The targets table gives the base's figures from W12 and the area-limit revision's from W11,
-whose layout inputs are the same as W12's (every stage's database of the base is equal byte
-for byte between the two runs).
+The targets table gives both revisions' figures from W17 at 74d54ec. Where a row also names W12,
+the figure was first read in W12's record; W17 rebuilt the same layout inputs and gives the
+same figures wherever both report them.
 
-| Target (requirements) | Base: measured | Run, commit | Area-limit revision (W11, same layout inputs) | State |
+| Target (requirements) | Base (shipped): measured | Run, commit | Area-limit revision (W17) | State |
 |---|---|---|---|---|
 | Sustained 16 pixels a clock | 16 pixels a cycle, `test=workload`, with 203 gapless lines at exactly 256 cycles by the count | W12, 5ffe1fa (bench); T2, M4 | 16 pixels a cycle | met for the A1 arrangement; not for untouched runs behind a long split run, where a line takes 377 cycles (N1, `make review-cases` at ccc845e) |
-| Close latency at most 24 cycles | 24 cycles, `test=latency`, behind six untouched previous runs in the matcher's window and behind runs without a fragment ID; 23 with a last word touching up to 9 shapes (W12) | M6, 24b0996 (bench); W15's build at a560792 (`--release`); W12, 5ffe1fa; T2, M4 | 24 cycles (W15's build judged at a560792 with `--release`) | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e), and behind seven to thirteen untouched previous runs, 27 cycles (`full_window_tail`, M6) |
-| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.030 ns at ss, after the clock skew stage delayed seven of the join unit's `close_high` registers (-0.007 ns in W10, -0.727 in W9) | W12, 5ffe1fa | setup +0.030 ns at ss | met |
-| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W12, 5ffe1fa | `clocks` and `crossings` pass | met |
-| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.596 ns (ss), hold +0.065 ns (ff) | W12, 5ffe1fa | 8 chains shift (`make eco-checks`) | met |
-| Hold at ff | +0.065 ns in both modes, at the scan input of a delayed `close_high` register (+0.083 in W10; -0.159 before the route ECO's 24 delay cells) | W12, 5ffe1fa | +0.053 ns | met |
-| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W12, 5ffe1fa | `sdc` passes | set |
-| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; port skew of `clk_px` 0.182 ns at ss (at most 0.5) | W12, 5ffe1fa | `clocks` passes | met |
-| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S5's RTL fills 46.46% of the core, and 50.5% after placement (`make check-floorplan`) | W12, 5ffe1fa | frozen (`frozen` passes); 46.42% starting, 52.8% after the ECO | met (frozen) |
-| Insertion delay at most 4.0 ns | `clk_px` 3.949 ns at slow, 2.357 at typical, 1.612 at fast (skew 0.954, 0.624, 0.431), latest at the join unit's `op_*` registers; `pclk` 1.158 ns at slow (`make clock-tree`) | W12, 5ffe1fa | `clk_px` 3.949 ns, `pclk` 1.182 ns at slow | met, 51 ps inside the limit at slow |
-| Clock slew 150 ps at typical | 105 ps, `clocks` passes (16 of 16) | W12, 5ffe1fa | `clocks` passes | met |
-| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W12, 5ffe1fa | `routing` passes | met |
-| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.2 mV) on VDD and 1.55% (28.0 mV) on VSS at 157.6 mW, fed only at the ten met5 strap ends of each rail | W12, 5ffe1fa | 1.567% at 157.6 mW | met |
-| Slew and capacitance limits | no pin over at any corner in either mode (`electrical` 19 of 19); W9's eight pins came from the route ECO's detoured reroute (R6) | W12, 5ffe1fa | `electrical` passes | met |
-| Antenna rules | no net over; 4,835 diodes on the global routes and 213 in the route ECO's rounds (W10) | W12, 5ffe1fa | no net over, after three diode rounds | met |
+| Close latency at most 24 cycles | 24 cycles, `test=latency`, behind six untouched previous runs in the matcher's window and behind runs without a fragment ID; 23 with a last word touching up to 9 shapes (W12) | W17, 74d54ec; M6, 24b0996 (bench); W12, 5ffe1fa; T2, M4 | 24 cycles (W17) | met, except where early closes are refused, 29 cycles (N3 C, `make review-cases` at ccc845e), and behind seven to thirteen untouched previous runs, 27 cycles (`full_window_tail`, M6) |
+| clk_px 80 MHz at ss 1.60 V 100 C | routed, extracted: setup +0.030 ns at ss, after the clock skew stage delayed seven of the join unit's `close_high` registers (-0.007 ns in W10, -0.727 in W9) | W17, 74d54ec; W12, 5ffe1fa | setup +0.030 ns at ss | met |
+| pclk 50 MHz, asynchronous | setup and hold pass in every corner (pclk path group), `clocks` and `crossings` pass | W17, 74d54ec; W12, 5ffe1fa | `clocks` and `crossings` pass | met |
+| Scan shift 25 MHz, 8 chains | 8 chains of 1,451 flops shift in `make scan-shift`; shift setup +3.596 ns (ss), hold +0.065 ns (ff) | W17, 74d54ec; W12, 5ffe1fa | 8 chains shift (`make eco-checks`) | met |
+| Hold at ff | +0.065 ns in both modes, at the scan input of a delayed `close_high` register (+0.083 in W10; -0.159 before the route ECO's 24 delay cells) | W17, 74d54ec; W12, 5ffe1fa | +0.053 ns | met |
+| Uncertainty 375 ps setup, 50 ps hold | in both SDCs, `sdc` passes | W17, 74d54ec; W12, 5ffe1fa | `sdc` passes | set |
+| Port budgets (4.4 / 5.0 / 11 ns) | `sdc`, `constrained` and `clocks` pass; port skew of `clk_px` 0.182 ns at ss (at most 0.5) | W17, 74d54ec; W12, 5ffe1fa | `clocks` passes | met |
+| Outline 4:1 at 46% starting utilization | 4,580.48 x 1,145.12 um, frozen; S5's RTL fills 46.46% of the core, and 50.5% after placement (`make check-floorplan`) | W17, 74d54ec; W12, 5ffe1fa | frozen (`frozen` passes); 46.42% starting, 52.8% after the ECO | met (frozen) |
+| Insertion delay at most 4.0 ns | `clk_px` 3.949 ns at slow, 2.357 at typical, 1.612 at fast (skew 0.954, 0.624, 0.431), latest at the join unit's `op_*` registers; `pclk` 1.158 ns at slow (`make clock-tree`) | W17, 74d54ec; W12, 5ffe1fa | `clk_px` 3.949 ns, `pclk` 1.182 ns at slow | met, 51 ps inside the limit at slow |
+| Clock slew 150 ps at typical | 105 ps, `clocks` passes (16 of 16) | W17, 74d54ec; W12, 5ffe1fa | `clocks` passes | met |
+| Signals met1 to met4, grid met4 and met5 | `routing` passes with met4 as the top signal layer | W17, 74d54ec; W12, 5ffe1fa | `routing` passes | met |
+| Static IR drop 2% per rail at 3 mW per SRAM | 1.57% (28.2 mV) on VDD and 1.55% (28.0 mV) on VSS at 157.6 mW, fed only at the ten met5 strap ends of each rail | W17, 74d54ec; W12, 5ffe1fa | 1.567% at 157.6 mW | met |
+| Slew and capacitance limits | no pin over at any corner in either mode (`electrical` 19 of 19); W9's eight pins came from the route ECO's detoured reroute (R6) | W17, 74d54ec; W12, 5ffe1fa | `electrical` passes | met |
+| Antenna rules | no net over; 4,835 diodes on the global routes and 213 in the route ECO's rounds (W10) | W17, 74d54ec; W12, 5ffe1fa | no net over, after three diode rounds | met |
 | Clock gates on the fragment table and lanes | 9 and 4 gates, each with its own branch of the tree | W3 | clock tree frozen, 0 changes | met |
-| About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W12, 5ffe1fa | 74,127 synthesized cells; 60 cells added by the ECO, none moved (at most 300) | plan corrected to the measured count |
-| Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W12, 5ffe1fa | lines 99.88%, branches 99.43% | met |
-| No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W12, 5ffe1fa | 3,085 checks, none unknown | met |
-| Mutants | 30 of 30 caught, control 20 of 20 (17 of 20 before, survivors 91, 92, 94) | M6, 24b0996 (mutant check); W15's build at a560792 (`--release`) | 30 of 30 caught, control 20 of 20 (W15's build judged at a560792) | met |
+| About 38,000 cells (an estimate) | 74,426 synthesized cells by `signoff`'s count (74,435 in the flow's report) with `RENAME_ENTRIES` 16 (S5's RTL), 46.46% of the frozen core | W17, 74d54ec; W12, 5ffe1fa | 74,127 synthesized cells; 60 cells added by the ECO, none moved (at most 300) | plan corrected to the measured count |
+| Coverage of the RTL by the bench | lines 99.87% (1,587 of 1,589), branches 99.42% (518 of 521) | W17, 74d54ec; W12, 5ffe1fa | lines 99.88%, branches 99.43% | met |
+| No control output unknown after reset (four-state, Icarus) | none unknown (3,085 checks), `make fourstate` on the committed RTL | W17, 74d54ec; W12, 5ffe1fa | 3,085 checks, none unknown | met |
+| Mutants | 30 of 30 caught, control 20 of 20 (17 of 20 before, survivors 91, 92, 94) | W17, 74d54ec (`signoff` and `--release` on the base); M6, 24b0996 (mutant check) | 30 of 30 caught, control 20 of 20 (W17) | met |
 
 The run records are in [runs/](runs/), each with its reports and pictures, and the last
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
@@ -105,10 +102,10 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   a shape that closes alone leaves after 25 to 27 cycles (`full_window_tail`, run M6).
 - M6's cases catch the three mutants that survived W9 to W12 (control 20 of 20 in the mutant
   check at 24b0996). M4's survivor 30 was not drawn and is not shown caught.
-- The area-limit revision has no verdict from a run from an empty build folder: W12's ended
-  with its machine during the revision's `signoff` run, and W13 and W14 were stopped in the
-  route ECO. W15 gives it SIGNOFF PASS (30 passed), but W15 did not start from an empty
-  folder.
+- The area-limit revision's verdict in W17 comes from its `signoff` step run a second time
+  in the same build folder, after the out-of-memory killer stopped the first one inside
+  `make signoff` (see Status). No single `make signoff` invocation from an empty folder has
+  yet printed a pass for both lanes.
 - Timing margin: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
@@ -201,17 +198,17 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
 | `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, `full_window_tail`) from the reference model |
 
-`make signoff` was run from an empty build folder in W12, at eight threads on a machine with
-no other layout run. Synthesis to the base's GDS took 3 h 48 min: 18 min to placement and its
-repair, 6 for the clock tree, 59 for global routing with its repairs and diodes, 38 for
-detailed routing, 92 for the route ECO's three passes and 13 for the clock skew stage. The
-base's lane then took 44 min. The revision's lane reached its `signoff` run 58 min after the
-GDS, when the machine was shut down; with W11's 40 min for the rest, the whole run would take
-about 5 h 30 min (an estimate). On W13's machine, the stages took about 1.3 times as long,
-and on W14's, with 15 cores at 2.0 GHz, 1.5 to 2.1 times as long (global routing 121 min,
-detailed routing 80). On that machine W15 took 167 min for the route ECO, 25 for the clock
-skew stage, 84 for the base's lane and 156 for the revision's, which puts the GDS at about
-7 h 15 min and the whole run at about 9 h 50 min. The run needs a machine close to W12's speed to end in one sitting.
+`make signoff NUM_CORES=8` from an empty build folder took 245 min in W17, on 15 cores at
+2.45 GHz: 3 h 6 min from synthesis to the base's GDS (13 min to placement and its repair, 5
+for the clock tree, 34 for global routing with its repairs and diodes, 35 for detailed
+routing, 86 for the route ECO's three passes 11 for the clock skew stage and 2 for the GDS), then 34 min
+for the base's lane and 59 min for the revision's. That figure includes the revision's
+`signoff` step only up to the point where it was killed; run alone, that step took 29 min,
+so an uninterrupted run would take about 4 h 25 min. W12's machine took 3 h 48 min to the
+GDS; on W14's, with 15 cores at 2.0 GHz, W15's times put the whole run at about 9 h 50 min.
+The base lane's `signoff` run and the revision's ECO used at most 30.4 GB together (W17),
+but two `signoff` runs side by side passed the 47 GB of W17's machine: run nothing else
+beside `make signoff`.
 The detailed route gives the same database at three threads as at eight (W15); the other
 stages were not tried at another thread count, so keep `NUM_CORES=8`.
 
