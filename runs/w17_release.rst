@@ -203,5 +203,9 @@ What this run does not show
   databases.
 * The rows of ``signoff/pending`` are the project's own and not keyed to a check of the
   command, so its verdict does not show them: the throughput case N1 and the close latencies
-  of N3 C and ``full_window_tail``, measured by ``make review-cases``. That target was not run
-  in W17.
+  of N3 C and ``full_window_tail``. ``make review-cases`` in W17's clone, after the run, exits
+  with an error and prints the same three misses as at 871469f::
+
+     MISS n1_split_teeth: split line 377 cycles against 256 by the count, 15 of the stretch's 24 lines flagged overflow
+     MISS n3c_held_rename: close latency 29 cycles, limit 24
+     MISS full_window_tail: close latency 27 cycles, limit 24
