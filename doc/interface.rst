@@ -456,7 +456,11 @@ A line on which any of these happens is an overflow line. It counts once in
 
 A line end is never dropped. A line-end marker that finds the run queue full waits, and the
 waiting markers are written one a cycle, in order, as entries free, ahead of any later run.
-Up to 4,095 line ends can wait, so ``LINES`` and y stay exact. A line whose runs were dropped
+Up to 4,095 line ends can wait, so ``LINES`` and y stay exact. More can wait only when empty
+lines follow each other behind a full run queue. Such input is allowed, but line ends past the
+4,095th may then be lost. ``LINES`` and ``OVERFLOW_LINES`` are then not specified, and y and
+the records are not specified until the next frame-first line, from which records and y are
+exact again. A line whose runs were dropped
 in this way is an overflow line like any other, and a line that had no run is not. When
 several waiting line ends include frame-first ones, only the last frame-first line and the
 lines after it set y. Every waiting line but the first has lost all its runs, so the records
@@ -488,8 +492,7 @@ Registers
 
 The registers are 32 bits wide, on ``pclk``. The block ignores ``apb_paddr[1:0]``. Reads of
 unmapped addresses return 0 and writes to them or to read-only registers are ignored, all
-without error. ``apb_pready`` is high in each access phase (no wait states), apart from the
-first access after an APB reset (*Resets*).
+without error. ``apb_pready`` is high in each access phase (no wait states).
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +560,12 @@ and ignores writes. Writing 1 to an ``IRQ_STATUS`` bit clears it.
 
 The four counters are 32 bits, wrap, and are cleared only by ``rst_px_n``. They count in the
 pixel domain, and a read returns the last snapshot brought to the APB side. Snapshots follow
-each other without pause, each carrying the four counters and the loaded bit together. After
-the last event, the registers show the final counts within 20 ``pclk`` cycles.
+each other without pause, each carrying the four counters and the loaded bit together. A
+register shows its final count within 20 ``pclk`` cycles of the last event that it counts.
+For ``RECORDS`` that event is the transfer of a record's fourth beat, and for
+``DROPPED_WORDS`` the dropped word. ``LINES`` and ``OVERFLOW_LINES`` count a line when the
+join unit handles its line end, which can be long after the line's last word when the run
+queue holds a backlog.
 
 A write to ``CTRL`` or ``THRESHOLD`` updates the register at once and starts a configuration
 transfer to the pixel domain. ``STATUS`` bit 1 is 1 while a change waits to reach the pixel
@@ -574,14 +581,17 @@ sends the newest value, so the writes in between are merged.
 An ``IRQ_STATUS`` bit is set when a snapshot arrives that reports new overflow lines (bit 0)
 or new dropped words (bit 1), whether or not the bit is enabled.
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. It is a level on ``pclk`` and is low while
-the APB domain is in reset.
+``irq`` is a register that holds the OR of ``IRQ_STATUS & IRQ_ENABLE``, so it follows a
+change of either register one ``pclk`` cycle later. It is a level on ``pclk`` and is low
+while the APB domain is in reset.
 
 An access ends with ``apb_pslverr`` and has no effect when it is a write to ``CTRL`` or
 ``THRESHOLD``, or a read of 0x010 to 0x01C, while the APB side sees the pixel domain in reset
 or still recovering from it. Other accesses work during a pixel reset. No access fails while
 ``STATUS`` bit 0 reads 1, so after either reset you wait for that bit before your first
-configuration write (*Resets* below).
+configuration write (*Resets* below). Between the release of ``rst_px_n`` and ``STATUS`` bit
+0 reading 1 again, whether such an access fails is not specified. One that does not fail has
+its normal effect, and a write is delivered.
 
 Resets
 ------
@@ -604,7 +614,9 @@ history of transfers.
      - Pixel words are ignored and not counted, ``rec_valid`` is 0 and ``rec_ready`` is not
        looked at. Open shapes, queued records and a record partly sent are lost.
      - ``apb_pready`` and ``irq`` are 0. The pixel domain keeps running with its
-       configuration, and records keep flowing.
+       configuration, and records keep flowing. A line already open finishes, but from two
+       or three ``clk_px`` cycles after ``presetn`` falls no new line is accepted, and the
+       words of new lines are counted as dropped.
    * - Pixel domain after the release
      - The counters are cleared and the shadows hold ``enable`` 0 and thresholds 0. No line is
        accepted until the forced transfer has landed, about 250 to 280 ns after the release.
@@ -633,7 +645,7 @@ history of transfers.
    * - First access after the release
      - After a reset long enough for the APB side to see it, a write to ``CTRL`` or
        ``THRESHOLD`` or a counter read ends with ``apb_pslverr`` and has no effect.
-     - ``apb_pready`` stays low for one or two cycles, then the access completes normally.
+     - The access completes normally, with no wait state.
 
 An access in the two or three ``pclk`` cycles after ``rst_px_n`` falls completes normally. A
 write then lands on the APB side and is sent by the forced transfer, and a counter read
@@ -683,9 +695,9 @@ costs two cycles otherwise, which includes lines with no run, most one-word line
 whose reads of the previous line went on to their end. In both cases the next line's first run
 then waits, like any other, for the previous runs that it needs beyond the first.
 
-A one-word line costs about three cycles. A stretch of short lines back to back must therefore
-leave gaps, or the run queue overflows and the line is flagged. The testbench keeps its
-gapless stretches of one-word lines to 24 lines.
+A one-word line costs about three cycles, so a long stretch of short lines back to back must
+leave gaps, or the run queue overflows and the line is flagged. From empty queues, up to 24
+gapless one-word lines with at most one run each do not overflow.
 
 The testbench measures the throughput as::
 
