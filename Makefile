@@ -79,8 +79,11 @@ review-cases:
 # Run-time SRAM views
 # Each input pin of the LEF copy gets an antenna gate area, because the kit's
 # LEF has none and the router would otherwise leave long nets unprotected.
-# The Liberty copy drops the 0.04 ns slew limit on the address and mask pins,
-# which stops repair at the slow corner. The SDC holds those pins instead.
+# The Liberty copy raises the 0.04 ns slew limit on the address and mask pins
+# to the library's own 0.5 ns default. No driver meets 0.04 ns and repair
+# stops on it at the slow corner, while OpenSTA applies the default to no
+# input pin, so without the edit these pins would get only the SDC's design
+# limit. The flow's repair and sign-off both read the copy.
 views: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 
 $(VIEWS_DIR)/%.lef: $(SRAM_KIT)/lef/%.lef
@@ -89,7 +92,7 @@ $(VIEWS_DIR)/%.lef: $(SRAM_KIT)/lef/%.lef
 
 $(VIEWS_DIR)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
 
 # Synthesis
 synth: views

@@ -13,8 +13,9 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/func.sdc
 
 # Macros
-# The LEF copies carry antenna gate areas and the Liberty copies drop the
-# 0.04 ns pin slew limit, which no driver meets (see the Makefile's views rule).
+# The LEF copies carry antenna gate areas. The Liberty copies hold the
+# address and mask pins to 0.5 ns in place of the kit's 0.04 ns, which no
+# driver meets (see the Makefile's views rule).
 SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)

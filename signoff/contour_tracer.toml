@@ -16,16 +16,14 @@ sdc = ["flow/constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[timing.macro_pin]]
-name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "The SRAM view limits these pins to a 0.04 ns slew, below what any sky130 driver gives; they are held to the SDC's max transition instead"
 
 [[inserted]]
 hold = { scan_en = 0 }

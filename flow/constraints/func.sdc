@@ -93,6 +93,9 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Slew
+# The design limit matches the standard cells' 1.5 ns default at ss.
 # The SRAM address and mask pins carry a 0.04 ns limit in the kit's view,
-# which no driver meets. They are held to the library's own 0.5 ns default.
+# which no driver meets, and OpenSTA takes no slew limit on a pin. The SRAM
+# Liberty copy that the flow and sign-off read holds them to the library's
+# own 0.5 ns default instead.
 set_max_transition 1.5 [current_design]

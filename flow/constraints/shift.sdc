@@ -96,4 +96,6 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Slew
+# The SRAM address and mask pins are held to 0.5 ns by the SRAM Liberty
+# copy, as in functional mode.
 set_max_transition 1.5 [current_design]
