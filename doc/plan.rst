@@ -527,6 +527,16 @@ holds both handshakes cleared until the other side has echoed that flag, so a re
 than a period of the other clock is still seen. A configuration write that arrives while a
 transfer is in flight is kept and sent by the next transfer.
 
+The held words of both handshakes have no reset, and each changes only in the cycle in which
+its sender toggles the request, once the acknowledge has returned. A reset that clears a
+request flag of 1 makes the other side load the same words once more, so the pixel side
+keeps its configuration and the APB side its last snapshot. The exception is a sender reset
+that falls within the setup time of the edge that loads the words, which can leave them
+mixed as the request flag falls, so that the other side loads a mix of old and new bits. A
+snapshot also holds the request level that it was sent with, and the APB side sets
+``IRQ_STATUS`` only from a snapshot that arrives with that level, so a snapshot loaded again
+reports none of its events a second time.
+
 The data buses of the handshakes carry ``set_max_delay 12.5 -ignore_clock_latency`` with
 ``set_false_path -hold``. The destination loads no earlier than two edges of the destination
 clock after the request toggle first reaches its synchronizer, which is at least 12.5 ns on

@@ -199,17 +199,24 @@ proc scan_sink {net} {
 }
 
 # Add a register beside a sibling
-# The flop takes the sibling's reset and scan enable, the nearest leaf of
-# its clock, and the next place in the sibling's chain.
-proc add_register {name sibling data} {
+# The flop takes the sibling's scan enable, and its reset when the flop has
+# one, the nearest leaf of its clock, and the next place in the sibling's
+# chain. A flop with a reset needs a sibling with one, and a flop without a
+# reset a sibling without one, so that both follow the RTL.
+proc add_register {name sibling master connections} {
   set escaped [string map {[ \\[ ] \\]} $name]
-  set inst [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__sdfrtp_1] $escaped]
+  set cell [$::db findMaster sky130_fd_sc_hd__$master]
+  set has_reset [expr {[$cell findMTerm RESET_B] ne "NULL"}]
+  if {$has_reset != ([$sibling findITerm RESET_B] ne "NULL")} {
+    error "register $name ($master) and its sibling [$sibling getName] differ in their reset"
+  }
+  set inst [odb::dbInst_create $::block $cell $escaped]
   lassign [centre $sibling] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output [new_net [string range $escaped 0 [expr {[string first "\$" $escaped] - 1}]]]
   [$inst findITerm Q] connect $output
-  foreach pin {RESET_B SCE} {
+  foreach pin [expr {$has_reset ? {RESET_B SCE} : {SCE}}] {
     set net [[$sibling findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net
     touch $net
@@ -222,8 +229,10 @@ proc add_register {name sibling data} {
   move_pin [scan_sink $sibling_output] $output
   [$inst findITerm SCD] connect $sibling_output
   touch $sibling_output
-  [$inst findITerm D] connect $data
-  touch $data
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
   lappend ::added $inst
   puts "Register $name on $clock leaf [$leaf getName], after [$sibling getName] in its chain"
   return $inst
@@ -259,12 +268,15 @@ set write_ctrl [output_of registers.write_ctrl]
 set ctrl_sibling [register registers.ctrl_enable]
 foreach bit {0 1} {
   set ctrl_next($bit) [new_net "eco_ctrl_area_limit_next_$bit"]
-  set ctrl($bit) [add_register [new_register "registers.ctrl_area_limit\[$bit\]"] $ctrl_sibling $ctrl_next($bit)]
+  set ctrl($bit) [add_register [new_register "registers.ctrl_area_limit\[$bit\]"] $ctrl_sibling sdfrtp_1 \
+    [list D $ctrl_next($bit)]]
   add_cell mux2_1 "eco_ctrl_area_limit_mux_$bit" [list $ctrl_sibling] \
     [list A0 [output_net $ctrl($bit)] A1 [port_signal "apb_pwdata\[[expr {4 + $bit}]\]"] S $write_ctrl X $ctrl_next($bit)]
 }
 
 # Held word, loaded when a configuration transfer starts
+# Like its sibling it has no reset and is an enable flop, so that presetn
+# leaves it as the pixel side may load it.
 set hold_sibling [register registers.apb_hold_enable]
 set apb_quiet_n [gate nor4_1 apb_quiet_n [list $hold_sibling] \
   A [output_of registers.apb_fresh] B [named_net registers.sync_px_saw_apb_fresh] \
@@ -274,10 +286,8 @@ set apb_idle [gate xnor2_1 apb_idle [list $hold_sibling] \
 set config_start [gate and3_1 config_start [list $hold_sibling] \
   A $apb_quiet_n B $apb_idle C [output_of registers.config_dirty]]
 foreach bit {0 1} {
-  set hold_next($bit) [new_net "eco_apb_hold_area_limit_next_$bit"]
-  set hold($bit) [add_register [new_register "registers.apb_hold_area_limit\[$bit\]"] $hold_sibling $hold_next($bit)]
-  add_cell mux2_1 "eco_apb_hold_area_limit_mux_$bit" [list $hold_sibling] \
-    [list A0 [output_net $hold($bit)] A1 [output_net $ctrl($bit)] S $config_start X $hold_next($bit)]
+  set hold($bit) [add_register [new_register "registers.apb_hold_area_limit\[$bit\]"] $hold_sibling sedfxtp_1 \
+    [list D [output_net $ctrl($bit)] DE $config_start]]
 }
 
 # Pixel-side shadow, loaded when the transfer arrives
@@ -290,7 +300,8 @@ set px_request [gate xor2_1 px_request [list $shadow_sibling] \
 set config_arrived [gate and2_1 config_arrived [list $shadow_sibling] A $px_quiet_n B $px_request]
 foreach bit {0 1} {
   set shadow_next($bit) [new_net "eco_cfg_area_limit_next_$bit"]
-  set shadow($bit) [add_register [new_register "registers.cfg_area_limit\[$bit\]"] $shadow_sibling $shadow_next($bit)]
+  set shadow($bit) [add_register [new_register "registers.cfg_area_limit\[$bit\]"] $shadow_sibling sdfrtp_1 \
+    [list D $shadow_next($bit)]]
   add_cell mux2_1 "eco_cfg_area_limit_mux_$bit" [list $shadow_sibling] \
     [list A0 [output_net $shadow($bit)] A1 [output_net $hold($bit)] S $config_arrived X $shadow_next($bit)]
 }

@@ -166,7 +166,7 @@
    logic        px_fresh;
    logic        px_saw_apb_fresh;
    logic        px_config_ack;
-@@ -112,6 +113,7 @@
+@@ -113,6 +114,7 @@
  
    // Registers of the APB side
    logic        ctrl_enable;
@@ -174,7 +174,7 @@
    logic [31:0] threshold;
    logic [1:0]  irq_enable;
    logic [1:0]  irq_status;
-@@ -130,7 +132,7 @@
+@@ -131,7 +133,7 @@
  
    always_comb begin
      case (word_address[3:0])
@@ -183,22 +183,15 @@
        ADDR_THRESHOLD[3:0]: read_mux = threshold;
        ADDR_IRQ_ENABLE[3:0]: read_mux = {30'd0, irq_enable};
        ADDR_IRQ_STATUS[3:0]: read_mux = {30'd0, irq_status};
-@@ -200,12 +202,14 @@
-       apb_config_request <= 1'b0;
-       apb_hold_enable <= 1'b0;
-       apb_hold_threshold <= 32'd0;
-+      apb_hold_area_limit <= 2'd0;
-     end else if (apb_quiet) begin
-       apb_config_request <= 1'b0;
-     end else if (config_start) begin
-       apb_config_request <= !apb_config_request;
+@@ -213,6 +215,7 @@
+     if (config_start) begin
        apb_hold_enable <= ctrl_enable;
        apb_hold_threshold <= threshold;
 +      apb_hold_area_limit <= ctrl_area_limit;
      end
    end
  
-@@ -214,6 +218,7 @@
+@@ -221,6 +224,7 @@
    always_ff @(posedge pclk or negedge presetn) begin
      if (!presetn) begin
        ctrl_enable <= 1'b0;
@@ -206,7 +199,7 @@
        threshold <= 32'd0;
        irq_enable <= 2'd0;
        config_dirty <= 1'b1;
-@@ -225,6 +230,7 @@
+@@ -232,6 +236,7 @@
        end
        if (write_ctrl) begin
          ctrl_enable <= apb_pwdata[0];
@@ -214,7 +207,7 @@
          config_dirty <= 1'b1;
        end
        if (write_threshold) begin
-@@ -324,6 +330,7 @@
+@@ -336,6 +341,7 @@
        config_landed <= 1'b0;
        cfg_enable <= 1'b0;
        cfg_threshold <= 32'd0;
@@ -222,7 +215,7 @@
      end else if (px_quiet) begin
        px_config_ack <= 1'b0;
        config_landed <= 1'b0;
-@@ -332,11 +339,10 @@
+@@ -344,11 +350,10 @@
        config_landed <= 1'b1;
        cfg_enable <= apb_hold_enable;
        cfg_threshold <= apb_hold_threshold;

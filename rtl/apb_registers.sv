@@ -55,6 +55,7 @@ module apb_registers (
   logic        px_hold_overflow_event;
   logic        px_hold_dropped_event;
   logic        px_hold_loaded;
+  logic        px_hold_request;
 
   // Synchronize the pixel-side levels into pclk
   logic sync_px_fresh;
@@ -198,12 +199,18 @@ module apb_registers (
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       apb_config_request <= 1'b0;
-      apb_hold_enable <= 1'b0;
-      apb_hold_threshold <= 32'd0;
     end else if (apb_quiet) begin
       apb_config_request <= 1'b0;
     end else if (config_start) begin
       apb_config_request <= !apb_config_request;
+    end
+  end
+
+  // Keep the held words through presetn.
+  // A reset that clears a request of 1 makes the pixel side load them once
+  // more, so they change only where a transfer starts.
+  always_ff @(posedge pclk) begin
+    if (config_start) begin
       apb_hold_enable <= ctrl_enable;
       apb_hold_threshold <= threshold;
     end
@@ -270,10 +277,15 @@ module apb_registers (
   end
 
   // Set interrupt status from the snapshot, clear on write one.
-  // A new event wins over a clear in the same cycle.
+  // A new event wins over a clear in the same cycle. Events count only when
+  // the request level is the one that the snapshot was sent with. A request
+  // cleared by rst_px_n brings the last snapshot again, and its events were
+  // reported when it first arrived.
+  logic       snapshot_new;
   logic [1:0] status_events;
 
-  assign status_events = status_arrived ? {px_hold_dropped_event, px_hold_overflow_event} : 2'b00;
+  assign snapshot_new = status_arrived && (sync_px_status_request == px_hold_request);
+  assign status_events = snapshot_new ? {px_hold_dropped_event, px_hold_overflow_event} : 2'b00;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -391,13 +403,6 @@ module apb_registers (
       status_returned <= 1'b0;
       overflow_pending <= 1'b0;
       dropped_pending <= 1'b0;
-      px_hold_lines <= 32'd0;
-      px_hold_records <= 32'd0;
-      px_hold_overflow_lines <= 32'd0;
-      px_hold_dropped_words <= 32'd0;
-      px_hold_overflow_event <= 1'b0;
-      px_hold_dropped_event <= 1'b0;
-      px_hold_loaded <= 1'b0;
     end else if (px_quiet) begin
       px_status_request <= 1'b0;
       status_sent <= 1'b0;
@@ -410,6 +415,18 @@ module apb_registers (
       status_returned <= status_sent;
       overflow_pending <= 1'b0;
       dropped_pending <= 1'b0;
+    end else begin
+      overflow_pending <= overflow_pending || line_overflow;
+      dropped_pending <= dropped_pending || word_dropped;
+    end
+  end
+
+  // Keep the held snapshot through rst_px_n.
+  // A reset that clears a request of 1 makes the APB side load it once more,
+  // so it changes only where a snapshot is sent. The held request level tells
+  // that load from a new snapshot.
+  always_ff @(posedge clk_px) begin
+    if (status_load && !px_quiet) begin
       px_hold_lines <= count_lines;
       px_hold_records <= count_records;
       px_hold_overflow_lines <= count_overflow_lines;
@@ -417,9 +434,7 @@ module apb_registers (
       px_hold_overflow_event <= overflow_pending || line_overflow;
       px_hold_dropped_event <= dropped_pending || word_dropped;
       px_hold_loaded <= cfg_loaded;
-    end else begin
-      overflow_pending <= overflow_pending || line_overflow;
-      dropped_pending <= dropped_pending || word_dropped;
+      px_hold_request <= !px_status_request;
     end
   end
 

@@ -63,8 +63,8 @@ reason = "The pixel domain's reset state reaches the APB side through a synchron
 
 [[crossing]]
 scheme = "qualified"
-from = ["registers.px_hold_lines", "registers.px_hold_records", "registers.px_hold_overflow_lines", "registers.px_hold_dropped_words", "registers.px_hold_loaded", "registers.px_hold_overflow_event", "registers.px_hold_dropped_event", "registers.apb_hold_enable", "registers.apb_hold_threshold"]
-reason = "Held words of a transfer, stable from before the sender's request flag toggles until the acknowledge returns, and loaded on the synchronized request"
+from = ["registers.px_hold_lines", "registers.px_hold_records", "registers.px_hold_overflow_lines", "registers.px_hold_dropped_words", "registers.px_hold_loaded", "registers.px_hold_overflow_event", "registers.px_hold_dropped_event", "registers.px_hold_request", "registers.apb_hold_enable", "registers.apb_hold_threshold"]
+reason = "Held words of a transfer, loaded on the synchronized request. They have no reset and change only in the cycle that the sender's request flag toggles, once the acknowledge has returned, so a reset of the sender that clears its request flag makes the receiver load the same words once more. Only a sender reset inside the setup time of the loading edge can leave them mixed"
 
 # Netlist structure
 [[allow]]

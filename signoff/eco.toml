@@ -20,7 +20,7 @@ reason = "The six area-limit flip-flops are new sinks on existing clock leaves o
 [[crossing]]
 scheme = "qualified"
 from = ["registers.apb_hold_area_limit"]
-reason = "Held area limit, stable from before the request toggles until the acknowledge returns, and loaded into the pixel-side shadow with the rest of the configuration"
+reason = "Held area limit, loaded into the pixel-side shadow with the rest of the configuration. Like the other held words it has no reset and changes only in the cycle that the request toggles, once the acknowledge has returned, so presetn leaves it as the pixel side may load it, unless presetn falls inside the setup time of the loading edge"
 
 [[goal]]
 figure = "eco_cells"
