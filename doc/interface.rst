@@ -732,8 +732,8 @@ first, so the fourth beat transfers at edge 21 and 3 cycles are left.
    * - 5, 6, 7
      - matcher
      - the last word's first run taken from the queue, then the tail item passed to the join
-       unit ahead of the word's events (a cycle or two later when the word touches more
-       previous runs than the window holds)
+       unit ahead of the word's events (later while the previous line is not yet read to
+       its end)
    * - 8, 9
      - join unit
      - presence maps compared into the closing map, CLOSE issued ahead of the word's events
@@ -749,8 +749,9 @@ first, so the fourth beat transfers at edge 21 and 3 cycles are left.
 
 Each unit keeps to its share. The count holds after a line of any density, because a pending
 close goes ahead of the next event and the matcher passes previous runs behind its scan
-position without reading them. It holds however many events the last word makes, because the
-tail item decides the closes ahead of them, and from then to the line end a close also goes
+position without reading them. It holds however many events the last word makes, as long as
+the previous runs left to read fit the matcher's window, because the tail item decides the
+closes ahead of them, and from then to the line end a close also goes
 ahead of a merge. With empty queues the join unit refuses the early closes only when the line
 before left a rename entry held (*Overflow*) whose survivor has not been continued when the
 tail item arrives, or when fewer free IDs remain than runs are left on the line, or fewer free
@@ -764,7 +765,13 @@ reads only while its window has room. Previous runs that no run of the line touc
 into the window while the matcher waited for the line's runs, are passed four a cycle when
 the last word's run arrives, and only then do the reads go on. With seven to thirteen such
 runs between the last two runs of the line, the record leaves 25 to 27 cycles after its line
-end, 27 with nine (``make review-cases``, run M6). Where the early closes are taken, the
+end, 27 with nine (``make review-cases``, run M6). In the same way, a last run that touches
+more previous runs than the window holds makes the tail item wait about one cycle for each
+one beyond eight, so a shape that closes beside a comb of 60 teeth under that run leaves after
+74 cycles (``tail_comb``). The tail item also names every previous run left in the window,
+so a shape whose previous run lies right of every run still to come on the line closes at the
+line end as well, 31 cycles after it when the last word's single run merges nine shapes
+(``tail_right_of_runs``). Where the early closes are taken, the
 largest latency on the bench is 24 cycles, behind six such runs, and behind three runs that
 got no fragment ID between two merges of the last word's run (run M6). A last word whose run
 touches nine shapes gives 23 cycles (run T2).

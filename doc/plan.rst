@@ -899,10 +899,13 @@ twelve runs, under 40 seconds together.
      -
    * - ``test=reset_px``
      - pixel reset alone in mid-traffic after an even and an odd number of transfers, access
-       in the first cycle after
+       in the first cycle after; a read of ``LINES`` or ``STATUS`` at the second ``pclk`` edge
+       after a fall swept over 100 ns, which returns the last snapshot
      -
    * - ``test=reset_apb``
-     - APB reset alone, the same way
+     - APB reset alone, the same way; resets swept over 60 ns after a ``THRESHOLD`` write
+       that starts a transfer, and during lines after an odd number of transfers, while a
+       line is open and ends, which keeps its thresholds
      -
    * - ``test=saturation``
      - moment window, field ranges, saturation of area, steps and open ends, back-to-back runs

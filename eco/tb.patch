@@ -1,5 +1,5 @@
---- a/tb/contour_tracer_tb.sv	2026-12-20 20:23:27.036599523 +0000
-+++ b/tb/contour_tracer_tb.sv	2026-12-20 20:23:27.042732547 +0000
+--- a/tb/contour_tracer_tb.sv	2026-12-23 23:32:57.783979410 +0000
++++ b/tb/contour_tracer_tb.sv	2026-12-23 23:32:57.982793673 +0000
 @@ -30,6 +30,8 @@
    localparam logic [11:0] ADDR_THRESHOLD = 12'h004;
    localparam logic [11:0] ADDR_OVERFLOW_LINES = 12'h018;
@@ -17,7 +17,7 @@
    logic [31:0] px_threshold = '0;
    logic apb_busy = 1'b0;
    int px_reset_age = 0;
-@@ -256,6 +259,8 @@
+@@ -262,6 +265,8 @@
                       expect_error));
      if (!error && addr == ADDR_THRESHOLD)
        apb_threshold = value;
@@ -26,7 +26,7 @@
    endtask
  
    task automatic apb_check(input logic [11:0] addr, input logic [31:0] value,
-@@ -263,6 +268,11 @@
+@@ -269,6 +274,11 @@
      logic [31:0] rdata;
      logic error;
      int tries;
@@ -38,15 +38,15 @@
      apb_idle();
      tries = 0;
      forever begin
-@@ -523,6 +533,7 @@
-           #3.1;
-           presetn = 1'b0;
-           apb_threshold = '0;
-+          apb_area_limit = '0;
-           $display("  APB reset asserted at clk_px cycle %0d", cycle);
-         end
-         CMD_APB_RELEASE: begin
-@@ -579,6 +590,59 @@
+@@ -340,6 +350,7 @@
+   task automatic assert_apb_reset();
+     presetn = 1'b0;
+     apb_threshold = '0;
++    apb_area_limit = '0;
+     $display("  APB reset asserted at clk_px cycle %0d", cycle);
+   endtask
+ 
+@@ -668,6 +679,59 @@
      end
    endtask
  
@@ -106,7 +106,7 @@
    // Main sequence
    initial begin
      string stim_file;
-@@ -632,6 +696,7 @@
+@@ -721,6 +785,7 @@
      if (beat != 0)
        fail("a record stopped after part of its beats");
      report_figures();

@@ -649,6 +649,9 @@ def apply(stream, command):
     elif kind == PX_RELEASE:
         stream.pixel_release()
     elif kind == APB_RESET:
+        # A timed reset may follow a write that completes just before it
+        if command[1] & 2:
+            stream.apb_write(command[2] & 0xFFF, command[3])
         stream.apb_reset()
     elif kind == OVERFLOW:
         stream.force_next = True

@@ -225,6 +225,36 @@ def full_window_tail():
     return case
 
 
+def tail_right_of_runs():
+    # A dot at x 254 closes alone at the end of a one-word line whose runs continue or merge
+    # shapes in word 0, so the dot's previous run lies right of every run of the line. The
+    # nine-shape merge first, then eight, six and three continued shapes.
+    case = mc.Case("tail_right_of_runs")
+    case.setup()
+    mc.lone_dot_after_word_zero(case, [(2 * i, 2 * i) for i in range(9)], [(0, 15)])
+    for count in (8, 6, 3):
+        dots = [(2 * i, 2 * i) for i in range(count)]
+        mc.lone_dot_after_word_zero(case, dots, dots)
+    case.wait()
+    case.counters()
+    case.finish()
+    return case
+
+
+def tail_comb():
+    # A dot closes alone while the line's last run continues a comb of 60, 30 or 12 teeth and
+    # closes its holes, with the dot left of the comb and then right of the run. Most teeth
+    # first, so that the first late close is the worst.
+    case = mc.Case("tail_comb")
+    case.setup()
+    for teeth, dot in ((60, 1030), (60, 3), (30, 3), (12, 1030), (12, 3)):
+        mc.comb_closing_holes(case, teeth, dot)
+    case.wait()
+    case.counters()
+    case.finish()
+    return case
+
+
 def main():
     # Remove this script's old cases, and leave files from other generators
     for name in os.listdir(mc.OUT) if os.path.isdir(mc.OUT) else []:
@@ -236,6 +266,8 @@ def main():
     n1_split_teeth()
     n3c_held_rename()
     full_window_tail()
+    tail_right_of_runs()
+    tail_comb()
 
 
 if __name__ == "__main__":

@@ -84,6 +84,8 @@ module contour_tracer_tb;
   logic [31:0] px_threshold = '0;
   logic apb_busy = 1'b0;
   int px_reset_age = 0;
+  int apb_reset_edges = 0;
+  event apb_completed;
   logic failed = 1'b0;
 
   // Failure report
@@ -109,6 +111,9 @@ module contour_tracer_tb;
 
   always @(posedge clk_px)
     cycle <= cycle + 1;
+
+  always @(posedge pclk)
+    apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
 
   // Watchdog
   initial begin
@@ -225,6 +230,7 @@ module contour_tracer_tb;
       if (waits > 64)
         fail($sformatf("APB transfer to %03h never completed", addr));
     end while (apb_pready !== 1'b1);
+    -> apb_completed;
     rdata = apb_prdata;
     error = apb_pslverr;
     if ($isunknown(error) || (!write && $isunknown(rdata)))
@@ -328,6 +334,53 @@ module contour_tracer_tb;
                      write_error, rdata, value, previous));
     apb_threshold = rdata;
     $display("  first access after reset: %s", rdata === value ? "carried out" : "refused");
+  endtask
+
+  // APB reset, with the registers that the bench tracks back at their reset values
+  task automatic assert_apb_reset();
+    presetn = 1'b0;
+    apb_threshold = '0;
+    $display("  APB reset asserted at clk_px cycle %0d", cycle);
+  endtask
+
+  // Drop presetn a set time after a pclk edge, or after the completing edge of a write
+  task automatic timed_apb_reset(input logic write, input logic [11:0] addr,
+                                 input logic [31:0] value, input realtime offset);
+    logic [31:0] rdata;
+    logic error;
+    if (!write) begin
+      @(posedge pclk);
+      #offset;
+      assert_apb_reset();
+      return;
+    end
+    fork
+      begin
+        apb_transfer(1'b1, addr, value, rdata, error);
+        if (error !== 1'b0)
+          fail($sformatf("write of %08h to %03h ahead of the APB reset has pslverr", value, addr));
+      end
+      begin
+        @(apb_completed);
+        #offset;
+        assert_apb_reset();
+      end
+    join
+    $display("  APB reset %0.1f ns after the write of %08h to %03h completed", offset, value, addr);
+  endtask
+
+  // Read in the first pclk cycles after a pixel reset falls, which must complete normally
+  task automatic read_after_px_reset(input logic [11:0] addr, input logic [31:0] value,
+                                     input logic bit_zero);
+    logic [31:0] rdata;
+    logic [31:0] mask;
+    logic error;
+    mask = bit_zero ? 32'h1 : 32'hffff_ffff;
+    apb_transfer(1'b0, addr, 32'h0, rdata, error);
+    if (error !== 1'b0 || (rdata & mask) !== (value & mask))
+      fail($sformatf("read of %03h right after the pixel reset gave %08h pslverr %0b, expected %08h in bits %08h",
+                     addr, rdata, error, value & mask, mask));
+    $display("  read of %03h right after the pixel reset: %08h", addr, rdata);
   endtask
 
   // Record stream
@@ -508,9 +561,18 @@ module contour_tracer_tb;
         CMD_MARK: $display("  mark %0d", arg);
         CMD_SYNC: sync_configuration();
         CMD_PX_RESET: begin
-          #(period_ns * 0.3);
+          // Time the fall from a pclk edge when a read follows it
+          if (flags[0]) begin
+            apb_idle();
+            @(posedge pclk);
+            #(0.1ns * arg[23:12]);
+          end else begin
+            #(period_ns * 0.3);
+          end
           rst_px_n = 1'b0;
           $display("  pixel reset asserted at clk_px cycle %0d", cycle);
+          if (flags[0])
+            read_after_px_reset(arg[11:0], data, flags[1]);
         end
         CMD_PX_RELEASE: begin
           @(negedge clk_px);
@@ -519,9 +581,9 @@ module contour_tracer_tb;
           if (flags[0]) begin
             apb_busy = 1'b1;
             fork
+              automatic logic [11:0] access_addr = arg[11:0];
+              automatic logic [31:0] access_value = data;
               begin
-                automatic logic [11:0] access_addr = arg[11:0];
-                automatic logic [31:0] access_value = data;
                 first_access(access_addr, access_value);
                 apb_busy = 1'b0;
               end
@@ -530,12 +592,31 @@ module contour_tracer_tb;
         end
         CMD_APB_RESET: begin
           apb_idle();
-          #3.1;
-          presetn = 1'b0;
-          apb_threshold = '0;
-          $display("  APB reset asserted at clk_px cycle %0d", cycle);
+          if (flags[0]) begin
+            // Keep the words running while the write and the fall are timed on pclk
+            apb_busy = 1'b1;
+            fork
+              automatic logic write = flags[1];
+              automatic logic [11:0] addr = arg[11:0];
+              automatic logic [31:0] value = data;
+              automatic realtime offset = 0.1ns * arg[23:12];
+              begin
+                timed_apb_reset(write, addr, value, offset);
+                apb_busy = 1'b0;
+              end
+            join_none
+          end else begin
+            #3.1;
+            assert_apb_reset();
+          end
         end
         CMD_APB_RELEASE: begin
+          // Hold a timed reset for a count of pclk edges from its fall
+          if (flags[1]) begin
+            apb_idle();
+            while (apb_reset_edges < int'(arg[23:12]))
+              @(posedge pclk);
+          end
           @(negedge pclk);
           presetn = 1'b1;
           $display("  APB reset released at clk_px cycle %0d", cycle);
@@ -545,11 +626,9 @@ module contour_tracer_tb;
         CMD_IRQ: wait_irq(data[0]);
         CMD_READY: begin
           fork
-            begin
-              automatic int mode = int'(arg);
-              automatic int cycles = int'(data);
-              ready_pattern(mode, cycles);
-            end
+            automatic int mode = int'(arg);
+            automatic int cycles = int'(data);
+            ready_pattern(mode, cycles);
           join_none
         end
         CMD_OVERFLOW: ;
