@@ -899,8 +899,10 @@ twelve runs, under 40 seconds together.
      -
    * - ``test=reset_px``
      - pixel reset alone in mid-traffic after an even and an odd number of transfers, access
-       in the first cycle after; a read of ``LINES`` or ``STATUS`` at the second ``pclk`` edge
-       after a fall swept over 100 ns, which returns the last snapshot
+       in the first cycle after; a read of ``LINES``, ``RECORDS``, ``OVERFLOW_LINES`` or
+       ``STATUS`` at the second ``pclk`` edge after a fall swept over 100 ns from a snapshot's
+       arrival, which returns the counts from before the fall, also when a snapshot arrives
+       after it
      -
    * - ``test=reset_apb``
      - APB reset alone, the same way; resets swept over 60 ns after a ``THRESHOLD`` write

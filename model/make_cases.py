@@ -1185,8 +1185,9 @@ def reset_px():
     case.add((cm.PX_RESET, 0, 0, 0))
     case.add((cm.PX_RELEASE, 0, 0, 0))
     case.sync()
+    case.write(cm.IRQ_ENABLE, 2)
     for tenths in PX_RESET_TENTHS:
-        for addr in (cm.LINES, cm.STATUS):
+        for addr in (cm.LINES, cm.STATUS, cm.RECORDS, cm.OVERFLOW_LINES):
             read_after_px_reset(case, tenths, addr)
     case.finish()
     return case
@@ -1199,14 +1200,30 @@ APB_LINE_TENTHS = range(5, 200, 39)
 
 
 def read_after_px_reset(case, tenths, addr):
-    # Seven lines and no traffic after them, so that every snapshot carries seven lines. The read
-    # has its setup phase at the second pclk edge after rst_px_n falls, ahead of the APB side
-    # seeing the reset, so it completes normally with the last snapshot. STATUS is checked in
-    # bit 0 only, because bit 1 may already show the reset.
-    for y in range(7):
-        case.line([], words=1, frame_start=(y == 0))
-    case.check(cm.LINES, 7)
-    flags = 1 if addr == cm.LINES else 3
+    # Seven lines, or a bar over 257 dots that gives one overflow line and one record, and no
+    # traffic after them, so that every snapshot carries the same counts.
+    if addr in (cm.RECORDS, cm.OVERFLOW_LINES):
+        case.line([(0, 4095)], frame_start=True)
+        case.line([(16 * w + 1, 16 * w + 1) for w in range(256)] + [(4090, 4090)])
+        case.line([], words=1)
+        case.wait()
+    else:
+        for y in range(7):
+            case.line([], words=1, frame_start=(y == 0))
+    case.counters()
+
+    # Time the fall from a snapshot's arrival, which the interrupt of a dropped word marks, so
+    # that the sweep meets a snapshot in flight at each phase. One that lands in the first pclk
+    # cycle after the fall must still carry the counts from before it.
+    case.write(cm.IRQ_STATUS, 2)
+    case.irq(0)
+    case.words([0])
+    case.irq(1)
+
+    # Read at the second pclk edge after the fall, ahead of the APB side seeing the reset, so
+    # that the read completes normally with the last snapshot. STATUS is checked in bit 0 only,
+    # because bit 1 may already show the reset.
+    flags = 3 if addr == cm.STATUS else 1
     case.add((cm.PX_RESET, flags, (tenths << 12) | addr, case.stream.register(addr)))
     case.add((cm.PX_RELEASE, 0, 0, 0))
     case.sync()
