@@ -19,8 +19,10 @@ Views
 is the revision that ships. The GDS is ``build/flow/6_final.gds`` for the base and
 ``build/eco/handoff/contour_tracer.gds`` for the revision.
 
-The views are those of release 1.0, commit 74d54ec, built by run W17 from an empty build
-folder. W17 gives SIGNOFF PASS for both revisions, the revision's from its sign-off step run a
+Take the views of release 1.0, commit 74d54ec, built by run W17 from an empty build
+folder. The current tree's layout (run W18) holds the crossing and SRAM slew repairs made
+after that release, but misses setup at ss by 0.102 ns on one path, so its views are not
+signed off (README, Status). W17 gives SIGNOFF PASS for both revisions, the revision's from its sign-off step run a
 second time in the same build folder (README, Status). Its databases are equal
 byte for byte to W15's, and it gives the same figures as W11 and W12, which the figures below
 name and which built the same layout inputs. Three functional misses of the design stand open

@@ -669,3 +669,33 @@ after it. Overflow is global routing's total, in edges.
      - 0
      - 872,080 (standard cells)
      - w17_release.rst
+   * - S6
+     - e3af32a (RTL), with the tail item's mends in a copy
+     - synthesis of the mends: 2,410,520 to 2,413,904 um2 against 2,410,106 at most; bench with both mends 15 of 16 (the dot right of a comb, 27 cycles); not laid out
+     -
+     -
+     -
+     -
+     -
+     - 2,409,683 (synthesized, 46.492%, without the mends)
+     - s6_tail_mend_area.rst
+   * - T6
+     - 74d54ec against 7b1f3db
+     - cycle-trace comparison on the sustained workload: 13,268 beats equal in data and cycle
+     -
+     -
+     -
+     -
+     -
+     -
+     - w18_crossings.rst
+   * - W18
+     - 7b1f3db, clean clone, empty build folder, W17's machine
+     - ``make signoff``: base SIGNOFF FAIL, 28 passed, failed slack (setup -0.102 ns at ss, one endpoint); revision ECO: 57 cells added, none moved
+     - -0.102 (sign-off)
+     - -0.102
+     - 0.088 (ff)
+     - 0
+     - 0, drc passes
+     - 877,422 (standard cells)
+     - w18_crossings.rst

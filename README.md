@@ -18,6 +18,32 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
+**The current tree is not signed off.** Since release 1.0 the RTL and the constraints have
+changed in three ways:
+
+- The held words of both crossings have no reset and change only where their sender toggles
+  the request, so a reset of one domain no longer hands the other side cleared words
+  (`test=reset_apb` and `test=reset_px` fail on 74d54ec and pass now).
+- The SRAM address and mask pins are held to 0.5 ns, in the flow's repair and in sign-off,
+  through the SRAM Liberty copy (1.5 ns before).
+- The interface states seven rules that it had left open or stated wrongly.
+
+Run W18 (runs/w18_crossings.rst) built the layout inputs of 7b1f3db, which are those of the
+current tree, with `make signoff NUM_CORES=8` from an empty build folder. The base gives
+**SIGNOFF FAIL** on `slack` alone: setup at ss misses by 0.102 ns on one of 29,056 endpoints,
+a wire path from the shadow `cfg_enable` at the east end through the comparator's acceptance
+logic at the west end and back to `comparator.word_dropped`. Its other 28 checks pass, among
+them `electrical`, which holds the SRAM address and mask pins to 0.5 ns (worst 0.404 ns, an
+`addr1` pin at ss), `crossings`, `equiv`, `drc` and `lvs`, with hold +0.088 ns at ff and IR
+drop 1.58% at 158.5 mW. Its `mutants` check caught 28 of 30; a `test=reset_px` check added
+after 7b1f3db catches the other two (30 of 30 at 1fa2c2f).
+The area-limit revision's ECO added 57 cells and moved none; its sign-off lane gives no verdict yet. The fix for the miss
+is a register on that path, an RTL change that needs a new run.
+
+Two close-latency misses of the matcher's tail item were also found after the release
+(`tail_right_of_runs`, 31 cycles, and `tail_comb`, 81 cycles). Their mends pass the bench in
+simulation but do not fit the frozen outline (run S6), so they stand in `signoff/pending`.
+
 **Release 1.0: commit 74d54ec.** Its layout inputs and bench are those of the release
 candidate 871469f; the commits between them change only records, documents and
 `runs/signoff.csv`. The base, which has no oversize rule, is the shipped revision. The
@@ -43,7 +69,7 @@ build folder, in a clean clone:
   17), the revision 31 passed (`record` 18 of 18), each run in its own output folder on W17's
   build.
 
-The design is signed off by `signoff`, but not at every target of the requirements. Three
+Release 1.0 is signed off by `signoff`, but not at every target of the requirements. Five
 rows of `signoff/pending` are the project's own, not keyed to a check of the command, so its
 verdict does not show them:
 
@@ -51,12 +77,20 @@ verdict does not show them:
 - the close latency when the join unit refuses its early closes (N3 C), 29 cycles against
   24;
 - the close latency behind seven to thirteen untouched previous runs that fill the matcher's
-  window ahead of the last word's run, 27 cycles against 24 (run M6).
+  window ahead of the last word's run, 27 cycles against 24 (run M6);
+- the close latency of a shape whose previous run lies right of every run still to come on
+  the line, 31 cycles (`tail_right_of_runs`);
+- the close latency behind a last run that touches more previous runs than the matcher's
+  window holds, 74 cycles behind 60 teeth and 81 with the shape right of the run
+  (`tail_comb`).
 
-All three misses of the design are measured by `make review-cases`, and each would need an
+All five misses of the design are measured by `make review-cases`, and each would need an
 RTL change after freeze (see the open items below).
 
-The targets table gives both revisions' figures from W17 at 74d54ec. Where a row also names W12,
+The targets table gives release 1.0's figures, both revisions' from W17 at 74d54ec. For the
+current tree, W18's base differs in setup at ss (-0.102 ns, missed), hold at ff (+0.088 ns),
+IR drop (1.58% at 158.5 mW), the SRAM address and mask pins' slew limit (0.5 ns, worst
+0.404 ns), the synthesized size (46.492% of the frozen core) and its mutants (above). Where a row also names W12,
 the figure was first read in W12's record; W17 rebuilt the same layout inputs and gives the
 same figures wherever both report them.
 
@@ -106,7 +140,16 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   in the same build folder, after the out-of-memory killer stopped the first one inside
   `make signoff` (see Status). No single `make signoff` invocation from an empty folder has
   yet printed a pass for both lanes.
-- Timing margin: setup at ss holds by 30 ps, after the clock skew stage delayed seven
+- Crossings: when a sender's reset falls within the setup time of the edge at which the
+  sender loads new held words, and its request flag was 1, the flag still falls and the other
+  side can load a mix of old and new bits (*Contour tracer specification*, Crossings). A
+  return-to-zero handshake, in which a reset only lowers a request and the receiver loads on
+  a rise, would close it. The zero-delay bench cannot show a reload that a reset causes, so
+  the request level that guards the interrupt bits is checked only by reasoning.
+- Timing of the current tree: W18 misses setup at ss by 0.102 ns on the path from the
+  shadow `cfg_enable` to `comparator.word_dropped`, which crosses the strip twice. A register
+  on `accepting` in the comparator would leave one crossing on each path.
+- Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
   -0.004 ns on their own extraction; its last pass found only three cells to resize, and
@@ -185,7 +228,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
-| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, and M6's full window) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. At 871469f it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24) and `MISS full_window_tail` (close latency 27 cycles, limit 24). `REVIEW_CASES=latency` plays another case, which passes at 23 cycles at ccc845e and at 24 with M6's cases |
+| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, M6's full window, and the tail item's two misses of S6) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. At 1fa2c2f it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24), `MISS full_window_tail` (27 cycles), `MISS tail_right_of_runs` (31 cycles) and `MISS tail_comb` (81 cycles). `REVIEW_CASES=latency` plays another case, which passes at 24 cycles |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
 | `make clock-tree` | insertion delay and skew of each clock at the slow, fast and typical corners, one corner a session, on the routed design with its extracted parasitics; fails over 4.0 ns |
 | `make scan-shift-case`, `make clock-tree-case`, `make check-floorplan-cases` | run each check on a damaged design, where it must fail |
@@ -196,7 +239,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make eco-trace` | compares the record streams of the two revisions on the workload, cycle for cycle, with the area limit off and at 4,096 pixels |
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
-| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, `full_window_tail`) from the reference model |
+| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, `full_window_tail`, `tail_right_of_runs`, `tail_comb`) from the reference model |
 
 `make signoff NUM_CORES=8` from an empty build folder took 245 min in W17, on 15 cores at
 2.45 GHz: 3 h 6 min from synthesis to the base's GDS (13 min to placement and its repair, 5
