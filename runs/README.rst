@@ -671,13 +671,13 @@ after it. Overflow is global routing's total, in edges.
      - w17_release.rst
    * - S6
      - e3af32a (RTL), with the tail item's mends in a copy
-     - synthesis of the mends: 2,410,520 to 2,413,904 um2 against 2,410,106 at most; bench with both mends 15 of 16 (the dot right of a comb, 27 cycles); not laid out
+     - synthesis of the mends: 2,410,520 to 2,413,904 um2 against 2,409,884 at most; bench with both mends 15 of 16 (the dot right of a comb, 27 cycles); not laid out
      -
      -
      -
      -
      -
-     - 2,409,683 (synthesized, 46.492%, without the mends)
+     - 2,409,683 (synthesized, 46.496%, without the mends)
      - s6_tail_mend_area.rst
    * - T6
      - 74d54ec against 7b1f3db

@@ -57,9 +57,9 @@ cycles:
 Area
 ----
 
-The frozen core holds 46.5% at most, 2,410,106 um2 of synthesized cells and macros. Each
-figure is the flow's own synthesis (``make synth``), summed over the cells as
-``make check-floorplan`` does:
+The floorplan check holds the synthesized cells and macros to 46.5% of the core at most
+(4,569.18 x 1,134.24 um in the placed database), 2,409,884 um2. Each figure is the flow's own
+synthesis (``make synth``), summed over the cells as ``make check-floorplan`` does:
 
 .. list-table::
    :header-rows: 1
@@ -69,29 +69,29 @@ figure is the flow's own synthesis (``make synth``), summed over the cells as
      - Starting utilization
    * - 74d54ec
      - 2,408,011
-     - 46.460%
+     - 46.464%
    * - e3af32a (held words without reset)
      - 2,409,683
-     - 46.492%
+     - 46.496%
    * - 74d54ec with both mends
      - 2,413,725
-     - 46.570%
+     - 46.574%
    * - e3af32a with mend 1 alone
      - about 2,412,900
-     - 46.554%
+     - 46.558%
    * - e3af32a with mend 2 alone
      - 2,412,385
-     - 46.544%
+     - 46.548%
    * - e3af32a with mend 1 on word indexes and shared comparators, alone
      - 2,410,520
-     - 46.508%
+     - 46.512%
    * - e3af32a with that mend 1 and mend 2
      - 2,413,904
-     - 46.573%
+     - 46.578%
 
 Mend 2 adds only about 20 flip-flops, but its term in the tail decision changes how synthesis
 maps the matcher's whole decision logic, and small changes of the RTL move the total by about
-1,000 um2 either way. With about 420 um2 left below the bound, neither mend fits the frozen
+1,000 um2 either way. With about 200 um2 left below the bound, neither mend fits the frozen
 outline, so neither is in the RTL. Both misses are listed in ``signoff/pending``.
 
 Not run

@@ -11,7 +11,8 @@ release 1.0 (74d54ec) its layout inputs differ in two ways:
 * the SRAM Liberty copy that the flow and sign-off read holds the address and mask pins to
   0.5 ns in place of the kit's 0.04 ns, where before it dropped their limit.
 
-Synthesis gives 2,409,683 um2, 46.492% of the frozen core (46.460% at 74d54ec).
+Synthesis gives 2,409,683 um2, 46.496% of the core that ``make check-floorplan`` reads (it
+prints 46.50%, within 46 +- 0.5), against 46.464% at 74d54ec.
 
 Before the run, on the RTL of 7b1f3db: ``make bench`` passes 16 of 16, coverage passes, the
 four-state check passes (3,085 checks), and the cycle-trace comparison with 74d54ec on the
@@ -126,3 +127,19 @@ coverage 99.87% of lines and 99.43% of branches. The mutant check caught 28 of 3
 survivors, the snapshot's load condition stuck at 1 or inverted for one counter, are caught
 by the ``test=reset_px`` reads added in 1fa2c2f, where the mutant check gives 30 of 30; that
 commit changes no layout input.
+
+The base lane's own checks pass, so the lane prints ``7 passed, 1 failed``, the failure being
+the ``signoff`` step:
+
+.. code-block:: text
+
+   PASS starting utilization 46.50% of 2409683 um2 synthesized (46% within 0.5)
+   PASS chains balanced within 5% (1451 to 1452 flops)
+   FOURSTATE PASS: 3085 checks, every control output known
+   SCAN PASS: 8 of 8 chains shift at their lengths over 1708 cycles
+   PASS clock tree slow: clk_px 3.433/2.972 ns skew 0.460, pclk 1.179/1.125 ns skew 0.054 (latest/earliest, limit 4.0 ns)
+   PASS clock tree typical: clk_px 2.013/1.733 ns skew 0.280, pclk 0.683/0.650 ns skew 0.034 (latest/earliest, limit 4.0 ns)
+   PASS clock tree fast: clk_px 1.386/1.168 ns skew 0.218, pclk 0.473/0.448 ns skew 0.025 (latest/earliest, limit 4.0 ns)
+
+The damaged designs fail as they must (the cut scan chain, and the clock tree with a slow
+root: ``FAIL clock tree slow: clk_px 12.448 ns ...``).

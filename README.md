@@ -90,7 +90,8 @@ RTL change after freeze (see the open items below).
 The targets table gives release 1.0's figures, both revisions' from W17 at 74d54ec. For the
 current tree, W18's base differs in setup at ss (-0.102 ns, missed), hold at ff (+0.088 ns),
 IR drop (1.58% at 158.5 mW), the SRAM address and mask pins' slew limit (0.5 ns, worst
-0.404 ns), the synthesized size (46.492% of the frozen core) and its mutants (above). Where a row also names W12,
+0.404 ns), the synthesized size (46.496% of the frozen core), the latest `clk_px` sink
+(3.433 ns at slow) and its mutants (above). Where a row also names W12,
 the figure was first read in W12's record; W17 rebuilt the same layout inputs and gives the
 same figures wherever both report them.
 
