@@ -691,7 +691,7 @@ after it. Overflow is global routing's total, in edges.
      - w18_crossings.rst
    * - W18
      - 7b1f3db, clean clone, empty build folder, W17's machine
-     - ``make signoff``: base SIGNOFF FAIL, 28 passed, failed slack (setup -0.102 ns at ss, one endpoint); revision ECO: 57 cells added, none moved
+     - ``make signoff``: base SIGNOFF FAIL, 28 passed, failed slack (setup -0.102 ns at ss, one endpoint); revision: 57 cells added, none moved, SIGNOFF FAIL, 29 passed, failed slack (-0.123 ns, same path), own checks 3 of 3; 275 min
      - -0.102 (sign-off)
      - -0.102
      - 0.088 (ff)
@@ -699,3 +699,13 @@ after it. Overflow is global routing's total, in edges.
      - 0, drc passes
      - 877,422 (standard cells)
      - w18_crossings.rst
+   * - C5
+     - 930729a, clean clone, empty HOME, W18's machine
+     - CI: 8 of 8 in 769 s; mutants 100% caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - c5_ci.rst

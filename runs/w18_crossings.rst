@@ -143,3 +143,26 @@ the ``signoff`` step:
 
 The damaged designs fail as they must (the cut scan chain, and the clock tree with a slow
 root: ``FAIL clock tree slow: clk_px 12.448 ns ...``).
+
+Area-limit revision
+-------------------
+
+The ECO on W18's routed base ran with the updated script (``Cells added: 57, base cells
+moved: 0``). The revision's ``signoff`` run ends in ``SIGNOFF FAIL contour_tracer-eco (not
+signed off): 29 passed; failed: slack``, on the same path as the base:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed, 389 s
+           fail setup/func/ss_100C_1v60: -0.12287 ns (at least 0), registers.cfg_enable$_DFFE_PN0P_/Q to comparator.word_dropped$_DFF_PN0_/D; 1 of 29070 endpoints miss, by 0.1229 ns in all
+   PASS  frozen       6 of 6 items passed, 440 s
+   PASS  crossings    8 of 8 items passed, 143 s
+   PASS  drc          3 of 3 items passed, 2091 s
+   PASS  goals        5 of 5 items passed, 0 s
+
+Its own checks pass: ``SCAN PASS: 8 of 8 chains shift at their lengths over 1711 cycles``,
+``FOURSTATE PASS: 3085 checks``, ``PASS clock tree slow: clk_px 3.433/2.972 ns`` and
+``PASS starting utilization 46.47% of 2408373 um2 synthesized``. ``make signoff`` ended at
+04:21 after 275 minutes with ``Base lane: 7 passed, 1 failed`` and
+``Revision lane: 3 passed, 1 failed``. CI (C5) ran beside the revision's lane, and no
+``--release`` run was made, since both verdicts fail.

@@ -37,7 +37,9 @@ them `electrical`, which holds the SRAM address and mask pins to 0.5 ns (worst 0
 `addr1` pin at ss), `crossings`, `equiv`, `drc` and `lvs`, with hold +0.088 ns at ff and IR
 drop 1.58% at 158.5 mW. Its `mutants` check caught 28 of 30; a `test=reset_px` check added
 after 7b1f3db catches the other two (30 of 30 at 1fa2c2f).
-The area-limit revision's ECO added 57 cells and moved none; its sign-off lane gives no verdict yet. The fix for the miss
+The area-limit revision's ECO added 57 cells and moved none, and its `signoff` run fails
+`slack` alone on the same path (-0.123 ns), with its other 29 checks passing (`frozen` 6 of
+6, `goals` 5 of 5) and its own checks 3 of 3. `make signoff` took 275 min. The fix for the miss
 is a register on that path, an RTL change that needs a new run.
 
 Two close-latency misses of the matcher's tail item were also found after the release
