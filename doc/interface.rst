@@ -614,8 +614,8 @@ history of transfers.
      - Pixel words are ignored and not counted, ``rec_valid`` is 0 and ``rec_ready`` is not
        looked at. Open shapes, queued records and a record partly sent are lost.
      - ``apb_pready`` and ``irq`` are 0. The pixel domain keeps running with its
-       configuration, and records keep flowing. A line already open finishes, but from two
-       or three ``clk_px`` cycles after ``presetn`` falls no new line is accepted, and the
+       configuration, and records keep flowing. A line already open finishes, but from three
+       or four ``clk_px`` cycles after ``presetn`` falls no new line is accepted, and the
        words of new lines are counted as dropped.
    * - Pixel domain after the release
      - The counters are cleared and the shadows hold ``enable`` 0 and thresholds 0. No line is

@@ -98,11 +98,11 @@ module pixel_comparator (
   logic       line_frame_first;
   logic [7:0] word_next;
   logic       frame_pending;
+  logic       accepting;
   logic       accepting_last;
 
   // Decide the fate of the registered word
   logic in_start;
-  logic accepting;
   logic accepting_rose;
   logic start_accepted;
   logic word_accepted;
@@ -113,8 +113,10 @@ module pixel_comparator (
 
   assign in_start = in_valid && (in_line_start || in_frame_start);
 
-  // Start a new frame whenever acceptance resumes, after a reload of either domain too
-  assign accepting = cfg_enable && cfg_loaded;
+  // Start a new frame whenever acceptance resumes, after a reload of either domain too.
+  // Acceptance is registered here, at the west end, so that the configuration shadows at the
+  // east end reach the framing logic and its outputs in two paths of one strip crossing each.
+  // A landed configuration therefore governs line starts from the next clk_px cycle.
   assign accepting_rose = accepting && !accepting_last;
 
   // Accept a start only while enabled and loaded
@@ -135,8 +137,10 @@ module pixel_comparator (
       line_frame_first <= 1'b0;
       word_next <= 8'd0;
       frame_pending <= 1'b1;
+      accepting <= 1'b0;
       accepting_last <= 1'b0;
     end else begin
+      accepting <= cfg_enable && cfg_loaded;
       accepting_last <= accepting;
 
       // Track the first line of a frame
