@@ -12,7 +12,7 @@
  );
  
    // Operation kinds
-@@ -84,6 +86,7 @@
+@@ -111,6 +113,7 @@
    logic [7:0]   frag_5;
    logic [7:0]   frag_6;
    logic [255:0] record_6;
@@ -20,7 +20,7 @@
  
    // Clock gates
    logic stage_enable;
-@@ -127,7 +130,7 @@
+@@ -154,7 +157,7 @@
        .read_data     (read_data[32*i +: 32]),
        .write_enable  (valid_6),
        .write_address (frag_6),
@@ -29,7 +29,7 @@
      );
    end
  
-@@ -196,7 +199,7 @@
+@@ -218,7 +221,7 @@
      xe_1 <= op_xe;
      prev_xs_1 <= op_prev_xs;
      prev_xe_1 <= op_prev_xe;
@@ -38,25 +38,25 @@
    end
  
    // A1: macro read, step counts of the run
-@@ -261,7 +264,7 @@
-   // Take the record just written into the forward register
-   for (genvar i = 0; i < SLICES; i++) begin : forward_slice_2
+@@ -282,7 +285,7 @@
+   for (genvar i = 0; i < SLICES; i++) begin : capture_slice_2
      always_ff @(posedge stage_clk) begin
--      forward_2[32*i +: 32] <= hit_slice_1[i] ? record_6[32*i +: 32] : forward_1[32*i +: 32];
-+      forward_2[32*i +: 32] <= hit_slice_1[i] ? record_written[32*i +: 32] : forward_1[32*i +: 32];
-     end
-   end
- 
-@@ -293,7 +296,7 @@
+       if (hit_slice_1[i])
+-        capture_2[32*i +: 32] <= record_6[32*i +: 32];
++        capture_2[32*i +: 32] <= record_written[32*i +: 32];
+       else if (forward_slice_1[i])
+         capture_2[32*i +: 32] <= forward_1[32*i +: 32];
+       else
+@@ -304,7 +307,7 @@
    logic [255:0] record_a2;
  
    for (genvar i = 0; i < SLICES; i++) begin : source_2
--    assign record_a2[32*i +: 32] = ({32{take_write_2[i]}} & record_6[32*i +: 32])
-+    assign record_a2[32*i +: 32] = ({32{take_write_2[i]}} & record_written[32*i +: 32])
-                                  | ({32{take_forward_2[i]}} & forward_2[32*i +: 32])
-                                  | ({32{take_capture_2[i]}} & capture_2[32*i +: 32]);
+-    assign record_a2[32*i +: 32] = take_write_2[i] ? record_6[32*i +: 32] : capture_2[32*i +: 32];
++    assign record_a2[32*i +: 32] = take_write_2[i] ? record_written[32*i +: 32] : capture_2[32*i +: 32];
    end
-@@ -415,8 +418,8 @@
+ 
+   // Resolve the anchors
+@@ -424,8 +427,8 @@
  
    // Take the absorbed record for a fold, zero otherwise
    for (genvar i = 0; i < SLICES; i++) begin : source_3
@@ -67,7 +67,7 @@
                                     | ({32{fold_read_3[i]}} & record_3[32*i +: 32]);
    end
  
-@@ -650,7 +653,7 @@
+@@ -646,7 +649,7 @@
    // Clear the base of a start
    for (genvar i = 0; i < SLICES; i++) begin : base_slice_5
      always_ff @(posedge stage_clk) begin
@@ -76,7 +76,7 @@
                              | ({32{take_read_4[i]}} & record_4[32*i +: 32]);
      end
    end
-@@ -688,7 +691,7 @@
+@@ -684,7 +687,7 @@
          read_saturated_5[i] <= 1'b0;
        end else begin
          moment_clean_5[i] <= grows_4 && !part_saturated_4;
@@ -85,7 +85,7 @@
        end
      end
    end
-@@ -698,7 +701,7 @@
+@@ -694,7 +697,7 @@
    logic [255:0] result;
  
    for (genvar i = 0; i < SLICES; i++) begin : base_5
@@ -94,7 +94,7 @@
    end
  
    // Box
-@@ -753,6 +756,12 @@
+@@ -749,6 +752,12 @@
  
    assign saturated = base[FLAG_SATURATED] || (grows_5 && part_saturated_5);
  
@@ -107,7 +107,7 @@
    // Update enables per moment group and slice
    // They hold saturated moments in A5's result, so the forwarded and the written values agree.
    logic [LAST_MOMENT_SLICE:FIRST_MOMENT_SLICE] base_saturated;
-@@ -762,7 +771,7 @@
+@@ -758,7 +767,7 @@
    for (genvar i = FIRST_MOMENT_SLICE; i <= LAST_MOMENT_SLICE; i++) begin : update_5
      assign base_saturated[i] = from_write_5[i] ? saturated_6[i] : read_saturated_5[i];
      assign first_order_update[i] = moment_clean_5[i] && !base_saturated[i];
@@ -116,7 +116,7 @@
    end
  
    always_comb begin
-@@ -835,8 +844,29 @@
+@@ -831,8 +840,29 @@
      record_6 <= result;
    end
  

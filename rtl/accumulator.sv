@@ -60,6 +60,33 @@ module accumulator (
     prefix_sum = left ^ right ^ {carry_generate[27:0], 1'b0};
   endfunction
 
+  // Multiply by a signed 8-bit offset with radix-4 Booth digits
+  // Four partial products, each 0, 1 or 2 times the value and inverted for a negative
+  // digit, replace the eight of a plain array. The negative digits' ones are added
+  // with the partial products.
+  function automatic logic [33:0] offset_product(input logic [25:0] value, input logic [7:0] offset);
+    logic [8:0]  digits;
+    logic [33:0] single;
+    logic [33:0] double;
+    logic [33:0] chosen;
+    logic [33:0] total;
+    logic        one;
+    logic        two;
+    logic        negative;
+    digits = {offset, 1'b0};
+    single = {{8{value[25]}}, value};
+    double = {single[32:0], 1'b0};
+    total = '0;
+    for (int j = 0; j < 4; j++) begin
+      one = digits[2*j] ^ digits[2*j + 1];
+      two = (digits[2*j + 2] != digits[2*j + 1]) && (digits[2*j + 1] == digits[2*j]);
+      negative = digits[2*j + 2];
+      chosen = ({34{one}} & single) | ({34{two}} & double);
+      total = total + ((chosen ^ {34{negative}}) << (2*j)) + (34'(negative) << (2*j));
+    end
+    offset_product = total;
+  endfunction
+
   // Record slices, one per macro
   localparam int SLICES = 8;
   localparam int FIRST_MOMENT_SLICE = SUM_DX / 32;
@@ -132,7 +159,6 @@ module accumulator (
   end
 
   // Run sums, the square sum one stage later
-  logic [12:0] run_length_3;
   logic [14:0] run_sum_3;
   logic [22:0] run_square_sum_4;
 
@@ -140,7 +166,6 @@ module accumulator (
     .clk            (stage_clk),
     .run_xs         (op_xs),
     .run_xe         (op_xe),
-    .run_length     (run_length_3),
     .run_sum        (run_sum_3),
     .run_square_sum (run_square_sum_4)
   );
@@ -154,35 +179,32 @@ module accumulator (
   logic [11:0]  prev_xs_1;
   logic [11:0]  prev_xe_1;
   logic [255:0] forward_1;
-  logic         forward_valid_1;
+  logic         forward_0;
   logic         hit_0;
-  logic         hit_1;
+  logic [SLICES-1:0] forward_slice_1;
   logic [SLICES-1:0] hit_slice_1;
 
+  // Forward A6 already in A0 because a read latched on the write's own edge is undefined
+  assign forward_0 = valid_6 && (frag_6 == read_frag_0);
   assign hit_0 = valid_5 && (frag_5 == read_frag_0);
 
-  // Forward A6 already in A0 because a read latched on the write's own edge is undefined
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
-      forward_valid_1 <= 1'b0;
-      hit_1 <= 1'b0;
     end else begin
       valid_1 <= op_valid;
-      forward_valid_1 <= valid_6 && (frag_6 == read_frag_0);
-      hit_1 <= hit_0;
     end
   end
 
   // Copy every record select once per slice.
   // Each copy drives 32 bits beside its own macro, and keep stops synthesis from merging them.
+  // The selects steer only the record of their own stage, which is used only while that
+  // stage is valid, so they need no reset.
   for (genvar i = 0; i < SLICES; i++) begin : select_1
     (* keep *)
-    always_ff @(posedge stage_clk or negedge rst_n) begin
-      if (!rst_n)
-        hit_slice_1[i] <= 1'b0;
-      else
-        hit_slice_1[i] <= hit_0;
+    always_ff @(posedge stage_clk) begin
+      forward_slice_1[i] <= forward_0;
+      hit_slice_1[i] <= hit_0;
     end
   end
 
@@ -218,13 +240,9 @@ module accumulator (
   logic [11:0]  xe_2;
   logic [12:0]  even_steps_2;
   logic [1:0]   odd_steps_2;
-  logic [255:0] forward_2;
   logic [255:0] capture_2;
   logic         hit_next_1;
-  logic         forward_next_1;
   logic [SLICES-1:0] take_write_2;
-  logic [SLICES-1:0] take_forward_2;
-  logic [SLICES-1:0] take_capture_2;
   logic         near_3;
   logic         near_4;
   logic         near_5;
@@ -258,44 +276,35 @@ module accumulator (
     odd_steps_2 <= odd_steps_1;
   end
 
-  // Take the record just written into the forward register
-  for (genvar i = 0; i < SLICES; i++) begin : forward_slice_2
+  // Capture the read data at each macro's read edge
+  // A record written since the read is taken in its place, the newer one first, so that the
+  // read data passes a single select before the register.
+  for (genvar i = 0; i < SLICES; i++) begin : capture_slice_2
     always_ff @(posedge stage_clk) begin
-      forward_2[32*i +: 32] <= hit_slice_1[i] ? record_6[32*i +: 32] : forward_1[32*i +: 32];
+      if (hit_slice_1[i])
+        capture_2[32*i +: 32] <= record_6[32*i +: 32];
+      else if (forward_slice_1[i])
+        capture_2[32*i +: 32] <= forward_1[32*i +: 32];
+      else
+        capture_2[32*i +: 32] <= read_data[32*i +: 32];
     end
   end
 
-  // Decide the A2 source one cycle ahead, one hot
+  // Decide the A2 source one cycle ahead
   assign hit_next_1 = valid_5 && (frag_5 == read_frag_1);
-  assign forward_next_1 = forward_valid_1 || hit_1;
 
   for (genvar i = 0; i < SLICES; i++) begin : select_2
     (* keep *)
-    always_ff @(posedge stage_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        take_write_2[i] <= 1'b0;
-        take_forward_2[i] <= 1'b0;
-        take_capture_2[i] <= 1'b1;
-      end else begin
-        take_write_2[i] <= hit_next_1;
-        take_forward_2[i] <= !hit_next_1 && forward_next_1;
-        take_capture_2[i] <= !hit_next_1 && !forward_next_1;
-      end
+    always_ff @(posedge stage_clk) begin
+      take_write_2[i] <= hit_next_1;
     end
   end
 
-  // Capture the read data at each macro's read edge
-  always_ff @(posedge stage_clk) begin
-    capture_2 <= read_data;
-  end
-
-  // A2: choose between the capture and the forwarded record
+  // A2: choose between the capture and the record being written
   logic [255:0] record_a2;
 
   for (genvar i = 0; i < SLICES; i++) begin : source_2
-    assign record_a2[32*i +: 32] = ({32{take_write_2[i]}} & record_6[32*i +: 32])
-                                 | ({32{take_forward_2[i]}} & forward_2[32*i +: 32])
-                                 | ({32{take_capture_2[i]}} & capture_2[32*i +: 32]);
+    assign record_a2[32*i +: 32] = take_write_2[i] ? record_6[32*i +: 32] : capture_2[32*i +: 32];
   end
 
   // Resolve the anchors
@@ -353,6 +362,7 @@ module accumulator (
   logic [11:0]  xe_3;
   logic [12:0]  even_steps_3;
   logic [1:0]   odd_steps_3;
+  logic [12:0]  run_length_3;
   logic [255:0] record_3;
   logic         hit_next_2;
   logic         fold_2;
@@ -378,16 +388,10 @@ module accumulator (
   // Decide the A3 sources one cycle ahead, the fold's part apart from the base
   for (genvar i = 0; i < SLICES; i++) begin : select_3
     (* keep *)
-    always_ff @(posedge stage_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        take_write_3[i] <= 1'b0;
-        fold_write_3[i] <= 1'b0;
-        fold_read_3[i] <= 1'b0;
-      end else begin
-        take_write_3[i] <= hit_next_2;
-        fold_write_3[i] <= hit_next_2 && fold_2;
-        fold_read_3[i] <= !hit_next_2 && fold_2;
-      end
+    always_ff @(posedge stage_clk) begin
+      take_write_3[i] <= hit_next_2;
+      fold_write_3[i] <= hit_next_2 && fold_2;
+      fold_read_3[i] <= !hit_next_2 && fold_2;
     end
   end
 
@@ -401,13 +405,18 @@ module accumulator (
     xe_3 <= xe_2;
     even_steps_3 <= even_steps_2;
     odd_steps_3 <= odd_steps_2;
-    record_3 <= record_a2;
-    anchor_3 <= anchor_2;
+    record_3 <= {record_a2[255:ANCHOR_X + 24], anchor_2};
+    run_length_3 <= 13'(xe_2) - 13'(xs_2) + 13'd1;
     run_3 <= (kind_2 == START) || (kind_2 == ADD);
     start_3 <= (kind_2 == START);
     add_3 <= (kind_2 == ADD);
     box_run_3 <= !fold_2;
   end
+
+  // Read the resolved anchor from the base record, which carries it from A2
+  // A base keeps this anchor only when no later write replaces it, and then the anchor
+  // resolved in A2 is the one read. A fold's base always comes from the write in A6.
+  assign anchor_3 = record_3[ANCHOR_X +: 24];
 
   // A3: the part to add, first translation products
   logic [255:0] record_a3;
@@ -424,32 +433,24 @@ module accumulator (
   logic [16:0]        part_length_3;
   logic signed [22:0] part_sum_x_3;
   logic signed [22:0] part_sum_y_3;
-  logic [28:0]        part_sum_xx_3;
-  logic [28:0]        part_sum_yy_3;
-  logic signed [28:0] part_sum_xy_3;
   logic [11:0]        part_x_min_3;
   logic [11:0]        part_x_max_3;
   logic [11:0]        part_y_min_3;
   logic [11:0]        part_y_max_3;
   logic [12:0]        part_even_3;
   logic [9:0]         part_odd_3;
-  logic [8:0]         part_open_ends_3;
 
   // Each field is an OR of sources that are zero unless selected.
-  // The open ends of the part are used by a fold only.
+  // Fields that only a fold adds are taken from the base register in A4.
   assign part_length_3 = fold_part_3[AREA +: 17] | ({17{run_3}} & 17'(run_length_3));
   assign part_sum_x_3 = fold_part_3[SUM_DX +: 23] | ({23{run_3}} & 23'(run_sum_3));
   assign part_sum_y_3 = fold_part_3[SUM_DY +: 23];
-  assign part_sum_xx_3 = fold_part_3[SUM_DX2 +: 29];
-  assign part_sum_yy_3 = fold_part_3[SUM_DY2 +: 29];
-  assign part_sum_xy_3 = fold_part_3[SUM_DXDY +: 29];
   assign part_x_min_3 = fold_part_3[X_MIN +: 12] | ({12{box_run_3}} & xs_3);
   assign part_x_max_3 = fold_part_3[X_MAX +: 12] | ({12{box_run_3}} & xe_3);
   assign part_y_min_3 = fold_part_3[Y_MIN +: 12] | ({12{box_run_3}} & y_3);
   assign part_y_max_3 = fold_part_3[Y_MAX +: 12] | ({12{box_run_3}} & y_3);
   assign part_even_3 = 13'(fold_part_3[STEPS_EVEN +: 10]) | ({13{start_3}} & run_length_3) | ({13{add_3}} & even_steps_3);
   assign part_odd_3 = fold_part_3[STEPS_ODD +: 10] | ({10{add_3}} & 10'(odd_steps_3));
-  assign part_open_ends_3 = fold_part_3[OPEN_ENDS +: 9];
 
   // Check the part's box against the moment window around the anchor
   logic signed [12:0] low_x;
@@ -472,16 +473,17 @@ module accumulator (
   logic signed [30:0] sum_y_dx_3;
   logic signed [30:0] sum_y_dy_3;
 
-  assign length_dx_3 = $signed({1'b0, part_length_3}) * $signed(shift_x_3[0]);
-  assign length_dy_3 = $signed({1'b0, part_length_3}) * $signed(shift_y_3[0]);
-  assign sum_x_dx_3 = part_sum_x_3 * $signed(shift_x_3[1]);
-  assign sum_x_dy_3 = part_sum_x_3 * $signed(shift_y_3[1]);
-  assign sum_y_dx_3 = part_sum_y_3 * $signed(shift_x_3[2]);
-  assign sum_y_dy_3 = part_sum_y_3 * $signed(shift_y_3[2]);
+  assign length_dx_3 = 26'(offset_product(26'(part_length_3), shift_x_3[0]));
+  assign length_dy_3 = 26'(offset_product(26'(part_length_3), shift_y_3[0]));
+  assign sum_x_dx_3 = 31'(offset_product(26'(part_sum_x_3), shift_x_3[1]));
+  assign sum_x_dy_3 = 31'(offset_product(26'(part_sum_x_3), shift_y_3[1]));
+  assign sum_y_dx_3 = 31'(offset_product(26'(part_sum_y_3), shift_x_3[2]));
+  assign sum_y_dy_3 = 31'(offset_product(26'(part_sum_y_3), shift_y_3[2]));
 
   logic               overflow_4;
   logic [255:0]       record_4;
   logic               run_4;
+  logic               fold_4;
   logic               hit_next_3;
   logic               start_next_3;
   logic [SLICES-1:0]  take_write_4;
@@ -495,8 +497,6 @@ module accumulator (
   logic [47:0]        part_box_4;
   logic [12:0]        part_even_4;
   logic [9:0]         part_odd_4;
-  logic [8:0]         part_open_ends_4;
-  logic [1:0]         part_flags_4;
   logic               part_saturated_4;
   logic [7:0]         shift_x_4;
   logic [1:0][7:0]    shift_y_4;
@@ -521,14 +521,9 @@ module accumulator (
 
   for (genvar i = 0; i < SLICES; i++) begin : select_4
     (* keep *)
-    always_ff @(posedge stage_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        take_write_4[i] <= 1'b0;
-        take_read_4[i] <= 1'b0;
-      end else begin
-        take_write_4[i] <= hit_next_3 && !start_next_3;
-        take_read_4[i] <= !hit_next_3 && !start_next_3;
-      end
+    always_ff @(posedge stage_clk) begin
+      take_write_4[i] <= hit_next_3 && !start_next_3;
+      take_read_4[i] <= !hit_next_3 && !start_next_3;
     end
   end
 
@@ -550,21 +545,16 @@ module accumulator (
   always_ff @(posedge stage_clk) begin
     kind_4 <= kind_3;
     run_4 <= run_3;
+    fold_4 <= (kind_3 == FOLD);
     frag_4 <= frag_3;
     overflow_4 <= overflow_3;
     record_4 <= record_a3;
     anchor_4 <= anchor_3;
     part_length_4 <= part_length_3;
     part_sum_x_4 <= part_sum_x_3;
-    part_sum_y_4 <= part_sum_y_3;
-    part_sum_xx_4 <= part_sum_xx_3;
-    part_sum_yy_4 <= part_sum_yy_3;
-    part_sum_xy_4 <= part_sum_xy_3;
     part_box_4 <= {part_y_max_3, part_y_min_3, part_x_max_3, part_x_min_3};
     part_even_4 <= part_even_3;
     part_odd_4 <= part_odd_3;
-    part_open_ends_4 <= part_open_ends_3;
-    part_flags_4 <= {fold_part_3[FLAG_OVERSIZE], fold_part_3[FLAG_OVERFLOW]};
     part_saturated_4 <= !window_ok_3 || fold_part_3[FLAG_SATURATED];
     shift_x_4 <= shift_x_3[0];
     length_dy_4 <= length_dy_3;
@@ -579,9 +569,15 @@ module accumulator (
   logic signed [33:0] length_dy_dy;
   logic signed [33:0] length_dx_dy;
 
-  assign length_dx_dx = $signed(length_dx_4[0]) * $signed(shift_x_4);
-  assign length_dy_dy = length_dy_4 * $signed(shift_y_4[0]);
-  assign length_dx_dy = $signed(length_dx_4[1]) * $signed(shift_y_4[1]);
+  assign length_dx_dx = offset_product(length_dx_4[0], shift_x_4);
+  assign length_dy_dy = offset_product(length_dy_4, shift_y_4[0]);
+  assign length_dx_dy = offset_product(length_dx_4[1], shift_y_4[1]);
+
+  // Take the sums that only a fold adds from the base register, which holds the absorbed record
+  assign part_sum_y_4 = {23{fold_4}} & record_4[SUM_DY +: 23];
+  assign part_sum_xx_4 = {29{fold_4}} & record_4[SUM_DX2 +: 29];
+  assign part_sum_yy_4 = {29{fold_4}} & record_4[SUM_DY2 +: 29];
+  assign part_sum_xy_4 = {29{fold_4}} & record_4[SUM_DXDY +: 29];
 
   logic [22:0]        moved_x_4;
   logic [22:0]        moved_y_4;
@@ -659,7 +655,7 @@ module accumulator (
     kind_5 <= kind_4;
     start_5 <= (kind_4 == START);
     add_5 <= (kind_4 == ADD);
-    fold_5 <= (kind_4 == FOLD);
+    fold_5 <= fold_4;
     grows_5 <= grows_4;
     frag_5 <= frag_4;
     overflow_5 <= overflow_4;
@@ -669,8 +665,8 @@ module accumulator (
     part_even_5 <= part_even_4[9:0];
     part_even_large_5 <= (part_even_4[12:10] != 3'd0);
     part_odd_5 <= part_odd_4;
-    part_open_ends_5 <= part_open_ends_4;
-    part_flags_5 <= part_flags_4;
+    part_open_ends_5 <= {9{fold_4}} & record_4[OPEN_ENDS +: 9];
+    part_flags_5 <= {fold_4 && record_4[FLAG_OVERSIZE], fold_4 && record_4[FLAG_OVERFLOW]};
     part_saturated_5 <= part_saturated_4;
     moved_x_5 <= moved_x_4;
     moved_y_5 <= moved_y_4;

@@ -43,6 +43,7 @@ module join_unit #(
   // A closed ID returns to the free map eight cycles after its CLOSE, when the record has
   // left the fragment table.
   localparam int SLOT_BITS = $clog2(RENAME_ENTRIES);
+  localparam int COUNT_BITS = $clog2(RENAME_ENTRIES + 1);
   localparam int RELEASE_DELAY = 8;
 
   // Item kinds from the matcher
@@ -299,7 +300,7 @@ module join_unit #(
   // continued. The free rename entries are counted as a FOLD takes one and a release
   // returns one, which keeps the count equal to that of the available map.
   logic [RENAME_ENTRIES-1:0] held_open;
-  logic [6:0]                entries_free;
+  logic [COUNT_BITS-1:0]     entries_free;
   logic                      early_ready;
   logic                      early_ok;
   logic [255:0]              excluded;
@@ -308,7 +309,7 @@ module join_unit #(
     held_open = entry_valid & ~entry_current;
     early_ready = (held_open == '0) && (next_free_valid || ev_index == 8'd0)
                 && (free_count >= {1'b0, ev_index})
-                && (entries_free >= 7'($countones(ev_exclude_valid)));
+                && (7'(entries_free) >= 7'($countones(ev_exclude_valid)));
     early_ok = is_tail && early_ready;
     for (int i = 0; i < 256; i++) begin
       excluded[i] = 1'b0;
@@ -495,7 +496,7 @@ module join_unit #(
       close_flag <= '0;
       free <= '1;
       free_count <= 9'd256;
-      entries_free <= 7'(RENAME_ENTRIES);
+      entries_free <= COUNT_BITS'(RENAME_ENTRIES);
       close_urgent <= 1'b0;
       next_free <= '0;
       next_free_valid <= 1'b1;
@@ -510,7 +511,7 @@ module join_unit #(
       free <= free_next;
       free_count <= free_count - {8'd0, allocate} + {8'd0, release_valid}
                   + {8'd0, close_release_valid[RELEASE_DELAY-1]};
-      entries_free <= entries_free - {6'd0, fold} + {6'd0, release_valid};
+      entries_free <= entries_free - COUNT_BITS'(fold) + COUNT_BITS'(release_valid);
       if (is_tail)
         close_urgent <= 1'b1;
       else if (is_line)
@@ -569,27 +570,16 @@ module join_unit #(
   end
 
   // Register the decision
+  // Only d_valid is reset, because every other field is read only while it is set.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       d_valid <= 1'b0;
-      d_has_op <= 1'b0;
-      d_kind <= OP_START;
-      d_first <= 1'b0;
-      d_frag_valid <= 1'b0;
-      d_last <= 1'b0;
-      d_merge <= 1'b0;
-      d_end <= 1'b0;
-      d_line <= 1'b0;
-      d_frag <= '0;
-      d_other <= '0;
-      d_y <= '0;
-      d_xs <= '0;
-      d_xe <= '0;
-      d_prev_xs <= '0;
-      d_prev_xe <= '0;
-      d_overflow <= 1'b0;
-    end else if (j1_ready) begin
+    else if (j1_ready)
       d_valid <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (j1_ready) begin
       d_first <= is_start || is_first;
       d_frag_valid <= !need_id || next_free_valid;
       d_last <= ev_last;
@@ -698,20 +688,10 @@ module join_unit #(
       group_overflow <= 1'b0;
       credits <= 3'd4;
       last_valid <= 1'b0;
-      last_frag <= '0;
       op_on_other <= 1'b0;
       older_on_other <= 1'b0;
       op_on_frag <= 1'b0;
       op_valid <= 1'b0;
-      op_kind <= OP_START;
-      op_frag <= '0;
-      op_other <= '0;
-      op_y <= '0;
-      op_xs <= '0;
-      op_xe <= '0;
-      op_prev_xs <= '0;
-      op_prev_xe <= '0;
-      op_overflow <= 1'b0;
     end else begin
       // Follow the event group
       if (consume) begin
@@ -730,23 +710,28 @@ module join_unit #(
 
       // Keep the wait comparisons
       last_valid <= issue;
-      last_frag <= issue_frag;
       op_on_other <= issue && issue_frag == other_next;
       older_on_other <= last_valid && last_frag == other_next;
       op_on_frag <= issue && issue_frag == frag_next;
 
       // Send the operation
       op_valid <= issue;
-      op_kind <= issue_kind;
-      op_frag <= issue_frag;
-      op_other <= d_other;
-      op_y <= d_y;
-      op_xs <= d_xs;
-      op_xe <= d_xe;
-      op_prev_xs <= d_prev_xs;
-      op_prev_xe <= d_prev_xe;
-      op_overflow <= issue_overflow;
     end
+  end
+
+  // Send the operation's fields
+  // They are read only with the valid bit beside them, so they need no reset.
+  always_ff @(posedge clk) begin
+    last_frag <= issue_frag;
+    op_kind <= issue_kind;
+    op_frag <= issue_frag;
+    op_other <= d_other;
+    op_y <= d_y;
+    op_xs <= d_xs;
+    op_xe <= d_xe;
+    op_prev_xs <= d_prev_xs;
+    op_prev_xe <= d_prev_xe;
+    op_overflow <= issue_overflow;
   end
 
 endmodule

@@ -79,17 +79,21 @@ module pixel_comparator (
     logic [7:0] test_pixel;
     logic [7:0] reference_pixel;
     logic [7:0] threshold;
-    logic [8:0] test_minus_reference;
-    logic [7:0] reference_minus_test;
-    logic [7:0] difference;
+    logic [9:0] difference;
+    logic [9:0] above;
+    logic [9:0] below;
 
     assign test_pixel = in_test[8*k+:8];
     assign reference_pixel = in_reference[8*k+:8];
     assign threshold = cfg_threshold[8*in_sensitivity[2*k+:2]+:8];
-    assign test_minus_reference = {1'b0, test_pixel} - {1'b0, reference_pixel};
-    assign reference_minus_test = reference_pixel - test_pixel;
-    assign difference = test_minus_reference[8] ? reference_minus_test : test_minus_reference[7:0];
-    assign defect[k] = difference > threshold;
+
+    // Compare the signed difference with the threshold on both sides
+    // The signs of difference - threshold - 1 and difference + threshold decide the compare,
+    // so the absolute difference is never formed.
+    assign difference = {2'b00, test_pixel} - {2'b00, reference_pixel};
+    assign above = difference + {2'b11, ~threshold};
+    assign below = difference + {2'b00, threshold};
+    assign defect[k] = !above[9] || below[9];
   end
 
   // Framing state
@@ -170,18 +174,20 @@ module pixel_comparator (
       cmp_line_start <= 1'b0;
       cmp_line_end <= 1'b0;
       cmp_frame_first <= 1'b0;
-      cmp_word <= 8'd0;
-      cmp_defect <= 16'd0;
       word_dropped <= 1'b0;
     end else begin
       cmp_valid <= word_accepted;
       cmp_line_start <= start_accepted;
       cmp_line_end <= line_ends;
       cmp_frame_first <= line_active && frame_first;
-      cmp_word <= start_accepted ? 8'd0 : word_next;
-      cmp_defect <= word_accepted ? defect : 16'd0;
       word_dropped <= in_valid && !word_accepted;
     end
+  end
+
+  // Send the word, which is read only with cmp_valid
+  always_ff @(posedge clk) begin
+    cmp_word <= start_accepted ? 8'd0 : word_next;
+    cmp_defect <= word_accepted ? defect : 16'd0;
   end
 
 endmodule

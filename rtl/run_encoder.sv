@@ -32,16 +32,18 @@ module run_encoder (
       word_line_start <= 1'b0;
       word_line_end <= 1'b0;
       word_frame_first <= 1'b0;
-      word_index <= 8'd0;
-      word_defect <= 16'd0;
     end else begin
       word_valid <= cmp_valid;
       word_line_start <= cmp_line_start;
       word_line_end <= cmp_line_end;
       word_frame_first <= cmp_frame_first;
-      word_index <= cmp_word;
-      word_defect <= cmp_valid ? cmp_defect : 16'd0;
     end
+  end
+
+  // Take the word itself, which is read only with word_valid
+  always_ff @(posedge clk) begin
+    word_index <= cmp_word;
+    word_defect <= cmp_valid ? cmp_defect : 16'd0;
   end
 
   // Run carried open across a word edge
@@ -193,15 +195,17 @@ module run_encoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry_open <= 1'b0;
-      carry_xs <= 12'd0;
-      carry_word <= 8'd0;
       next_x <= 13'd4096;
     end else begin
       carry_open <= carry_open_next;
-      carry_xs <= carry_xs_next;
-      carry_word <= carry_word_next;
       next_x <= line_next_x;
     end
+  end
+
+  // Keep the carried run's position, which is read only with carry_open
+  always_ff @(posedge clk) begin
+    carry_xs <= carry_xs_next;
+    carry_word <= carry_word_next;
   end
 
   // Output registers
@@ -209,20 +213,22 @@ module run_encoder (
     if (!rst_n) begin
       enc_valid <= 1'b0;
       enc_run_valid <= 8'd0;
-      enc_run_xs <= 96'd0;
-      enc_run_xe <= 96'd0;
       enc_line_end <= 1'b0;
       enc_frame_first <= 1'b0;
       enc_safe_x <= 13'd4096;
     end else begin
       enc_valid <= (|run_valid) || word_line_end;
       enc_run_valid <= run_valid;
-      enc_run_xs <= run_xs;
-      enc_run_xe <= run_xe;
       enc_line_end <= word_line_end;
       enc_frame_first <= word_frame_first;
       enc_safe_x <= carry_open_next ? {1'b0, carry_xs_next} : line_next_x;
     end
+  end
+
+  // Send the run positions, which are read only with their valid bits
+  always_ff @(posedge clk) begin
+    enc_run_xs <= run_xs;
+    enc_run_xe <= run_xe;
   end
 
 endmodule

@@ -4,14 +4,13 @@ module run_moments (
   input  logic        clk,
   input  logic [11:0] run_xs,
   input  logic [11:0] run_xe,
-  output logic [12:0] run_length,
   output logic [14:0] run_sum,
   output logic [22:0] run_square_sum
 );
 
   // The sums are taken over k = 0 .. n-1 and are exact for runs of up to 256 pixels.
   // Longer runs always leave the moment window, so their sums are never used.
-  // The length and the first sum are ready three cycles after the run, the square sum four.
+  // The first sum is ready three cycles after the run, the square sum four.
 
   function automatic logic [1:0] modulo_three(input logic [7:0] value);
     logic [3:0] digits;
@@ -30,9 +29,7 @@ module run_moments (
     divide_by_three = value * 9'd171;
   endfunction
 
-  logic [12:0] length_1;
   logic [7:0]  last_1;
-  logic [12:0] length_2;
   logic [14:0] sum_2;
   logic [8:0]  factor_low_2;
   logic [8:0]  factor_mid_2;
@@ -40,9 +37,8 @@ module run_moments (
   logic [15:0] partial_3;
   logic [8:0]  factor_3;
 
-  // Stage 1: run length
+  // Stage 1: last offset of the run
   always_ff @(posedge clk) begin
-    length_1 <= 13'(run_xe) - 13'(run_xs) + 13'd1;
     last_1 <= 8'(run_xe - run_xs);
   end
 
@@ -58,16 +54,14 @@ module run_moments (
   assign pair_product = 17'(last_1) * 17'(next_1);
 
   always_ff @(posedge clk) begin
-    length_2 <= length_1;
     sum_2 <= pair_product[15:1];
     factor_low_2 <= (remainder == 2'd0) ? divide_by_three(9'(last_1)) : 9'(last_1);
     factor_mid_2 <= (remainder == 2'd2) ? divide_by_three(next_1) : next_1;
     factor_high_2 <= (remainder == 2'd1) ? divide_by_three(odd_1) : odd_1;
   end
 
-  // Stage 3: length and first sum out, first factor product
+  // Stage 3: first sum out, first factor product
   always_ff @(posedge clk) begin
-    run_length <= length_2;
     run_sum <= sum_2;
     partial_3 <= 16'(factor_low_2 * factor_mid_2);
     factor_3 <= factor_high_2;
