@@ -760,21 +760,23 @@ end, one cycle after the last word's last event, so the limit of 24 cycles can b
 the design review's case N3 C, with eight events in the last word, the record leaves 29 cycles
 after its line end (``make review-cases``).
 
-The tail item also waits until the previous line has been read to its end, and the matcher
-reads only while its window has room. Previous runs that no run of the line touches, read
-into the window while the matcher waited for the line's runs, are passed four a cycle when
-the last word's run arrives, and only then do the reads go on. With seven to thirteen such
-runs between the last two runs of the line, the record leaves 25 to 27 cycles after its line
-end, 27 with nine (``make review-cases``, run M6). In the same way, a last run that touches
-more previous runs than the window holds makes the tail item wait about one cycle for each
-one beyond eight, so a shape that closes beside a comb of 60 teeth under that run leaves after
-74 cycles (``tail_comb``). The tail item also names every previous run left in the window,
-so a shape whose previous run lies right of every run still to come on the line closes at the
-line end as well, 31 cycles after it when the last word's single run merges nine shapes
-(``tail_right_of_runs``). Where the early closes are taken, the
-largest latency on the bench is 24 cycles, behind six such runs, and behind three runs that
-got no fragment ID between two merges of the last word's run (run M6). A last word whose run
-touches nine shapes gives 23 cycles (run T2).
+The tail item also waits until the previous runs left to read belong to the previous line's
+last stretch of one fragment, with a run of that stretch in the window, and the matcher reads
+only while its window has room. Previous runs that no run of the line touches, read into the
+window while the matcher waited for the line's runs, are passed four a cycle when the last
+word's run arrives, and only then do the reads go on. With eight, nine, twelve or thirteen
+such runs between the last two runs of the line, the record leaves 25 or 26 cycles after its
+line end, 26 with nine (``make review-cases``). In the same way, a last run that touches more
+previous runs of several shapes than the window holds makes the tail item wait about one cycle
+for each one beyond eight. A shape whose dot lies right of a comb of 60 teeth under that run
+leaves after 75 cycles (``tail_comb``), and one whose dot lies left of the comb after 20. The
+tail item names only the window runs that the line's remaining runs can still reach. While
+the line end waits in the run queue, it judges them by start word against the last word that
+the queued lines can touch, so a shape that starts in the word after the line's last run
+still closes at the line end when that run ends on its word's last pixel, 29 cycles after it
+behind seven continued shapes. Where the early closes are taken, the largest latency on the
+bench is 23 cycles, and a one-word line whose single run merges nine shapes gives 24
+(``tail_right_of_runs``).
 
 Requests that meet
 ------------------

@@ -107,7 +107,7 @@ Data flows through the units in the order of the table, and there is one module 
      - 15,078
    * - Run moments
      - ``run_moments``
-     - sums n, Σx and Σx² of each run, inside the accumulator while the record is read
+     - sums Σx and Σx² of each run, inside the accumulator while the record is read
      - 4
      - 5,000
      - 3,400
@@ -301,26 +301,51 @@ following hold:
 * no run has been dropped at the queue since it was last empty, neither the current run nor
   the next one carries the mark of dropped runs, and the runs taken so far plus the queued
   entries are at most 256, so that no run of the line can be dropped for its index,
-* the previous line has been read to its end (or its last groups skipped), with no read of
-  it in flight, or the line is frame first,
+* every previous run not yet in the window carries a fragment that the window lists, as
+  given below, or the line is frame first,
 * the line has not had a tail item yet.
 
-The tail item carries the fragment IDs of the previous line's slots left in the window, at
-most eight (none on a frame-first line), and the number of runs left, at most ten. Only these
-previous runs can still be touched by the line's remaining runs. In the join unit, every
-fragment that is present on the previous line, absent from the current line and not among
-those IDs closes at once. It moves into the closing map and is flagged if
-the line has been flagged so far or follows an overflow line, and its previous-line presence
-bit is cleared so that the line end does not close it again.
+The third condition holds when the previous line has been read to its end (or its last
+groups skipped) with no read of it in flight. It also holds when only runs of the previous
+line's last stretch of one stored fragment ID are left to read, including a read in flight,
+and a run of that stretch is in the window. Equal stored IDs belong to one shape for good,
+because renames only merge. The line buffer keeps, for each half, the index at which the
+last stretch begins, and a run without a fragment ID stands alone. The matcher compares its
+read position with that index in a register, so the item may go a cycle later than the
+stretch allows. It ignores the comparison for two cycles after a line end, until the line
+buffer has taken that line's last write. A line whose previous runs that are left to read
+carry two or more fragments still waits until they are read. So does a shape whose previous
+run lies right of a comb that the line's last run touches, because that run is then the last
+stretch alone.
+
+The tail item carries the fragment IDs of those window slots that a remaining run of the
+line can still touch, at most eight (none on a frame-first line), and the number of runs
+left, at most ten. A slot is listed unless its start word (x bits 11 to 4) lies above a bound
+word that the line's remaining runs cannot reach past. When the line-end marker is the next
+item, the bound is the word of the pixel after the current run's end. Otherwise, while the
+marker is in the run queue, the queue gives the bound for every line whose end it holds. It
+takes the word of each line-end write (lane 0 carries the word of every write), one more when
+a run of that write ends on the word's last pixel, because only runs written with the line end
+can end in the line's last word. It ORs these words into a register, which gives at least the
+largest and starts afresh when no line end is queued. In any other case every window slot is
+listed. With the queue's bound, a slot that starts in the bound word is listed even when it
+lies right of the line's last run.
+
+In the join unit, every fragment that is present on the previous line, absent from the
+current line and not among those IDs closes at once. It moves into the closing map and is
+flagged if the line has been flagged so far or follows an overflow line, and its
+previous-line presence bit is cleared so that the line end does not close it again.
 
 The join unit takes these early closes only when the rest of the line cannot flag it or
 rename a fragment that the item leaves out: a free ID for each run left, a free rename entry
-for each listed previous run (each previous run gives at most one further merge), and no
-rename entry held from the line before whose survivor has no run on the current line yet.
-Such an entry renames previous runs that carry its absorbed ID to a survivor that the item
-does not name. Otherwise the item has no effect, and every close waits for the line end as
-before. From the tail item to the line end, a pending close may go ahead of a FOLD, and the
-FOLD then waits one cycle behind a TOUCH of its survivor.
+for each listed previous run, and no rename entry held from the line before whose survivor
+has no run on the current line yet. Such an entry renames previous runs that carry its
+absorbed ID to a survivor that the item does not name. Otherwise the item has no effect, and
+every close waits for the line end as before. The rename entries suffice because the
+remaining runs touch only listed fragments, also through previous runs not yet read, so each
+FOLD joins two of their survivors, and there are fewer FOLDs than listed fragments. From the
+tail item to the line end, a pending close may go ahead of a FOLD, and the FOLD then waits
+one cycle behind a TOUCH of its survivor.
 
 The tail item costs one cycle of the matcher and the join unit. It is sent only while at most
 eight entries wait in the queue, so a line that the matcher reaches with a backlog does not
@@ -366,8 +391,8 @@ and one write can happen in each cycle.
    * - A2
      - capture in registers at each macro's read edge
    * - A3, A4
-     - run sums to anchor-relative sums, translation of an absorbed record (multipliers of at
-       most 17 x 13 bits)
+     - run sums to anchor-relative sums, translation of an absorbed record (products of a
+       sum with a signed 8-bit offset, in radix-4 Booth form)
    * - A5
      - accumulate, saturation, update enables
    * - A6
@@ -382,7 +407,8 @@ only the forwarding select, the adders, the saturation and the update enables.
 A START does no read. Every operation is written back in A6, TOUCH and CLOSE included, and a
 CLOSE writes its record back with the overflow flag that it sends. ``run_moments`` is
 instantiated in the accumulator and works out the run's sums from the operation while the
-record is read, n and Σx by A3 and Σx² by A4.
+record is read, Σx by A3 and Σx² by A4. The accumulator takes the run's length n from its end
+points in A2.
 
 A FOLD always follows an operation on its survivor in the next cycle, so A3 takes the
 survivor's anchor from the operation before. The absorbed record must be complete before A3

@@ -138,6 +138,7 @@ module contour_tracer #(
   logic        q_pop;
   logic [6:0]  q_count;
   logic        q_line_queued;
+  logic [7:0]  q_line_word;
   logic        q_clean;
 
   run_queue queue (
@@ -161,6 +162,7 @@ module contour_tracer #(
     .q_dropped      (),
     .q_count        (q_count),
     .q_line_queued  (q_line_queued),
+    .q_line_word    (q_line_word),
     .q_clean        (q_clean)
   );
 
@@ -184,6 +186,8 @@ module contour_tracer #(
   logic [11:0] lb_read_xs;
   logic [11:0] lb_read_xe;
   logic [7:0]  lb_read_fragment;
+  logic        lb_stretch_half;
+  logic [7:0]  lb_stretch_start;
   logic        ev_valid;
   logic [2:0]  ev_kind;
   logic        ev_last;
@@ -213,6 +217,7 @@ module contour_tracer #(
     .q_pop           (q_pop),
     .q_count         (q_count),
     .q_line_queued   (q_line_queued),
+    .q_line_word     (q_line_word),
     .q_clean         (q_clean),
     .lb_read_enable  (lb_read_enable),
     .lb_read_half    (lb_read_half),
@@ -220,6 +225,8 @@ module contour_tracer #(
     .lb_read_xs      (lb_read_xs),
     .lb_read_xe      (lb_read_xe),
     .lb_read_fragment(lb_read_fragment),
+    .lb_stretch_half (lb_stretch_half),
+    .lb_stretch_start(lb_stretch_start),
     .ev_valid        (ev_valid),
     .ev_kind         (ev_kind),
     .ev_last         (ev_last),
@@ -259,7 +266,9 @@ module contour_tracer #(
     .write_index   (lb_write_index),
     .write_xs      (lb_write_xs),
     .write_xe      (lb_write_xe),
-    .write_fragment(lb_write_fragment)
+    .write_fragment(lb_write_fragment),
+    .stretch_half  (lb_stretch_half),
+    .stretch_start (lb_stretch_start)
   );
 
   // Join unit

@@ -13,7 +13,9 @@ module line_buffer (
   input  logic [7:0]  write_index,
   input  logic [11:0] write_xs,
   input  logic [11:0] write_xe,
-  input  logic [7:0]  write_fragment
+  input  logic [7:0]  write_fragment,
+  input  logic        stretch_half,
+  output logic [7:0]  stretch_start
 );
 
   logic [31:0] write_data;
@@ -68,6 +70,23 @@ module line_buffer (
     else
       data = memory_data;
   end
+
+  // Find where each half's last stretch of one fragment begins
+  // A run without a fragment stands alone, because its stored ID names no shape.
+  logic [7:0] stretch_begin [2];
+  logic       write_null;
+  logic       last_null;
+  always_comb begin
+    write_null = write_xs[11] && !write_xe[11];
+    last_null = last_write_data[11] && !last_write_data[23];
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable && (write_index == 8'd0 || write_null || last_null
+                         || write_fragment != last_write_data[31:24]))
+      stretch_begin[write_half] <= write_index;
+  end
+  assign stretch_start = stretch_begin[stretch_half];
 
   assign read_xs = data[11:0];
   assign read_xe = data[23:12];

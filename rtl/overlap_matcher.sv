@@ -12,6 +12,7 @@ module overlap_matcher (
   output logic        q_pop,
   input  logic [6:0]  q_count,
   input  logic        q_line_queued,
+  input  logic [7:0]  q_line_word,
   input  logic        q_clean,
   output logic        lb_read_enable,
   output logic        lb_read_half,
@@ -19,6 +20,8 @@ module overlap_matcher (
   input  logic [11:0] lb_read_xs,
   input  logic [11:0] lb_read_xe,
   input  logic [7:0]  lb_read_fragment,
+  output logic        lb_stretch_half,
+  input  logic [7:0]  lb_stretch_start,
   output logic        ev_valid,
   output logic [2:0]  ev_kind,
   output logic        ev_last,
@@ -454,21 +457,46 @@ module overlap_matcher (
   endfunction
 
   // Send the tail item ahead of the line's last events
-  // Once the line end is queued behind a short tail and the previous line is read to its
-  // end, the line's remaining events can only touch the previous runs in the window. Their
-  // fragments go with the item, so that the join unit can close every other fragment that
-  // the line left without waiting for those events. The decision waits for that cycle.
-  logic       tail_sent;
-  logic       tail_now;
-  logic [7:0] tail_slots;
-  logic [7:0] tail_runs;
+  // Once the line end is queued behind a short tail, the line's remaining events can only
+  // touch the previous runs in the window and those not yet read. The item goes when every
+  // previous run not yet in the window carries a fragment that the window lists, which holds
+  // when the previous line is read to its end or only its last stretch of one fragment is
+  // left. The item names the fragments of the window runs that a remaining run can still
+  // reach, so that the join unit can close every other fragment that the line left without
+  // waiting for those events. The decision waits for that cycle.
+  logic        tail_sent;
+  logic        tail_now;
+  logic [7:0]  tail_slots;
+  logic [7:0]  tail_runs;
+  logic [7:0]  tail_reach;
+  logic [7:0]  tail_word;
+  logic        stretch_ok;
+  logic        stretch_seen;
+
+  // Find the window runs that the line's remaining runs can reach
+  // With the line end next, the current run is the line's last, and its touch compares
+  // decide. Otherwise the queue gives the last word that the runs of any line whose end it
+  // holds can touch, this line's included, and start words are compared with it. A current
+  // line end means that the line's events are all out, so any list is right then.
+  always_comb begin
+    if (q_line_queued)
+      tail_word = q_line_word;
+    else
+      tail_word = 8'hff;
+    if (cur_valid && next_valid && next_line_end)
+      tail_reach = held_touch;
+    else
+      for (int s = 0; s < 8; s++)
+        tail_reach[s] = slot_xs[s][11:4] <= tail_word;
+  end
 
   // A frame-first line is matched against an empty line, so it sends an empty list at once.
   always_comb begin
     tail_runs = {1'b0, q_count} + {7'd0, cur_valid && !cur_line_end}
               + {7'd0, next_valid && !next_line_end};
     for (int s = 0; s < 8; s++)
-      tail_slots[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count);
+      tail_slots[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count)
+                    && tail_reach[s];
     tail_now = !tail_sent
              && (q_line_queued || (next_valid && next_line_end))
              && (q_count <= 7'd8) && q_clean
@@ -476,7 +504,8 @@ module overlap_matcher (
              && !(cur_valid && (cur_overflow || cur_index[8]))
              && !(next_valid && (next_overflow || next_index[8]))
              && ({1'b0, take_count} + {3'd0, q_count} <= 10'd256)
-             && (prev_empty || ((read_next >= prev_count) && !pending_cur));
+             && (prev_empty || ((read_next >= prev_count) && !pending_cur)
+                 || (stretch_ok && stretch_seen && (cur_count != 4'd0)));
   end
 
   control_t control;
@@ -510,6 +539,30 @@ module overlap_matcher (
   assign read_issue = control.read_issue;
   assign read_ahead = control.read_ahead;
   assign q_pop = q_valid && next_free;
+
+  // Follow the previous line's last stretch of one fragment
+  // Equal stored IDs stay one shape, because renames only merge, so a window run of the
+  // stretch lists its fragment for every stretch run not yet read. The check is registered
+  // and holds a cycle later, because the read position only grows within a line. It waits
+  // two cycles after the line end, until the line buffer has taken the last run's write.
+  logic stretch_reach;
+  logic switch_seen;
+  assign lb_stretch_half = !cur_half;
+  assign stretch_reach = {1'b0, lb_stretch_start} <= read_index;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_seen <= 1'b0;
+      stretch_ok <= 1'b0;
+      stretch_seen <= 1'b0;
+    end else begin
+      switch_seen <= line_switch;
+      stretch_ok <= stretch_reach && !flush && !switch_seen;
+      if (flush)
+        stretch_seen <= 1'b0;
+      else if (read_pending && !read_pending_ahead && !skip && stretch_ok)
+        stretch_seen <= 1'b1;
+    end
+  end
 
   // Read the next previous run, from the skip target when skipping
   // Once the previous line is read, the current line's runs are read ahead, each after the

@@ -20,6 +20,7 @@ module run_queue (
   output logic        q_dropped,
   output logic [6:0]  q_count,
   output logic        q_line_queued,
+  output logic [7:0]  q_line_word,
   output logic        q_clean
 );
 
@@ -51,6 +52,7 @@ module run_queue (
   logic [6:0]  markers;
   logic        drop_seen;
   logic [12:0] safe_x;
+  logic [7:0]  line_word;
 
   // Room for runs at a given count
   function automatic logic [3:0] room_for(input logic [6:0] used);
@@ -325,10 +327,33 @@ module run_queue (
     end
   end
 
+  // Find the last word that a line end's runs can touch
+  // Lane 0 carries the word of every write, also of a line end without runs. A run that
+  // ends on the word's last pixel reaches into the next word, and only a run written with
+  // the line end can end in the line's last word.
+  logic       write_to_edge;
+  logic [8:0] write_word;
+  always_comb begin
+    write_to_edge = 1'b0;
+    for (int i = 0; i < 8; i++)
+      write_to_edge = write_to_edge || (run_in[i] && enc_run_xe[12*i +: 4] == 4'hf);
+    write_word = {1'b0, enc_run_xe[11:4]} + {8'd0, write_to_edge};
+  end
+
+  // Keep the last word reached by the queued lines
+  // The words are ORed, which gives at least the largest, and start afresh once no line end
+  // is queued. An owed line end ORs in a stale word, which does no harm because the queue
+  // reports drops until it has emptied.
+  always_ff @(posedge clk) begin
+    if (marker_attached || marker_alone || owed_write)
+      line_word <= (markers == 7'd0 ? 8'd0 : line_word) | write_word[7:0] | {8{write_word[8]}};
+  end
+
   // Bound for runs still in the encoder
   assign q_safe_x = safe_x[12] ? 13'd0 : safe_x;
   assign q_count = count;
   assign q_line_queued = markers != 7'd0;
+  assign q_line_word = line_word;
   assign q_clean = !drop_seen;
 
 endmodule
