@@ -625,6 +625,20 @@ def latency():
     case.wait()
     case.counters()
 
+    # Dot at x 254 closing alone at the end of a one-word line whose runs lie left of it
+    case.flush()
+    lone_dot_after_word_zero(case, [(2 * i, 2 * i) for i in range(9)], [(0, 15)])
+    for count in (8, 6, 3):
+        dots = [(2 * i, 2 * i) for i in range(count)]
+        lone_dot_after_word_zero(case, dots, dots)
+
+    # Dot left of a comb whose teeth outnumber the matcher's window, closing alone while the
+    # line's last run continues the comb
+    for teeth in (60, 30, 12, 9):
+        comb_closing_holes(case, teeth, 3)
+    case.wait()
+    case.counters()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
