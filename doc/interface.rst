@@ -775,8 +775,8 @@ the line end waits in the run queue, it judges them by start word against the la
 the queued lines can touch, so a shape that starts in the word after the line's last run
 still closes at the line end when that run ends on its word's last pixel, 29 cycles after it
 behind seven continued shapes. Where the early closes are taken, the largest latency on the
-bench is 23 cycles, and a one-word line whose single run merges nine shapes gives 24
-(``tail_right_of_runs``).
+bench is 24 cycles, behind a one-word line whose single run merges nine shapes
+(``test=latency`` and ``tail_right_of_runs``).
 
 Requests that meet
 ------------------
