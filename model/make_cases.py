@@ -636,6 +636,10 @@ def latency():
     # line's last run continues the comb
     for teeth in (60, 30, 12, 9):
         comb_closing_holes(case, teeth, 3)
+
+    # The same with the comb in the right half of a full line
+    for teeth in (60, 12):
+        comb_closing_holes(case, teeth, 3, right=4095)
     case.wait()
     case.counters()
 
@@ -742,20 +746,22 @@ def lone_dot_after_word_zero(case, above, below):
     case.wait()
 
 
-def comb_closing_holes(case, teeth, dot):
+def comb_closing_holes(case, teeth, dot, right=1023):
     # Teeth at a pitch of three under a bar, with a dot beside them on the teeth's line. The line
     # below holds one run under the whole comb that ends on its last pixel, so the run continues
     # the comb and closes teeth - 1 holes while the dot closes alone. The run's last word comes
-    # after a long gap, so every queue is empty when it arrives.
-    first = 1023 - 3 * (teeth - 1)
-    case.line([(first, 1023)], words=65, frame_start=True)
+    # after a long gap, so every queue is empty when it arrives. The teeth carry one fragment ID,
+    # so the tail item need not wait for the teeth still unread, wherever the comb lies.
+    first = right - 3 * (teeth - 1)
+    words = (right + 1) // 16
+    case.line([(first, right)], words=min(words + 1, 256), frame_start=True)
     case.line(sorted([(first + 3 * i, first + 3 * i) for i in range(teeth)] + [(dot, dot)]),
-              words=65)
-    masks = masks_of_runs([(first, 1023)], 64)
+              words=min(words + 1, 256))
+    masks = masks_of_runs([(first, right)], words)
     case.latency_lines.add(case.stream.line_ends + 1)
-    case.words(masks[:63], cm.LS, 0)
+    case.words(masks[:words - 1], cm.LS, 0)
     case.gap(300)
-    case.words(masks[63:], 0, cm.LE)
+    case.words(masks[words - 1:], 0, cm.LE)
     case.flush()
     case.wait()
 
