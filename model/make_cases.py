@@ -609,6 +609,11 @@ def latency():
     # Dot closing while the last word's run passes null runs between two folds
     null_runs_tail(case)
 
+    # The same with the run folding a further shape after the null runs, once every record
+    # has left
+    case.wait()
+    null_runs_tail(case, split=True)
+
     # Dot closing at a frame-first line with eight runs in its last word
     case.image([[], [(2000, 2000)]], flush=False)
     case.line([(last_word + 2 * i, last_word + 2 * i) for i in range(8)], frame_start=True,
@@ -710,28 +715,37 @@ def full_window_tail(case, teeth=6):
     case.image(rows, latency_rows={2})
 
 
-def null_runs_tail(case):
+def null_runs_tail(case, split=False):
     # The line above the timed line uses up the 256 fragment IDs, so three starts between the
     # runs that the last word's run touches get no ID and are written as null runs. The run
     # folds its second shape, passes the null runs in a cycle without an event, and the join
     # unit fills that cycle with a TOUCH of the survivor, so that the next FOLD and the tail
     # item follow without a further cycle. Six U shapes fold on the full line, which keeps it
     # at 256 runs and returns IDs for the early closes. The lines are sent with gaps, so that
-    # every queue is empty when the next one starts. The dot's record leaves at 24 cycles.
+    # every queue is empty when the next one starts. The dot's record leaves at 23 cycles.
+    # Split, the two runs right of the null runs belong to two shapes that the run folds in
+    # turn, and one column fewer keeps the count of IDs. The tail item then waits for the
+    # read of the last one, which comes while the first of them is being folded, so a FOLD
+    # that waits for a missing TOUCH delays the item. The dot's record leaves at 24 cycles.
     last_word = 16 * 255
-    columns = [(16 * w + 4, 16 * w + 4) for w in range(239)]
+    columns = [(16 * w + 4, 16 * w + 4) for w in range(238 if split else 239)]
     arms = [16 * w + 4 for w in range(240, 252, 2)]
     nulls = [(last_word + 7 + 2 * i, last_word + 7 + 2 * i) for i in range(3)]
     above = columns + [(x, x) for x in arms] + [(x + 2, x + 2) for x in arms]
     above += [(last_word - 4, last_word + 1), (last_word + 3, last_word + 3),
-              (last_word + 5, last_word + 5), (last_word + 13, last_word + 15)]
+              (last_word + 5, last_word + 5)]
+    if split:
+        above += [(last_word + 13, last_word + 13), (last_word + 15, last_word + 15)]
+    else:
+        above.append((last_word + 13, last_word + 15))
     full = [(2, 2)] + columns + [(x, x + 2) for x in arms]
     full += [(last_word - 4, last_word - 3), (last_word - 1, last_word - 1),
              (last_word + 1, last_word + 1), (last_word + 3, last_word + 3),
              (last_word + 5, last_word + 5)] + nulls
     full += [(last_word + 13, last_word + 13), (last_word + 15, last_word + 15)]
     below = columns + [(x, x) for x in arms]
-    below += [(last_word - 4, last_word - 4), (last_word + 3, last_word + 13)]
+    below += [(last_word - 4, last_word - 4),
+              (last_word + 3, last_word + (15 if split else 13))]
     case.image([sorted(above), full, below, [], []], gap=60, latency_rows={2})
 
 
