@@ -709,3 +709,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - c5_ci.rst
+   * - M7
+     - e59075c, 6d7625c, 94c2e36 (RTL of 12099c1)
+     - mutants: 29 of 30, control 18 of 20 before and 30 of 30, 20 of 20 after
+     -
+     -
+     -
+     -
+     -
+     -
+     - m7_mutants.rst
