@@ -709,6 +709,36 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - c5_ci.rst
+   * - W19
+     - 3e259e7, clean clone, empty build folder, W18's machine
+     - ``make signoff``, cut off during detailed routing when its machine was shut down; global route WNS -0.59, TNS -17.5, overflow 0; no verdict
+     - -0.59 (global route)
+     - -17.5
+     -
+     - 0
+     -
+     - 2,406,387 (synthesized)
+     - w19_cut_off.rst
+   * - S7
+     - e59075c (RTL of 12099c1)
+     - area given back and the tail item's mends: synthesis 2,383,809 um2 (46.00%); bench 16 of 16, worst close 24; trace comparison with 74d54ec equal (13,268 beats); review cases: tail_right_of_runs passes, tail_comb 75 cycles
+     -
+     -
+     -
+     -
+     -
+     - 2,383,809 (synthesized)
+     - s7_tail_mends.rst
+   * - C6
+     - e59075c, clean clone, empty HOME, W20's machine
+     - CI: 8 of 8 in 629 s; mutants 29 of 30, control 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - c6_ci.rst
    * - M7
      - e59075c, 6d7625c, 94c2e36 (RTL of 12099c1)
      - mutants: 29 of 30, control 18 of 20 before and 30 of 30, 20 of 20 after
