@@ -94,12 +94,18 @@ def split_line_figures(lines, passed):
     return figures
 
 
+def late_close(lines):
+    # Cycles of the late close that stopped the bench, if one did
+    late = re.search(r"left (\d+) cycles after its line end", "\n".join(lines))
+    return int(late.group(1)) if late else None
+
+
 def latency_figures(lines, passed):
     limit = bench_limit("LATENCY_LIMIT")
     text = "\n".join(lines)
-    late = re.search(r"left (\d+) cycles after its line end", text)
-    if late:
-        return ["close latency %s cycles, limit %d" % (late.group(1), limit)]
+    late = late_close(lines)
+    if late is not None:
+        return ["close latency %d cycles, limit %d" % (late, limit)]
     measured = re.search(r"^FIGURE close_latency_cycles (\d+)", text, re.M)
     if measured:
         return ["close latency %s cycles, limit %d" % (measured.group(1), limit)]
@@ -114,49 +120,92 @@ FIGURES = {
     "full_window_tail": latency_figures,
     "tail_right_of_runs": latency_figures,
     "tail_comb": latency_figures,
+    "null_id_tail": latency_figures,
+    "full_window_folds": latency_figures,
     "latency": latency_figures,
 }
 
 
-def run(name, timeout):
+def play(name, stem, timeout):
     # Check the case files
     for kind in ("stim", "expected"):
-        path = os.path.join(CASES, "%s_%s.hex" % (name, kind))
+        path = os.path.join(CASES, "%s_%s.hex" % (stem, kind))
         if not os.path.isfile(path):
-            return "FAIL", ["missing %s" % os.path.relpath(path, ROOT)]
+            return "FAIL", ["missing %s" % os.path.relpath(path, ROOT)], []
 
     # Play the case, with every record beat traced
-    log_path = os.path.join(OUT, name + ".log")
+    log_path = os.path.join(OUT, stem + ".log")
+    os.makedirs(os.path.dirname(log_path), exist_ok=True)
     start = time.time()
     try:
         with open(log_path, "w") as log:
-            status = subprocess.run([os.path.join(OUT, "obj", "bench"), "+test=" + name, "+trace"],
+            status = subprocess.run([os.path.join(OUT, "obj", "bench"), "+test=" + stem, "+trace"],
                                     cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=timeout).returncode
     except subprocess.TimeoutExpired:
-        return "FAIL", ["no verdict within %d s" % timeout]
+        return "FAIL", ["no verdict within %d s" % timeout], []
     with open(log_path) as f:
         lines = f.read().splitlines()
-    print("  %s ran in %.1f s, log in %s" % (name, time.time() - start,
+    print("  %s ran in %.1f s, log in %s" % (stem, time.time() - start,
                                             os.path.relpath(log_path, ROOT)))
 
     # Judge the bench's verdict
     verdicts = [line for line in lines if re.match(r"BENCH (PASS|FAIL)", line)]
     if status != 0:
-        return "FAIL", ["the simulator exited with status %d" % status]
+        return "FAIL", ["the simulator exited with status %d" % status], lines
     if not verdicts:
-        return "FAIL", ["the bench gave no verdict"]
+        return "FAIL", ["the bench gave no verdict"], lines
     verdict = verdicts[-1]
     if "watchdog" in verdict:
-        return "FAIL", [verdict.split(": ", 1)[1]]
+        return "FAIL", [verdict.split(": ", 1)[1]], lines
     passed = verdict == "BENCH PASS"
     figures = FIGURES.get(name, lambda lines, passed: [])(lines, passed)
     if passed:
-        return "PASS", figures or ["BENCH PASS"]
+        return "PASS", figures or ["BENCH PASS"], lines
     reason = re.sub(r" \(clk_px cycle.*$", "", verdict.split(": ", 1)[1])
     if not any(text in reason for text in EXPLAINED):
         figures.append("bench: " + reason)
-    return "MISS", figures
+    return "MISS", figures, lines
+
+
+def play_variants(name, timeout):
+    # Play each variant from its own file, then give the worst close and every variant's
+    limit = bench_limit("LATENCY_LIMIT")
+    variants = review.VARIANTS[name]
+    if not variants:
+        return "FAIL", ["no variants listed"]
+    worst = None
+    missed = False
+    listed = []
+    for label, stem in variants:
+        outcome, figures, lines = play(name, stem, timeout)
+        if outcome == "FAIL":
+            return "FAIL", ["%s: %s" % (label, ", ".join(figures))]
+        late = late_close(lines)
+        if late is not None:
+            worst = late if worst is None else max(worst, late)
+            result = "%d" % late
+        elif outcome == "PASS":
+            result = "within %d" % limit
+        else:
+            result = ", ".join(figures)
+        missed = missed or outcome == "MISS"
+        listed.append("%s: %s" % (label, result))
+        print("  %s: %s" % (label, result))
+    if worst is not None:
+        summary = "close latency %d cycles at worst, limit %d" % (worst, limit)
+    elif missed:
+        summary = "a variant failed for another reason"
+    else:
+        summary = "every timed close within %d cycles" % limit
+    return ("MISS" if missed else "PASS"), ["; ".join([summary] + listed)]
+
+
+def run(name, timeout):
+    if name in review.VARIANTS:
+        return play_variants(name, timeout)
+    outcome, figures, _ = play(name, name, timeout)
+    return outcome, figures
 
 
 def main():
