@@ -764,19 +764,52 @@ The tail item also waits until the previous runs left to read belong to the prev
 last stretch of one fragment, with a run of that stretch in the window, and the matcher reads
 only while its window has room. Previous runs that no run of the line touches, read into the
 window while the matcher waited for the line's runs, are passed four a cycle when the last
-word's run arrives, and only then do the reads go on. With eight, nine, twelve or thirteen
-such runs between the last two runs of the line, the record leaves 25 or 26 cycles after its
-line end, 26 with nine (``make review-cases``). In the same way, a last run that touches more
-previous runs of several shapes than the window holds makes the tail item wait about one cycle
-for each one beyond eight. A shape whose dot lies right of a comb of 60 teeth under that run
-leaves after 75 cycles (``tail_comb``), and one whose dot lies left of the comb after 20. The
-tail item names only the window runs that the line's remaining runs can still reach. While
-the line end waits in the run queue, it judges them by start word against the last word that
-the queued lines can touch, so a shape that starts in the word after the line's last run
-still closes at the line end when that run ends on its word's last pixel, 29 cycles after it
-behind seven continued shapes. Where the early closes are taken, the largest latency on the
-bench is 24 cycles, behind a one-word line whose single run merges nine shapes
-(``test=latency`` and ``tail_right_of_runs``).
+word's run arrives, and only then do the reads go on. When such runs stand between the last
+two runs of the line and the last run then folds shapes that lie right of them, the record
+leaves up to 28 cycles after its line end (``full_window_folds`` and ``full_window_tail`` in
+``make review-cases``, with the untouched runs as teeth of one comb, two pixels apart). The
+late counts repeat every four untouched runs, up to the 65 or so teeth that the line carries
+before its runs overflow the run queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Shapes folded
+     - Untouched runs for which the limit is missed
+     - Latency (cycles)
+   * - 1
+     - 8, 9, 12, 13, 16, 17 and so on
+     - 25 or 26
+   * - 2
+     - every count from 7 but 14, 18, 22 and so on
+     - 25 to 27
+   * - 3
+     - every count from 6
+     - 25 to 28
+
+In the same way, a last run that touches more previous runs of several shapes than the window
+holds makes the tail item wait about one cycle for each one beyond eight. A shape whose dot
+lies right of a comb of 60 teeth under that run leaves after 75 cycles (``tail_comb``), and
+one whose dot lies left of the comb after 20. The tail item names only the window runs that
+the line's remaining runs can still reach. While the line end waits in the run queue, it
+judges them by start word against the last word that the queued lines can touch, so a shape
+that starts in the word after the line's last run still closes at the line end when that run
+ends on its word's last pixel, 29 cycles after it behind seven continued shapes.
+
+A start that finds no free ID (*Overflow*) leaves a run without an ID in the line buffer,
+stored under ID 255. Because every ID is then in use, ID 255 also belongs to a live shape.
+While the line end of a full-width line waits in the run queue, the tail item names such a
+run like any other window run that starts in the last word. The shape that holds ID 255 then
+takes no early close, and when it closes alone at that line's end, it closes at the line end,
+one cycle after the last word's last event. Which ID a shape takes is not specified, so any
+shape that closes alone at the end of the line after one on which a start found no free ID
+can be late in this way, 25 to 27 cycles in ``null_id_tail``. Its record carries
+``flag_overflow``.
+
+Where the early closes are taken, the largest latency on the bench is 24 cycles, behind a
+one-word line whose single run merges nine shapes (``test=latency`` and
+``tail_right_of_runs``).
 
 Requests that meet
 ------------------
