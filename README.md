@@ -231,7 +231,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
-| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, M6's full window, and the tail item's two misses of S6) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. At 1fa2c2f it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24), `MISS full_window_tail` (27 cycles), `MISS tail_right_of_runs` (31 cycles) and `MISS tail_comb` (81 cycles). `REVIEW_CASES=latency` plays another case, which passes at 24 cycles |
+| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, M6's full window, the tail item's two misses of S6, and M7's run without an ID and full window with more folds) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. A case of several scenes plays each from its own file and gives the worst close and each scene's figure. At 6dde185 it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24), `MISS full_window_tail` (26 cycles), `PASS tail_right_of_runs` (24 cycles at most), `MISS tail_comb` (75 cycles), `MISS null_id_tail` (27 cycles at worst, 8 of 9 scenes late) and `MISS full_window_folds` (28 cycles at worst, 28 of 36 scenes late). `REVIEW_CASES=latency` plays another case, which passes at 24 cycles |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
 | `make clock-tree` | insertion delay and skew of each clock at the slow, fast and typical corners, one corner a session, on the routed design with its extracted parasitics; fails over 4.0 ns |
 | `make scan-shift-case`, `make clock-tree-case`, `make check-floorplan-cases` | run each check on a damaged design, where it must fail |
@@ -242,7 +242,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make eco-trace` | compares the record streams of the two revisions on the workload, cycle for cycle, with the area limit off and at 4,096 pixels |
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
-| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, `full_window_tail`, `tail_right_of_runs`, `tail_comb`) from the reference model |
+| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, `full_window_tail`, `tail_right_of_runs`, `tail_comb`, and `null_id_tail` and `full_window_folds` with a folder of one file pair a scene each) from the reference model |
 
 `make signoff NUM_CORES=8` from an empty build folder took 245 min in W17, on 15 cores at
 2.45 GHz: 3 h 6 min from synthesis to the base's GDS (13 min to placement and its repair, 5
