@@ -719,3 +719,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - m7_mutants.rst
+   * - R7
+     - 6dde185 (RTL of 12099c1)
+     - review cases: null_id_tail 27 cycles at worst (8 of 9 scenes late), full_window_folds 28 (28 of 36 late); 1 of 7 cases pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - r7_review_cases.rst
