@@ -801,8 +801,8 @@ A start that finds no free ID (*Overflow*) leaves a run without an ID in the lin
 stored under ID 255. Because every ID is then in use, ID 255 also belongs to a live shape.
 While the line end of a full-width line waits in the run queue, the tail item names such a
 run like any other window run that starts in the last word. The shape that holds ID 255 then
-takes no early close, and when it closes alone at that line's end, it closes at the line end,
-one cycle after the last word's last event. Which ID a shape takes is not specified, so any
+takes no early close. When it closes alone on that line, it closes at the line end, one
+cycle after the last word's last event. Which ID a shape takes is not specified, so any
 shape that closes alone at the end of the line after one on which a start found no free ID
 can be late in this way, 25 to 27 cycles in ``null_id_tail``. Its record carries
 ``flag_overflow``.

@@ -702,8 +702,8 @@ def full_window_tail(case, teeth=6):
     # into its window while it waits for the line's runs, so the last word's run passes them
     # in two cycles and finds its second shape only after a read. The join unit fills that
     # wait with a TOUCH of the survivor, so that the FOLD and the tail item follow without a
-    # further cycle. With six teeth the dot's record leaves at the limit of 24 cycles, and
-    # with seven to thirteen it leaves later (make review-cases).
+    # further cycle. With six teeth the dot's record leaves within the limit of 24 cycles,
+    # and with eight, nine, twelve or thirteen it leaves later (make review-cases).
     last_word = 16 * 255
     first = last_word + 6 - 2 * (teeth - 1)
     comb = [(first + 2 * i, first + 2 * i) for i in range(teeth)]
