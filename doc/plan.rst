@@ -634,8 +634,11 @@ Data flows west to east. The regions are:
 
 The macros obstruct met1 to met4, so signals go round them. Macro orientations,
 halos, blockages and pin order are scripted by query from these tables. Each macro has a
-5 um halo. At least 15% of the fragment-table channel and of the back end stay free for the
-later revision, which adds at most 300 cells.
+5 um halo. Soft blockages keep cells out of the gaps between the macros, their outer
+channels and the first 120 um of the central channel, where the west macros' read ports and
+the nets between the west units and the channel meet (run G8). At least 15% of the
+fragment-table channel and of the back end stay free for the later revision, which adds at
+most 300 cells.
 
 The later revision's cells go beside the accumulator's write-back stages and the APB
 registers, without moving a placed cell. In run W3, the rows within 10 um of the 817

@@ -759,3 +759,23 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - r7_review_cases.rst
+   * - W20
+     - e59075c, clean clone, empty build folder, W20's machine
+     - ``make signoff``, stopped in global routing after its incremental route ran 89 min; overflow 673 and 515 at the channel's west mouth; no verdict
+     - -2.82 (second global route)
+     - -197
+     -
+     - 515
+     -
+     - 2,383,809 (synthesized)
+     - w20_stopped.rst
+   * - G8
+     - c2b7361 with a soft blockage over the central channel's west mouth
+     - placement to detailed route: overflow 0 at both global routes, 5_2 setup +0.16 ns, detailed route 0 violations
+     - +0.16 (global route)
+     - 0
+     - -0.07 (5_2)
+     - 0
+     - 0 (detailed route)
+     - 2,719,976 (cells and macros at 5_1)
+     - g8_channel_mouth.rst

@@ -99,6 +99,11 @@ lassign [box [lindex $fragment_macros 4]] -> -> -> north_top
 soft_blockage $table_left $core_bottom $table_right $south_bottom
 soft_blockage $table_left $north_top $table_right $core_top
 
+# Keep the central channel's west mouth clear
+# The west macros' read ports and the strip's east-west nets meet where the
+# channel opens, and cells placed there overflow global routing.
+soft_blockage $fragment_left $south_top [expr {$fragment_left + 120}] [expr {$north_top - $height}]
+
 # Block the line buffer's west and south channels
 lassign [box $inst] line_left line_bottom line_right line_top
 soft_blockage $core_left $core_bottom $line_left $line_top
