@@ -18,35 +18,49 @@ such as synthesized gates, buffers and repair cells (grey).
 
 ## Status
 
-**The current tree is not signed off.** Since release 1.0 the RTL and the constraints have
-changed in three ways:
+**The current tree is not signed off, and release 1.0 (commit 74d54ec) stands.** Since
+that release the RTL and the constraints have changed in these ways:
 
 - The held words of both crossings have no reset and change only where their sender toggles
   the request, so a reset of one domain no longer hands the other side cleared words
   (`test=reset_apb` and `test=reset_px` fail on 74d54ec and pass now).
 - The SRAM address and mask pins are held to 0.5 ns, in the flow's repair and in sign-off,
   through the SRAM Liberty copy (1.5 ns before).
+- The comparator registers line acceptance at its own end of the strip, so that no path from
+  the shadow configuration crosses the strip twice (W18 missed setup by 0.102 ns on one).
+- The matcher's tail item names only the window runs that the line's remaining runs can still
+  reach, and it goes ahead of unread previous runs when they are the previous line's last
+  stretch of one fragment ID. `test=latency` times both and fails on 3e259e7 (31 cycles);
+  the bench's worst close is now 24 cycles (C6).
+- About 27,000 um² of synthesized area was given back without a change at the ports, so that
+  the tail item's mends fit the frozen outline: synthesis gives 2,383,809 um², 46.00% of the
+  frozen core (S7, C6).
 - The interface states seven rules that it had left open or stated wrongly.
 
-Run W18 (runs/w18_crossings.rst) built the layout inputs of 7b1f3db, which are those of the
-current tree, with `make signoff NUM_CORES=8` from an empty build folder. The base gives
-**SIGNOFF FAIL** on `slack` alone: setup at ss misses by 0.102 ns on one of 29,056 endpoints,
-a wire path from the shadow `cfg_enable` at the east end through the comparator's acceptance
-logic at the west end and back to `comparator.word_dropped`. Its other 28 checks pass, among
-them `electrical`, which holds the SRAM address and mask pins to 0.5 ns (worst 0.404 ns, an
-`addr1` pin at ss), `crossings`, `equiv`, `drc` and `lvs`, with hold +0.088 ns at ff and IR
-drop 1.58% at 158.5 mW. Its `mutants` check caught 28 of 30; a `test=reset_px` check added
-after 7b1f3db catches the other two (30 of 30 at 1fa2c2f).
-The area-limit revision's ECO added 57 cells and moved none, and its `signoff` run fails
-`slack` alone on the same path (-0.123 ns), with its other 29 checks passing (`frozen` 6 of
-6, `goals` 5 of 5) and its own checks 3 of 3. `make signoff` took 275 min. The fix for the miss
-is a register on that path, an RTL change that needs a new run.
+The bench passes 16 of 16, coverage and the four-state check pass, CI passes 8 of 8 (C6),
+the mutant check catches 30 of 30 and 20 of 20 in control logic (M7), and the cycle-trace
+comparison with 74d54ec on the sustained workload is equal in all 13,268 beats (S7).
 
-Two close-latency misses of the matcher's tail item were also found after the release
-(`tail_right_of_runs`, 31 cycles, and `tail_comb`, 81 cycles). Their mends pass the bench in
-simulation but do not fit the frozen outline (run S6), so they stand in `signoff/pending`.
+No layout of these changes has been signed off. Three runs of `make signoff NUM_CORES=8`
+from an empty build folder were made:
 
-**Release 1.0: commit 74d54ec.** Its layout inputs and bench are those of the release
+- W18, at 7b1f3db, gives **SIGNOFF FAIL** on `slack` alone for both revisions (setup
+  -0.102 ns at ss on the path that the comparator's acceptance register now cuts), with every
+  other check passing, `electrical` among them with the SRAM pins at 0.5 ns (worst 0.404 ns).
+- W19, at 3e259e7, was cut off during detailed routing when its machine was shut down, and
+  gave no verdict.
+- W20, at e59075c, whose layout inputs are the current tree's without G8's blockage (below),
+  was stopped in global routing. Its two global routes left 673 and 515 edges of overflow where the central channel opens
+  beside the west macros, and its incremental route after the repairs ran 89 minutes without
+  an end. It gave no verdict.
+
+Run G8 keeps cells out of the channel's west mouth with a soft blockage, which the tree now
+holds (`flow/scripts/macros.tcl`). From the floorplan to the detailed route at those inputs,
+both global routes end without overflow, setup on the global routes is +0.16 ns, and the
+detailed route ends with 0 violations in 46 minutes. The route ECO, the GDS and sign-off have
+not been run on it, so a `make signoff` from an empty build folder is the next step.
+
+Release 1.0 is the signed-off release. Its layout inputs and bench are those of the release
 candidate 871469f; the commits between them change only records, documents and
 `runs/signoff.csv`. The base, which has no oversize rule, is the shipped revision. The
 area-limit revision is delivered beside it as a functional ECO on the base's routed
@@ -71,31 +85,35 @@ build folder, in a clean clone:
   17), the revision 31 passed (`record` 18 of 18), each run in its own output folder on W17's
   build.
 
-Release 1.0 is signed off by `signoff`, but not at every target of the requirements. Five
-rows of `signoff/pending` are the project's own, not keyed to a check of the command, so its
-verdict does not show them:
+Release 1.0 is signed off by `signoff`, but not at every target of the requirements. Rows
+of `signoff/pending` that are the project's own, not keyed to a check of the command, list
+the misses of the design, which its verdict does not show. In release 1.0 these are the
+throughput case N1 (a line that costs 256 cycles by the count takes 377) and close latencies
+over 24 cycles: 29 where the join unit refuses its early closes (N3 C), 27 behind untouched
+previous runs in a full window (M6), 31 for a shape right of every run still to come on the
+line (`tail_right_of_runs`), and 81 behind a last run that touches more previous runs than
+the window holds (`tail_comb`).
 
-- the throughput case N1, in which a line that costs 256 cycles by the count takes 377;
-- the close latency when the join unit refuses its early closes (N3 C), 29 cycles against
-  24;
-- the close latency behind seven to thirteen untouched previous runs that fill the matcher's
-  window ahead of the last word's run, 27 cycles against 24 (run M6);
-- the close latency of a shape whose previous run lies right of every run still to come on
-  the line, 31 cycles (`tail_right_of_runs`);
-- the close latency behind a last run that touches more previous runs than the matcher's
-  window holds, 74 cycles behind 60 teeth and 81 with the shape right of the run
-  (`tail_comb`).
+In the current tree `tail_right_of_runs` passes and the other misses stand, some with new
+figures, beside two found by M7. `make review-cases` measures each of them (R7):
 
-All five misses of the design are measured by `make review-cases`, and each would need an
-RTL change after freeze (see the open items below).
+- the throughput case N1, 377 cycles against 256 (`n1_split_teeth`);
+- refused early closes, 29 cycles (`n3c_held_rename`);
+- untouched previous runs in a full window with one to three shapes folded after them, up to
+  28 cycles (`full_window_tail`, `full_window_folds`);
+- a dot right of a comb whose teeth outnumber the window, 75 cycles behind 60 teeth
+  (`tail_comb`);
+- a shape that holds fragment ID 255 on the line after one on which a start found no free
+  ID, up to 27 cycles (`null_id_tail`);
+- a shape that starts in the word after a last run that ends on its word's last pixel, up to
+  29 cycles (simulated, listed in `signoff/pending`).
 
-The targets table gives release 1.0's figures, both revisions' from W17 at 74d54ec. For the
-current tree, W18's base differs in setup at ss (-0.102 ns, missed), hold at ff (+0.088 ns),
-IR drop (1.58% at 158.5 mW), the SRAM address and mask pins' slew limit (0.5 ns, worst
-0.404 ns), the synthesized size (46.496% of the frozen core), the latest `clk_px` sink
-(3.433 ns at slow) and its mutants (above). Where a row also names W12,
-the figure was first read in W12's record; W17 rebuilt the same layout inputs and gives the
-same figures wherever both report them.
+Each of them would need a further RTL change and a new layout.
+
+The targets table gives release 1.0's figures, both revisions' from W17 at 74d54ec. Where a
+row also names W12, the figure was first read in W12's record; W17 rebuilt the same layout
+inputs and gives the same figures wherever both report them. The current tree's figures that
+differ stand in the paragraphs above and in the run records W18 and W20.
 
 | Target (requirements) | Base (shipped): measured | Run, commit | Area-limit revision (W17) | State |
 |---|---|---|---|---|
@@ -123,22 +141,14 @@ same figures wherever both report them.
 The run records are in [runs/](runs/), each with its reports and pictures, and the last
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
 
-- Throughput: a line of 128 runs that split one long previous run and 127 runs that touch
-  every second one of 254 teeth behind it costs 256 cycles by the count but takes 377,
-  because the window holds eight previous runs and the line buffer gives one read a cycle
-  (design review N1). In a stretch of such lines, 15 of 24 lines overflow the run queue
-  (`make review-cases` at ccc845e).
-- Close latency: when the join unit refuses its early closes (too few free IDs or rename
-  entries, or a held rename entry whose survivor is not yet continued), a shape that closes
-  alone leaves at the line end, one cycle after the last word's last event, which can be
-  later than 24 cycles. Behind a held entry with eight events in the last word it leaves after
-  29 cycles (N3 C, `make review-cases` at ccc845e).
-- Close latency behind a full window: previous runs that no run of the line touches, read into
-  the matcher's window while it waited, are passed four a cycle when the last word's run
-  arrives, and the tail item waits for the reads behind them. With seven to thirteen such runs
-  a shape that closes alone leaves after 25 to 27 cycles (`full_window_tail`, run M6).
+- The misses of the design in the list above: one throughput case and five close-latency
+  cases, each measured by `make review-cases` (R7) or, for the shape right of the last run,
+  by simulated cases named in its `signoff/pending` row.
 - M6's cases catch the three mutants that survived W9 to W12 (control 20 of 20 in the mutant
-  check at 24b0996). M4's survivor 30 was not drawn and is not shown caught.
+  check at 24b0996), and M7's the three that survived the tail item's mends (30 of 30 and
+  20 of 20 at 94c2e36). M7's catch of mutants 92 and 94 lies exactly at the limit (24 cycles
+  on the RTL, 25 on the mutants), so a change that moves the tail item by one cycle can hide
+  them again. M4's survivor 30 was not drawn and is not shown caught.
 - The area-limit revision's verdict in W17 comes from its `signoff` step run a second time
   in the same build folder, after the out-of-memory killer stopped the first one inside
   `make signoff` (see Status). No single `make signoff` invocation from an empty folder has
@@ -149,9 +159,10 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   return-to-zero handshake, in which a reset only lowers a request and the receiver loads on
   a rise, would close it. The zero-delay bench cannot show a reload that a reset causes, so
   the request level that guards the interrupt bits is checked only by reasoning.
-- Timing of the current tree: W18 misses setup at ss by 0.102 ns on the path from the
-  shadow `cfg_enable` to `comparator.word_dropped`, which crosses the strip twice. A register
-  on `accepting` in the comparator would leave one crossing on each path.
+- Layout of the current tree: no `make signoff` has run with the channel-mouth blockage of
+  G8. Until one gives SIGNOFF PASS for both revisions, the crossing, SRAM-slew and
+  close-latency repairs are not signed off, and the area-limit patch has not been applied to
+  a routed base of the current RTL.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
@@ -162,8 +173,8 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   margin back.
 - The latest `clk_px` sinks, the join unit's `op_*` registers, arrive at 3.949 ns at slow,
   51 ps inside the 4.0 ns limit.
-- The area-limit revision's cycle-trace comparison with the base was last run on S5's RTL
-  (E5), which is still the RTL of both revisions.
+- The area-limit revision's cycle-trace comparison with the base (`make eco-trace`) was last
+  run on S5's RTL (E5). It has not been run on the current tree's RTL.
 
 ## RTL freeze
 
@@ -196,6 +207,11 @@ to 46.73% of the frozen core; the RTL was then reduced, with every bench case's 
 equal cycle for cycle, to 2,395,627 um² and 71,779 cells, 46.22% of the core, so the outline
 stays as frozen. The join unit's searches were also rewritten so that Icarus simulates the
 committed file in `make fourstate`.
+
+After release 1.0 the tail item's two mends first grew the netlist past the core's bound
+(S6). Area was then given back in five units without a change at the ports, each change
+compared with the old logic in simulation, and with both mends the netlist covers
+2,383,809 um², 46.00% of the frozen core (S7, C6), so the outline stays as frozen.
 
 The requirements estimate the block at about 38,000 cells, and the plan's unit estimates add
 up to 39,500. Synthesis with the flow's delay-oriented mapping gives about 71,400 cells with
