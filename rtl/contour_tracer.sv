@@ -138,7 +138,7 @@ module contour_tracer #(
   logic        q_pop;
   logic [6:0]  q_count;
   logic        q_line_queued;
-  logic [7:0]  q_line_word;
+  logic [12:0] q_line_reach;
   logic        q_clean;
 
   run_queue queue (
@@ -162,7 +162,7 @@ module contour_tracer #(
     .q_dropped      (),
     .q_count        (q_count),
     .q_line_queued  (q_line_queued),
-    .q_line_word    (q_line_word),
+    .q_line_reach   (q_line_reach),
     .q_clean        (q_clean)
   );
 
@@ -217,7 +217,7 @@ module contour_tracer #(
     .q_pop           (q_pop),
     .q_count         (q_count),
     .q_line_queued   (q_line_queued),
-    .q_line_word     (q_line_word),
+    .q_line_reach    (q_line_reach),
     .q_clean         (q_clean),
     .lb_read_enable  (lb_read_enable),
     .lb_read_half    (lb_read_half),

@@ -12,7 +12,7 @@ module overlap_matcher (
   output logic        q_pop,
   input  logic [6:0]  q_count,
   input  logic        q_line_queued,
-  input  logic [7:0]  q_line_word,
+  input  logic [12:0] q_line_reach,
   input  logic        q_clean,
   output logic        lb_read_enable,
   output logic        lb_read_half,
@@ -469,25 +469,25 @@ module overlap_matcher (
   logic [7:0]  tail_slots;
   logic [7:0]  tail_runs;
   logic [7:0]  tail_reach;
-  logic [7:0]  tail_word;
+  logic [12:0] tail_bound;
   logic        stretch_ok;
   logic        stretch_seen;
 
   // Find the window runs that the line's remaining runs can reach
   // With the line end next, the current run is the line's last, and its touch compares
-  // decide. Otherwise the queue gives the last word that the runs of any line whose end it
-  // holds can touch, this line's included, and start words are compared with it. A current
-  // line end means that the line's events are all out, so any list is right then.
+  // decide. Otherwise the queue gives the reach of the lines whose ends it holds, this line's
+  // included, and start x are compared with it. A current line end means that the line's
+  // events are all out, so any list is right then.
   always_comb begin
     if (q_line_queued)
-      tail_word = q_line_word;
+      tail_bound = q_line_reach;
     else
-      tail_word = 8'hff;
+      tail_bound = 13'h1fff;
     if (cur_valid && next_valid && next_line_end)
       tail_reach = held_touch;
     else
       for (int s = 0; s < 8; s++)
-        tail_reach[s] = slot_xs[s][11:4] <= tail_word;
+        tail_reach[s] = {1'b0, slot_xs[s]} <= tail_bound;
   end
 
   // A frame-first line is matched against an empty line, so it sends an empty list at once.
@@ -496,7 +496,7 @@ module overlap_matcher (
               + {7'd0, next_valid && !next_line_end};
     for (int s = 0; s < 8; s++)
       tail_slots[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count)
-                    && tail_reach[s];
+                    && tail_reach[s] && !slot_null[s];
     tail_now = !tail_sent
              && (q_line_queued || (next_valid && next_line_end))
              && (q_count <= 7'd8) && q_clean

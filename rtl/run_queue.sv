@@ -20,7 +20,7 @@ module run_queue (
   output logic        q_dropped,
   output logic [6:0]  q_count,
   output logic        q_line_queued,
-  output logic [7:0]  q_line_word,
+  output logic [12:0] q_line_reach,
   output logic        q_clean
 );
 
@@ -52,7 +52,9 @@ module run_queue (
   logic [6:0]  markers;
   logic        drop_seen;
   logic [12:0] safe_x;
-  logic [7:0]  line_word;
+  logic [12:0] line_reach;
+  logic [11:0] open_xe;
+  logic        open_any;
 
   // Room for runs at a given count
   function automatic logic [3:0] room_for(input logic [6:0] used);
@@ -327,33 +329,61 @@ module run_queue (
     end
   end
 
-  // Find the last word that a line end's runs can touch
-  // Lane 0 carries the word of every write, also of a line end without runs. A run that
-  // ends on the word's last pixel reaches into the next word, and only a run written with
-  // the line end can end in the line's last word.
-  logic       write_to_edge;
-  logic [8:0] write_word;
+  // Find the last run of each write
+  // Lanes carry runs in order of x, so the highest valid lane holds the write's last run.
+  logic        write_runs;
+  logic [11:0] write_last_xe;
   always_comb begin
-    write_to_edge = 1'b0;
+    write_runs = run_in != 8'd0;
+    write_last_xe = '0;
     for (int i = 0; i < 8; i++)
-      write_to_edge = write_to_edge || (run_in[i] && enc_run_xe[12*i +: 4] == 4'hf);
-    write_word = {1'b0, enc_run_xe[11:4]} + {8'd0, write_to_edge};
+      if (run_in[i])
+        write_last_xe = enc_run_xe[12*i +: 12];
   end
 
-  // Keep the last word reached by the queued lines
-  // The words are ORed, which gives at least the largest, and start afresh once no line end
-  // is queued. An owed line end ORs in a stale word, which does no harm because the queue
-  // reports drops until it has emptied.
+  // Keep the reach of the queued lines
+  // A run touches previous runs that start at most one pixel past its end, and runs of a
+  // line come in order of x, so a line's last run bounds the reach of all of them. That run
+  // can be written apart from the line end, when the next line's start ends the line, so
+  // the last run written since the previous line end is kept. The reach of every queued line
+  // end is merged by its maximum, and starts afresh once no line end is queued. An owed line
+  // end merges a stale reach, which does no harm because the queue reports drops until it
+  // has emptied.
+  logic        marker_write;
+  logic        line_any;
+  logic [11:0] line_last_xe;
+  logic [12:0] write_reach;
+  logic [12:0] kept_reach;
+  always_comb begin
+    marker_write = marker_attached || marker_alone || owed_write;
+    line_any = write_runs || open_any;
+    line_last_xe = write_runs ? write_last_xe : open_xe;
+    write_reach = line_any ? {1'b0, line_last_xe} + 13'd1 : 13'd0;
+    kept_reach = (markers == 7'd0) ? 13'd0 : line_reach;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_any <= 1'b0;
+    end else if (marker_write) begin
+      open_any <= 1'b0;
+    end else if (write_runs) begin
+      open_any <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (marker_attached || marker_alone || owed_write)
-      line_word <= (markers == 7'd0 ? 8'd0 : line_word) | write_word[7:0] | {8{write_word[8]}};
+    if (write_runs)
+      open_xe <= write_last_xe;
+    if (marker_write)
+      line_reach <= (write_reach > kept_reach) ? write_reach : kept_reach;
   end
 
   // Bound for runs still in the encoder
   assign q_safe_x = safe_x[12] ? 13'd0 : safe_x;
   assign q_count = count;
   assign q_line_queued = markers != 7'd0;
-  assign q_line_word = line_word;
+  assign q_line_reach = line_reach;
   assign q_clean = !drop_seen;
 
 endmodule
