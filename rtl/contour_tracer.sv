@@ -188,6 +188,11 @@ module contour_tracer #(
   logic [7:0]  lb_read_fragment;
   logic        lb_stretch_half;
   logic [7:0]  lb_stretch_start;
+  logic [3:0]  lb_suffix_valid;
+  logic [31:0] lb_suffix_index;
+  logic [47:0] lb_suffix_xs;
+  logic [47:0] lb_suffix_xe;
+  logic [31:0] lb_suffix_fragment;
   logic        ev_valid;
   logic [2:0]  ev_kind;
   logic        ev_last;
@@ -200,8 +205,8 @@ module contour_tracer #(
   logic [11:0] ev_prev_xs;
   logic [11:0] ev_prev_xe;
   logic [7:0]  ev_prev_fragment;
-  logic [159:0] ev_exclude;
-  logic [7:0]  ev_exclude_valid;
+  logic [239:0] ev_exclude;
+  logic [11:0] ev_exclude_valid;
   logic        ev_ready;
 
   overlap_matcher matcher (
@@ -227,6 +232,11 @@ module contour_tracer #(
     .lb_read_fragment(lb_read_fragment),
     .lb_stretch_half (lb_stretch_half),
     .lb_stretch_start(lb_stretch_start),
+    .lb_suffix_valid (lb_suffix_valid),
+    .lb_suffix_index (lb_suffix_index),
+    .lb_suffix_xs    (lb_suffix_xs),
+    .lb_suffix_xe    (lb_suffix_xe),
+    .lb_suffix_fragment(lb_suffix_fragment),
     .ev_valid        (ev_valid),
     .ev_kind         (ev_kind),
     .ev_last         (ev_last),
@@ -268,7 +278,12 @@ module contour_tracer #(
     .write_xe      (lb_write_xe),
     .write_fragment(lb_write_fragment),
     .stretch_half  (lb_stretch_half),
-    .stretch_start (lb_stretch_start)
+    .stretch_start (lb_stretch_start),
+    .suffix_valid  (lb_suffix_valid),
+    .suffix_index  (lb_suffix_index),
+    .suffix_xs     (lb_suffix_xs),
+    .suffix_xe     (lb_suffix_xe),
+    .suffix_fragment(lb_suffix_fragment)
   );
 
   // Join unit

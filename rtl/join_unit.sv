@@ -16,8 +16,8 @@ module join_unit #(
   input  logic [11:0] ev_prev_xs,
   input  logic [11:0] ev_prev_xe,
   input  logic [7:0]  ev_prev_fragment,
-  input  logic [159:0] ev_exclude,
-  input  logic [7:0]  ev_exclude_valid,
+  input  logic [239:0] ev_exclude,
+  input  logic [11:0] ev_exclude_valid,
   output logic        ev_ready,
   output logic        lb_write_enable,
   output logic        lb_write_half,
@@ -313,8 +313,8 @@ module join_unit #(
     early_ok = is_tail && early_ready;
     for (int i = 0; i < 256; i++) begin
       excluded[i] = 1'b0;
-      for (int s = 0; s < 8; s++)
-        excluded[i] = excluded[i] | (ev_exclude[16*s + i/16] && ev_exclude[128 + 4*s +: 4] == 4'(i % 16));
+      for (int e = 0; e < 12; e++)
+        excluded[i] = excluded[i] | (ev_exclude[16*e + i/16] && ev_exclude[192 + 4*e +: 4] == 4'(i % 16));
     end
   end
 

@@ -15,7 +15,12 @@ module line_buffer (
   input  logic [11:0] write_xe,
   input  logic [7:0]  write_fragment,
   input  logic        stretch_half,
-  output logic [7:0]  stretch_start
+  output logic [7:0]  stretch_start,
+  output logic [3:0]  suffix_valid,
+  output logic [31:0] suffix_index,
+  output logic [47:0] suffix_xs,
+  output logic [47:0] suffix_xe,
+  output logic [31:0] suffix_fragment
 );
 
   logic [31:0] write_data;
@@ -71,22 +76,67 @@ module line_buffer (
       data = memory_data;
   end
 
-  // Find where each half's last stretch of one fragment begins
+  // Find where each half's stretches of one fragment begin
   // A run without a fragment stands alone, because its stored ID names no shape.
   logic [7:0] stretch_begin [2];
   logic       write_null;
   logic       last_null;
+  logic       write_apart;
   always_comb begin
     write_null = write_xs[11] && !write_xe[11];
     last_null = last_write_data[11] && !last_write_data[23];
+    write_apart = write_index == 8'd0 || write_null || last_null
+                || write_fragment != last_write_data[31:24];
   end
 
   always_ff @(posedge clk) begin
-    if (write_enable && (write_index == 8'd0 || write_null || last_null
-                         || write_fragment != last_write_data[31:24]))
+    if (write_enable && write_apart)
       stretch_begin[write_half] <= write_index;
   end
-  assign stretch_start = stretch_begin[stretch_half];
+
+  // Keep each half's last four runs
+  // Writes come in run order, so the entries hold the line's last runs, newest first. Each
+  // entry keeps where the stretch of the run before it began, so that the oldest entry gives
+  // the stretch that ends just ahead of the four.
+  logic [3:0]  last_valid [2];
+  logic [7:0]  last_index [2][4];
+  logic [31:0] last_run [2][4];
+  logic [7:0]  last_before [2][4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid[0] <= '0;
+      last_valid[1] <= '0;
+    end else if (write_enable) begin
+      last_valid[write_half] <= (write_index == 8'd0) ? 4'b0001
+                                                     : {last_valid[write_half][2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      last_index[write_half][0] <= write_index;
+      last_run[write_half][0] <= write_data;
+      last_before[write_half][0] <= (write_index == 8'd0) ? 8'd0 : stretch_begin[write_half];
+      for (int j = 1; j < 4; j++) begin
+        last_index[write_half][j] <= last_index[write_half][j-1];
+        last_run[write_half][j] <= last_run[write_half][j-1];
+        last_before[write_half][j] <= last_before[write_half][j-1];
+      end
+    end
+  end
+
+  // Present the stretch ahead of the last four runs
+  always_comb begin
+    stretch_start = last_valid[stretch_half][3] ? last_before[stretch_half][3] : 8'd0;
+    suffix_valid = last_valid[stretch_half];
+    for (int j = 0; j < 4; j++) begin
+      suffix_index[8*j +: 8] = last_index[stretch_half][j];
+      suffix_xs[12*j +: 12] = last_run[stretch_half][j][11:0];
+      suffix_xe[12*j +: 12] = last_run[stretch_half][j][23:12];
+      suffix_fragment[8*j +: 8] = last_run[stretch_half][j][31:24];
+    end
+  end
 
   assign read_xs = data[11:0];
   assign read_xe = data[23:12];

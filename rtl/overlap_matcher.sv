@@ -22,6 +22,11 @@ module overlap_matcher (
   input  logic [7:0]  lb_read_fragment,
   output logic        lb_stretch_half,
   input  logic [7:0]  lb_stretch_start,
+  input  logic [3:0]  lb_suffix_valid,
+  input  logic [31:0] lb_suffix_index,
+  input  logic [47:0] lb_suffix_xs,
+  input  logic [47:0] lb_suffix_xe,
+  input  logic [31:0] lb_suffix_fragment,
   output logic        ev_valid,
   output logic [2:0]  ev_kind,
   output logic        ev_last,
@@ -34,8 +39,8 @@ module overlap_matcher (
   output logic [11:0] ev_prev_xs,
   output logic [11:0] ev_prev_xe,
   output logic [7:0]  ev_prev_fragment,
-  output logic [159:0] ev_exclude,
-  output logic [7:0]  ev_exclude_valid,
+  output logic [239:0] ev_exclude,
+  output logic [11:0] ev_exclude_valid,
   input  logic        ev_ready
 );
 
@@ -458,36 +463,50 @@ module overlap_matcher (
 
   // Send the tail item ahead of the line's last events
   // Once the line end is queued behind a short tail, the line's remaining events can only
-  // touch the previous runs in the window and those not yet read. The item goes when every
-  // previous run not yet in the window carries a fragment that the window lists, which holds
-  // when the previous line is read to its end or only its last stretch of one fragment is
-  // left. The item names the fragments of the window runs that a remaining run can still
-  // reach, so that the join unit can close every other fragment that the line left without
-  // waiting for those events. The decision waits for that cycle.
+  // touch the previous runs in the window and those not yet read. The line buffer keeps the
+  // previous line's last four runs, so the item goes when every previous run not yet in the
+  // window is one of those four, or carries a fragment that the window lists. The second
+  // holds when the runs between the window and the four belong to one stretch of one
+  // fragment. The item names the fragments of the window runs and of the four that a
+  // remaining run can still reach, so that the join unit can close every other fragment that
+  // the line left without waiting for those events. The decision waits for that cycle.
   logic        tail_sent;
   logic        tail_now;
   logic [7:0]  tail_slots;
+  logic [3:0]  tail_suffix;
   logic [7:0]  tail_runs;
-  logic [7:0]  tail_reach;
   logic [12:0] tail_bound;
+  logic [8:0]  unread_first;
+  logic [7:0]  suffix_base;
+  logic        suffix_covers;
   logic        stretch_ok;
   logic        stretch_seen;
+  logic        suffix_ready;
 
-  // Find the window runs that the line's remaining runs can reach
-  // With the line end next, the current run is the line's last, and its touch compares
-  // decide. Otherwise the queue gives the reach of the lines whose ends it holds, this line's
-  // included, and start x are compared with it. A current line end means that the line's
-  // events are all out, so any list is right then.
+  // Bound the x that the line's remaining runs can reach
+  // With the line end next, the current run is the line's last, and its own reach decides.
+  // Otherwise the queue gives the reach of the lines whose ends it holds, this line's
+  // included. A current line end means that the line's events are all out, so any list is
+  // right then.
   always_comb begin
-    if (q_line_queued)
+    if (cur_valid && next_valid && next_line_end)
+      tail_bound = touch_limit;
+    else if (q_line_queued)
       tail_bound = q_line_reach;
     else
       tail_bound = 13'h1fff;
-    if (cur_valid && next_valid && next_line_end)
-      tail_reach = held_touch;
+  end
+
+  // Find the first previous run that is not in the window
+  // A read in flight counts as not read. A skipped read is dropped, and the runs up to the
+  // skip target end before the bound, so none of them can be reached.
+  always_comb begin
+    if (skip)
+      unread_first = read_next;
     else
-      for (int s = 0; s < 8; s++)
-        tail_reach[s] = {1'b0, slot_xs[s]} <= tail_bound;
+      unread_first = read_index - {8'd0, pending_cur};
+    suffix_base = lb_suffix_valid[3] ? lb_suffix_index[31:24] : 8'd0;
+    suffix_covers = suffix_ready && (unread_first >= {1'b0, suffix_base});
   end
 
   // A frame-first line is matched against an empty line, so it sends an empty list at once.
@@ -496,7 +515,12 @@ module overlap_matcher (
               + {7'd0, next_valid && !next_line_end};
     for (int s = 0; s < 8; s++)
       tail_slots[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count)
-                    && tail_reach[s] && !slot_null[s];
+                    && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s];
+    for (int j = 0; j < 4; j++)
+      tail_suffix[j] = !prev_empty && lb_suffix_valid[j]
+                     && ({1'b0, lb_suffix_index[8*j +: 8]} >= unread_first)
+                     && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound)
+                     && !(lb_suffix_xs[12*j + 11] && !lb_suffix_xe[12*j + 11]);
     tail_now = !tail_sent
              && (q_line_queued || (next_valid && next_line_end))
              && (q_count <= 7'd8) && q_clean
@@ -504,7 +528,7 @@ module overlap_matcher (
              && !(cur_valid && (cur_overflow || cur_index[8]))
              && !(next_valid && (next_overflow || next_index[8]))
              && ({1'b0, take_count} + {3'd0, q_count} <= 10'd256)
-             && (prev_empty || ((read_next >= prev_count) && !pending_cur)
+             && (prev_empty || ((read_next >= prev_count) && !pending_cur) || suffix_covers
                  || (stretch_ok && stretch_seen && (cur_count != 4'd0)));
   end
 
@@ -554,9 +578,11 @@ module overlap_matcher (
       switch_seen <= 1'b0;
       stretch_ok <= 1'b0;
       stretch_seen <= 1'b0;
+      suffix_ready <= 1'b0;
     end else begin
       switch_seen <= line_switch;
       stretch_ok <= stretch_reach && !flush && !switch_seen;
+      suffix_ready <= !flush && !switch_seen;
       if (flush)
         stretch_seen <= 1'b0;
       else if (read_pending && !read_pending_ahead && !skip && stretch_ok)
@@ -777,17 +803,23 @@ module overlap_matcher (
   end
 
   // Exclude list of the tail item
-  // Each window slot's fragment goes out with its high nibble decoded, and the decode is
-  // empty for a slot that holds no previous run, so that the join unit's closing search
-  // needs no wide compare behind the register. Bits 16s+15:16s hold slot s's high nibble,
-  // and bits 128+4s+3:128+4s its low nibble.
+  // Each listed fragment goes out with its high nibble decoded, and the decode is empty for
+  // an entry that lists no run, so that the join unit's closing search needs no wide compare
+  // behind the register. Bits 16e+15:16e hold entry e's high nibble, and bits 192+4e+3:192+4e
+  // its low nibble. Entries 0 to 7 are the window slots and 8 to 11 the line buffer's last
+  // four runs.
   always_ff @(posedge clk) begin
     if (emit_ok && tail_now) begin
       for (int s = 0; s < 8; s++) begin
         ev_exclude[16*s +: 16] <= tail_slots[s] ? 16'(1) << slot_fragment[s][7:4] : 16'd0;
-        ev_exclude[128 + 4*s +: 4] <= slot_fragment[s][3:0];
+        ev_exclude[192 + 4*s +: 4] <= slot_fragment[s][3:0];
       end
-      ev_exclude_valid <= tail_slots;
+      for (int j = 0; j < 4; j++) begin
+        ev_exclude[128 + 16*j +: 16] <= tail_suffix[j]
+                                      ? 16'(1) << lb_suffix_fragment[8*j + 4 +: 4] : 16'd0;
+        ev_exclude[224 + 4*j +: 4] <= lb_suffix_fragment[8*j +: 4];
+      end
+      ev_exclude_valid <= {tail_suffix, tail_slots};
     end
   end
 
