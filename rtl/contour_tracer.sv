@@ -191,7 +191,7 @@ module contour_tracer #(
   logic [3:0]  lb_suffix_valid;
   logic [31:0] lb_suffix_index;
   logic [47:0] lb_suffix_xs;
-  logic [47:0] lb_suffix_xe;
+  logic [3:0]  lb_suffix_null;
   logic [31:0] lb_suffix_fragment;
   logic        ev_valid;
   logic [2:0]  ev_kind;
@@ -235,7 +235,7 @@ module contour_tracer #(
     .lb_suffix_valid (lb_suffix_valid),
     .lb_suffix_index (lb_suffix_index),
     .lb_suffix_xs    (lb_suffix_xs),
-    .lb_suffix_xe    (lb_suffix_xe),
+    .lb_suffix_null  (lb_suffix_null),
     .lb_suffix_fragment(lb_suffix_fragment),
     .ev_valid        (ev_valid),
     .ev_kind         (ev_kind),
@@ -282,7 +282,7 @@ module contour_tracer #(
     .suffix_valid  (lb_suffix_valid),
     .suffix_index  (lb_suffix_index),
     .suffix_xs     (lb_suffix_xs),
-    .suffix_xe     (lb_suffix_xe),
+    .suffix_null   (lb_suffix_null),
     .suffix_fragment(lb_suffix_fragment)
   );
 

@@ -19,7 +19,7 @@ module line_buffer (
   output logic [3:0]  suffix_valid,
   output logic [31:0] suffix_index,
   output logic [47:0] suffix_xs,
-  output logic [47:0] suffix_xe,
+  output logic [3:0]  suffix_null,
   output logic [31:0] suffix_fragment
 );
 
@@ -95,46 +95,55 @@ module line_buffer (
   end
 
   // Keep each half's last four runs
-  // Writes come in run order, so the entries hold the line's last runs, newest first. Each
-  // entry keeps where the stretch of the run before it began, so that the oldest entry gives
-  // the stretch that ends just ahead of the four.
-  logic [3:0]  last_valid [2];
-  logic [7:0]  last_index [2][4];
-  logic [31:0] last_run [2][4];
-  logic [7:0]  last_before [2][4];
+  // Writes come in run order, so the entries hold the line's last runs, newest first, with
+  // consecutive indices. Each entry keeps its start x, its fragment, whether it has none, and
+  // whether it begins a stretch. The stretch that ends ahead of the four is followed as the
+  // oldest entry leaves them.
+  logic [3:0]  kept_valid [2];
+  logic [7:0]  kept_index [2];
+  logic [11:0] kept_xs [2][4];
+  logic [7:0]  kept_fragment [2][4];
+  logic [3:0]  kept_null [2];
+  logic [3:0]  kept_apart [2];
+  logic [7:0]  ahead_begin [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_valid[0] <= '0;
-      last_valid[1] <= '0;
+      kept_valid[0] <= '0;
+      kept_valid[1] <= '0;
     end else if (write_enable) begin
-      last_valid[write_half] <= (write_index == 8'd0) ? 4'b0001
-                                                     : {last_valid[write_half][2:0], 1'b1};
+      kept_valid[write_half] <= (write_index == 8'd0) ? 4'b0001
+                                                     : {kept_valid[write_half][2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_enable) begin
-      last_index[write_half][0] <= write_index;
-      last_run[write_half][0] <= write_data;
-      last_before[write_half][0] <= (write_index == 8'd0) ? 8'd0 : stretch_begin[write_half];
+      kept_index[write_half] <= write_index;
+      kept_xs[write_half][0] <= write_xs;
+      kept_fragment[write_half][0] <= write_fragment;
+      kept_null[write_half] <= {kept_null[write_half][2:0], write_null};
+      kept_apart[write_half] <= {kept_apart[write_half][2:0], write_apart};
       for (int j = 1; j < 4; j++) begin
-        last_index[write_half][j] <= last_index[write_half][j-1];
-        last_run[write_half][j] <= last_run[write_half][j-1];
-        last_before[write_half][j] <= last_before[write_half][j-1];
+        kept_xs[write_half][j] <= kept_xs[write_half][j-1];
+        kept_fragment[write_half][j] <= kept_fragment[write_half][j-1];
       end
+      if (write_index == 8'd0)
+        ahead_begin[write_half] <= 8'd0;
+      else if (kept_valid[write_half][3] && kept_apart[write_half][3])
+        ahead_begin[write_half] <= kept_index[write_half] - 8'd3;
     end
   end
 
   // Present the stretch ahead of the last four runs
   always_comb begin
-    stretch_start = last_valid[stretch_half][3] ? last_before[stretch_half][3] : 8'd0;
-    suffix_valid = last_valid[stretch_half];
+    stretch_start = kept_valid[stretch_half][3] ? ahead_begin[stretch_half] : 8'd0;
+    suffix_valid = kept_valid[stretch_half];
     for (int j = 0; j < 4; j++) begin
-      suffix_index[8*j +: 8] = last_index[stretch_half][j];
-      suffix_xs[12*j +: 12] = last_run[stretch_half][j][11:0];
-      suffix_xe[12*j +: 12] = last_run[stretch_half][j][23:12];
-      suffix_fragment[8*j +: 8] = last_run[stretch_half][j][31:24];
+      suffix_index[8*j +: 8] = kept_index[stretch_half] - 8'(j);
+      suffix_xs[12*j +: 12] = kept_xs[stretch_half][j];
+      suffix_null[j] = kept_null[stretch_half][j];
+      suffix_fragment[8*j +: 8] = kept_fragment[stretch_half][j];
     end
   end
 

@@ -25,7 +25,7 @@ module overlap_matcher (
   input  logic [3:0]  lb_suffix_valid,
   input  logic [31:0] lb_suffix_index,
   input  logic [47:0] lb_suffix_xs,
-  input  logic [47:0] lb_suffix_xe,
+  input  logic [3:0]  lb_suffix_null,
   input  logic [31:0] lb_suffix_fragment,
   output logic        ev_valid,
   output logic [2:0]  ev_kind,
@@ -520,7 +520,7 @@ module overlap_matcher (
       tail_suffix[j] = !prev_empty && lb_suffix_valid[j]
                      && ({1'b0, lb_suffix_index[8*j +: 8]} >= unread_first)
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound)
-                     && !(lb_suffix_xs[12*j + 11] && !lb_suffix_xe[12*j + 11]);
+                     && !lb_suffix_null[j];
     tail_now = !tail_sent
              && (q_line_queued || (next_valid && next_line_end))
              && (q_count <= 7'd8) && q_clean
