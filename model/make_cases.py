@@ -780,6 +780,75 @@ def comb_closing_holes(case, teeth, dot, right=1023):
     case.wait()
 
 
+def full_window_scene(case, teeth, folds, quiet=0):
+    # The full-window tail with up to three shapes right of the teeth, one pixel each and two
+    # pixels apart. The teeth stand between the timed line's last two runs, and its last run
+    # continues the first of those shapes and folds the others into it. The dot at x 2 closes
+    # alone at that line's end.
+    last_word = 16 * 255
+    first = last_word + 6 - 2 * (teeth - 1)
+    comb = [(first + 2 * i, first + 2 * i) for i in range(teeth)]
+    ends = [(last_word + 8 + 2 * i, last_word + 8 + 2 * i) for i in range(folds + 1)]
+    rows = [[(first - 3, last_word + 6), (last_word + 10, last_word + 10)],
+            [(2, 2), (first - 3, first - 2)] + comb + ends,
+            [(first - 3, first - 3), (last_word + 8, last_word + 8 + 2 * folds)]]
+    case.image(rows + [[]] * quiet, latency_rows={2})
+
+
+# Null-run tails: runs without an ID, then the shapes right of them (runs per shape), and
+# whether one more start gives the dot ID 254 instead of 255
+NULL_ID_SCENES = [
+    (1, (1, 1), False),
+    (1, (2,), False),
+    (1, (1, 2), False),
+    (1, (3,), False),
+    (1, (1, 3), False),
+    (1, (4,), False),
+    (2, (2,), False),
+    (2, (3,), False),
+    (1, (4,), True),
+]
+
+
+def null_id_scene(case, nulls, shapes, extra_start, quiet=0):
+    # The null-run tail with the runs right of the null runs grouped into shapes. The line above
+    # the timed line holds 255 shapes, so the dot at x 2 takes the last free ID, 255, and the
+    # null runs after it get none. A start that finds no free ID is written with the free
+    # search's empty result, which is also 255, so the tail item lists the dot's own ID for a
+    # null run still in the window, and the dot waits for the line end. One more start at x 8,
+    # continued below, leaves the dot ID 254 instead.
+    last_word = 16 * 255
+    columns = [(16 * w + 4, 16 * w + 4) for w in range(240 - len(shapes) - extra_start)]
+    arms = [16 * w + 4 for w in range(240, 252, 2)]
+    start = [(8, 8)] if extra_start else []
+    x = last_word + 7
+    null_runs = []
+    for _ in range(nulls):
+        null_runs.append((x, x))
+        x += 2
+    above_right = []
+    full_right = []
+    for runs in shapes:
+        above_right.append((x, x + 2 * (runs - 1)))
+        full_right += [(x + 2 * i, x + 2 * i) for i in range(runs)]
+        x += 2 * runs
+    if x - 2 > 4095:
+        raise cm.ModelError("the null-run tail ends at x %d" % (x - 2))
+    above = columns + [(a, a) for a in arms] + [(a + 2, a + 2) for a in arms]
+    above += [(last_word - 4, last_word + 1), (last_word + 3, last_word + 3),
+              (last_word + 5, last_word + 5)] + above_right
+    full = [(2, 2)] + start + columns + [(a, a + 2) for a in arms]
+    full += [(last_word - 4, last_word - 3), (last_word - 1, last_word - 1),
+             (last_word + 1, last_word + 1), (last_word + 3, last_word + 3),
+             (last_word + 5, last_word + 5)] + null_runs + full_right
+    below = start + columns + [(a, a) for a in arms]
+    below += [(last_word - 4, last_word - 4), (last_word + 3, x - 2)]
+    if len(above) + len(start) != cm.FRAGMENT_IDS - 1:
+        raise cm.ModelError("the line above the null runs holds %d shapes" % len(above))
+    rows = [sorted(above), sorted(full), sorted(below)]
+    case.image(rows + [[]] * quiet, gap=60, latency_rows={2})
+
+
 def merges_in_last_word(case, bars, runs):
     # Two-line bars, each its own shape, joined by runs in the last word of the line
     # below a lone dot. Only the dot closes at that line's end.

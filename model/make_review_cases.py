@@ -32,20 +32,6 @@ TAIL_BAR_COUNTS = (5, 4, 3, 2)
 LONE_DOT_X = 2000
 
 
-# Null-run tails: runs without an ID, then the shapes right of them (runs per shape), and
-# whether one more start gives the dot ID 254 instead of 255
-NULL_ID_SCENES = [
-    (1, (1, 1), False),
-    (1, (2,), False),
-    (1, (1, 2), False),
-    (1, (3,), False),
-    (1, (1, 3), False),
-    (1, (4,), False),
-    (2, (2,), False),
-    (2, (3,), False),
-    (1, (4,), True),
-]
-
 # Full-window tails: teeth, and shapes that the last run folds into the first one. Near 64
 # teeth the comb's runs overflow the run queue.
 FULL_WINDOW_SCENES = [(teeth, folds) for folds in (1, 2, 3)
@@ -69,7 +55,8 @@ def full_window_stem(teeth, folds):
 # Cases played as one file a variant, in a folder of their own, since the bench stops at the
 # first late close
 VARIANTS = {
-    "null_id_tail": [(null_id_label(*scene), null_id_stem(*scene)) for scene in NULL_ID_SCENES],
+    "null_id_tail": [(null_id_label(*scene), null_id_stem(*scene))
+                     for scene in mc.NULL_ID_SCENES],
     "full_window_folds": [("teeth %d, folds %d" % scene, full_window_stem(*scene))
                           for scene in FULL_WINDOW_SCENES],
 }
@@ -298,71 +285,16 @@ def tail_comb():
     return case
 
 
-def null_id_scene(case, nulls, shapes, extra_start):
-    # The null-run tail of test=latency with the runs right of the null runs grouped into
-    # shapes. The line above the timed line holds 255 shapes, so the dot at x 2 takes the last
-    # free ID, 255, and the null runs after it get none. A start that finds no free ID is
-    # written with the free search's empty result, which is also 255, so the tail item lists
-    # the dot's own ID for a null run still in the window, and the dot waits for the line
-    # end. One more start at x 8, continued below, leaves the dot ID 254 instead.
-    last_word = 16 * 255
-    columns = [(16 * w + 4, 16 * w + 4) for w in range(240 - len(shapes) - extra_start)]
-    arms = [16 * w + 4 for w in range(240, 252, 2)]
-    start = [(8, 8)] if extra_start else []
-    x = last_word + 7
-    null_runs = []
-    for _ in range(nulls):
-        null_runs.append((x, x))
-        x += 2
-    above_right = []
-    full_right = []
-    for runs in shapes:
-        above_right.append((x, x + 2 * (runs - 1)))
-        full_right += [(x + 2 * i, x + 2 * i) for i in range(runs)]
-        x += 2 * runs
-    if x - 2 > 4095:
-        raise cm.ModelError("the null-run tail ends at x %d" % (x - 2))
-    above = columns + [(a, a) for a in arms] + [(a + 2, a + 2) for a in arms]
-    above += [(last_word - 4, last_word + 1), (last_word + 3, last_word + 3),
-              (last_word + 5, last_word + 5)] + above_right
-    full = [(2, 2)] + start + columns + [(a, a + 2) for a in arms]
-    full += [(last_word - 4, last_word - 3), (last_word - 1, last_word - 1),
-             (last_word + 1, last_word + 1), (last_word + 3, last_word + 3),
-             (last_word + 5, last_word + 5)] + null_runs + full_right
-    below = start + columns + [(a, a) for a in arms]
-    below += [(last_word - 4, last_word - 4), (last_word + 3, x - 2)]
-    if len(above) + len(start) != cm.FRAGMENT_IDS - 1:
-        raise cm.ModelError("the line above the null runs holds %d shapes" % len(above))
-    case.image([sorted(above), sorted(full), sorted(below), [], []], gap=60,
-               latency_rows={2})
-
-
 def null_id_tail():
     # One file a scene, each from an empty block
     os.makedirs(os.path.join(mc.OUT, "null_id_tail"), exist_ok=True)
-    for scene in NULL_ID_SCENES:
+    for scene in mc.NULL_ID_SCENES:
         case = mc.Case(null_id_stem(*scene))
         case.setup()
-        null_id_scene(case, *scene)
+        mc.null_id_scene(case, *scene, quiet=2)
         case.wait()
         case.counters()
         case.finish()
-
-
-def full_window_scene(case, teeth, folds):
-    # The full-window tail of test=latency with up to three shapes right of the teeth, one
-    # pixel each and two pixels apart. The teeth stand between the timed line's last two runs,
-    # and its last run continues the first of those shapes and folds the others into it. The
-    # dot at x 2 closes alone at that line's end.
-    last_word = 16 * 255
-    first = last_word + 6 - 2 * (teeth - 1)
-    comb = [(first + 2 * i, first + 2 * i) for i in range(teeth)]
-    ends = [(last_word + 8 + 2 * i, last_word + 8 + 2 * i) for i in range(folds + 1)]
-    rows = [[(first - 3, last_word + 6), (last_word + 10, last_word + 10)],
-            [(2, 2), (first - 3, first - 2)] + comb + ends,
-            [(first - 3, first - 3), (last_word + 8, last_word + 8 + 2 * folds)],
-            [], []]
-    case.image(rows, latency_rows={2})
 
 
 def full_window_folds():
@@ -371,7 +303,7 @@ def full_window_folds():
     for scene in FULL_WINDOW_SCENES:
         case = mc.Case(full_window_stem(*scene))
         case.setup()
-        full_window_scene(case, *scene)
+        mc.full_window_scene(case, *scene, quiet=2)
         case.wait()
         case.counters()
         case.finish()
