@@ -780,6 +780,21 @@ def comb_closing_holes(case, teeth, dot, right=1023):
     case.wait()
 
 
+def line_ended_by_start(case, x):
+    # Pixel at x, the first pixel of a word, and on the line below a pixel at x - 1 that touches
+    # it. That line has no line end, and the start of an empty one-word line three idle cycles
+    # later ends it, so the shape closes at the end of the one-word line.
+    word = x // 16
+    case.line([(x, x)], words=word + 2, frame_start=True)
+    case.line([(x - 1, x - 1)], words=word, line_end=False)
+
+    # Idle for three cycles. The bench idles one cycle before a GAP that follows a word.
+    case.gap(2)
+    case.line([], words=1, latency=True)
+    case.flush()
+    case.wait()
+
+
 def full_window_scene(case, teeth, folds, quiet=0):
     # The full-window tail with up to three shapes right of the teeth, one pixel each and two
     # pixels apart. The teeth stand between the timed line's last two runs, and its last run
@@ -890,6 +905,11 @@ def events():
         canvas.vbar(3004 + 4 * i, 6, 11)
     case.image(canvas.runs())
     case.wait()
+    case.counters()
+
+    # Lines ended by the next line's start
+    for x in (16, 48, 80):
+        line_ended_by_start(case, x)
     case.counters()
     case.finish()
     return case
