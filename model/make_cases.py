@@ -648,6 +648,11 @@ def latency():
     case.wait()
     case.counters()
 
+    # Dot in the word after a line's last run, which ends on its word's last pixel
+    for count in (7, 5, 3):
+        for dot in (20, 29):
+            dot_after_edge_run(case, count, dot)
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
@@ -749,13 +754,13 @@ def null_runs_tail(case, split=False):
     case.image([sorted(above), full, below, [], []], gap=60, latency_rows={2})
 
 
-def lone_dot_after_word_zero(case, above, below):
-    # Shapes in word 0 and a dot at x 254 on a frame-first line of 16 words. After a long gap a
-    # one-word line continues or merges the shapes, and the dot closes alone at its end, to the
-    # right of every run of the line's only word.
-    case.line(above + [(254, 254)], words=16, frame_start=True)
+def lone_dot_after_word_zero(case, above, below, dot=254, words=1):
+    # Shapes at the left end and a dot, at x 254 unless given, on a frame-first line of 16 words.
+    # After a long gap a line of one word (or of the given words) continues or merges the shapes,
+    # and the dot closes alone at its end, to the right of every run of that line.
+    case.line(above + [(dot, dot)], words=16, frame_start=True)
     case.gap(300)
-    case.line(below, words=1, latency=True)
+    case.line(below, words=words, latency=True)
     case.flush()
     case.wait()
 
@@ -793,6 +798,14 @@ def line_ended_by_start(case, x):
     case.line([], words=1, latency=True)
     case.flush()
     case.wait()
+
+
+def dot_after_edge_run(case, count, dot):
+    # Shapes of one pixel at every second pixel of word 0 down from x 15, and a dot in word 1.
+    # The one-word line below continues them, so its last run ends on the word's last pixel
+    # and the dot, in the word after it, closes alone at the line's end.
+    dots = [(15 - 2 * i, 15 - 2 * i) for i in range(count)][::-1]
+    lone_dot_after_word_zero(case, dots, dots, dot)
 
 
 def full_window_scene(case, teeth, folds, quiet=0):
