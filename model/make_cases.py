@@ -653,6 +653,9 @@ def latency():
         for dot in (20, 29):
             dot_after_edge_run(case, count, dot)
 
+    # Dot right of a comb, and right of a run that merges more shapes than the window holds
+    dot_right_of_comb(case)
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
@@ -806,6 +809,19 @@ def dot_after_edge_run(case, count, dot):
     # and the dot, in the word after it, closes alone at the line's end.
     dots = [(15 - 2 * i, 15 - 2 * i) for i in range(count)][::-1]
     lone_dot_after_word_zero(case, dots, dots, dot)
+
+
+def dot_right_of_comb(case):
+    # Dot in the word after a comb of teeth at a pitch of three, closing alone while the line's
+    # last run continues the comb and closes its holes. Most teeth first.
+    for teeth in (75, 60, 12):
+        comb_closing_holes(case, teeth, 16 * 64 + 14)
+
+    # Dot at x 254 right of a run that merges more shapes than the matcher's window holds. A
+    # run of one word touches at most nine shapes of one pixel, so the line below is two words.
+    for count in (16, 12, 10):
+        dots = [(2 * i, 2 * i) for i in range(count)]
+        lone_dot_after_word_zero(case, dots, [(0, 31)], words=2)
 
 
 def full_window_scene(case, teeth, folds, quiet=0):
