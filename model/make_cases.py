@@ -656,6 +656,9 @@ def latency():
     # Dot right of a comb, and right of a run that merges more shapes than the window holds
     dot_right_of_comb(case)
 
+    # Dot left of untouched runs in a full window, with folds right of them
+    folds_behind_untouched_runs(case)
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
@@ -837,6 +840,14 @@ def full_window_scene(case, teeth, folds, quiet=0):
             [(2, 2), (first - 3, first - 2)] + comb + ends,
             [(first - 3, first - 3), (last_word + 8, last_word + 8 + 2 * folds)]]
     case.image(rows + [[]] * quiet, latency_rows={2})
+
+
+def folds_behind_untouched_runs(case):
+    # Full-window tails with 9 to 63 teeth and one to three folds, most folds first
+    for folds in (3, 2, 1):
+        for teeth in (9, 13, 14, 17, 60, 63):
+            full_window_scene(case, teeth, folds)
+            case.wait()
 
 
 # Null-run tails: runs without an ID, then the shapes right of them (runs per shape), and
