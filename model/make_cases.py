@@ -659,6 +659,10 @@ def latency():
     # Dot left of untouched runs in a full window, with folds right of them
     folds_behind_untouched_runs(case)
 
+    # Dot holding ID 255 after starts that found no free ID
+    dot_holding_last_id(case)
+    case.counters()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
@@ -902,6 +906,13 @@ def null_id_scene(case, nulls, shapes, extra_start, quiet=0):
         raise cm.ModelError("the line above the null runs holds %d shapes" % len(above))
     rows = [sorted(above), sorted(full), sorted(below)]
     case.image(rows + [[]] * quiet, gap=60, latency_rows={2})
+
+
+def dot_holding_last_id(case):
+    # Null-run tails, each after every record has left
+    for scene in NULL_ID_SCENES:
+        null_id_scene(case, *scene)
+        case.wait()
 
 
 def merges_in_last_word(case, bars, runs):

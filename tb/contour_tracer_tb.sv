@@ -4,7 +4,7 @@
 module contour_tracer_tb;
 
   localparam int STIM_DEPTH = 32768;
-  localparam int EXPECTED_DEPTH = 4096;
+  localparam int EXPECTED_DEPTH = 8192;
   localparam int TAG_DEPTH = 8192;
   localparam int LATENCY_LIMIT = 24;
   localparam realtime DRIVE_DELAY = 1.0ns;
