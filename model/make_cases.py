@@ -648,6 +648,21 @@ def latency():
     case.wait()
     case.counters()
 
+    # Dot in the word after a line's last run, which ends on its word's last pixel
+    for count in (7, 5, 3):
+        for dot in (20, 29):
+            dot_after_edge_run(case, count, dot)
+
+    # Dot right of a comb, and right of a run that merges more shapes than the window holds
+    dot_right_of_comb(case)
+
+    # Dot left of untouched runs in a full window, with folds right of them
+    folds_behind_untouched_runs(case)
+
+    # Dot holding ID 255 after starts that found no free ID
+    dot_holding_last_id(case)
+    case.counters()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
@@ -749,13 +764,13 @@ def null_runs_tail(case, split=False):
     case.image([sorted(above), full, below, [], []], gap=60, latency_rows={2})
 
 
-def lone_dot_after_word_zero(case, above, below):
-    # Shapes in word 0 and a dot at x 254 on a frame-first line of 16 words. After a long gap a
-    # one-word line continues or merges the shapes, and the dot closes alone at its end, to the
-    # right of every run of the line's only word.
-    case.line(above + [(254, 254)], words=16, frame_start=True)
+def lone_dot_after_word_zero(case, above, below, dot=254, words=1):
+    # Shapes at the left end and a dot, at x 254 unless given, on a frame-first line of 16 words.
+    # After a long gap a line of one word (or of the given words) continues or merges the shapes,
+    # and the dot closes alone at its end, to the right of every run of that line.
+    case.line(above + [(dot, dot)], words=16, frame_start=True)
     case.gap(300)
-    case.line(below, words=1, latency=True)
+    case.line(below, words=words, latency=True)
     case.flush()
     case.wait()
 
@@ -778,6 +793,126 @@ def comb_closing_holes(case, teeth, dot, right=1023):
     case.words(masks[words - 1:], 0, cm.LE)
     case.flush()
     case.wait()
+
+
+def line_ended_by_start(case, x):
+    # Pixel at x, the first pixel of a word, and on the line below a pixel at x - 1 that touches
+    # it. That line has no line end, and the start of an empty one-word line three idle cycles
+    # later ends it, so the shape closes at the end of the one-word line.
+    word = x // 16
+    case.line([(x, x)], words=word + 2, frame_start=True)
+    case.line([(x - 1, x - 1)], words=word, line_end=False)
+
+    # Idle for three cycles. The bench idles one cycle before a GAP that follows a word.
+    case.gap(2)
+    case.line([], words=1, latency=True)
+    case.flush()
+    case.wait()
+
+
+def dot_after_edge_run(case, count, dot):
+    # Shapes of one pixel at every second pixel of word 0 down from x 15, and a dot in word 1.
+    # The one-word line below continues them, so its last run ends on the word's last pixel
+    # and the dot, in the word after it, closes alone at the line's end.
+    dots = [(15 - 2 * i, 15 - 2 * i) for i in range(count)][::-1]
+    lone_dot_after_word_zero(case, dots, dots, dot)
+
+
+def dot_right_of_comb(case):
+    # Dot in the word after a comb of teeth at a pitch of three, closing alone while the line's
+    # last run continues the comb and closes its holes. Most teeth first.
+    for teeth in (75, 60, 12):
+        comb_closing_holes(case, teeth, 16 * 64 + 14)
+
+    # Dot at x 254 right of a run that merges more shapes than the matcher's window holds. A
+    # run of one word touches at most nine shapes of one pixel, so the line below is two words.
+    for count in (16, 12, 10):
+        dots = [(2 * i, 2 * i) for i in range(count)]
+        lone_dot_after_word_zero(case, dots, [(0, 31)], words=2)
+
+
+def full_window_scene(case, teeth, folds, quiet=0):
+    # The full-window tail with up to three shapes right of the teeth, one pixel each and two
+    # pixels apart. The teeth stand between the timed line's last two runs, and its last run
+    # continues the first of those shapes and folds the others into it. The dot at x 2 closes
+    # alone at that line's end.
+    last_word = 16 * 255
+    first = last_word + 6 - 2 * (teeth - 1)
+    comb = [(first + 2 * i, first + 2 * i) for i in range(teeth)]
+    ends = [(last_word + 8 + 2 * i, last_word + 8 + 2 * i) for i in range(folds + 1)]
+    rows = [[(first - 3, last_word + 6), (last_word + 10, last_word + 10)],
+            [(2, 2), (first - 3, first - 2)] + comb + ends,
+            [(first - 3, first - 3), (last_word + 8, last_word + 8 + 2 * folds)]]
+    case.image(rows + [[]] * quiet, latency_rows={2})
+
+
+def folds_behind_untouched_runs(case):
+    # Full-window tails with 9 to 63 teeth and one to three folds, most folds first
+    for folds in (3, 2, 1):
+        for teeth in (9, 13, 14, 17, 60, 63):
+            full_window_scene(case, teeth, folds)
+            case.wait()
+
+
+# Null-run tails: runs without an ID, then the shapes right of them (runs per shape), and
+# whether one more start gives the dot ID 254 instead of 255
+NULL_ID_SCENES = [
+    (1, (1, 1), False),
+    (1, (2,), False),
+    (1, (1, 2), False),
+    (1, (3,), False),
+    (1, (1, 3), False),
+    (1, (4,), False),
+    (2, (2,), False),
+    (2, (3,), False),
+    (1, (4,), True),
+]
+
+
+def null_id_scene(case, nulls, shapes, extra_start, quiet=0):
+    # The null-run tail with the runs right of the null runs grouped into shapes. The line above
+    # the timed line holds 255 shapes, so the dot at x 2 takes the last free ID, 255, and the
+    # null runs after it get none. A start that finds no free ID is written with the free
+    # search's empty result, which is also 255, so the tail item lists the dot's own ID for a
+    # null run still in the window, and the dot waits for the line end. One more start at x 8,
+    # continued below, leaves the dot ID 254 instead.
+    last_word = 16 * 255
+    columns = [(16 * w + 4, 16 * w + 4) for w in range(240 - len(shapes) - extra_start)]
+    arms = [16 * w + 4 for w in range(240, 252, 2)]
+    start = [(8, 8)] if extra_start else []
+    x = last_word + 7
+    null_runs = []
+    for _ in range(nulls):
+        null_runs.append((x, x))
+        x += 2
+    above_right = []
+    full_right = []
+    for runs in shapes:
+        above_right.append((x, x + 2 * (runs - 1)))
+        full_right += [(x + 2 * i, x + 2 * i) for i in range(runs)]
+        x += 2 * runs
+    if x - 2 > 4095:
+        raise cm.ModelError("the null-run tail ends at x %d" % (x - 2))
+    above = columns + [(a, a) for a in arms] + [(a + 2, a + 2) for a in arms]
+    above += [(last_word - 4, last_word + 1), (last_word + 3, last_word + 3),
+              (last_word + 5, last_word + 5)] + above_right
+    full = [(2, 2)] + start + columns + [(a, a + 2) for a in arms]
+    full += [(last_word - 4, last_word - 3), (last_word - 1, last_word - 1),
+             (last_word + 1, last_word + 1), (last_word + 3, last_word + 3),
+             (last_word + 5, last_word + 5)] + null_runs + full_right
+    below = start + columns + [(a, a) for a in arms]
+    below += [(last_word - 4, last_word - 4), (last_word + 3, x - 2)]
+    if len(above) + len(start) != cm.FRAGMENT_IDS - 1:
+        raise cm.ModelError("the line above the null runs holds %d shapes" % len(above))
+    rows = [sorted(above), sorted(full), sorted(below)]
+    case.image(rows + [[]] * quiet, gap=60, latency_rows={2})
+
+
+def dot_holding_last_id(case):
+    # Null-run tails, each after every record has left
+    for scene in NULL_ID_SCENES:
+        null_id_scene(case, *scene)
+        case.wait()
 
 
 def merges_in_last_word(case, bars, runs):
@@ -821,6 +956,11 @@ def events():
         canvas.vbar(3004 + 4 * i, 6, 11)
     case.image(canvas.runs())
     case.wait()
+    case.counters()
+
+    # Lines ended by the next line's start
+    for x in (16, 48, 80):
+        line_ended_by_start(case, x)
     case.counters()
     case.finish()
     return case
