@@ -189,9 +189,9 @@ module contour_tracer #(
   logic        lb_stretch_half;
   logic [7:0]  lb_stretch_start;
   logic [3:0]  lb_suffix_valid;
-  logic [31:0] lb_suffix_index;
   logic [47:0] lb_suffix_xs;
   logic [3:0]  lb_suffix_null;
+  logic [3:0]  lb_suffix_start;
   logic [31:0] lb_suffix_fragment;
   logic        ev_valid;
   logic [2:0]  ev_kind;
@@ -207,9 +207,13 @@ module contour_tracer #(
   logic [7:0]  ev_prev_fragment;
   logic [239:0] ev_exclude;
   logic [11:0] ev_exclude_valid;
+  logic        ev_close_listed;
+  logic [8:0]  ev_reach_runs;
   logic        ev_ready;
 
-  overlap_matcher matcher (
+  overlap_matcher #(
+    .RENAME_ENTRIES(RENAME_ENTRIES)
+  ) matcher (
     .clk             (clk_px),
     .rst_n           (px_rst_n),
     .q_valid         (q_valid),
@@ -233,9 +237,9 @@ module contour_tracer #(
     .lb_stretch_half (lb_stretch_half),
     .lb_stretch_start(lb_stretch_start),
     .lb_suffix_valid (lb_suffix_valid),
-    .lb_suffix_index (lb_suffix_index),
     .lb_suffix_xs    (lb_suffix_xs),
     .lb_suffix_null  (lb_suffix_null),
+    .lb_suffix_start (lb_suffix_start),
     .lb_suffix_fragment(lb_suffix_fragment),
     .ev_valid        (ev_valid),
     .ev_kind         (ev_kind),
@@ -251,6 +255,8 @@ module contour_tracer #(
     .ev_prev_fragment(ev_prev_fragment),
     .ev_exclude      (ev_exclude),
     .ev_exclude_valid(ev_exclude_valid),
+    .ev_close_listed (ev_close_listed),
+    .ev_reach_runs   (ev_reach_runs),
     .ev_ready        (ev_ready)
   );
 
@@ -261,6 +267,7 @@ module contour_tracer #(
   logic [11:0] lb_write_xs;
   logic [11:0] lb_write_xe;
   logic [7:0]  lb_write_fragment;
+  logic        lb_write_start;
 
   line_buffer runs_by_line (
     .clk           (clk_px),
@@ -277,12 +284,13 @@ module contour_tracer #(
     .write_xs      (lb_write_xs),
     .write_xe      (lb_write_xe),
     .write_fragment(lb_write_fragment),
+    .write_start   (lb_write_start),
     .stretch_half  (lb_stretch_half),
     .stretch_start (lb_stretch_start),
     .suffix_valid  (lb_suffix_valid),
-    .suffix_index  (lb_suffix_index),
     .suffix_xs     (lb_suffix_xs),
     .suffix_null   (lb_suffix_null),
+    .suffix_start  (lb_suffix_start),
     .suffix_fragment(lb_suffix_fragment)
   );
 
@@ -306,6 +314,8 @@ module contour_tracer #(
     .ev_prev_fragment (ev_prev_fragment),
     .ev_exclude       (ev_exclude),
     .ev_exclude_valid (ev_exclude_valid),
+    .ev_close_listed  (ev_close_listed),
+    .ev_reach_runs    (ev_reach_runs),
     .ev_ready         (ev_ready),
     .lb_write_enable  (lb_write_enable),
     .lb_write_half    (lb_write_half),
@@ -313,6 +323,7 @@ module contour_tracer #(
     .lb_write_xs      (lb_write_xs),
     .lb_write_xe      (lb_write_xe),
     .lb_write_fragment(lb_write_fragment),
+    .lb_write_start   (lb_write_start),
     .op_valid         (op_valid),
     .op_kind          (op_kind),
     .op_frag          (op_frag),

@@ -18,6 +18,8 @@ module join_unit #(
   input  logic [7:0]  ev_prev_fragment,
   input  logic [239:0] ev_exclude,
   input  logic [11:0] ev_exclude_valid,
+  input  logic        ev_close_listed,
+  input  logic [8:0]  ev_reach_runs,
   output logic        ev_ready,
   output logic        lb_write_enable,
   output logic        lb_write_half,
@@ -25,6 +27,7 @@ module join_unit #(
   output logic [11:0] lb_write_xs,
   output logic [11:0] lb_write_xe,
   output logic [7:0]  lb_write_fragment,
+  output logic        lb_write_start,
   output logic        op_valid,
   output logic [2:0]  op_kind,
   output logic [7:0]  op_frag,
@@ -293,28 +296,34 @@ module join_unit #(
 
   // Close early at the tail item
   // Fragments of the previous line that the line has not continued close at once, apart
-  // from those of the previous runs that the tail can still touch. The rest of the line must
-  // not be able to flag the line or rename into a fragment outside that list, so the early
-  // closes need an ID for each run left (the item's index field), a rename entry for each
-  // listed run, and no entry held from the line before whose survivor has not been
-  // continued. The free rename entries are counted as a FOLD takes one and a release
-  // returns one, which keeps the count equal to that of the available map.
+  // from those of the previous runs that the tail can still touch. An item that closes only
+  // its listed fragments names shapes that started right of every run the line can still
+  // reach. The rest of the line must not be able to flag the line or rename into a closed
+  // fragment, so the early closes need an ID for each run left (the item's index field), a
+  // rename entry for each previous run that the line can still touch (the listed runs, or
+  // the item's count when it closes only listed ones), and no entry held from the line
+  // before whose survivor has not been continued. The free rename entries are counted as a
+  // FOLD takes one and a release returns one, which keeps the count equal to that of the
+  // available map.
   logic [RENAME_ENTRIES-1:0] held_open;
   logic [COUNT_BITS-1:0]     entries_free;
   logic                      early_ready;
   logic                      early_ok;
-  logic [255:0]              excluded;
+  logic [255:0]              listed;
+  logic [255:0]              tail_open;
   logic [255:0]              early_set;
   always_comb begin
     held_open = entry_valid & ~entry_current;
     early_ready = (held_open == '0) && (next_free_valid || ev_index == 8'd0)
                 && (free_count >= {1'b0, ev_index})
-                && (7'(entries_free) >= 7'($countones(ev_exclude_valid)));
+                && (ev_close_listed ? ({3'd0, entries_free} >= 9'(ev_reach_runs))
+                                    : (7'(entries_free) >= 7'($countones(ev_exclude_valid))));
     early_ok = is_tail && early_ready;
     for (int i = 0; i < 256; i++) begin
-      excluded[i] = 1'b0;
+      listed[i] = 1'b0;
       for (int e = 0; e < 12; e++)
-        excluded[i] = excluded[i] | (ev_exclude[16*e + i/16] && ev_exclude[192 + 4*e +: 4] == 4'(i % 16));
+        listed[i] = listed[i] | (ev_exclude[16*e + i/16] && ev_exclude[192 + 4*e +: 4] == 4'(i % 16));
+      tail_open[i] = ev_close_listed ? listed[i] : !listed[i];
     end
   end
 
@@ -341,8 +350,8 @@ module join_unit #(
     cur_now = map_set ? (present_cur | pending_mask) : (present_cur & ~pending_mask);
     prev_now = map_set ? present_prev : (present_prev & ~pending_mask);
     closing_new = present_prev & ~present_cur & ~pending_mask;
-    early_set = closing_new & ~excluded & {256{early_ok}};
-    added_offer = (ev_kind == EV_LINE) ? closing_new : (closing_new & ~excluded);
+    early_set = closing_new & tail_open & {256{early_ok}};
+    added_offer = (ev_kind == EV_LINE) ? closing_new : (closing_new & tail_open);
     added_kind = ev_kind == EV_LINE || (ev_kind == EV_TAIL && early_ready);
     closing_added = added_offer & {256{take && added_kind}};
     prev_next = prev_now;
@@ -566,6 +575,7 @@ module join_unit #(
       lb_write_xs <= (need_id && !next_free_valid) ? 12'hfff : ev_xs;
       lb_write_xe <= (need_id && !next_free_valid) ? 12'h000 : ev_xe;
       lb_write_fragment <= survivor_new;
+      lb_write_start <= need_id;
     end
   end
 

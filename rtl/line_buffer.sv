@@ -14,12 +14,13 @@ module line_buffer (
   input  logic [11:0] write_xs,
   input  logic [11:0] write_xe,
   input  logic [7:0]  write_fragment,
+  input  logic        write_start,
   input  logic        stretch_half,
   output logic [7:0]  stretch_start,
   output logic [3:0]  suffix_valid,
-  output logic [31:0] suffix_index,
   output logic [47:0] suffix_xs,
   output logic [3:0]  suffix_null,
+  output logic [3:0]  suffix_start,
   output logic [31:0] suffix_fragment
 );
 
@@ -95,16 +96,16 @@ module line_buffer (
   end
 
   // Keep each half's last four runs
-  // Writes come in run order, so the entries hold the line's last runs, newest first, with
-  // consecutive indices. Each entry keeps its start x, its fragment, whether it has none, and
-  // whether it begins a stretch. The stretch that ends ahead of the four is followed as the
-  // oldest entry leaves them.
+  // Writes come in run order, so the entries hold the line's last runs, newest first. Each
+  // entry keeps its start x, its fragment, and whether it has none, begins a stretch or
+  // started a shape. The stretch that ends ahead of the four is followed as the oldest entry
+  // leaves them.
   logic [3:0]  kept_valid [2];
-  logic [7:0]  kept_index [2];
   logic [11:0] kept_xs [2][4];
   logic [7:0]  kept_fragment [2][4];
   logic [3:0]  kept_null [2];
   logic [3:0]  kept_apart [2];
+  logic [3:0]  kept_start [2];
   logic [7:0]  ahead_begin [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,11 +120,11 @@ module line_buffer (
 
   always_ff @(posedge clk) begin
     if (write_enable) begin
-      kept_index[write_half] <= write_index;
       kept_xs[write_half][0] <= write_xs;
       kept_fragment[write_half][0] <= write_fragment;
       kept_null[write_half] <= {kept_null[write_half][2:0], write_null};
       kept_apart[write_half] <= {kept_apart[write_half][2:0], write_apart};
+      kept_start[write_half] <= {kept_start[write_half][2:0], write_start};
       for (int j = 1; j < 4; j++) begin
         kept_xs[write_half][j] <= kept_xs[write_half][j-1];
         kept_fragment[write_half][j] <= kept_fragment[write_half][j-1];
@@ -131,7 +132,7 @@ module line_buffer (
       if (write_index == 8'd0)
         ahead_begin[write_half] <= 8'd0;
       else if (kept_valid[write_half][3] && kept_apart[write_half][3])
-        ahead_begin[write_half] <= kept_index[write_half] - 8'd3;
+        ahead_begin[write_half] <= write_index - 8'd4;
     end
   end
 
@@ -139,10 +140,10 @@ module line_buffer (
   always_comb begin
     stretch_start = kept_valid[stretch_half][3] ? ahead_begin[stretch_half] : 8'd0;
     suffix_valid = kept_valid[stretch_half];
+    suffix_null = kept_null[stretch_half];
+    suffix_start = kept_start[stretch_half];
     for (int j = 0; j < 4; j++) begin
-      suffix_index[8*j +: 8] = kept_index[stretch_half] - 8'(j);
       suffix_xs[12*j +: 12] = kept_xs[stretch_half][j];
-      suffix_null[j] = kept_null[stretch_half][j];
       suffix_fragment[8*j +: 8] = kept_fragment[stretch_half][j];
     end
   end

@@ -1,5 +1,7 @@
 // Overlap matcher
-module overlap_matcher (
+module overlap_matcher #(
+  parameter int RENAME_ENTRIES = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        q_valid,
@@ -23,9 +25,9 @@ module overlap_matcher (
   output logic        lb_stretch_half,
   input  logic [7:0]  lb_stretch_start,
   input  logic [3:0]  lb_suffix_valid,
-  input  logic [31:0] lb_suffix_index,
   input  logic [47:0] lb_suffix_xs,
   input  logic [3:0]  lb_suffix_null,
+  input  logic [3:0]  lb_suffix_start,
   input  logic [31:0] lb_suffix_fragment,
   output logic        ev_valid,
   output logic [2:0]  ev_kind,
@@ -41,6 +43,8 @@ module overlap_matcher (
   output logic [7:0]  ev_prev_fragment,
   output logic [239:0] ev_exclude,
   output logic [11:0] ev_exclude_valid,
+  output logic        ev_close_listed,
+  output logic [8:0]  ev_reach_runs,
   input  logic        ev_ready
 );
 
@@ -116,7 +120,7 @@ module overlap_matcher (
   logic       skip_tail;
 
   // End x of every fourth run, one bank per half
-  logic [11:0] group_end [2][64];
+  logic [11:1] group_end [2][64];
 
   // Find the lowest set bit with a balanced tree
   function automatic logic [8:0] lowest_set(input logic [255:0] bits);
@@ -339,7 +343,7 @@ module overlap_matcher (
     for (int g = 0; g < 64; g++) begin
       skippable[g] = ({g[6:0], 2'd0} < prev_count)
                    && (search_limit != 13'h1fff)
-                   && ({1'b0, group_end[!cur_half][g]} < search_limit);
+                   && ({1'b0, group_end[!cur_half][g], 1'b1} < search_limit);
       stop[g] = !skippable[g] && (g[6:0] >= read_index[8:2]);
     end
     stop_search = lowest_set(256'(stop));
@@ -470,17 +474,27 @@ module overlap_matcher (
   // fragment. The item names the fragments of the window runs and of the four that a
   // remaining run can still reach, so that the join unit can close every other fragment that
   // the line left without waiting for those events. The decision waits for that cycle.
+  // While unread runs still stand between, an item can go ahead of it that closes only the
+  // shapes that started among the four right of every run the line can reach. Such a
+  // shape's runs all lie at or after its start, so none of them can be touched.
   logic        tail_sent;
+  logic        listed_sent;
   logic        tail_now;
+  logic        tail_known;
+  logic        tail_ready;
   logic [7:0]  tail_slots;
   logic [3:0]  tail_suffix;
+  logic [3:0]  tail_close;
+  logic [3:0]  tail_beyond;
+  logic [8:0]  reach_first;
+  logic [8:0]  reach_runs;
   logic [7:0]  tail_runs;
   logic [12:0] tail_bound;
   logic [8:0]  unread_first;
-  logic [7:0]  suffix_base;
+  logic [8:0]  suffix_index [4];
+  logic [8:0]  suffix_base;
   logic        suffix_covers;
   logic        stretch_ok;
-  logic        stretch_seen;
   logic        suffix_ready;
 
   // Bound the x that the line's remaining runs can reach
@@ -499,14 +513,17 @@ module overlap_matcher (
 
   // Find the first previous run that is not in the window
   // A read in flight counts as not read. A skipped read is dropped, and the runs up to the
-  // skip target end before the bound, so none of them can be reached.
+  // skip target end before the bound, so none of them can be reached. The line buffer's
+  // four runs are the previous line's last, and a line without runs wrote none of them.
   always_comb begin
     if (skip)
       unread_first = read_next;
     else
       unread_first = read_index - {8'd0, pending_cur};
-    suffix_base = lb_suffix_valid[3] ? lb_suffix_index[31:24] : 8'd0;
-    suffix_covers = suffix_ready && (unread_first >= {1'b0, suffix_base});
+    for (int j = 0; j < 4; j++)
+      suffix_index[j] = prev_count - 9'(j + 1);
+    suffix_base = lb_suffix_valid[3] ? suffix_index[3] : 9'd0;
+    suffix_covers = suffix_ready && (unread_first >= suffix_base);
   end
 
   // A frame-first line is matched against an empty line, so it sends an empty list at once.
@@ -516,20 +533,31 @@ module overlap_matcher (
     for (int s = 0; s < 8; s++)
       tail_slots[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count)
                     && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s];
-    for (int j = 0; j < 4; j++)
-      tail_suffix[j] = !prev_empty && lb_suffix_valid[j]
-                     && ({1'b0, lb_suffix_index[8*j +: 8]} >= unread_first)
-                     && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound)
-                     && !lb_suffix_null[j];
-    tail_now = !tail_sent
-             && (q_line_queued || (next_valid && next_line_end))
-             && (q_count <= 7'd8) && q_clean
-             && ((cur_valid && !cur_line_end) || (next_valid && !next_line_end))
-             && !(cur_valid && (cur_overflow || cur_index[8]))
-             && !(next_valid && (next_overflow || next_index[8]))
-             && ({1'b0, take_count} + {3'd0, q_count} <= 10'd256)
-             && (prev_empty || ((read_next >= prev_count) && !pending_cur) || suffix_covers
-                 || (stretch_ok && stretch_seen && (cur_count != 4'd0)));
+    for (int j = 0; j < 4; j++) begin
+      tail_suffix[j] = !prev_empty && (prev_count != 9'd0) && lb_suffix_valid[j]
+                     && (suffix_index[j] >= unread_first)
+                     && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j];
+      tail_beyond[j] = (prev_count != 9'd0) && lb_suffix_valid[j]
+                     && ({1'b0, lb_suffix_xs[12*j +: 12]} > tail_bound);
+      tail_close[j] = !prev_empty && tail_beyond[j] && lb_suffix_start[j] && !lb_suffix_null[j];
+    end
+
+    // Count the previous runs that the line can still touch
+    // The four runs beyond the bound are the newest of the four, and none of them counts.
+    reach_first = prev_count - 9'($countones(tail_beyond));
+    reach_runs = {5'd0, cur_count}
+               + ((reach_first > unread_first) ? reach_first - unread_first : 9'd0);
+    tail_ready = (q_line_queued || (next_valid && next_line_end))
+               && (q_count <= 7'd8) && q_clean
+               && ((cur_valid && !cur_line_end) || (next_valid && !next_line_end))
+               && !(cur_valid && (cur_overflow || cur_index[8]))
+               && !(next_valid && (next_overflow || next_index[8]))
+               && ({1'b0, take_count} + {3'd0, q_count} <= 10'd256);
+    tail_known = prev_empty || ((read_next >= prev_count) && !pending_cur) || suffix_covers
+               || (stretch_ok && (cur_count != 4'd0));
+    tail_now = !tail_sent && tail_ready
+             && (tail_known || (!listed_sent && suffix_ready && (tail_close != 4'd0)
+                                && (reach_runs <= 9'(RENAME_ENTRIES))));
   end
 
   control_t control;
@@ -564,29 +592,27 @@ module overlap_matcher (
   assign read_ahead = control.read_ahead;
   assign q_pop = q_valid && next_free;
 
-  // Follow the previous line's last stretch of one fragment
+  // Follow the stretch of one fragment ahead of the line buffer's four runs
   // Equal stored IDs stay one shape, because renames only merge, so a window run of the
-  // stretch lists its fragment for every stretch run not yet read. The check is registered
-  // and holds a cycle later, because the read position only grows within a line. It waits
-  // two cycles after the line end, until the line buffer has taken the last run's write.
+  // stretch lists its fragment for every stretch run not yet read. The window's newest run is
+  // in the stretch when the stretch begins at or before it. The check is registered and
+  // holds a cycle later, because the read position only grows within a line and the window
+  // passes its oldest runs first. A skip is left out, because it may jump into the stretch
+  // past the window. The check waits two cycles after the line end, until the line buffer
+  // has taken the last run's write.
   logic stretch_reach;
   logic switch_seen;
   assign lb_stretch_half = !cur_half;
-  assign stretch_reach = {1'b0, lb_stretch_start} <= read_index;
+  assign stretch_reach = !skip && ({1'b0, lb_stretch_start} < read_index - {8'd0, pending_cur});
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       switch_seen <= 1'b0;
       stretch_ok <= 1'b0;
-      stretch_seen <= 1'b0;
       suffix_ready <= 1'b0;
     end else begin
       switch_seen <= line_switch;
       stretch_ok <= stretch_reach && !flush && !switch_seen;
       suffix_ready <= !flush && !switch_seen;
-      if (flush)
-        stretch_seen <= 1'b0;
-      else if (read_pending && !read_pending_ahead && !skip && stretch_ok)
-        stretch_seen <= 1'b1;
     end
   end
 
@@ -650,7 +676,7 @@ module overlap_matcher (
     if (next_new && !next_line_end && !next_index[8])
       last_xe <= next_xe;
     if (group_write)
-      group_end[next_half][next_index[7:2]] <= next_line_end ? last_xe : next_xe;
+      group_end[next_half][next_index[7:2]] <= next_line_end ? last_xe[11:1] : next_xe[11:1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -663,6 +689,7 @@ module overlap_matcher (
       ahead_index <= '0;
       written_count <= '0;
       tail_sent <= 1'b0;
+      listed_sent <= 1'b0;
       skip_known <= 1'b0;
       skip_group <= '0;
       cur_limit <= 13'h1fff;
@@ -696,11 +723,14 @@ module overlap_matcher (
       read_pending_ahead <= read_ahead && !fresh_frame;
       ahead_index <= control.ahead_index;
 
-      // Send one tail item a line
-      if (line_switch)
+      // Send one tail item a line, after at most one that closes only listed shapes
+      if (line_switch) begin
         tail_sent <= 1'b0;
-      else if (emit_ok && tail_now)
-        tail_sent <= 1'b1;
+        listed_sent <= 1'b0;
+      end else if (emit_ok && tail_now) begin
+        tail_sent <= tail_known;
+        listed_sent <= 1'b1;
+      end
 
       // Count the runs of the line that the join unit has taken
       if (line_switch)
@@ -802,24 +832,34 @@ module overlap_matcher (
     end
   end
 
-  // Exclude list of the tail item
+  // Fragment list of the tail item
   // Each listed fragment goes out with its high nibble decoded, and the decode is empty for
   // an entry that lists no run, so that the join unit's closing search needs no wide compare
   // behind the register. Bits 16e+15:16e hold entry e's high nibble, and bits 192+4e+3:192+4e
   // its low nibble. Entries 0 to 7 are the window slots and 8 to 11 the line buffer's last
-  // four runs.
+  // four runs. An item that closes only listed shapes counts the previous runs that the
+  // line can still touch, for the join unit's rename entries.
+  logic [7:0] tail_list;
+  logic [3:0] tail_kept;
+  always_comb begin
+    tail_list = tail_known ? tail_slots : 8'd0;
+    tail_kept = tail_known ? tail_suffix : tail_close;
+  end
+
   always_ff @(posedge clk) begin
     if (emit_ok && tail_now) begin
       for (int s = 0; s < 8; s++) begin
-        ev_exclude[16*s +: 16] <= tail_slots[s] ? 16'(1) << slot_fragment[s][7:4] : 16'd0;
+        ev_exclude[16*s +: 16] <= tail_list[s] ? 16'(1) << slot_fragment[s][7:4] : 16'd0;
         ev_exclude[192 + 4*s +: 4] <= slot_fragment[s][3:0];
       end
       for (int j = 0; j < 4; j++) begin
-        ev_exclude[128 + 16*j +: 16] <= tail_suffix[j]
+        ev_exclude[128 + 16*j +: 16] <= tail_kept[j]
                                       ? 16'(1) << lb_suffix_fragment[8*j + 4 +: 4] : 16'd0;
         ev_exclude[224 + 4*j +: 4] <= lb_suffix_fragment[8*j +: 4];
       end
-      ev_exclude_valid <= {tail_suffix, tail_slots};
+      ev_exclude_valid <= {tail_kept, tail_list};
+      ev_close_listed <= !tail_known;
+      ev_reach_runs <= reach_runs;
     end
   end
 
