@@ -33,6 +33,9 @@ module contour_tracer #(
   output logic [7:0]   scan_out
 );
 
+  // Previous runs that the line buffer keeps beside the macro for the tail item
+  localparam int KEPT_RUNS = 6;
+
   // Resets
   logic px_rst_n;
   logic apb_rst_n;
@@ -188,11 +191,11 @@ module contour_tracer #(
   logic [7:0]  lb_read_fragment;
   logic        lb_stretch_half;
   logic [7:0]  lb_stretch_start;
-  logic [3:0]  lb_suffix_valid;
-  logic [47:0] lb_suffix_xs;
-  logic [3:0]  lb_suffix_null;
-  logic [3:0]  lb_suffix_start;
-  logic [31:0] lb_suffix_fragment;
+  logic [KEPT_RUNS-1:0]    lb_suffix_valid;
+  logic [12*KEPT_RUNS-1:0] lb_suffix_xs;
+  logic [KEPT_RUNS-1:0]    lb_suffix_null;
+  logic [KEPT_RUNS-1:0]    lb_suffix_start;
+  logic [8*KEPT_RUNS-1:0]  lb_suffix_fragment;
   logic        ev_valid;
   logic [2:0]  ev_kind;
   logic        ev_last;
@@ -205,14 +208,15 @@ module contour_tracer #(
   logic [11:0] ev_prev_xs;
   logic [11:0] ev_prev_xe;
   logic [7:0]  ev_prev_fragment;
-  logic [239:0] ev_exclude;
-  logic [11:0] ev_exclude_valid;
+  logic [20*(8+KEPT_RUNS)-1:0] ev_exclude;
+  logic [7+KEPT_RUNS:0]        ev_exclude_valid;
   logic        ev_close_listed;
   logic [8:0]  ev_reach_runs;
   logic        ev_ready;
 
   overlap_matcher #(
-    .RENAME_ENTRIES(RENAME_ENTRIES)
+    .RENAME_ENTRIES(RENAME_ENTRIES),
+    .KEPT_RUNS     (KEPT_RUNS)
   ) matcher (
     .clk             (clk_px),
     .rst_n           (px_rst_n),
@@ -269,7 +273,9 @@ module contour_tracer #(
   logic [7:0]  lb_write_fragment;
   logic        lb_write_start;
 
-  line_buffer runs_by_line (
+  line_buffer #(
+    .KEPT_RUNS(KEPT_RUNS)
+  ) runs_by_line (
     .clk           (clk_px),
     .rst_n         (px_rst_n),
     .read_enable   (lb_read_enable),
@@ -296,7 +302,8 @@ module contour_tracer #(
 
   // Join unit
   join_unit #(
-    .RENAME_ENTRIES(RENAME_ENTRIES)
+    .RENAME_ENTRIES(RENAME_ENTRIES),
+    .KEPT_RUNS     (KEPT_RUNS)
   ) joiner (
     .clk              (clk_px),
     .rst_n            (px_rst_n),

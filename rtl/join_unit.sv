@@ -1,6 +1,8 @@
 // Join unit
 module join_unit #(
-  parameter int RENAME_ENTRIES = 32
+  parameter int RENAME_ENTRIES = 32,
+  parameter int KEPT_RUNS = 6,
+  localparam int LIST = 8 + KEPT_RUNS
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,8 +18,8 @@ module join_unit #(
   input  logic [11:0] ev_prev_xs,
   input  logic [11:0] ev_prev_xe,
   input  logic [7:0]  ev_prev_fragment,
-  input  logic [239:0] ev_exclude,
-  input  logic [11:0] ev_exclude_valid,
+  input  logic [20*LIST-1:0] ev_exclude,
+  input  logic [LIST-1:0]    ev_exclude_valid,
   input  logic        ev_close_listed,
   input  logic [8:0]  ev_reach_runs,
   output logic        ev_ready,
@@ -321,8 +323,8 @@ module join_unit #(
     early_ok = is_tail && early_ready;
     for (int i = 0; i < 256; i++) begin
       listed[i] = 1'b0;
-      for (int e = 0; e < 12; e++)
-        listed[i] = listed[i] | (ev_exclude[16*e + i/16] && ev_exclude[192 + 4*e +: 4] == 4'(i % 16));
+      for (int e = 0; e < LIST; e++)
+        listed[i] = listed[i] | (ev_exclude[16*e + i/16] && ev_exclude[16*LIST + 4*e +: 4] == 4'(i % 16));
       tail_open[i] = ev_close_listed ? listed[i] : !listed[i];
     end
   end

@@ -1,5 +1,7 @@
 // Line buffer
-module line_buffer (
+module line_buffer #(
+  parameter int KEPT_RUNS = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        read_enable,
@@ -17,11 +19,11 @@ module line_buffer (
   input  logic        write_start,
   input  logic        stretch_half,
   output logic [7:0]  stretch_start,
-  output logic [3:0]  suffix_valid,
-  output logic [47:0] suffix_xs,
-  output logic [3:0]  suffix_null,
-  output logic [3:0]  suffix_start,
-  output logic [31:0] suffix_fragment
+  output logic [KEPT_RUNS-1:0]    suffix_valid,
+  output logic [12*KEPT_RUNS-1:0] suffix_xs,
+  output logic [KEPT_RUNS-1:0]    suffix_null,
+  output logic [KEPT_RUNS-1:0]    suffix_start,
+  output logic [8*KEPT_RUNS-1:0]  suffix_fragment
 );
 
   logic [31:0] write_data;
@@ -95,26 +97,27 @@ module line_buffer (
       stretch_begin[write_half] <= write_index;
   end
 
-  // Keep each half's last four runs
+  // Keep each half's last runs
   // Writes come in run order, so the entries hold the line's last runs, newest first. Each
   // entry keeps its start x, its fragment, and whether it has none, begins a stretch or
-  // started a shape. The stretch that ends ahead of the four is followed as the oldest entry
-  // leaves them.
-  logic [3:0]  kept_valid [2];
-  logic [11:0] kept_xs [2][4];
-  logic [7:0]  kept_fragment [2][4];
-  logic [3:0]  kept_null [2];
-  logic [3:0]  kept_apart [2];
-  logic [3:0]  kept_start [2];
-  logic [7:0]  ahead_begin [2];
+  // started a shape. The stretch that ends ahead of them is followed as the oldest entry
+  // leaves.
+  localparam int LAST = KEPT_RUNS - 1;
+  logic [LAST:0] kept_valid [2];
+  logic [11:0]   kept_xs [2][KEPT_RUNS];
+  logic [7:0]    kept_fragment [2][KEPT_RUNS];
+  logic [LAST:0] kept_null [2];
+  logic [LAST:0] kept_apart [2];
+  logic [LAST:0] kept_start [2];
+  logic [7:0]    ahead_begin [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid[0] <= '0;
       kept_valid[1] <= '0;
     end else if (write_enable) begin
-      kept_valid[write_half] <= (write_index == 8'd0) ? 4'b0001
-                                                     : {kept_valid[write_half][2:0], 1'b1};
+      kept_valid[write_half] <= (write_index == 8'd0) ? KEPT_RUNS'(1)
+                                                     : {kept_valid[write_half][LAST-1:0], 1'b1};
     end
   end
 
@@ -122,27 +125,27 @@ module line_buffer (
     if (write_enable) begin
       kept_xs[write_half][0] <= write_xs;
       kept_fragment[write_half][0] <= write_fragment;
-      kept_null[write_half] <= {kept_null[write_half][2:0], write_null};
-      kept_apart[write_half] <= {kept_apart[write_half][2:0], write_apart};
-      kept_start[write_half] <= {kept_start[write_half][2:0], write_start};
-      for (int j = 1; j < 4; j++) begin
+      kept_null[write_half] <= {kept_null[write_half][LAST-1:0], write_null};
+      kept_apart[write_half] <= {kept_apart[write_half][LAST-1:0], write_apart};
+      kept_start[write_half] <= {kept_start[write_half][LAST-1:0], write_start};
+      for (int j = 1; j < KEPT_RUNS; j++) begin
         kept_xs[write_half][j] <= kept_xs[write_half][j-1];
         kept_fragment[write_half][j] <= kept_fragment[write_half][j-1];
       end
       if (write_index == 8'd0)
         ahead_begin[write_half] <= 8'd0;
-      else if (kept_valid[write_half][3] && kept_apart[write_half][3])
-        ahead_begin[write_half] <= write_index - 8'd4;
+      else if (kept_valid[write_half][LAST] && kept_apart[write_half][LAST])
+        ahead_begin[write_half] <= write_index - 8'(KEPT_RUNS);
     end
   end
 
-  // Present the stretch ahead of the last four runs
+  // Present the stretch ahead of the kept runs
   always_comb begin
-    stretch_start = kept_valid[stretch_half][3] ? ahead_begin[stretch_half] : 8'd0;
+    stretch_start = kept_valid[stretch_half][LAST] ? ahead_begin[stretch_half] : 8'd0;
     suffix_valid = kept_valid[stretch_half];
     suffix_null = kept_null[stretch_half];
     suffix_start = kept_start[stretch_half];
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < KEPT_RUNS; j++) begin
       suffix_xs[12*j +: 12] = kept_xs[stretch_half][j];
       suffix_fragment[8*j +: 8] = kept_fragment[stretch_half][j];
     end

@@ -1,6 +1,8 @@
 // Overlap matcher
 module overlap_matcher #(
-  parameter int RENAME_ENTRIES = 16
+  parameter int RENAME_ENTRIES = 16,
+  parameter int KEPT_RUNS = 6,
+  localparam int LIST = 8 + KEPT_RUNS
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,11 +26,11 @@ module overlap_matcher #(
   input  logic [7:0]  lb_read_fragment,
   output logic        lb_stretch_half,
   input  logic [7:0]  lb_stretch_start,
-  input  logic [3:0]  lb_suffix_valid,
-  input  logic [47:0] lb_suffix_xs,
-  input  logic [3:0]  lb_suffix_null,
-  input  logic [3:0]  lb_suffix_start,
-  input  logic [31:0] lb_suffix_fragment,
+  input  logic [KEPT_RUNS-1:0]    lb_suffix_valid,
+  input  logic [12*KEPT_RUNS-1:0] lb_suffix_xs,
+  input  logic [KEPT_RUNS-1:0]    lb_suffix_null,
+  input  logic [KEPT_RUNS-1:0]    lb_suffix_start,
+  input  logic [8*KEPT_RUNS-1:0]  lb_suffix_fragment,
   output logic        ev_valid,
   output logic [2:0]  ev_kind,
   output logic        ev_last,
@@ -41,8 +43,8 @@ module overlap_matcher #(
   output logic [11:0] ev_prev_xs,
   output logic [11:0] ev_prev_xe,
   output logic [7:0]  ev_prev_fragment,
-  output logic [239:0] ev_exclude,
-  output logic [11:0] ev_exclude_valid,
+  output logic [20*LIST-1:0] ev_exclude,
+  output logic [LIST-1:0]    ev_exclude_valid,
   output logic        ev_close_listed,
   output logic [8:0]  ev_reach_runs,
   input  logic        ev_ready
@@ -468,34 +470,37 @@ module overlap_matcher #(
   // Send the tail item ahead of the line's last events
   // Once the line end is queued behind a short tail, the line's remaining events can only
   // touch the previous runs in the window and those not yet read. The line buffer keeps the
-  // previous line's last four runs, so the item goes when every previous run not yet in the
-  // window is one of those four, or carries a fragment that the window lists. The second
-  // holds when the runs between the window and the four belong to one stretch of one
-  // fragment. The item names the fragments of the window runs and of the four that a
+  // previous line's last six runs, so the item goes when every previous run not yet in the
+  // window is one of those kept runs, or carries a fragment that the window lists. The
+  // second holds when the runs between the window and the kept runs belong to one stretch of
+  // one fragment. The item names the fragments of the window runs and of the kept runs that a
   // remaining run can still reach, so that the join unit can close every other fragment that
   // the line left without waiting for those events. The decision waits for that cycle.
   // While unread runs still stand between, an item can go ahead of it that closes only the
-  // shapes that started among the four right of every run the line can reach. Such a
-  // shape's runs all lie at or after its start, so none of them can be touched.
+  // shapes that started among the kept runs right of every run the line can reach. Such a
+  // shape's runs all lie at or after its start, so none of them can be touched. Its check
+  // is registered, and holds a cycle later because the reach and the count of runs in reach
+  // only shrink within a line, and a list found empty then closes nothing.
   logic        tail_sent;
   logic        listed_sent;
   logic        tail_now;
   logic        tail_known;
   logic        tail_ready;
   logic [7:0]  tail_slots;
-  logic [3:0]  tail_suffix;
-  logic [3:0]  tail_close;
-  logic [3:0]  tail_beyond;
+  logic [KEPT_RUNS-1:0] tail_suffix;
+  logic [KEPT_RUNS-1:0] tail_close;
+  logic [KEPT_RUNS-1:0] tail_beyond;
   logic [8:0]  reach_first;
   logic [8:0]  reach_runs;
   logic [7:0]  tail_runs;
   logic [12:0] tail_bound;
   logic [8:0]  unread_first;
-  logic [8:0]  suffix_index [4];
+  logic [8:0]  suffix_index [KEPT_RUNS];
   logic [8:0]  suffix_base;
   logic        suffix_covers;
   logic        stretch_ok;
   logic        suffix_ready;
+  logic        listed_ok;
 
   // Bound the x that the line's remaining runs can reach
   // With the line end next, the current run is the line's last, and its own reach decides.
@@ -514,15 +519,15 @@ module overlap_matcher #(
   // Find the first previous run that is not in the window
   // A read in flight counts as not read. A skipped read is dropped, and the runs up to the
   // skip target end before the bound, so none of them can be reached. The line buffer's
-  // four runs are the previous line's last, and a line without runs wrote none of them.
+  // kept runs are the previous line's last, and a line without runs wrote none of them.
   always_comb begin
     if (skip)
       unread_first = read_next;
     else
       unread_first = read_index - {8'd0, pending_cur};
-    for (int j = 0; j < 4; j++)
+    for (int j = 0; j < KEPT_RUNS; j++)
       suffix_index[j] = prev_count - 9'(j + 1);
-    suffix_base = lb_suffix_valid[3] ? suffix_index[3] : 9'd0;
+    suffix_base = lb_suffix_valid[KEPT_RUNS-1] ? suffix_index[KEPT_RUNS-1] : 9'd0;
     suffix_covers = suffix_ready && (unread_first >= suffix_base);
   end
 
@@ -533,7 +538,7 @@ module overlap_matcher #(
     for (int s = 0; s < 8; s++)
       tail_slots[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count)
                     && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s];
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < KEPT_RUNS; j++) begin
       tail_suffix[j] = !prev_empty && (prev_count != 9'd0) && lb_suffix_valid[j]
                      && (suffix_index[j] >= unread_first)
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j];
@@ -543,7 +548,7 @@ module overlap_matcher #(
     end
 
     // Count the previous runs that the line can still touch
-    // The four runs beyond the bound are the newest of the four, and none of them counts.
+    // The kept runs beyond the bound are the newest ones, and none of them counts.
     reach_first = prev_count - 9'($countones(tail_beyond));
     reach_runs = {5'd0, cur_count}
                + ((reach_first > unread_first) ? reach_first - unread_first : 9'd0);
@@ -555,9 +560,7 @@ module overlap_matcher #(
                && ({1'b0, take_count} + {3'd0, q_count} <= 10'd256);
     tail_known = prev_empty || ((read_next >= prev_count) && !pending_cur) || suffix_covers
                || (stretch_ok && (cur_count != 4'd0));
-    tail_now = !tail_sent && tail_ready
-             && (tail_known || (!listed_sent && suffix_ready && (tail_close != 4'd0)
-                                && (reach_runs <= 9'(RENAME_ENTRIES))));
+    tail_now = !tail_sent && tail_ready && (tail_known || (!listed_sent && listed_ok));
   end
 
   control_t control;
@@ -592,7 +595,7 @@ module overlap_matcher #(
   assign read_ahead = control.read_ahead;
   assign q_pop = q_valid && next_free;
 
-  // Follow the stretch of one fragment ahead of the line buffer's four runs
+  // Follow the stretch of one fragment ahead of the line buffer's kept runs
   // Equal stored IDs stay one shape, because renames only merge, so a window run of the
   // stretch lists its fragment for every stretch run not yet read. The window's newest run is
   // in the stretch when the stretch begins at or before it. The check is registered and
@@ -609,10 +612,13 @@ module overlap_matcher #(
       switch_seen <= 1'b0;
       stretch_ok <= 1'b0;
       suffix_ready <= 1'b0;
+      listed_ok <= 1'b0;
     end else begin
       switch_seen <= line_switch;
       stretch_ok <= stretch_reach && !flush && !switch_seen;
       suffix_ready <= !flush && !switch_seen;
+      listed_ok <= !flush && !switch_seen && (tail_close != '0)
+                 && (reach_runs <= 9'(RENAME_ENTRIES));
     end
   end
 
@@ -835,12 +841,12 @@ module overlap_matcher #(
   // Fragment list of the tail item
   // Each listed fragment goes out with its high nibble decoded, and the decode is empty for
   // an entry that lists no run, so that the join unit's closing search needs no wide compare
-  // behind the register. Bits 16e+15:16e hold entry e's high nibble, and bits 192+4e+3:192+4e
-  // its low nibble. Entries 0 to 7 are the window slots and 8 to 11 the line buffer's last
-  // four runs. An item that closes only listed shapes counts the previous runs that the
+  // behind the register. Bits 16e+15:16e hold entry e's high nibble, and the low nibbles
+  // follow the high ones, four bits an entry. Entries 0 to 7 are the window slots, and the
+  // line buffer's last runs follow. An item that closes only listed shapes counts the previous runs that the
   // line can still touch, for the join unit's rename entries.
   logic [7:0] tail_list;
-  logic [3:0] tail_kept;
+  logic [KEPT_RUNS-1:0] tail_kept;
   always_comb begin
     tail_list = tail_known ? tail_slots : 8'd0;
     tail_kept = tail_known ? tail_suffix : tail_close;
@@ -850,12 +856,12 @@ module overlap_matcher #(
     if (emit_ok && tail_now) begin
       for (int s = 0; s < 8; s++) begin
         ev_exclude[16*s +: 16] <= tail_list[s] ? 16'(1) << slot_fragment[s][7:4] : 16'd0;
-        ev_exclude[192 + 4*s +: 4] <= slot_fragment[s][3:0];
+        ev_exclude[16*LIST + 4*s +: 4] <= slot_fragment[s][3:0];
       end
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < KEPT_RUNS; j++) begin
         ev_exclude[128 + 16*j +: 16] <= tail_kept[j]
                                       ? 16'(1) << lb_suffix_fragment[8*j + 4 +: 4] : 16'd0;
-        ev_exclude[224 + 4*j +: 4] <= lb_suffix_fragment[8*j +: 4];
+        ev_exclude[16*LIST + 32 + 4*j +: 4] <= lb_suffix_fragment[8*j +: 4];
       end
       ev_exclude_valid <= {tail_kept, tail_list};
       ev_close_listed <= !tail_known;
