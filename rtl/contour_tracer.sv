@@ -209,9 +209,8 @@ module contour_tracer #(
   logic [11:0] ev_prev_xe;
   logic [7:0]  ev_prev_fragment;
   logic [20*(8+KEPT_RUNS)-1:0] ev_exclude;
-  logic [7+KEPT_RUNS:0]        ev_exclude_valid;
   logic        ev_close_listed;
-  logic [8:0]  ev_reach_runs;
+  logic [8:0]  ev_entries_needed;
   logic        ev_ready;
 
   overlap_matcher #(
@@ -258,9 +257,8 @@ module contour_tracer #(
     .ev_prev_xe      (ev_prev_xe),
     .ev_prev_fragment(ev_prev_fragment),
     .ev_exclude      (ev_exclude),
-    .ev_exclude_valid(ev_exclude_valid),
     .ev_close_listed (ev_close_listed),
-    .ev_reach_runs   (ev_reach_runs),
+    .ev_entries_needed(ev_entries_needed),
     .ev_ready        (ev_ready)
   );
 
@@ -320,9 +318,8 @@ module contour_tracer #(
     .ev_prev_xe       (ev_prev_xe),
     .ev_prev_fragment (ev_prev_fragment),
     .ev_exclude       (ev_exclude),
-    .ev_exclude_valid (ev_exclude_valid),
     .ev_close_listed  (ev_close_listed),
-    .ev_reach_runs    (ev_reach_runs),
+    .ev_entries_needed(ev_entries_needed),
     .ev_ready         (ev_ready),
     .lb_write_enable  (lb_write_enable),
     .lb_write_half    (lb_write_half),

@@ -19,9 +19,8 @@ module join_unit #(
   input  logic [11:0] ev_prev_xe,
   input  logic [7:0]  ev_prev_fragment,
   input  logic [20*LIST-1:0] ev_exclude,
-  input  logic [LIST-1:0]    ev_exclude_valid,
   input  logic        ev_close_listed,
-  input  logic [8:0]  ev_reach_runs,
+  input  logic [8:0]  ev_entries_needed,
   output logic        ev_ready,
   output logic        lb_write_enable,
   output logic        lb_write_half,
@@ -302,9 +301,8 @@ module join_unit #(
   // its listed fragments names shapes that started right of every run the line can still
   // reach. The rest of the line must not be able to flag the line or rename into a closed
   // fragment, so the early closes need an ID for each run left (the item's index field), a
-  // rename entry for each previous run that the line can still touch (the listed runs, or
-  // the item's count when it closes only listed ones), and no entry held from the line
-  // before whose survivor has not been continued. The free rename entries are counted as a
+  // rename entry for each previous run that the line can still touch (the item's count of
+  // them), and no entry held from the line before whose survivor has not been continued. The free rename entries are counted as a
   // FOLD takes one and a release returns one, which keeps the count equal to that of the
   // available map.
   logic [RENAME_ENTRIES-1:0] held_open;
@@ -318,8 +316,7 @@ module join_unit #(
     held_open = entry_valid & ~entry_current;
     early_ready = (held_open == '0) && (next_free_valid || ev_index == 8'd0)
                 && (free_count >= {1'b0, ev_index})
-                && (ev_close_listed ? ({3'd0, entries_free} >= 9'(ev_reach_runs))
-                                    : (7'(entries_free) >= 7'($countones(ev_exclude_valid))));
+                && ({3'd0, entries_free} >= ev_entries_needed);
     early_ok = is_tail && early_ready;
     for (int i = 0; i < 256; i++) begin
       listed[i] = 1'b0;

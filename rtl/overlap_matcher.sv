@@ -44,9 +44,8 @@ module overlap_matcher #(
   output logic [11:0] ev_prev_xe,
   output logic [7:0]  ev_prev_fragment,
   output logic [20*LIST-1:0] ev_exclude,
-  output logic [LIST-1:0]    ev_exclude_valid,
   output logic        ev_close_listed,
-  output logic [8:0]  ev_reach_runs,
+  output logic [8:0]  ev_entries_needed,
   input  logic        ev_ready
 );
 
@@ -497,7 +496,10 @@ module overlap_matcher #(
   logic [8:0]  unread_first;
   logic [8:0]  suffix_index [KEPT_RUNS];
   logic [8:0]  suffix_base;
-  logic        suffix_covers;
+  logic        covers_ok;
+  logic [8:0]  kept_base;
+  logic [8:0]  kept_base_next;
+  logic [KEPT_RUNS-1:0] kept_unread;
   logic        stretch_ok;
   logic        suffix_ready;
   logic        listed_ok;
@@ -528,8 +530,13 @@ module overlap_matcher #(
     for (int j = 0; j < KEPT_RUNS; j++)
       suffix_index[j] = prev_count - 9'(j + 1);
     suffix_base = lb_suffix_valid[KEPT_RUNS-1] ? suffix_index[KEPT_RUNS-1] : 9'd0;
-    suffix_covers = suffix_ready && (unread_first >= suffix_base);
   end
+
+  // Check that every unread previous run is a kept one
+  // The first kept index is registered, because it stays put once the line buffer has taken
+  // the line's last write. A skip is left out, which only delays the item.
+  always_comb
+    covers_ok = suffix_ready && (read_index >= (pending_cur ? kept_base_next : kept_base));
 
   // A frame-first line is matched against an empty line, so it sends an empty list at once.
   always_comb begin
@@ -540,7 +547,7 @@ module overlap_matcher #(
                     && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s];
     for (int j = 0; j < KEPT_RUNS; j++) begin
       tail_suffix[j] = !prev_empty && (prev_count != 9'd0) && lb_suffix_valid[j]
-                     && (suffix_index[j] >= unread_first)
+                     && kept_unread[j]
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j];
       tail_beyond[j] = (prev_count != 9'd0) && lb_suffix_valid[j]
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} > tail_bound);
@@ -558,7 +565,7 @@ module overlap_matcher #(
                && !(cur_valid && (cur_overflow || cur_index[8]))
                && !(next_valid && (next_overflow || next_index[8]))
                && ({1'b0, take_count} + {3'd0, q_count} <= 10'd256);
-    tail_known = prev_empty || ((read_next >= prev_count) && !pending_cur) || suffix_covers
+    tail_known = prev_empty || ((read_next >= prev_count) && !pending_cur) || covers_ok
                || (stretch_ok && (cur_count != 4'd0));
     tail_now = !tail_sent && tail_ready && (tail_known || (!listed_sent && listed_ok));
   end
@@ -613,12 +620,19 @@ module overlap_matcher #(
       stretch_ok <= 1'b0;
       suffix_ready <= 1'b0;
       listed_ok <= 1'b0;
+      kept_unread <= '0;
+      kept_base <= '0;
+      kept_base_next <= '0;
     end else begin
       switch_seen <= line_switch;
       stretch_ok <= stretch_reach && !flush && !switch_seen;
       suffix_ready <= !flush && !switch_seen;
       listed_ok <= !flush && !switch_seen && (tail_close != '0)
                  && (reach_runs <= 9'(RENAME_ENTRIES));
+      kept_base <= suffix_base;
+      kept_base_next <= suffix_base + 9'd1;
+      for (int j = 0; j < KEPT_RUNS; j++)
+        kept_unread[j] <= !flush && !switch_seen && (suffix_index[j] >= unread_first);
     end
   end
 
@@ -843,17 +857,21 @@ module overlap_matcher #(
   // an entry that lists no run, so that the join unit's closing search needs no wide compare
   // behind the register. Bits 16e+15:16e hold entry e's high nibble, and the low nibbles
   // follow the high ones, four bits an entry. Entries 0 to 7 are the window slots, and the
-  // line buffer's last runs follow. An item that closes only listed shapes counts the previous runs that the
-  // line can still touch, for the join unit's rename entries.
-  logic [7:0] tail_list;
+  // line buffer's kept runs follow. The item also carries the rename entries that it needs,
+  // one for each listed run, or for each previous run still in reach when it closes only
+  // listed shapes. The fields load with every item, since the join unit reads them only
+  // with a tail item, which keeps the item's decision off their enables.
+  logic [7:0]           tail_list;
   logic [KEPT_RUNS-1:0] tail_kept;
+  logic [8:0]           tail_entries;
   always_comb begin
     tail_list = tail_known ? tail_slots : 8'd0;
     tail_kept = tail_known ? tail_suffix : tail_close;
+    tail_entries = tail_known ? 9'($countones({tail_kept, tail_list})) : reach_runs;
   end
 
   always_ff @(posedge clk) begin
-    if (emit_ok && tail_now) begin
+    if (emit_ok) begin
       for (int s = 0; s < 8; s++) begin
         ev_exclude[16*s +: 16] <= tail_list[s] ? 16'(1) << slot_fragment[s][7:4] : 16'd0;
         ev_exclude[16*LIST + 4*s +: 4] <= slot_fragment[s][3:0];
@@ -863,9 +881,8 @@ module overlap_matcher #(
                                       ? 16'(1) << lb_suffix_fragment[8*j + 4 +: 4] : 16'd0;
         ev_exclude[16*LIST + 32 + 4*j +: 4] <= lb_suffix_fragment[8*j +: 4];
       end
-      ev_exclude_valid <= {tail_kept, tail_list};
       ev_close_listed <= !tail_known;
-      ev_reach_runs <= reach_runs;
+      ev_entries_needed <= tail_entries;
     end
   end
 
