@@ -73,9 +73,10 @@ fourstate:
 REVIEW_CASES ?= n1_split_teeth n3c_held_rename full_window_tail tail_right_of_runs tail_comb \
                 null_id_tail full_window_folds
 REVIEW_TIMEOUT ?= 300
+REVIEW_JOBS ?= 4
 
 review-cases:
-	python3 scripts/review_cases.py --timeout $(REVIEW_TIMEOUT) $(REVIEW_CASES)
+	python3 scripts/review_cases.py --timeout $(REVIEW_TIMEOUT) --jobs $(REVIEW_JOBS) $(REVIEW_CASES)
 
 # Run-time SRAM views
 # Each input pin of the LEF copy gets an antenna gate area, because the kit's

@@ -33,7 +33,7 @@ def bench_limit(name):
     return int(found.group(1))
 
 
-def build():
+def build(jobs):
     # Check the tools and the kit
     if shutil.which("verilator") is None:
         return "verilator is not on PATH"
@@ -57,7 +57,7 @@ def build():
 
     # Build the bench
     os.makedirs(OUT, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "--top-module", design["bench"]["top"],
                "--Mdir", os.path.join(OUT, "obj"), "-o", "bench"]
     command += cells + models + [os.path.join(ROOT, name) for name in sources]
@@ -100,6 +100,12 @@ def late_close(lines):
     return int(late.group(1)) if late else None
 
 
+def worst_close(lines):
+    # Largest latency of the timed closes that the bench traced, if any
+    closes = [int(line.split()[2]) for line in lines if line.startswith("TIMED ")]
+    return max(closes) if closes else None
+
+
 def latency_figures(lines, passed):
     limit = bench_limit("LATENCY_LIMIT")
     text = "\n".join(lines)
@@ -109,6 +115,9 @@ def latency_figures(lines, passed):
     measured = re.search(r"^FIGURE close_latency_cycles (\d+)", text, re.M)
     if measured:
         return ["close latency %s cycles, limit %d" % (measured.group(1), limit)]
+    worst = worst_close(lines)
+    if passed and worst is not None:
+        return ["close latency %d cycles at worst, limit %d" % (worst, limit)]
     if passed:
         return ["every timed close within %d cycles" % limit]
     return []
@@ -182,6 +191,8 @@ def play_variants(name, timeout):
         if outcome == "FAIL":
             return "FAIL", ["%s: %s" % (label, ", ".join(figures))]
         late = late_close(lines)
+        if late is None and outcome == "PASS":
+            late = worst_close(lines)
         if late is not None:
             worst = late if worst is None else max(worst, late)
             result = "%d" % late
@@ -211,11 +222,12 @@ def run(name, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Cases that the RTL still misses")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each case")
+    parser.add_argument("--jobs", type=int, default=4, help="Verilator build threads")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
     print("Building the bench on the RTL with Verilator")
-    problem = build()
+    problem = build(args.jobs)
     if problem:
         print("FAIL build: %s" % problem)
         return 1

@@ -429,6 +429,8 @@ module contour_tracer_tb;
       int latency;
       latency = int'(cycle - line_end_cycle[int'(expected[found][535:512]) % TAG_DEPTH]);
       timed_records++;
+      if (trace_beats)
+        $display("TIMED %0d %0d", cycle, latency);
       if (latency > worst_latency)
         worst_latency = latency;
       if (latency > LATENCY_LIMIT)
