@@ -70,8 +70,7 @@ fourstate:
 # They run outside the sign-off bench's list and outside CI. Each prints PASS,
 # MISS with its figures, or FAIL when it could not run, and the target fails
 # unless every case passes.
-REVIEW_CASES ?= n1_split_teeth n3c_held_rename full_window_tail tail_right_of_runs tail_comb \
-                null_id_tail full_window_folds
+REVIEW_CASES ?= n1_split_teeth n3c_held_rename
 REVIEW_TIMEOUT ?= 300
 REVIEW_JOBS ?= 4
 

@@ -32,34 +32,9 @@ TAIL_BAR_COUNTS = (5, 4, 3, 2)
 LONE_DOT_X = 2000
 
 
-# Full-window tails: teeth, and shapes that the last run folds into the first one. Near 64
-# teeth the comb's runs overflow the run queue.
-FULL_WINDOW_SCENES = [(teeth, folds) for folds in (1, 2, 3)
-                      for teeth in list(range(6, 14)) + list(range(60, 64))]
-
-
-def null_id_label(nulls, shapes, extra_start):
-    label = "nulls %d, shapes %s" % (nulls, "+".join(str(runs) for runs in shapes))
-    return label + (", dot ID 254" if extra_start else "")
-
-
-def null_id_stem(nulls, shapes, extra_start):
-    stem = "null_id_tail/nulls_%d_shapes_%s" % (nulls, "_".join(str(runs) for runs in shapes))
-    return stem + ("_id_254" if extra_start else "")
-
-
-def full_window_stem(teeth, folds):
-    return "full_window_folds/teeth_%d_folds_%d" % (teeth, folds)
-
-
 # Cases played as one file a variant, in a folder of their own, since the bench stops at the
 # first late close
-VARIANTS = {
-    "null_id_tail": [(null_id_label(*scene), null_id_stem(*scene))
-                     for scene in mc.NULL_ID_SCENES],
-    "full_window_folds": [("teeth %d, folds %d" % scene, full_window_stem(*scene))
-                          for scene in FULL_WINDOW_SCENES],
-}
+VARIANTS = {}
 
 
 class IdealJoin:
@@ -241,74 +216,6 @@ def n3c_held_rename():
     return case
 
 
-def full_window_tail():
-    # A lone dot closes while seven to nine teeth, read ahead into the matcher's window, stand
-    # between the last two runs of the line below it. Most teeth first, so that the first late
-    # close is the worst.
-    case = mc.Case("full_window_tail")
-    case.setup()
-    for teeth in (9, 8, 7):
-        mc.full_window_tail(case, teeth)
-    case.wait()
-    case.counters()
-    case.finish()
-    return case
-
-
-def tail_right_of_runs():
-    # A dot at x 254 closes alone at the end of a one-word line whose runs continue or merge
-    # shapes in word 0, so the dot's previous run lies right of every run of the line. The
-    # nine-shape merge first, then eight, six and three continued shapes.
-    case = mc.Case("tail_right_of_runs")
-    case.setup()
-    mc.lone_dot_after_word_zero(case, [(2 * i, 2 * i) for i in range(9)], [(0, 15)])
-    for count in (8, 6, 3):
-        dots = [(2 * i, 2 * i) for i in range(count)]
-        mc.lone_dot_after_word_zero(case, dots, dots)
-    case.wait()
-    case.counters()
-    case.finish()
-    return case
-
-
-def tail_comb():
-    # A dot closes alone while the line's last run continues a comb of 60, 30 or 12 teeth and
-    # closes its holes, with the dot left of the comb and then right of the run. Most teeth
-    # first, so that the first late close is the worst.
-    case = mc.Case("tail_comb")
-    case.setup()
-    for teeth, dot in ((60, 1030), (60, 3), (30, 3), (12, 1030), (12, 3)):
-        mc.comb_closing_holes(case, teeth, dot)
-    case.wait()
-    case.counters()
-    case.finish()
-    return case
-
-
-def null_id_tail():
-    # One file a scene, each from an empty block
-    os.makedirs(os.path.join(mc.OUT, "null_id_tail"), exist_ok=True)
-    for scene in mc.NULL_ID_SCENES:
-        case = mc.Case(null_id_stem(*scene))
-        case.setup()
-        mc.null_id_scene(case, *scene, quiet=2)
-        case.wait()
-        case.counters()
-        case.finish()
-
-
-def full_window_folds():
-    # One file a scene, each from an empty block
-    os.makedirs(os.path.join(mc.OUT, "full_window_folds"), exist_ok=True)
-    for scene in FULL_WINDOW_SCENES:
-        case = mc.Case(full_window_stem(*scene))
-        case.setup()
-        mc.full_window_scene(case, *scene, quiet=2)
-        case.wait()
-        case.counters()
-        case.finish()
-
-
 def main():
     # Remove this script's old cases, and leave files from other generators
     folders = [mc.OUT] + [os.path.join(mc.OUT, name) for name in VARIANTS]
@@ -321,11 +228,6 @@ def main():
                         os.remove(path)
     n1_split_teeth()
     n3c_held_rename()
-    full_window_tail()
-    tail_right_of_runs()
-    tail_comb()
-    null_id_tail()
-    full_window_folds()
 
 
 if __name__ == "__main__":

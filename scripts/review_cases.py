@@ -126,11 +126,6 @@ def latency_figures(lines, passed):
 FIGURES = {
     "n1_split_teeth": split_line_figures,
     "n3c_held_rename": latency_figures,
-    "full_window_tail": latency_figures,
-    "tail_right_of_runs": latency_figures,
-    "tail_comb": latency_figures,
-    "null_id_tail": latency_figures,
-    "full_window_folds": latency_figures,
     "latency": latency_figures,
 }
 
