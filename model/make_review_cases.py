@@ -32,9 +32,22 @@ TAIL_BAR_COUNTS = (5, 4, 3, 2)
 LONE_DOT_X = 2000
 
 
+# Wide tails: shapes of one pixel in an eight-word line, as (kind, k)
+WIDE_TAIL_WORDS = 8
+WIDE_TAIL_DOT_X = 3
+WIDE_TAIL_SCENES = [("ones", k) for k in (8, 10, 12, 14, 16)]
+WIDE_TAIL_SCENES += [("pairs", k) for k in (6, 8, 10, 12)]
+
+
+def wide_tail_stem(kind, count):
+    return "wide_tail/%s_%d" % (kind, count)
+
+
 # Cases played as one file a variant, in a folder of their own, since the bench stops at the
 # first late close
-VARIANTS = {}
+VARIANTS = {
+    "wide_tail": [("%s %d" % scene, wide_tail_stem(*scene)) for scene in WIDE_TAIL_SCENES],
+}
 
 
 class IdealJoin:
@@ -216,6 +229,54 @@ def n3c_held_rename():
     return case
 
 
+def wide_tail_rows(kind, count):
+    # Ones: k shapes, each continued by a run over x - 1 to x + 1. Pairs: 2k shapes, joined
+    # two at a time by runs from one to the next.
+    right = 16 * WIDE_TAIL_WORDS
+    if kind == "ones":
+        dots = [right - 4 * count + 4 * i for i in range(count)]
+        below = [(x - 1, x + 1) for x in dots]
+    else:
+        dots = [right - 8 * count + 4 * i for i in range(2 * count)]
+        below = [(dots[2 * i], dots[2 * i + 1]) for i in range(count)]
+    if dots[0] <= WIDE_TAIL_DOT_X + 1:
+        raise cm.ModelError("the shapes of %s %d reach the dot" % (kind, count))
+    return [(WIDE_TAIL_DOT_X, WIDE_TAIL_DOT_X)] + [(x, x) for x in dots], below
+
+
+def wide_tail_scene(case, kind, count):
+    # The dot closes alone at the end of the second line, whose last word follows the rest
+    # after a long gap, so every queue is empty when it arrives
+    above, below = wide_tail_rows(kind, count)
+    case.line(above, words=WIDE_TAIL_WORDS, frame_start=True)
+    masks = mc.masks_of_runs(below, WIDE_TAIL_WORDS)
+    case.latency_lines.add(case.stream.line_ends + 1)
+    case.words(masks[:-1], cm.LS, 0)
+
+    # Idle for 300 cycles. The bench idles one cycle before a GAP that follows a word.
+    case.gap(299)
+    case.words(masks[-1:], 0, cm.LE)
+    case.flush()
+
+
+def wide_tail():
+    # One file a scene, each from an empty block
+    os.makedirs(os.path.join(mc.OUT, "wide_tail"), exist_ok=True)
+    for scene in WIDE_TAIL_SCENES:
+        case = mc.Case(wide_tail_stem(*scene))
+        case.setup()
+        wide_tail_scene(case, *scene)
+        case.wait()
+        case.counters()
+        records = case.finish()
+        if case.stream.register(cm.OVERFLOW_LINES) != 0:
+            raise cm.ModelError("the model flags an overflow line in %s %d" % scene)
+        timed = [r for r in records if r.close_tag in case.latency_lines]
+        if len(timed) != 1 or timed[0]["area"] != 1:
+            raise cm.ModelError("%s %d times %d records, not the dot alone" %
+                                (scene + (len(timed),)))
+
+
 def main():
     # Remove this script's old cases, and leave files from other generators
     folders = [mc.OUT] + [os.path.join(mc.OUT, name) for name in VARIANTS]
@@ -228,6 +289,7 @@ def main():
                         os.remove(path)
     n1_split_teeth()
     n3c_held_rename()
+    wide_tail()
 
 
 if __name__ == "__main__":

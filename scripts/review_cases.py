@@ -126,6 +126,7 @@ def latency_figures(lines, passed):
 FIGURES = {
     "n1_split_teeth": split_line_figures,
     "n3c_held_rename": latency_figures,
+    "wide_tail": latency_figures,
     "latency": latency_figures,
 }
 
