@@ -32,21 +32,28 @@ TAIL_BAR_COUNTS = (5, 4, 3, 2)
 LONE_DOT_X = 2000
 
 
-# Wide tails: shapes of one pixel in an eight-word line, as (kind, k)
+# Wide tails: shapes of one pixel in an eight-word line, as (kind, k, whether the idle
+# cycles come before the first word with a run instead of before the last word)
 WIDE_TAIL_WORDS = 8
 WIDE_TAIL_DOT_X = 3
-WIDE_TAIL_SCENES = [("ones", k) for k in (8, 10, 12, 14, 16)]
-WIDE_TAIL_SCENES += [("pairs", k) for k in (6, 8, 10, 12)]
+WIDE_TAIL_SCENES = [(kind, k, back_to_back) for back_to_back in (False, True)
+                    for kind, counts in (("ones", (8, 10, 12, 14, 16)), ("pairs", (6, 8, 10, 12)))
+                    for k in counts]
 
 
-def wide_tail_stem(kind, count):
-    return "wide_tail/%s_%d" % (kind, count)
+def wide_tail_label(kind, count, back_to_back):
+    return "%s %d%s" % (kind, count, ", runs back to back" if back_to_back else "")
+
+
+def wide_tail_stem(kind, count, back_to_back):
+    return "wide_tail/%s_%d%s" % (kind, count, "_back_to_back" if back_to_back else "")
 
 
 # Cases played as one file a variant, in a folder of their own, since the bench stops at the
 # first late close
 VARIANTS = {
-    "wide_tail": [("%s %d" % scene, wide_tail_stem(*scene)) for scene in WIDE_TAIL_SCENES],
+    "wide_tail": [(wide_tail_label(*scene), wide_tail_stem(*scene))
+                  for scene in WIDE_TAIL_SCENES],
 }
 
 
@@ -244,18 +251,22 @@ def wide_tail_rows(kind, count):
     return [(WIDE_TAIL_DOT_X, WIDE_TAIL_DOT_X)] + [(x, x) for x in dots], below
 
 
-def wide_tail_scene(case, kind, count):
-    # The dot closes alone at the end of the second line, whose last word follows the rest
-    # after a long gap, so every queue is empty when it arrives
+def wide_tail_scene(case, kind, count, back_to_back):
+    # The dot closes alone at the end of the second line. After a long gap comes either its
+    # last word alone, with every queue empty, or every word from the first run's on, whose
+    # runs then arrive up to four a cycle.
     above, below = wide_tail_rows(kind, count)
     case.line(above, words=WIDE_TAIL_WORDS, frame_start=True)
     masks = mc.masks_of_runs(below, WIDE_TAIL_WORDS)
+    split = below[0][0] // 16 if back_to_back else WIDE_TAIL_WORDS - 1
+    if split == 0:
+        raise cm.ModelError("the runs of %s %d start in word 0" % (kind, count))
     case.latency_lines.add(case.stream.line_ends + 1)
-    case.words(masks[:-1], cm.LS, 0)
+    case.words(masks[:split], cm.LS, 0)
 
     # Idle for 300 cycles. The bench idles one cycle before a GAP that follows a word.
     case.gap(299)
-    case.words(masks[-1:], 0, cm.LE)
+    case.words(masks[split:], 0, cm.LE)
     case.flush()
 
 
@@ -270,11 +281,12 @@ def wide_tail():
         case.counters()
         records = case.finish()
         if case.stream.register(cm.OVERFLOW_LINES) != 0:
-            raise cm.ModelError("the model flags an overflow line in %s %d" % scene)
+            raise cm.ModelError("the model flags an overflow line in %s" %
+                                wide_tail_label(*scene))
         timed = [r for r in records if r.close_tag in case.latency_lines]
         if len(timed) != 1 or timed[0]["area"] != 1:
-            raise cm.ModelError("%s %d times %d records, not the dot alone" %
-                                (scene + (len(timed),)))
+            raise cm.ModelError("%s times %d records, not the dot alone" %
+                                (wide_tail_label(*scene), len(timed)))
 
 
 def main():
