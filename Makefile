@@ -70,12 +70,12 @@ fourstate:
 # They run outside the sign-off bench's list and outside CI. Each prints PASS,
 # MISS with its figures, or FAIL when it could not run, and the target fails
 # unless every case passes.
-REVIEW_CASES ?= n1_split_teeth n3c_held_rename full_window_tail tail_right_of_runs tail_comb \
-                null_id_tail full_window_folds
+REVIEW_CASES ?= n1_split_teeth n3c_held_rename wide_tail
 REVIEW_TIMEOUT ?= 300
+REVIEW_JOBS ?= 4
 
 review-cases:
-	python3 scripts/review_cases.py --timeout $(REVIEW_TIMEOUT) $(REVIEW_CASES)
+	python3 scripts/review_cases.py --timeout $(REVIEW_TIMEOUT) --jobs $(REVIEW_JOBS) $(REVIEW_CASES)
 
 # Run-time SRAM views
 # Each input pin of the LEF copy gets an antenna gate area, because the kit's

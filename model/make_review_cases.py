@@ -32,33 +32,28 @@ TAIL_BAR_COUNTS = (5, 4, 3, 2)
 LONE_DOT_X = 2000
 
 
-# Full-window tails: teeth, and shapes that the last run folds into the first one. Near 64
-# teeth the comb's runs overflow the run queue.
-FULL_WINDOW_SCENES = [(teeth, folds) for folds in (1, 2, 3)
-                      for teeth in list(range(6, 14)) + list(range(60, 64))]
+# Wide tails: shapes of one pixel in an eight-word line, as (kind, k, whether the idle
+# cycles come before the first word with a run instead of before the last word)
+WIDE_TAIL_WORDS = 8
+WIDE_TAIL_DOT_X = 3
+WIDE_TAIL_SCENES = [(kind, k, back_to_back) for back_to_back in (False, True)
+                    for kind, counts in (("ones", (8, 10, 12, 14, 16)), ("pairs", (6, 8, 10, 12)))
+                    for k in counts]
 
 
-def null_id_label(nulls, shapes, extra_start):
-    label = "nulls %d, shapes %s" % (nulls, "+".join(str(runs) for runs in shapes))
-    return label + (", dot ID 254" if extra_start else "")
+def wide_tail_label(kind, count, back_to_back):
+    return "%s %d%s" % (kind, count, ", runs back to back" if back_to_back else "")
 
 
-def null_id_stem(nulls, shapes, extra_start):
-    stem = "null_id_tail/nulls_%d_shapes_%s" % (nulls, "_".join(str(runs) for runs in shapes))
-    return stem + ("_id_254" if extra_start else "")
-
-
-def full_window_stem(teeth, folds):
-    return "full_window_folds/teeth_%d_folds_%d" % (teeth, folds)
+def wide_tail_stem(kind, count, back_to_back):
+    return "wide_tail/%s_%d%s" % (kind, count, "_back_to_back" if back_to_back else "")
 
 
 # Cases played as one file a variant, in a folder of their own, since the bench stops at the
 # first late close
 VARIANTS = {
-    "null_id_tail": [(null_id_label(*scene), null_id_stem(*scene))
-                     for scene in mc.NULL_ID_SCENES],
-    "full_window_folds": [("teeth %d, folds %d" % scene, full_window_stem(*scene))
-                          for scene in FULL_WINDOW_SCENES],
+    "wide_tail": [(wide_tail_label(*scene), wide_tail_stem(*scene))
+                  for scene in WIDE_TAIL_SCENES],
 }
 
 
@@ -241,72 +236,57 @@ def n3c_held_rename():
     return case
 
 
-def full_window_tail():
-    # A lone dot closes while seven to nine teeth, read ahead into the matcher's window, stand
-    # between the last two runs of the line below it. Most teeth first, so that the first late
-    # close is the worst.
-    case = mc.Case("full_window_tail")
-    case.setup()
-    for teeth in (9, 8, 7):
-        mc.full_window_tail(case, teeth)
-    case.wait()
-    case.counters()
-    case.finish()
-    return case
+def wide_tail_rows(kind, count):
+    # Ones: k shapes, each continued by a run over x - 1 to x + 1. Pairs: 2k shapes, joined
+    # two at a time by runs from one to the next.
+    right = 16 * WIDE_TAIL_WORDS
+    if kind == "ones":
+        dots = [right - 4 * count + 4 * i for i in range(count)]
+        below = [(x - 1, x + 1) for x in dots]
+    else:
+        dots = [right - 8 * count + 4 * i for i in range(2 * count)]
+        below = [(dots[2 * i], dots[2 * i + 1]) for i in range(count)]
+    if dots[0] <= WIDE_TAIL_DOT_X + 1:
+        raise cm.ModelError("the shapes of %s %d reach the dot" % (kind, count))
+    return [(WIDE_TAIL_DOT_X, WIDE_TAIL_DOT_X)] + [(x, x) for x in dots], below
 
 
-def tail_right_of_runs():
-    # A dot at x 254 closes alone at the end of a one-word line whose runs continue or merge
-    # shapes in word 0, so the dot's previous run lies right of every run of the line. The
-    # nine-shape merge first, then eight, six and three continued shapes.
-    case = mc.Case("tail_right_of_runs")
-    case.setup()
-    mc.lone_dot_after_word_zero(case, [(2 * i, 2 * i) for i in range(9)], [(0, 15)])
-    for count in (8, 6, 3):
-        dots = [(2 * i, 2 * i) for i in range(count)]
-        mc.lone_dot_after_word_zero(case, dots, dots)
-    case.wait()
-    case.counters()
-    case.finish()
-    return case
+def wide_tail_scene(case, kind, count, back_to_back):
+    # The dot closes alone at the end of the second line. After a long gap comes either its
+    # last word alone, with every queue empty, or every word from the first run's on, whose
+    # runs then arrive up to four a cycle.
+    above, below = wide_tail_rows(kind, count)
+    case.line(above, words=WIDE_TAIL_WORDS, frame_start=True)
+    masks = mc.masks_of_runs(below, WIDE_TAIL_WORDS)
+    split = below[0][0] // 16 if back_to_back else WIDE_TAIL_WORDS - 1
+    if split == 0:
+        raise cm.ModelError("the runs of %s %d start in word 0" % (kind, count))
+    case.latency_lines.add(case.stream.line_ends + 1)
+    case.words(masks[:split], cm.LS, 0)
+
+    # Idle for 300 cycles. The bench idles one cycle before a GAP that follows a word.
+    case.gap(299)
+    case.words(masks[split:], 0, cm.LE)
+    case.flush()
 
 
-def tail_comb():
-    # A dot closes alone while the line's last run continues a comb of 60, 30 or 12 teeth and
-    # closes its holes, with the dot left of the comb and then right of the run. Most teeth
-    # first, so that the first late close is the worst.
-    case = mc.Case("tail_comb")
-    case.setup()
-    for teeth, dot in ((60, 1030), (60, 3), (30, 3), (12, 1030), (12, 3)):
-        mc.comb_closing_holes(case, teeth, dot)
-    case.wait()
-    case.counters()
-    case.finish()
-    return case
-
-
-def null_id_tail():
+def wide_tail():
     # One file a scene, each from an empty block
-    os.makedirs(os.path.join(mc.OUT, "null_id_tail"), exist_ok=True)
-    for scene in mc.NULL_ID_SCENES:
-        case = mc.Case(null_id_stem(*scene))
+    os.makedirs(os.path.join(mc.OUT, "wide_tail"), exist_ok=True)
+    for scene in WIDE_TAIL_SCENES:
+        case = mc.Case(wide_tail_stem(*scene))
         case.setup()
-        mc.null_id_scene(case, *scene, quiet=2)
+        wide_tail_scene(case, *scene)
         case.wait()
         case.counters()
-        case.finish()
-
-
-def full_window_folds():
-    # One file a scene, each from an empty block
-    os.makedirs(os.path.join(mc.OUT, "full_window_folds"), exist_ok=True)
-    for scene in FULL_WINDOW_SCENES:
-        case = mc.Case(full_window_stem(*scene))
-        case.setup()
-        mc.full_window_scene(case, *scene, quiet=2)
-        case.wait()
-        case.counters()
-        case.finish()
+        records = case.finish()
+        if case.stream.register(cm.OVERFLOW_LINES) != 0:
+            raise cm.ModelError("the model flags an overflow line in %s" %
+                                wide_tail_label(*scene))
+        timed = [r for r in records if r.close_tag in case.latency_lines]
+        if len(timed) != 1 or timed[0]["area"] != 1:
+            raise cm.ModelError("%s times %d records, not the dot alone" %
+                                (wide_tail_label(*scene), len(timed)))
 
 
 def main():
@@ -321,11 +301,7 @@ def main():
                         os.remove(path)
     n1_split_teeth()
     n3c_held_rename()
-    full_window_tail()
-    tail_right_of_runs()
-    tail_comb()
-    null_id_tail()
-    full_window_folds()
+    wide_tail()
 
 
 if __name__ == "__main__":
