@@ -732,8 +732,8 @@ first, so the fourth beat transfers at edge 21 and 3 cycles are left.
    * - 5, 6, 7
      - matcher
      - the last word's first run taken from the queue, then the tail item passed to the join
-       unit ahead of the word's events (later while the previous line is not yet read to
-       its end)
+       unit ahead of the word's events (later while previous runs that it cannot list are
+       still to be read)
    * - 8, 9
      - join unit
      - presence maps compared into the closing map, CLOSE issued ahead of the word's events
@@ -749,67 +749,32 @@ first, so the fourth beat transfers at edge 21 and 3 cycles are left.
 
 Each unit keeps to its share. The count holds after a line of any density, because a pending
 close goes ahead of the next event and the matcher passes previous runs behind its scan
-position without reading them. It holds however many events the last word makes, as long as
-the previous runs left to read fit the matcher's window, because the tail item decides the
-closes ahead of them, and from then to the line end a close also goes
-ahead of a merge. With empty queues the join unit refuses the early closes only when the line
-before left a rename entry held (*Overflow*) whose survivor has not been continued when the
-tail item arrives, or when fewer free IDs remain than runs are left on the line, or fewer free
-rename entries than previous runs can still be touched. The shape then closes at the line
-end, one cycle after the last word's last event, so the limit of 24 cycles can be missed. In
-the design review's case N3 C, with eight events in the last word, the record leaves 29 cycles
-after its line end (``make review-cases``).
+position without reading them. It holds however many events the last word makes, because the
+tail item decides the closes ahead of them (*Contour tracer specification*, Early closes), and
+from then to the line end a close also goes ahead of a merge.
 
-The tail item also waits until the previous runs left to read belong to the previous line's
-last stretch of one fragment, with a run of that stretch in the window, and the matcher reads
-only while its window has room. Previous runs that no run of the line touches, read into the
-window while the matcher waited for the line's runs, are passed four a cycle when the last
-word's run arrives, and only then do the reads go on. When such runs stand between the last
-two runs of the line and the last run then folds shapes that lie right of them, the record
-leaves up to 28 cycles after its line end (``full_window_folds`` and ``full_window_tail`` in
-``make review-cases``, with the untouched runs as teeth of one comb, two pixels apart). The
-late counts repeat every four untouched runs, up to the 65 or so teeth that the line carries
-before its runs overflow the run queue.
+The limit of 24 cycles can be missed in two ways.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 58 26
+* The join unit refuses the early closes when the line before left a rename entry held
+  (*Overflow*) whose survivor has not been continued when the tail item arrives, when fewer
+  free IDs remain than runs are left on the line, or when fewer rename entries are free than
+  the item needs, one for each previous run that it lists. The shape then closes at the line
+  end, one cycle after the last word's last event. In the design review's case N3 C, with
+  eight events in the last word, the record leaves 29 cycles after its line end
+  (``make review-cases``).
+* The tail item must name the fragment of every previous run that the line's remaining runs
+  can still touch. The matcher holds eight previous runs and the line buffer keeps the
+  previous line's last six, and unread runs in between count only when they carry more than
+  one stored ID. When the runs still queued behind the line end can touch more previous runs
+  than that, the item waits for their reads, one a cycle. In ``wide_tail`` (``make
+  review-cases``) an eight-word line whose runs arrive back to back in its last words leaves
+  a shape that closes alone at 25 cycles behind sixteen runs that each continue a shape of one
+  pixel, and at 40 behind twelve runs that each join two such shapes, because the longer list
+  then also finds too few free rename entries. With the line's earlier words matched before
+  its last word arrives, every such scene leaves at 20.
 
-   * - Shapes folded
-     - Untouched runs for which the limit is missed
-     - Latency (cycles)
-   * - 1
-     - 8, 9, 12, 13, 16, 17 and so on
-     - 25 or 26
-   * - 2
-     - every count from 7 but 14, 18, 22 and so on
-     - 25 to 27
-   * - 3
-     - every count from 6
-     - 25 to 28
-
-In the same way, a last run that touches more previous runs of several shapes than the window
-holds makes the tail item wait about one cycle for each one beyond eight. A shape whose dot
-lies right of a comb of 60 teeth under that run leaves after 75 cycles (``tail_comb``), and
-one whose dot lies left of the comb after 20. The tail item names only the window runs that
-the line's remaining runs can still reach. While the line end waits in the run queue, it
-judges them by start word against the last word that the queued lines can touch, so a shape
-that starts in the word after the line's last run still closes at the line end when that run
-ends on its word's last pixel, 29 cycles after it behind seven continued shapes.
-
-A start that finds no free ID (*Overflow*) leaves a run without an ID in the line buffer,
-stored under ID 255. Because every ID is then in use, ID 255 also belongs to a live shape.
-While the line end of a full-width line waits in the run queue, the tail item names such a
-run like any other window run that starts in the last word. The shape that holds ID 255 then
-takes no early close. When it closes alone on that line, it closes at the line end, one
-cycle after the last word's last event. Which ID a shape takes is not specified, so any
-shape that closes alone at the end of the line after one on which a start found no free ID
-can be late in this way, 25 to 27 cycles in ``null_id_tail``. Its record carries
-``flag_overflow``.
-
-Where the early closes are taken, the largest latency on the bench is 24 cycles, behind a
-one-word line whose single run merges nine shapes (``test=latency`` and
-``tail_right_of_runs``).
+Where the early closes are taken, the largest latency on the bench is 22 cycles
+(``test=latency``).
 
 Requests that meet
 ------------------

@@ -94,7 +94,8 @@ Data flows through the units in the order of the table, and there is one module 
      - 12,378
    * - Line buffer
      - ``line_buffer``
-     - previous and current line in one 512x32 macro, with the pending writes bypassed
+     - previous and current line in one 512x32 macro, with the pending writes bypassed and
+       each half's last six runs kept in registers for the tail item
      - macro
      - 500
      - 369
@@ -301,55 +302,68 @@ following hold:
 * no run has been dropped at the queue since it was last empty, neither the current run nor
   the next one carries the mark of dropped runs, and the runs taken so far plus the queued
   entries are at most 256, so that no run of the line can be dropped for its index,
-* every previous run not yet in the window carries a fragment that the window lists, as
-  given below, or the line is frame first,
+* the fragment of every previous run that the line's remaining runs can still touch is known
+  to the matcher, as given below, or the line is frame first,
 * the line has not had a tail item yet.
 
-The third condition holds when the previous line has been read to its end (or its last
-groups skipped) with no read of it in flight. It also holds when only runs of the previous
-line's last stretch of one stored fragment ID are left to read, including a read in flight,
-and a run of that stretch is in the window. Equal stored IDs belong to one shape for good,
-because renames only merge. The line buffer keeps, for each half, the index at which the
-last stretch begins, and a run without a fragment ID stands alone. The matcher compares its
-read position with that index in a register, so the item may go a cycle later than the
-stretch allows. It ignores the comparison for two cycles after a line end, until the line
-buffer has taken that line's last write. A line whose previous runs that are left to read
-carry two or more fragments still waits until they are read. So does a shape whose previous
-run lies right of a comb that the line's last run touches, because that run is then the last
-stretch alone.
+The line buffer keeps the last six runs of each half in registers beside the macro: start x,
+fragment ID, and whether the run has no ID, begins a stretch of one stored ID, or took a new
+ID. The third condition holds when every previous run not yet in the window is one of those
+six, counting a read in flight as not yet in the window. It also holds when the runs between
+the window and the six belong to one stretch of one stored fragment ID and the window's newest
+run is in that stretch. Equal stored IDs belong to one shape for good, because renames only
+merge, and a run without an ID stands alone. The line buffer follows where the stretch ahead
+of the six begins as runs leave them. The matcher compares its read position with that index
+in a register, so the item may go a cycle later than the stretch allows, and it compares the
+read position with a registered first kept index. It ignores the kept runs for two cycles
+after a line end, until the line buffer has taken that line's last write.
 
-The tail item carries the fragment IDs of those window slots that a remaining run of the
-line can still touch, at most eight (none on a frame-first line), and the number of runs
-left, at most ten. A slot is listed unless its start word (x bits 11 to 4) lies above a bound
-word that the line's remaining runs cannot reach past. When the line-end marker is the next
-item, the bound is the word of the pixel after the current run's end. Otherwise, while the
-marker is in the run queue, the queue gives the bound for every line whose end it holds. It
-takes the word of each line-end write (lane 0 carries the word of every write), one more when
-a run of that write ends on the word's last pixel, because only runs written with the line end
-can end in the line's last word. It ORs these words into a register, which gives at least the
-largest and starts afresh when no line end is queued. In any other case every window slot is
-listed. With the queue's bound, a slot that starts in the bound word is listed even when it
-lies right of the line's last run.
+The tail item lists the fragment IDs of the window slots and of the kept runs not yet in the
+window that a remaining run of the line can still touch, at most fourteen (none on a
+frame-first line). It carries the number of runs left, at most ten, and the number of rename
+entries that it needs, one for each listed run. A run is listed when it
+has an ID and starts no further right than the line's reach, the pixel after the end of its
+last run. When the line-end marker is the next item, the reach comes from the current run's
+end. While the marker is in the run queue, the queue gives it. The queue keeps the end of the
+last run written since the previous line end, because a line that the next line's start ends
+gets its line-end marker in a write of its own, and it merges the reach of every queued line
+end by its maximum, starting afresh when no line end is queued.
+
+While the third condition does not hold yet, one earlier item may go that closes only the
+shapes that it lists. It lists the kept runs that start right of the reach and that took a
+new ID on the previous line. Every run of such a shape lies at or after that start, so no
+remaining run can touch it. It needs a rename entry for each previous run still in reach (the
+window's and the unread ones left of the reach), and the matcher sends it only when that
+number is at most the 16 rename entries. Its check is registered,
+which is safe because the reach and that number only shrink within a line.
 
 In the join unit, every fragment that is present on the previous line, absent from the
-current line and not among those IDs closes at once. It moves into the closing map and is
-flagged if the line has been flagged so far or follows an overflow line, and its
-previous-line presence bit is cleared so that the line end does not close it again.
+current line and not listed (listed, for an item that closes only listed shapes) closes at
+once. It moves into the closing map and is flagged if the line has been flagged so far or
+follows an overflow line, and its previous-line presence bit is cleared so that the line end
+and a later tail item do not close it again.
 
 The join unit takes these early closes only when the rest of the line cannot flag it or
-rename a fragment that the item leaves out: a free ID for each run left, a free rename entry
-for each listed previous run, and no rename entry held from the line before whose survivor
-has no run on the current line yet. Such an entry renames previous runs that carry its
-absorbed ID to a survivor that the item does not name. Otherwise the item has no effect, and
-every close waits for the line end as before. The rename entries suffice because the
-remaining runs touch only listed fragments, also through previous runs not yet read, so each
-FOLD joins two of their survivors, and there are fewer FOLDs than listed fragments. From the
-tail item to the line end, a pending close may go ahead of a FOLD, and the FOLD then waits
-one cycle behind a TOUCH of its survivor.
+rename a fragment that the item closes: a free ID for each run left, the free rename entries
+that the item needs, and no rename entry held from the line before whose survivor has no run on
+the current line yet. Such an entry renames previous runs that carry its absorbed ID to a
+survivor that the item does not name. Otherwise the item has no effect, and those closes wait
+for the line end as before. The rename entries suffice because the remaining runs touch only
+listed fragments, also through previous runs not yet read, so each FOLD joins two of their
+survivors, and there are fewer FOLDs than listed fragments. From the tail item to the line
+end, a pending close may go ahead of a FOLD, and the FOLD then waits one cycle behind a TOUCH
+of its survivor.
 
-The tail item costs one cycle of the matcher and the join unit. It is sent only while at most
-eight entries wait in the queue, so a line that the matcher reaches with a backlog does not
-pay for it, and the backlog cannot grow by more than a few entries from it.
+The tail item costs one cycle of the matcher and the join unit, and an item that closes only
+listed shapes one more. It is sent only while at most eight entries wait in the queue, so a
+line that the matcher reaches with a backlog does not pay for it, and the backlog cannot grow
+by more than a few entries from it.
+
+The window and the kept runs set the item's reach. When the line's queued runs can still
+touch more previous runs than the window's eight and the six kept runs, of more than one
+stored ID, the item waits for their reads, one a cycle as events free window slots, and a
+long list can find too few free rename entries. A shape that closes alone then misses the
+24-cycle bound (*Contour tracer interface*, Throughput and latency).
 
 The join loop
 ~~~~~~~~~~~~~
