@@ -668,6 +668,58 @@ module contour_tracer_tb;
     end
   endtask
 
+  // Second case of a run, +then=NAME, after a reset of both domains
+  task automatic play_then();
+    string name;
+    if (!$value$plusargs("then=%s", name))
+      return;
+    $display("%0d records matched, then test %s", received, name);
+    stop_words();
+    #1.3;
+    rst_px_n = 1'b0;
+    presetn = 1'b0;
+    apb_threshold = '0;
+    px_threshold = '0;
+    test_name = name;
+    for (int i = 0; i < STIM_DEPTH; i++)
+      stim[i] = '0;
+    for (int i = 0; i < EXPECTED_DEPTH; i++) begin
+      expected[i] = '0;
+      used[i] = 1'b0;
+    end
+    expected_count = 0;
+    first_unused = 0;
+    received = 0;
+    le_count = 0;
+    $readmemh({"tests/cases/", name, "_stim.hex"}, stim);
+    $readmemh({"tests/cases/", name, "_expected.hex"}, expected);
+    if (stim[0][63:60] == CMD_END)
+      fail({"no stimulus for ", name});
+    while (expected_count < EXPECTED_DEPTH && expected[expected_count][543:540] == 4'h1)
+      expected_count++;
+    if (expected_count >= EXPECTED_DEPTH || expected[expected_count][543:540] != 4'hf)
+      fail({"expected records of ", name, " have no end mark"});
+    $display("test %s: %0d expected records", name, expected_count);
+
+    repeat (5) @(posedge clk_px);
+    #1.7;
+    rst_px_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    wait_pixel_domain();
+    run_commands();
+    stop_words();
+    wait_records(expected_count);
+    repeat (2000) @(posedge clk_px);
+    for (int i = 0; i < expected_count; i++) begin
+      if (!used[i])
+        fail($sformatf("missing record %064h", expected[i][255:0]));
+    end
+    if (beat != 0)
+      fail("a record stopped after part of its beats");
+  endtask
+
   // Main sequence
   initial begin
     string stim_file;
@@ -721,6 +773,7 @@ module contour_tracer_tb;
     if (beat != 0)
       fail("a record stopped after part of its beats");
     report_figures();
+    play_then();
     if (failed)
       $finish;
     $display("%0d records matched, %0d pixel words, %0d lines", received, word_count, le_count);
