@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=events",
+      "+test=events +then=random",
       "+test=linebuffer",
       "+test=overflow",
       "+test=backpressure",

@@ -907,7 +907,10 @@ twelve runs, under 40 seconds together.
      - ``FIGURE close_latency_cycles N``
    * - ``test=events``
      - each event kind, zero to six operations between two on one fragment, W and ∩ shapes,
-       merges after several hole closures
+       merges after several hole closures; then, after a reset, the seeded random traffic of
+       ``random``: 72 frames of lines 1 to 40 words wide, half of them ended by the next
+       line's start, with dots, bars, U shapes, combs and blobs, many runs starting or ending
+       at word edges, gaps of up to 300 cycles, and the counters at the end
      -
    * - ``test=linebuffer``
      - one-word lines and end-of-line to start-of-line continuation, no gap

@@ -2,6 +2,7 @@
 # Test images and expected records
 
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -1548,6 +1549,217 @@ def saturation():
     return case
 
 
+# Seeded random traffic: one block of frames for each seed
+RANDOM_SEEDS = (20261, 20262, 20263, 20264)
+RANDOM_FRAMES = 18
+RANDOM_WORDS = 40
+LONG_PAUSE = 300
+
+
+def snap(rng, xs, length, width):
+    # Put a shape's left end on a word's first pixel or its right end on a word's last
+    choice = rng.random()
+    if choice < 0.3:
+        xs = 16 * (xs // 16)
+    elif choice < 0.6:
+        xs = 16 * (xs // 16) + 15 - (length - 1)
+    return min(max(xs, 0), width - length)
+
+
+class Sketch(Canvas):
+    # Canvas that drops pixels outside it
+    def run(self, y, xs, xe):
+        if 0 <= y < len(self.rows):
+            for x in range(max(xs, 0), min(xe, self.width - 1) + 1):
+                self.rows[y][x] = 1
+
+    def dot(self, y, x):
+        self.run(y, x, x)
+
+
+def random_shape(rng, sketch, y, width):
+    # One shape of a random kind with its top line at y
+    kind = rng.randrange(12)
+    x = rng.randrange(width)
+    if kind == 0:
+        sketch.dot(y, snap(rng, x, 1, width))
+    elif kind == 1:
+        length = rng.randint(1, 17)
+        xs = snap(rng, x, length, width)
+        sketch.run(y, xs, xs + length - 1)
+    elif kind == 2:
+        bar = rng.randint(1, 4)
+        xs = snap(rng, x, bar, width)
+        for yy in range(y, y + rng.randint(2, 8)):
+            sketch.run(yy, xs, xs + bar - 1)
+    elif kind == 3:
+        span = rng.randint(2, 16)
+        xs = snap(rng, x, span + 1, width)
+        u_shape(sketch, xs, y, y + rng.randint(1, 5), width=span)
+    elif kind == 4:
+        teeth, pitch = rng.randint(2, 8), rng.randint(2, 4)
+        xs = snap(rng, x, pitch * (teeth - 1) + 1, width)
+        comb(sketch, xs, y, teeth, rng.randint(1, 4), pitch)
+    elif kind == 5:
+        # Teeth joined by a spine below them
+        teeth, pitch = rng.randint(2, 9), rng.randint(2, 4)
+        length = rng.randint(1, 4)
+        xs = snap(rng, x, pitch * (teeth - 1) + 1, width)
+        for i in range(teeth):
+            sketch.vbar(xs + pitch * i, y, y + length - 1)
+        sketch.run(y + length, xs, xs + pitch * (teeth - 1))
+    elif kind == 6:
+        dots = rng.randint(0, 4)
+        arch_with_dots(sketch, snap(rng, x, 2 * dots + 3, width), y, dots)
+    elif kind == 7:
+        builder = rng.choice((w_shape, held_merge, cap_around_dot))
+        sketch_x = snap(rng, x, 11, width)
+        builder(sketch, sketch_x, y + 3)
+    elif kind == 8:
+        rename_chain(sketch, min(x, width - 21), y + 4)
+    elif kind == 9:
+        # Diagonal of short runs, leaning either way
+        length = rng.randint(1, 4)
+        step = rng.choice((-2, -1, 1, 2))
+        xs = snap(rng, x, length, width)
+        for yy in range(rng.randint(3, 10)):
+            sketch.run(y + yy, xs + step * yy, xs + step * yy + length - 1)
+    elif kind == 10:
+        # Blob of jittered runs
+        xs = snap(rng, x, 8, width)
+        for yy in range(rng.randint(2, 6)):
+            left = xs + rng.randint(-3, 3)
+            sketch.run(y + yy, left, left + rng.randint(0, 12))
+    else:
+        # Runs of one line that the line below joins
+        count = rng.randint(2, 6)
+        xs = snap(rng, x, 3 * count, width)
+        for i in range(count):
+            sketch.dot(y, xs + 3 * i)
+        sketch.run(y + 1, xs + 1, xs + 3 * (count - 1) - 1)
+
+
+def random_frame(rng):
+    # Line widths around a base width, then shapes over the widest line
+    base = rng.choice((1, 2, 3, 4, 5, 8, 12, 16, 20, 24, 32, RANDOM_WORDS))
+    height = rng.randint(3, 30)
+    widths = []
+    for _ in range(height):
+        choice = rng.random()
+        if choice < 0.5:
+            widths.append(base)
+        elif choice < 0.8:
+            widths.append(min(max(base + rng.randint(-3, 3), 1), RANDOM_WORDS))
+        else:
+            widths.append(rng.randint(1, RANDOM_WORDS))
+    width = 16 * max(widths)
+    sketch = Sketch(height, width)
+    for _ in range(max(1, int(height * width * rng.uniform(0.004, 0.012)))):
+        random_shape(rng, sketch, rng.randrange(height), width)
+
+    # Cut each line at its own width
+    rows = []
+    for y, runs in enumerate(sketch.runs()):
+        edge = 16 * widths[y]
+        rows.append([(xs, min(xe, edge - 1)) for xs, xe in runs if xs < edge])
+    return rows, widths
+
+
+def line_costs(rows):
+    # Events, closes and previous runs of each line, and the shapes left for the flush, from a
+    # tracer of the frame alone
+    tracer = cm.Tracer()
+    costs = []
+    for y, runs in enumerate(rows):
+        closed = len(tracer.records)
+        previous = len(tracer.prev_runs) if y else 0
+        tracer.line(y, runs, y == 0, y)
+        costs.append((tracer.events[-1], len(tracer.records) - closed, previous))
+    if tracer.overflow_lines:
+        return None, 0
+    return costs, len(tracer.prev_presence)
+
+
+def send_words(case, masks, first_flags, last_flags, pause_at=0, pause=0):
+    # Send a line's words, with an idle stretch before word pause_at
+    if pause_at <= 0:
+        if pause:
+            case.gap(pause)
+        case.words(masks, first_flags, last_flags)
+        return
+    case.words(masks[:pause_at], first_flags, 0)
+    case.gap(pause)
+    case.words(masks[pause_at:], 0, last_flags)
+
+
+def random_block(case, rng, tally):
+    for frame in range(RANDOM_FRAMES):
+        # Draw again a frame that overflows a resource
+        costs = None
+        while costs is None:
+            rows, widths = random_frame(rng)
+            costs, left_open = line_costs(rows)
+        for y, runs in enumerate(rows):
+            words = widths[y]
+            masks = masks_of_runs(runs, words)
+            ended = rng.random() < 0.5
+            pause_at, pause = 0, 0
+            choice = rng.random()
+            if choice < 0.05:
+                pause_at, pause = words - 1, LONG_PAUSE
+            elif choice < 0.2:
+                pause_at, pause = rng.randrange(words), rng.randint(1, 8)
+            send_words(case, masks, cm.FS if y == 0 else cm.LS, cm.LE if ended else 0,
+                       pause_at, pause)
+            count_features(tally, rows, widths, y, ended, pause)
+
+            # Leave the matcher two cycles for each event and close beyond the line's words
+            events, closes, previous = costs[y]
+            gap = max(0, 2 * (events + closes) + previous + 4 - words) + rng.randint(0, 3)
+            if rng.random() < 0.04:
+                gap = LONG_PAUSE
+                tally["long pauses"] += 1
+            if gap:
+                case.gap(gap)
+
+        # Let the flush's records leave, four cycles each
+        case.flush()
+        case.gap(4 * left_open + rng.randint(0, 3))
+    case.wait()
+    case.counters()
+
+
+def count_features(tally, rows, widths, y, ended, pause):
+    runs = rows[y]
+    edge = 16 * widths[y]
+    tally["lines"] += 1
+    tally["ended by a start"] += int(not ended)
+    tally["narrower than the line above"] += int(y > 0 and widths[y] < widths[y - 1])
+    tally["runs"] += len(runs)
+    tally["runs from a word's first pixel"] += sum(1 for xs, _ in runs if xs % 16 == 0)
+    tally["runs to a word's last pixel"] += sum(1 for _, xe in runs if xe % 16 == 15)
+    tally["long pauses"] += int(pause == LONG_PAUSE)
+
+    # Last run at the line's last pixel, touching a run of the line above only diagonally
+    if not ended and y > 0 and runs and runs[-1][1] == edge - 1:
+        if any(xs == edge for xs, _ in rows[y - 1]):
+            tally["start-ended lines reaching past their last word"] += 1
+
+
+def random_traffic():
+    case = Case("random")
+    case.setup()
+    tally = dict.fromkeys(("lines", "ended by a start", "narrower than the line above", "runs",
+                           "runs from a word's first pixel", "runs to a word's last pixel",
+                           "long pauses", "start-ended lines reaching past their last word"), 0)
+    for seed in RANDOM_SEEDS:
+        random_block(case, random.Random(seed), tally)
+    for name, count in tally.items():
+        print("  random %s: %d" % (name, count))
+    case.finish()
+    return case
+
+
 def main():
     # Remove this script's old cases, and leave files from other generators
     for name in os.listdir(OUT) if os.path.isdir(OUT) else []:
@@ -1568,6 +1780,7 @@ def main():
     reset_apb()
     saturation()
     testmode()
+    random_traffic()
     total = sum(os.path.getsize(os.path.join(OUT, n)) for n in os.listdir(OUT))
     print("wrote %s, %d bytes" % (os.path.normpath(OUT), total))
 
