@@ -662,6 +662,10 @@ def latency():
 
     # Dot holding ID 255 after starts that found no free ID
     dot_holding_last_id(case)
+
+    # Dot left of a run that merges 12 to 16 shapes
+    for count in range(12, 17):
+        merges_right_of_dot(case, count)
     case.counters()
 
     # Stripes close together, so they are not timed
@@ -817,6 +821,18 @@ def dot_after_edge_run(case, count, dot):
     # and the dot, in the word after it, closes alone at the line's end.
     dots = [(15 - 2 * i, 15 - 2 * i) for i in range(count)][::-1]
     lone_dot_after_word_zero(case, dots, dots, dot)
+
+
+def merges_right_of_dot(case, count):
+    # Dot at x 3 and shapes of one pixel at every second pixel from x 32 on a frame-first line of
+    # four words. After a long gap, one run under the shapes merges them, and the dot closes
+    # alone at that line's end, left of the run.
+    shapes = [(32 + 2 * i, 32 + 2 * i) for i in range(count)]
+    case.line([(3, 3)] + shapes, words=4, frame_start=True)
+    case.gap(300)
+    case.line([(32, 32 + 2 * count - 1)], words=4, latency=True)
+    case.flush()
+    case.wait()
 
 
 def dot_right_of_comb(case):
