@@ -917,11 +917,15 @@ twelve runs, under 40 seconds together.
        line and behind a dense group of previous runs, and a shape that closes behind 4 to 256
        runs on its last line, so that every group of the matcher's skip index is passed; dots
        that close while the last word's run waits for a read, behind six untouched previous
-       runs in the window or after runs that got no fragment ID, at 24 cycles
+       runs in the window or after runs that got no fragment ID, and a dot left of one run that
+       merges 12 to 16 shapes, at 24 cycles
      - ``FIGURE close_latency_cycles N``
    * - ``test=events``
      - each event kind, zero to six operations between two on one fragment, W and ∩ shapes,
-       merges after several hole closures
+       merges after several hole closures; then, after a reset, the seeded random traffic of
+       ``random``: 72 frames of lines 1 to 40 words wide, half of them ended by the next
+       line's start, with dots, bars, U shapes, combs and blobs, many runs starting or ending
+       at word edges, gaps of up to 300 cycles, and the counters at the end
      -
    * - ``test=linebuffer``
      - one-word lines and end-of-line to start-of-line continuation, no gap
