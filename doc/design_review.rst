@@ -247,7 +247,7 @@ Review of the area-limit revision
 The area-limit revision's rule (*Contour tracer interface*, Area limit) was read by one
 reviewer who had no part in it, with the requirements and the accumulator's description,
 before its RTL patch was checked. The cases below are in the revision's bench
-(``+test=apb +then=area_limit``), which the revision's patch adds.
+(``+test=apb +then=area_limit``), which the revision's design description adds.
 
 .. list-table::
    :header-rows: 1

@@ -773,8 +773,9 @@ The limit of 24 cycles can be missed in two ways.
   then also finds too few free rename entries. With the line's earlier words matched before
   its last word arrives, every such scene leaves at 20.
 
-Where the early closes are taken, the largest latency on the bench is 22 cycles
-(``test=latency``).
+Where the early closes are taken, the largest latency on the bench is 24 cycles
+(``test=latency``), behind a run at the end of a four-word line that merges sixteen shapes
+right of the shape that closes.
 
 Requests that meet
 ------------------

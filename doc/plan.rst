@@ -917,8 +917,10 @@ twelve runs, under 40 seconds together.
        line and behind a dense group of previous runs, and a shape that closes behind 4 to 256
        runs on its last line, so that every group of the matcher's skip index is passed; dots
        that close while the last word's run waits for a read, behind six untouched previous
-       runs in the window or after runs that got no fragment ID, and a dot left of one run that
-       merges 12 to 16 shapes, at 24 cycles
+       runs in the window or after runs that got no fragment ID, a dot in the word after a run
+       that ends on its word's last pixel, a dot right of a comb or of a wide merge, a dot
+       behind untouched teeth and folds, the shape that holds ID 255 after starts that found
+       no ID, and a dot left of one run that merges 12 to 16 shapes, at 24 cycles
      - ``FIGURE close_latency_cycles N``
    * - ``test=events``
      - each event kind, zero to six operations between two on one fragment, W and ∩ shapes,
