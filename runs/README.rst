@@ -779,3 +779,13 @@ after it. Overflow is global routing's total, in edges.
      - 0 (detailed route)
      - 2,719,976 (cells and macros at 5_1)
      - g8_channel_mouth.rst
+   * - S8
+     - 9ec58c2, 794f65a (RTL of 9ec58c2)
+     - tail item repairs: line ended by a start gives one record; bench 16 of 16 in both revisions, worst close 24; synthesis 2,408,938 um2 (46.48%); review cases: wide_tail 40 cycles back to back; trace comparison with 74d54ec equal in data, last 170 records 3 cycles earlier
+     -
+     -
+     -
+     -
+     -
+     - 2,408,938 (synthesized)
+     - s8_tail_item_repairs.rst
