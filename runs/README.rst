@@ -789,3 +789,13 @@ after it. Overflow is global routing's total, in edges.
      -
      - 2,408,938 (synthesized)
      - s8_tail_item_repairs.rst
+   * - W21
+     - 9ec58c2, clean clone, empty build folder
+     - ``make signoff``, stopped in the first global route's repair; placement repair -1.09, clock tree -0.61, overflow 6,639; no verdict
+     - -0.61 (clock tree)
+     - -363
+     - +0.04 (4_2)
+     - 6,639
+     -
+     - 2,408,938 (synthesized)
+     - w21_stopped.rst

@@ -28,37 +28,41 @@ that release the RTL and the constraints have changed in these ways:
   through the SRAM Liberty copy (1.5 ns before).
 - The comparator registers line acceptance at its own end of the strip, so that no path from
   the shadow configuration crosses the strip twice (W18 missed setup by 0.102 ns on one).
-- The matcher's tail item names only the window runs that the line's remaining runs can still
-  reach, and it goes ahead of unread previous runs when they are the previous line's last
-  stretch of one fragment ID. `test=latency` times both and fails on 3e259e7 (31 cycles);
-  the bench's worst close is now 24 cycles (C6).
-- About 27,000 um² of synthesized area was given back without a change at the ports, so that
-  the tail item's mends fit the frozen outline: synthesis gives 2,383,809 um², 46.00% of the
-  frozen core (S7, C6).
-- The interface states seven rules that it had left open or stated wrongly.
+- The matcher's tail item bounds the line's remaining runs by the pixel after the last run
+  written since the previous line end, leaves runs without a fragment ID off its list, and
+  lists the previous line's last six runs, which the line buffer keeps, beside its window.
+  While unread runs stand between, an earlier item closes only the shapes that started right
+  of the line's reach. A line that the next line's start ends gives one record for a shape
+  again (`test=events` and its seeded random traffic fail on 938d952), and the bench's worst
+  close is 24 cycles (S8).
+- Synthesis gives 2,408,938 um², 46.48% of the frozen core, within the floorplan check's bound
+  of 46.5% (W21).
+- The interface states seven rules that it had left open or stated wrongly, and its
+  Throughput and latency section gives the 24-cycle bound with the two ways that remain to
+  miss it.
 
-The bench passes 16 of 16, coverage and the four-state check pass, CI passes 8 of 8 (C6),
-the mutant check catches 30 of 30 and 20 of 20 in control logic (M7), and the cycle-trace
-comparison with 74d54ec on the sustained workload is equal in all 13,268 beats (S7).
+The bench passes 16 of 16 in both revisions (S8). Coverage is 99.88% of lines and 99.47% of
+branches, and the four-state check passes. The mutant check passes its threshold but leaves
+six survivors, four of them in the tail item's new logic (S8). The cycle-trace comparison
+with 74d54ec on the sustained workload gives the same records, and the last 170 of them
+leave 3 cycles earlier (S8).
 
-No layout of these changes has been signed off. Three runs of `make signoff NUM_CORES=8`
-from an empty build folder were made:
+No layout of these changes has been signed off. The runs of `make signoff NUM_CORES=8` from
+an empty build folder since the release:
 
 - W18, at 7b1f3db, gives **SIGNOFF FAIL** on `slack` alone for both revisions (setup
   -0.102 ns at ss on the path that the comparator's acceptance register now cuts), with every
   other check passing, `electrical` among them with the SRAM pins at 0.5 ns (worst 0.404 ns).
-- W19, at 3e259e7, was cut off during detailed routing when its machine was shut down, and
-  gave no verdict.
-- W20, at e59075c, whose layout inputs are the current tree's without G8's blockage (below),
-  was stopped in global routing. Its two global routes left 673 and 515 edges of overflow where the central channel opens
-  beside the west macros, and its incremental route after the repairs ran 89 minutes without
-  an end. It gave no verdict.
-
-Run G8 keeps cells out of the channel's west mouth with a soft blockage, which the tree now
-holds (`flow/scripts/macros.tcl`). From the floorplan to the detailed route at those inputs,
-both global routes end without overflow, setup on the global routes is +0.16 ns, and the
-detailed route ends with 0 violations in 46 minutes. The route ECO, the GDS and sign-off have
-not been run on it, so a `make signoff` from an empty build folder is the next step.
+- W19, at 3e259e7, was cut off during detailed routing when its machine was shut down.
+- W20, at e59075c, was stopped in global routing with 673 and 515 edges of overflow where
+  the central channel opens beside the west macros. Run G8 then kept cells out of that mouth
+  with a soft blockage, which the tree holds (`flow/scripts/macros.tcl`), and routed the
+  same inputs without overflow.
+- W21, at 9ec58c2, was stopped in global routing. Placement repair ended at -1.09 ns (G8:
+  -0.53) and the clock tree stage at -0.61 ns, with the join unit's closing search, the
+  tail item's list and the run queue's writes the worst paths, and the first global route
+  left 6,639 edges of overflow. The tail item's fourteen-entry list, decoded to 256 IDs in
+  the join unit, is the layout's open problem.
 
 Release 1.0 is the signed-off release. Its layout inputs and bench are those of the release
 candidate 871469f; the commits between them change only records, documents and
@@ -94,26 +98,19 @@ previous runs in a full window (M6), 31 for a shape right of every run still to 
 line (`tail_right_of_runs`), and 81 behind a last run that touches more previous runs than
 the window holds (`tail_comb`).
 
-In the current tree `tail_right_of_runs` passes and the other misses stand, some with new
-figures, beside two found by M7. `make review-cases` measures each of them (R7):
+In the current tree the close-latency misses of release 1.0 are mended, and `make
+review-cases` measures the misses that stand (S8):
 
-- the throughput case N1, 377 cycles against 256 (`n1_split_teeth`);
+- the throughput case N1, 360 cycles against 256 (`n1_split_teeth`);
 - refused early closes, 29 cycles (`n3c_held_rename`);
-- untouched previous runs in a full window with one to three shapes folded after them, up to
-  28 cycles (`full_window_tail`, `full_window_folds`);
-- a dot right of a comb whose teeth outnumber the window, 75 cycles behind 60 teeth
-  (`tail_comb`);
-- a shape that holds fragment ID 255 on the line after one on which a start found no free
-  ID, up to 27 cycles (`null_id_tail`);
-- a shape that starts in the word after a last run that ends on its word's last pixel, up to
-  29 cycles (simulated, listed in `signoff/pending`).
-
-Each of them would need a further RTL change and a new layout.
+- a line whose runs arrive back to back and can still touch more previous runs than the
+  matcher's window and the kept runs hold, 25 cycles behind sixteen continued shapes and 40
+  behind twelve runs that each join two shapes (`wide_tail`; 27 and 33 on 938d952).
 
 The targets table gives release 1.0's figures, both revisions' from W17 at 74d54ec. Where a
 row also names W12, the figure was first read in W12's record; W17 rebuilt the same layout
 inputs and gives the same figures wherever both report them. The current tree's figures that
-differ stand in the paragraphs above and in the run records W18 and W20.
+differ stand in the paragraphs above and in the run records W18, W20, S8 and W21.
 
 | Target (requirements) | Base (shipped): measured | Run, commit | Area-limit revision (W17) | State |
 |---|---|---|---|---|
@@ -141,14 +138,11 @@ differ stand in the paragraphs above and in the run records W18 and W20.
 The run records are in [runs/](runs/), each with its reports and pictures, and the last
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
 
-- The misses of the design in the list above: one throughput case and five close-latency
-  cases, each measured by `make review-cases` (R7) or, for the shape right of the last run,
-  by simulated cases named in its `signoff/pending` row.
-- M6's cases catch the three mutants that survived W9 to W12 (control 20 of 20 in the mutant
-  check at 24b0996), and M7's the three that survived the tail item's mends (30 of 30 and
-  20 of 20 at 94c2e36). M7's catch of mutants 92 and 94 lies exactly at the limit (24 cycles
-  on the RTL, 25 on the mutants), so a change that moves the tail item by one cycle can hide
-  them again. M4's survivor 30 was not drawn and is not shown caught.
+- The misses of the design in the list above: one throughput case and two close-latency
+  cases, each measured by `make review-cases` (S8).
+- The mutant check leaves survivors 2, 9, 23 and 26 in the tail item's new logic, and 92 and
+  94, which M7's cases caught at exactly the 24-cycle limit, survive again (S8). They need
+  better cases. M4's survivor 30 was not drawn and is not shown caught.
 - The area-limit revision's verdict in W17 comes from its `signoff` step run a second time
   in the same build folder, after the out-of-memory killer stopped the first one inside
   `make signoff` (see Status). No single `make signoff` invocation from an empty folder has
@@ -159,10 +153,12 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   return-to-zero handshake, in which a reset only lowers a request and the receiver loads on
   a rise, would close it. The zero-delay bench cannot show a reload that a reset causes, so
   the request level that guards the interrupt bits is checked only by reasoning.
-- Layout of the current tree: no `make signoff` has run with the channel-mouth blockage of
-  G8. Until one gives SIGNOFF PASS for both revisions, the crossing, SRAM-slew and
-  close-latency repairs are not signed off, and the area-limit patch has not been applied to
-  a routed base of the current RTL.
+- Layout of the current tree: W21 stopped in global routing with 6,639 edges of overflow and
+  -0.61 ns after the clock tree. The tail item's list of fourteen fragment IDs, which the
+  join unit decodes to 256 bits on its closing search, adds wires and depth there. Until a
+  layout gives SIGNOFF PASS for both revisions, the crossing, SRAM-slew and tail item
+  repairs are not signed off, and the area-limit patch has not been applied to a routed base
+  of the current RTL.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
@@ -175,6 +171,8 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   51 ps inside the 4.0 ns limit.
 - The area-limit revision's cycle-trace comparison with the base (`make eco-trace`) was last
   run on S5's RTL (E5). It has not been run on the current tree's RTL.
+- The cycle-trace comparison with 74d54ec differs in the timing of the last 170 records (3
+  cycles earlier); the line that gains the cycles was not traced (S8).
 
 ## RTL freeze
 
@@ -247,7 +245,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
-| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, M6's full window, the tail item's two misses of S6, and M7's run without an ID and full window with more folds) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. A case of several scenes plays each from its own file and gives the worst close and each scene's figure. At 6dde185 it gives `MISS n1_split_teeth` (split line 377 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24), `MISS full_window_tail` (26 cycles), `PASS tail_right_of_runs` (24 cycles at most), `MISS tail_comb` (75 cycles), `MISS null_id_tail` (27 cycles at worst, 8 of 9 scenes late) and `MISS full_window_folds` (28 cycles at worst, 28 of 36 scenes late). `REVIEW_CASES=latency` plays another case, which passes at 24 cycles |
+| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, and the tail item's capacity in `wide_tail`) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. A case of several scenes plays each from its own file and gives the worst close and each scene's figure. At 9ec58c2 it gives `MISS n1_split_teeth` (split line 360 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24) and `MISS wide_tail` (40 cycles at worst, 2 of 18 scenes late). `REVIEW_JOBS` sets the build's threads |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
 | `make clock-tree` | insertion delay and skew of each clock at the slow, fast and typical corners, one corner a session, on the routed design with its extracted parasitics; fails over 4.0 ns |
 | `make scan-shift-case`, `make clock-tree-case`, `make check-floorplan-cases` | run each check on a damaged design, where it must fail |
@@ -258,7 +256,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make eco-trace` | compares the record streams of the two revisions on the workload, cycle for cycle, with the area limit off and at 4,096 pixels |
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
-| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, `full_window_tail`, `tail_right_of_runs`, `tail_comb`, and `null_id_tail` and `full_window_folds` with a folder of one file pair a scene each) from the reference model |
+| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, and `wide_tail` with a folder of one file pair a scene) from the reference model |
 
 `make signoff NUM_CORES=8` from an empty build folder took 245 min in W17, on 15 cores at
 2.45 GHz: 3 h 6 min from synthesis to the base's GDS (13 min to placement and its repair, 5
