@@ -53,6 +53,14 @@ A trial that sent the two rename-entry counts apart and let the join unit choose
 clock tree at four threads and not kept, gave -1.57 ns after placement repair and -0.73 ns after
 the clock tree (W21: -1.09 and -0.61 ns), so the count alone does not explain the loss.
 
+The first global route was run again alone on the clock tree's database, with the stage's
+layer adjustments, to draw its congestion (``make congestion-map``'s script): 5,380 GCells over
+capacity. The logic west of the macro rows is full on every layer, and the worst edges lie over
+the two westmost fragment macros and in the central channel's west mouth (x 1,750 to 2,250
+um), where nets between the join unit and the fragment table cross.
+
+.. image:: w21_congestion.png
+
 Not run: the rest of the flow, sign-off and the revision's ECO. The fourteen-entry list is the
 cause to work on. Its decode carries 14 x 20 bits to 256 fragment columns on the closing
 search, where release 1.0 carried 8 x 20, and the kept runs and the list registers add about
