@@ -942,6 +942,10 @@ def merges_in_last_word(case, bars, runs):
 def events():
     case = Case("events")
     case.setup()
+
+    # Tail item that lists ID 196, right after reset
+    listed_shape_196(case)
+
     canvas = Canvas(14)
     # Two operations on one fragment with 0..6 others between
     for k in range(7):
@@ -981,6 +985,19 @@ def events():
     case.counters()
     case.finish()
     return case
+
+
+def listed_shape_196(case):
+    # Shapes of one pixel in words 0 to 195 take IDs 0 to 195 after reset, so the shape at
+    # x 3,204 takes ID 196. The line below continues every shape, the last one in its last
+    # word, so the tail item goes ahead of that run's event and lists ID 196 alone. No shape
+    # closes at that line's end.
+    dots = [(16 * w + 4, 16 * w + 4) for w in range(196)]
+    last = 16 * 200 + 4
+    case.line(dots + [(last, last)], words=202, frame_start=True)
+    case.line(dots + [(last, last + 1)], words=201)
+    case.flush()
+    case.wait()
 
 
 def linebuffer():
