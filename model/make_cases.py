@@ -983,6 +983,10 @@ def events():
     for x in (16, 48, 80):
         line_ended_by_start(case, x)
     case.counters()
+
+    # Item that closes only listed shapes, beside a shape that the line still reaches
+    arch_leg_beyond_reach(case)
+    case.counters()
     case.finish()
     return case
 
@@ -996,6 +1000,25 @@ def listed_shape_196(case):
     last = 16 * 200 + 4
     case.line(dots + [(last, last)], words=202, frame_start=True)
     case.line(dots + [(last, last + 1)], words=201)
+    case.flush()
+    case.wait()
+
+
+def arch_leg_beyond_reach(case):
+    # Comb of four teeth, an arch with legs at x 10 and 32 and ten dots between them on its
+    # last line, and two dots right of it. The line below is one run from x 0 to 18, which
+    # continues the comb, reaches the arch's left leg and four of the dots, and ends left of the
+    # arch's right leg. The line buffer keeps the last six runs, all right of the run's reach,
+    # and the run's previous runs outnumber the window, so an item that closes only listed
+    # shapes goes ahead of the run's later events. It may close the dots that started on the
+    # arch's last line, but not the arch, which the run still folds through its left leg.
+    rows = [[(10, 32)],
+            [(0, 6), (10, 10), (32, 32)],
+            [(x, x) for x in (0, 2, 4, 6, 10)] + [(12 + 2 * i, 12 + 2 * i) for i in range(10)]
+            + [(32, 32), (34, 34), (36, 36)]]
+    for y, runs in enumerate(rows):
+        case.line(runs, words=4, frame_start=(y == 0))
+    case.line([(0, 18)], words=2)
     case.flush()
     case.wait()
 
