@@ -1139,6 +1139,10 @@ def overflow():
         case.wait()
         case.check(cm.OVERFLOW_LINES)
 
+    # Rename table runs out behind shapes that the line cannot reach
+    rename_overflow_beyond_reach(case)
+    case.check(cm.OVERFLOW_LINES)
+
     # Free map: 256 starts, then a start with no ID left
     case.line([(16 * w + 7, 16 * w + 7) for w in range(256)], frame_start=True)
     case.line([(3, 3)])
@@ -1182,6 +1186,19 @@ def overflow():
     case.check(cm.OVERFLOW_LINES)
     case.finish()
     return case
+
+
+def rename_overflow_beyond_reach(case):
+    # Thirty-eight shapes of one pixel on a frame-first line. One run below the first eighteen
+    # continues one and merges seventeen, and the last merge finds no rename entry, so the line
+    # is an overflow line and every shape that closes at its end is flagged. The last six shapes
+    # are the line buffer's kept runs, right of the run's reach, and started on the line above,
+    # but the previous runs that the run can still touch need more rename entries than the
+    # table holds, so no item may close them before the overflow.
+    case.line([(2 * i, 2 * i) for i in range(38)], words=5, frame_start=True)
+    case.line([(0, 34)], words=3)
+    case.flush()
+    case.wait()
 
 
 def stalled_comb(case, teeth=200, words=26):
