@@ -668,10 +668,39 @@ def latency():
         merges_right_of_dot(case, count)
     case.counters()
 
+    # Dot beside a comb that the skip index passes a few cycles before the last word
+    dot_beside_dense_comb(case)
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
     return case
+
+
+def dot_beside_dense_comb(case):
+    # Dot at x 2 and a comb of 208 teeth at every second pixel from x 16 to 430. The line below
+    # continues the comb at x 16, and after 26 empty words its one run merges 14 shapes of one
+    # pixel from x 526, as many previous runs as the window and the kept runs hold. The empty
+    # words pass the comb's last teeth only a few cycles before the last word, so the skip
+    # index must pass each group of four at once. The dot's record leaves at 22 cycles, and at
+    # 26 when one group of teeth is read instead.
+    teeth = [(16 + 2 * i, 16 + 2 * i) for i in range(208)]
+    shapes = [(526 + 2 * i, 526 + 2 * i) for i in range(14)]
+    words = 35
+    case.line([(16, 430)], words=words, frame_start=True)
+    case.gap(100)
+
+    # Send the comb in groups of four words with gaps, so that it never fills the run queue
+    masks = masks_of_runs([(2, 2)] + teeth + shapes, words)
+    for first in range(0, words, 4):
+        last = min(first + 4, words)
+        case.words(masks[first:last], cm.LS if first == 0 else 0, cm.LE if last == words else 0)
+        if last < words:
+            case.gap(32)
+    case.gap(300)
+    case.line([(16, 16), (526, 552)], words=words, latency=True)
+    case.flush()
+    case.wait()
 
 
 def dense_last_line(case, runs, words=34):
