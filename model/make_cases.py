@@ -671,6 +671,10 @@ def latency():
     # Dot beside a comb that the skip index passes a few cycles before the last word
     dot_beside_dense_comb(case)
 
+    # Dot closing while the last run passes runs without an ID between two folds
+    null_runs_between_folds(case)
+    case.wait()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
@@ -952,6 +956,30 @@ def null_id_scene(case, nulls, shapes, extra_start, quiet=0):
         raise cm.ModelError("the line above the null runs holds %d shapes" % len(above))
     rows = [sorted(above), sorted(full), sorted(below)]
     case.image(rows + [[]] * quiet, gap=60, latency_rows={2})
+
+
+def null_runs_between_folds(case):
+    # The line above the timed line holds 254 shapes, so the dot at x 2 and the start at x 8
+    # take the last two IDs and the four runs that start at x 4,068 to 4,074 get none. The timed
+    # line's last run, from x 4,064 to 4,094, continues one shape, folds a second, passes the
+    # four runs without an ID in a cycle without an event and folds ten more. The tail item
+    # waits for reads behind these folds. The join unit fills the empty cycle with a TOUCH of
+    # the survivor, so that the next FOLD does not wait, and the dot's record leaves at 24
+    # cycles, and at 25 without that TOUCH. A missing TOUCH delays a close by one cycle at
+    # most, so this case sits at the limit.
+    base = 16 * 254
+    before = [(base, base), (base + 2, base + 2)]
+    null_runs = [(base + 4 + 2 * i, base + 4 + 2 * i) for i in range(4)]
+    after = [(base + 12 + 2 * i, base + 12 + 2 * i) for i in range(10)]
+    arms = [16 * w + 4 for w in range(240, 252, 2)]
+    columns = [(16 * w + 4, 16 * w + 4) for w in range(230)]
+    start = [(8, 8)]
+    above = columns + [(a, a) for a in arms] + [(a + 2, a + 2) for a in arms] + before + after
+    full = [(2, 2)] + start + columns + [(a, a + 2) for a in arms] + before + null_runs + after
+    below = start + columns + [(a, a) for a in arms] + [(base, base + 30)]
+    if len(above) + len(start) != cm.FRAGMENT_IDS - 1:
+        raise cm.ModelError("the line above the null runs holds %d shapes" % len(above))
+    case.image([sorted(above), sorted(full), sorted(below)], gap=60, latency_rows={2})
 
 
 def dot_holding_last_id(case):
