@@ -779,3 +779,13 @@ after it. Overflow is global routing's total, in edges.
      - 0 (detailed route)
      - 2,719,976 (cells and macros at 5_1)
      - g8_channel_mouth.rst
+   * - M8
+     - 794f65a, ae84e33 (RTL of 9ec58c2)
+     - mutants: 26 of 30, control 18 of 20 before and 30 of 30, 20 of 20 after
+     -
+     -
+     -
+     -
+     -
+     -
+     - m8_mutants.rst
