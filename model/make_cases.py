@@ -668,10 +668,43 @@ def latency():
         merges_right_of_dot(case, count)
     case.counters()
 
+    # Dot beside a comb that the skip index passes a few cycles before the last word
+    dot_beside_dense_comb(case)
+
+    # Dot closing while the last run passes runs without an ID between two folds
+    null_runs_between_folds(case)
+    case.wait()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
     return case
+
+
+def dot_beside_dense_comb(case):
+    # Dot at x 2 and a comb of 208 teeth at every second pixel from x 16 to 430. The line below
+    # continues the comb at x 16, and after 26 empty words its one run merges 14 shapes of one
+    # pixel from x 526, as many previous runs as the window and the kept runs hold. The empty
+    # words pass the comb's last teeth only a few cycles before the last word, so the skip
+    # index must pass each group of four at once. The dot's record leaves at 22 cycles, and at
+    # 26 when one group of teeth is read instead.
+    teeth = [(16 + 2 * i, 16 + 2 * i) for i in range(208)]
+    shapes = [(526 + 2 * i, 526 + 2 * i) for i in range(14)]
+    words = 35
+    case.line([(16, 430)], words=words, frame_start=True)
+    case.gap(100)
+
+    # Send the comb in groups of four words with gaps, so that it never fills the run queue
+    masks = masks_of_runs([(2, 2)] + teeth + shapes, words)
+    for first in range(0, words, 4):
+        last = min(first + 4, words)
+        case.words(masks[first:last], cm.LS if first == 0 else 0, cm.LE if last == words else 0)
+        if last < words:
+            case.gap(32)
+    case.gap(300)
+    case.line([(16, 16), (526, 552)], words=words, latency=True)
+    case.flush()
+    case.wait()
 
 
 def dense_last_line(case, runs, words=34):
@@ -925,6 +958,30 @@ def null_id_scene(case, nulls, shapes, extra_start, quiet=0):
     case.image(rows + [[]] * quiet, gap=60, latency_rows={2})
 
 
+def null_runs_between_folds(case):
+    # The line above the timed line holds 254 shapes, so the dot at x 2 and the start at x 8
+    # take the last two IDs and the four runs that start at x 4,068 to 4,074 get none. The timed
+    # line's last run, from x 4,064 to 4,094, continues one shape, folds a second, passes the
+    # four runs without an ID in a cycle without an event and folds ten more. The tail item
+    # waits for reads behind these folds. The join unit fills the empty cycle with a TOUCH of
+    # the survivor, so that the next FOLD does not wait, and the dot's record leaves at 24
+    # cycles, and at 25 without that TOUCH. A missing TOUCH delays a close by one cycle at
+    # most, so this case sits at the limit.
+    base = 16 * 254
+    before = [(base, base), (base + 2, base + 2)]
+    null_runs = [(base + 4 + 2 * i, base + 4 + 2 * i) for i in range(4)]
+    after = [(base + 12 + 2 * i, base + 12 + 2 * i) for i in range(10)]
+    arms = [16 * w + 4 for w in range(240, 252, 2)]
+    columns = [(16 * w + 4, 16 * w + 4) for w in range(230)]
+    start = [(8, 8)]
+    above = columns + [(a, a) for a in arms] + [(a + 2, a + 2) for a in arms] + before + after
+    full = [(2, 2)] + start + columns + [(a, a + 2) for a in arms] + before + null_runs + after
+    below = start + columns + [(a, a) for a in arms] + [(base, base + 30)]
+    if len(above) + len(start) != cm.FRAGMENT_IDS - 1:
+        raise cm.ModelError("the line above the null runs holds %d shapes" % len(above))
+    case.image([sorted(above), sorted(full), sorted(below)], gap=60, latency_rows={2})
+
+
 def dot_holding_last_id(case):
     # Null-run tails, each after every record has left
     for scene in NULL_ID_SCENES:
@@ -942,6 +999,10 @@ def merges_in_last_word(case, bars, runs):
 def events():
     case = Case("events")
     case.setup()
+
+    # Tail item that lists ID 196, right after reset
+    listed_shape_196(case)
+
     canvas = Canvas(14)
     # Two operations on one fragment with 0..6 others between
     for k in range(7):
@@ -979,8 +1040,44 @@ def events():
     for x in (16, 48, 80):
         line_ended_by_start(case, x)
     case.counters()
+
+    # Item that closes only listed shapes, beside a shape that the line still reaches
+    arch_leg_beyond_reach(case)
+    case.counters()
     case.finish()
     return case
+
+
+def listed_shape_196(case):
+    # Shapes of one pixel in words 0 to 195 take IDs 0 to 195 after reset, so the shape at
+    # x 3,204 takes ID 196. The line below continues every shape, the last one in its last
+    # word, so the tail item goes ahead of that run's event and lists ID 196 alone. No shape
+    # closes at that line's end.
+    dots = [(16 * w + 4, 16 * w + 4) for w in range(196)]
+    last = 16 * 200 + 4
+    case.line(dots + [(last, last)], words=202, frame_start=True)
+    case.line(dots + [(last, last + 1)], words=201)
+    case.flush()
+    case.wait()
+
+
+def arch_leg_beyond_reach(case):
+    # Comb of four teeth, an arch with legs at x 10 and 32 and ten dots between them on its
+    # last line, and two dots right of it. The line below is one run from x 0 to 18, which
+    # continues the comb, reaches the arch's left leg and four of the dots, and ends left of the
+    # arch's right leg. The line buffer keeps the last six runs, all right of the run's reach,
+    # and the run's previous runs outnumber the window, so an item that closes only listed
+    # shapes goes ahead of the run's later events. It may close the dots that started on the
+    # arch's last line, but not the arch, which the run still folds through its left leg.
+    rows = [[(10, 32)],
+            [(0, 6), (10, 10), (32, 32)],
+            [(x, x) for x in (0, 2, 4, 6, 10)] + [(12 + 2 * i, 12 + 2 * i) for i in range(10)]
+            + [(32, 32), (34, 34), (36, 36)]]
+    for y, runs in enumerate(rows):
+        case.line(runs, words=4, frame_start=(y == 0))
+    case.line([(0, 18)], words=2)
+    case.flush()
+    case.wait()
 
 
 def linebuffer():
@@ -1099,6 +1196,10 @@ def overflow():
         case.wait()
         case.check(cm.OVERFLOW_LINES)
 
+    # Rename table runs out behind shapes that the line cannot reach
+    rename_overflow_beyond_reach(case)
+    case.check(cm.OVERFLOW_LINES)
+
     # Free map: 256 starts, then a start with no ID left
     case.line([(16 * w + 7, 16 * w + 7) for w in range(256)], frame_start=True)
     case.line([(3, 3)])
@@ -1142,6 +1243,19 @@ def overflow():
     case.check(cm.OVERFLOW_LINES)
     case.finish()
     return case
+
+
+def rename_overflow_beyond_reach(case):
+    # Thirty-eight shapes of one pixel on a frame-first line. One run below the first eighteen
+    # continues one and merges seventeen, and the last merge finds no rename entry, so the line
+    # is an overflow line and every shape that closes at its end is flagged. The last six shapes
+    # are the line buffer's kept runs, right of the run's reach, and started on the line above,
+    # but the previous runs that the run can still touch need more rename entries than the
+    # table holds, so no item may close them before the overflow.
+    case.line([(2 * i, 2 * i) for i in range(38)], words=5, frame_start=True)
+    case.line([(0, 34)], words=3)
+    case.flush()
+    case.wait()
 
 
 def stalled_comb(case, teeth=200, words=26):
