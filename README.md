@@ -42,8 +42,8 @@ that release the RTL and the constraints have changed in these ways:
   miss it.
 
 The bench passes 16 of 16 in both revisions (S8). Coverage is 99.88% of lines and 99.47% of
-branches, and the four-state check passes. The mutant check passes its threshold but leaves
-six survivors, four of them in the tail item's new logic (S8). The cycle-trace comparison
+branches, and the four-state check passes. The mutant check catches 30 of 30, and 20 of 20
+in control logic, with M8's cases (26 of 30 and 18 of 20 before them). The cycle-trace comparison
 with 74d54ec on the sustained workload gives the same records, and the last 170 of them
 leave 3 cycles earlier (S8).
 
@@ -140,9 +140,14 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
 
 - The misses of the design in the list above: one throughput case and two close-latency
   cases, each measured by `make review-cases` (S8).
-- The mutant check leaves survivors 2, 9, 23 and 26 in the tail item's new logic, and 92 and
-  94, which M7's cases caught at exactly the 24-cycle limit, survive again (S8). They need
-  better cases. M4's survivor 30 was not drawn and is not shown caught.
+- M8's case for mutants 92 and 94 catches them at exactly the limit, 24 cycles on the RTL
+  and 25 on the mutants, and no case with margin was found, so a change that moves the tail
+  item by one cycle can hide them again. M4's survivor 30 was not drawn and is not shown
+  caught.
+- The reference model does not count a start that finds no free ID toward a line's limit of
+  256 runs, while the RTL does. In a line of 257 runs whose last four starts found no ID, the
+  RTL drops the 257th run and the model keeps it (M8). No bench case plays such a line, and
+  the model has not been changed.
 - The area-limit revision's verdict in W17 comes from its `signoff` step run a second time
   in the same build folder, after the out-of-memory killer stopped the first one inside
   `make signoff` (see Status). No single `make signoff` invocation from an empty folder has
