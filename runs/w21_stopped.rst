@@ -53,6 +53,12 @@ A trial that sent the two rename-entry counts apart and let the join unit choose
 clock tree at four threads and not kept, gave -1.57 ns after placement repair and -0.73 ns after
 the clock tree (W21: -1.09 and -0.61 ns), so the count alone does not explain the loss.
 
+Two more trials, also not kept, sent the list as eight-bit IDs with a valid bit each and
+decoded them in the join unit, with six and with four kept runs. They gave -1.87 and
+-2.17 ns after placement repair and -1.35 and -1.54 ns after the clock tree, at
+2,407,571 and 2,395,867 um2 synthesized. Neither narrower wires nor fewer kept runs brought
+the timing back to G8's, and both were stopped before global routing.
+
 The first global route was run again alone on the clock tree's database, with the stage's
 layer adjustments, to draw its congestion (``make congestion-map``'s script): 5,380 GCells over
 capacity. The logic west of the macro rows is full on every layer, and the worst edges lie over
