@@ -809,3 +809,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - m8_mutants.rst
+   * - C7
+     - ccef0b0, clean clone, empty HOME
+     - CI: 8 of 8 in 702 s; mutants 30 of 30, control 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - c7_ci.rst

@@ -43,7 +43,7 @@ that release the RTL and the constraints have changed in these ways:
 
 The bench passes 16 of 16 in both revisions (S8). Coverage is 99.88% of lines and 99.47% of
 branches, and the four-state check passes. The mutant check catches 30 of 30, and 20 of 20
-in control logic, with M8's cases (26 of 30 and 18 of 20 before them). The cycle-trace comparison
+in control logic, with M8's cases (26 of 30 and 18 of 20 before them), and CI passes 8 of 8 in 702 s (C7). The cycle-trace comparison
 with 74d54ec on the sustained workload gives the same records, and the last 170 of them
 leave 3 cycles earlier (S8).
 
