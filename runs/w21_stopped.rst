@@ -59,6 +59,14 @@ decoded them in the join unit, with six and with four kept runs. They gave -1.87
 2,407,571 and 2,395,867 um2 synthesized. Neither narrower wires nor fewer kept runs brought
 the timing back to G8's, and both were stopped before global routing.
 
+A last trial placed the RTL of 8962eb3, which has only the reach bound and the list without
+runs that have no ID, with the eight-entry list of release 1.0 (2,384,980 um2 synthesized, the
+same flow files). It gave -1.06 ns (TNS -446 ns) after placement repair and -0.24 ns (TNS
+-37 ns) after the clock tree, against W21's -0.61 ns (TNS -363 ns) there. Placement repair
+thus moves by half a nanosecond between netlists that differ little, while after the clock
+tree the kept runs, the fourteen-entry list and the listed closes cost about 0.4 ns and ten
+times the TNS.
+
 The first global route was run again alone on the clock tree's database, with the stage's
 layer adjustments, to draw its congestion (``make congestion-map``'s script): 5,380 GCells over
 capacity. The logic west of the macro rows is full on every layer, and the worst edges lie over
