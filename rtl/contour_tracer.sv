@@ -34,7 +34,7 @@ module contour_tracer #(
 );
 
   // Previous runs that the line buffer keeps beside the macro for the tail item
-  localparam int KEPT_RUNS = 6;
+  localparam int KEPT_RUNS = 4;
 
   // Resets
   logic px_rst_n;
@@ -189,6 +189,7 @@ module contour_tracer #(
   logic [11:0] lb_read_xs;
   logic [11:0] lb_read_xe;
   logic [7:0]  lb_read_fragment;
+  logic        lb_read_start;
   logic        lb_stretch_half;
   logic [7:0]  lb_stretch_start;
   logic [KEPT_RUNS-1:0]    lb_suffix_valid;
@@ -196,6 +197,8 @@ module contour_tracer #(
   logic [KEPT_RUNS-1:0]    lb_suffix_null;
   logic [KEPT_RUNS-1:0]    lb_suffix_start;
   logic [8*KEPT_RUNS-1:0]  lb_suffix_fragment;
+  logic        lb_repeat_any;
+  logic [7:0]  lb_repeat_last;
   logic        ev_valid;
   logic [2:0]  ev_kind;
   logic        ev_last;
@@ -237,6 +240,7 @@ module contour_tracer #(
     .lb_read_xs      (lb_read_xs),
     .lb_read_xe      (lb_read_xe),
     .lb_read_fragment(lb_read_fragment),
+    .lb_read_start   (lb_read_start),
     .lb_stretch_half (lb_stretch_half),
     .lb_stretch_start(lb_stretch_start),
     .lb_suffix_valid (lb_suffix_valid),
@@ -244,6 +248,8 @@ module contour_tracer #(
     .lb_suffix_null  (lb_suffix_null),
     .lb_suffix_start (lb_suffix_start),
     .lb_suffix_fragment(lb_suffix_fragment),
+    .lb_repeat_any   (lb_repeat_any),
+    .lb_repeat_last  (lb_repeat_last),
     .ev_valid        (ev_valid),
     .ev_kind         (ev_kind),
     .ev_last         (ev_last),
@@ -270,6 +276,9 @@ module contour_tracer #(
   logic [11:0] lb_write_xe;
   logic [7:0]  lb_write_fragment;
   logic        lb_write_start;
+  logic        lb_repeat;
+  logic        lb_repeat_half;
+  logic [7:0]  lb_repeat_index;
 
   line_buffer #(
     .KEPT_RUNS(KEPT_RUNS)
@@ -282,6 +291,7 @@ module contour_tracer #(
     .read_xs       (lb_read_xs),
     .read_xe       (lb_read_xe),
     .read_fragment (lb_read_fragment),
+    .read_start    (lb_read_start),
     .write_enable  (lb_write_enable),
     .write_half    (lb_write_half),
     .write_index   (lb_write_index),
@@ -289,13 +299,18 @@ module contour_tracer #(
     .write_xe      (lb_write_xe),
     .write_fragment(lb_write_fragment),
     .write_start   (lb_write_start),
+    .repeat_mark   (lb_repeat),
+    .repeat_half   (lb_repeat_half),
+    .repeat_index  (lb_repeat_index),
     .stretch_half  (lb_stretch_half),
     .stretch_start (lb_stretch_start),
     .suffix_valid  (lb_suffix_valid),
     .suffix_xs     (lb_suffix_xs),
     .suffix_null   (lb_suffix_null),
     .suffix_start  (lb_suffix_start),
-    .suffix_fragment(lb_suffix_fragment)
+    .suffix_fragment(lb_suffix_fragment),
+    .repeat_any    (lb_repeat_any),
+    .repeat_last   (lb_repeat_last)
   );
 
   // Join unit
@@ -328,6 +343,9 @@ module contour_tracer #(
     .lb_write_xe      (lb_write_xe),
     .lb_write_fragment(lb_write_fragment),
     .lb_write_start   (lb_write_start),
+    .lb_repeat        (lb_repeat),
+    .lb_repeat_half   (lb_repeat_half),
+    .lb_repeat_index  (lb_repeat_index),
     .op_valid         (op_valid),
     .op_kind          (op_kind),
     .op_frag          (op_frag),

@@ -29,6 +29,9 @@ module join_unit #(
   output logic [11:0] lb_write_xe,
   output logic [7:0]  lb_write_fragment,
   output logic        lb_write_start,
+  output logic        lb_repeat,
+  output logic        lb_repeat_half,
+  output logic [7:0]  lb_repeat_index,
   output logic        op_valid,
   output logic [2:0]  op_kind,
   output logic [7:0]  op_frag,
@@ -577,6 +580,24 @@ module join_unit #(
       lb_write_start <= need_id;
     end
   end
+
+  // Mark runs whose shape already has a run on the line
+  // A first touch that finds its fragment already continued on the line, and a merge of a
+  // fragment that already has runs there, mark the run. The presence comes from the held
+  // lookup a cycle later. The matcher reads the marks of the previous line to tell which
+  // runs can share a shape with runs on their other side.
+  logic repeat_check;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      repeat_check <= 1'b0;
+    else
+      repeat_check <= is_first || (is_merge && !merge_skip);
+  end
+  always_ff @(posedge clk) begin
+    lb_repeat_half <= ev_half;
+    lb_repeat_index <= ev_index;
+  end
+  assign lb_repeat = repeat_check && held_new;
 
   // Register the decision
   // Only d_valid is reset, because every other field is read only while it is set.

@@ -24,6 +24,7 @@ module overlap_matcher #(
   input  logic [11:0] lb_read_xs,
   input  logic [11:0] lb_read_xe,
   input  logic [7:0]  lb_read_fragment,
+  input  logic        lb_read_start,
   output logic        lb_stretch_half,
   input  logic [7:0]  lb_stretch_start,
   input  logic [KEPT_RUNS-1:0]    lb_suffix_valid,
@@ -31,6 +32,8 @@ module overlap_matcher #(
   input  logic [KEPT_RUNS-1:0]    lb_suffix_null,
   input  logic [KEPT_RUNS-1:0]    lb_suffix_start,
   input  logic [8*KEPT_RUNS-1:0]  lb_suffix_fragment,
+  input  logic        lb_repeat_any,
+  input  logic [7:0]  lb_repeat_last,
   output logic        ev_valid,
   output logic [2:0]  ev_kind,
   output logic        ev_last,
@@ -102,6 +105,18 @@ module overlap_matcher #(
   logic [11:0] slot_xe [8];
   logic [7:0]  slot_fragment [8];
   logic [7:0]  slot_null;
+  logic [7:0]  slot_start;
+  logic [7:0]  slot_touched;
+  logic [8:0]  head_index;
+  logic        window_gap;
+
+  // Passed shapes that the tail item can close
+  logic [1:0]  left_valid;
+  logic        left_new;
+  logic [7:0]  left_fragment [2];
+  logic [3:0]  left_leaving;
+  logic [2:0]  left_slot;
+  logic        left_clear;
   logic [2:0]  head;
   logic [3:0]  count;
   logic [3:0]  ahead_count;
@@ -115,6 +130,7 @@ module overlap_matcher #(
   end
 
   // Group skip state
+  logic       switch_seen;
   logic       skip_known;
   logic [6:0] skip_group;
   logic       skip;
@@ -370,6 +386,8 @@ module overlap_matcher #(
     logic       pop_cur;
     logic       line_switch;
     logic [2:0] a_slot;
+    logic [2:0] passed;
+    logic [2:0] popped;
     logic       load;
     logic       next_free;
     logic       first_load;
@@ -393,17 +411,15 @@ module overlap_matcher #(
     control_t   c;
     logic       pop_a;
     logic       drop;
-    logic [2:0] passed;
-    logic [2:0] popped;
     logic       insert;
 
     // Take the decision
     c.use_next = ok && next_valid && (!cur_valid || cur_done);
     if (c.use_next)
-      {c.emit, c.kind, c.last, c.pop_cur, pop_a, c.line_switch, drop, passed, c.a_slot}
+      {c.emit, c.kind, c.last, c.pop_cur, pop_a, c.line_switch, drop, c.passed, c.a_slot}
         = next_decision;
     else
-      {c.emit, c.kind, c.last, c.pop_cur, pop_a, c.line_switch, drop, passed, c.a_slot}
+      {c.emit, c.kind, c.last, c.pop_cur, pop_a, c.line_switch, drop, c.passed, c.a_slot}
         = held_decision;
     if (!ok || (cur_done && !c.use_next)) begin
       c.emit = 1'b0;
@@ -448,7 +464,7 @@ module overlap_matcher #(
     // A read still in flight from a skipped group is dropped, because its run ends before
     // the bound as well. At the line end the previous line's runs and their read are
     // dropped, and the runs read ahead become the window.
-    popped = passed + {2'd0, pop_a};
+    c.popped = c.passed + {2'd0, pop_a};
     insert = read_pending && !read_pending_ahead && !skip;
     if (c.fresh_frame) begin
       c.head = '0;
@@ -459,8 +475,8 @@ module overlap_matcher #(
       c.count = ahead_count + {3'd0, read_pending_ahead};
       c.ahead_count = '0;
     end else begin
-      c.head = head + popped;
-      c.count = count - {1'b0, popped} + {3'd0, insert} + {3'd0, read_pending_ahead};
+      c.head = head + c.popped;
+      c.count = count - {1'b0, c.popped} + {3'd0, insert} + {3'd0, read_pending_ahead};
       c.ahead_count = ahead_count + {3'd0, read_pending_ahead};
     end
     return c;
@@ -469,17 +485,20 @@ module overlap_matcher #(
   // Send the tail item ahead of the line's last events
   // Once the line end is queued behind a short tail, the line's remaining events can only
   // touch the previous runs in the window and those not yet read. The line buffer keeps the
-  // previous line's last six runs, so the item goes when every previous run not yet in the
+  // previous line's last runs, so the item goes when every previous run not yet in the
   // window is one of those kept runs, or carries a fragment that the window lists. The
   // second holds when the runs between the window and the kept runs belong to one stretch of
   // one fragment. The item names the fragments of the window runs and of the kept runs that a
   // remaining run can still reach, so that the join unit can close every other fragment that
-  // the line left without waiting for those events. The decision waits for that cycle.
-  // While unread runs still stand between, an item can go ahead of it that closes only the
-  // shapes that started among the kept runs right of every run the line can reach. Such a
-  // shape's runs all lie at or after its start, so none of them can be touched. Its check
-  // is registered, and holds a cycle later because the reach and the count of runs in reach
-  // only shrink within a line, and a list found empty then closes nothing.
+  // the line left without waiting for those events.
+  // While unread runs still stand between, items can go ahead of it that close only listed
+  // shapes, none of whose runs the line can still touch: the passed shapes kept below, and
+  // the kept runs right of every run the line can reach whose shape has no run before them.
+  // A run has none when it started its shape, or when no run from it on is marked as sharing
+  // a shape with an earlier run. Such an item goes again when a passed shape is added. Its
+  // check is registered, and holds a cycle later because the reach and the count of runs in
+  // reach only shrink within a line and kept shapes stay kept, and a list found empty then
+  // closes nothing.
   logic        tail_sent;
   logic        listed_sent;
   logic        tail_now;
@@ -489,6 +508,7 @@ module overlap_matcher #(
   logic [KEPT_RUNS-1:0] tail_suffix;
   logic [KEPT_RUNS-1:0] tail_close;
   logic [KEPT_RUNS-1:0] tail_beyond;
+  logic                 kept_clear;
   logic [8:0]  reach_first;
   logic [8:0]  reach_runs;
   logic [7:0]  tail_runs;
@@ -551,7 +571,8 @@ module overlap_matcher #(
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j];
       tail_beyond[j] = (prev_count != 9'd0) && lb_suffix_valid[j]
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} > tail_bound);
-      tail_close[j] = !prev_empty && tail_beyond[j] && lb_suffix_start[j] && !lb_suffix_null[j];
+      tail_close[j] = !prev_empty && tail_beyond[j] && !lb_suffix_null[j]
+                    && (lb_suffix_start[j] || kept_clear);
     end
 
     // Count the previous runs that the line can still touch
@@ -567,7 +588,8 @@ module overlap_matcher #(
                && ({1'b0, take_count} + {3'd0, q_count} <= 10'd256);
     tail_known = prev_empty || ((read_next >= prev_count) && !pending_cur) || covers_ok
                || (stretch_ok && (cur_count != 4'd0));
-    tail_now = !tail_sent && tail_ready && (tail_known || (!listed_sent && listed_ok));
+    tail_now = !tail_sent && tail_ready
+             && (tail_known || (listed_ok && (!listed_sent || left_new)));
   end
 
   control_t control;
@@ -611,7 +633,6 @@ module overlap_matcher #(
   // past the window. The check waits two cycles after the line end, until the line buffer
   // has taken the last run's write.
   logic stretch_reach;
-  logic switch_seen;
   assign lb_stretch_half = !cur_half;
   assign stretch_reach = !skip && ({1'b0, lb_stretch_start} < read_index - {8'd0, pending_cur});
   always_ff @(posedge clk or negedge rst_n) begin
@@ -622,14 +643,17 @@ module overlap_matcher #(
       listed_ok <= 1'b0;
       kept_unread <= '0;
       kept_base <= '0;
+      kept_clear <= 1'b0;
       kept_base_next <= '0;
     end else begin
       switch_seen <= line_switch;
       stretch_ok <= stretch_reach && !flush && !switch_seen;
       suffix_ready <= !flush && !switch_seen;
-      listed_ok <= !flush && !switch_seen && (tail_close != '0)
+      listed_ok <= !flush && !switch_seen && ((tail_close != '0) || (left_valid != '0))
                  && (reach_runs <= 9'(RENAME_ENTRIES));
       kept_base <= suffix_base;
+      kept_clear <= !flush && !switch_seen
+                    && (!lb_repeat_any || ({1'b0, lb_repeat_last} < suffix_base));
       kept_base_next <= suffix_base + 9'd1;
       for (int j = 0; j < KEPT_RUNS; j++)
         kept_unread[j] <= !flush && !switch_seen && (suffix_index[j] >= unread_first);
@@ -659,6 +683,69 @@ module overlap_matcher #(
       slot_xe[head + count[2:0]] <= lb_read_xe;
       slot_fragment[head + count[2:0]] <= lb_read_fragment;
       slot_null[head + count[2:0]] <= lb_read_xs[11] && !lb_read_xe[11];
+      slot_start[head + count[2:0]] <= lb_read_start;
+      slot_touched[head + count[2:0]] <= 1'b0;
+    end
+    if (emit && (kind == EV_FIRST || kind == EV_MERGE))
+      slot_touched[a_slot] <= 1'b1;
+  end
+
+  // Follow the index of the window's oldest run
+  // The runs read ahead from index 0 become the window at the line end, and reads go on in
+  // order until a skip, after which the index is no longer followed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_index <= '0;
+      window_gap <= 1'b0;
+    end else if (flush) begin
+      head_index <= '0;
+      window_gap <= 1'b0;
+    end else begin
+      head_index <= head_index + {6'd0, control.popped};
+      if (skip)
+        window_gap <= 1'b1;
+    end
+  end
+
+  // Keep passed shapes that no later run of the line can continue
+  // A window run that passes untouched leaves its shape open only through the shape's other
+  // runs on the previous line. A run that started a shape has none, and the join unit marks
+  // every run whose shape had an earlier run on its line, so a run behind the last marked run
+  // has none to its right. The marks of the previous line are complete one cycle after the
+  // line end. The two newest such runs of the line are kept.
+  always_comb begin
+    left_clear = !window_gap && !switch_seen
+               && (!lb_repeat_any || {1'b0, lb_repeat_last} <= head_index);
+    left_slot = head;
+    for (int k = 0; k < 4; k++) begin
+      left_leaving[k] = (3'(k) < control.passed) && !slot_touched[head + 3'(k)]
+                      && !slot_null[head + 3'(k)] && (slot_start[head + 3'(k)] || left_clear);
+      if (left_leaving[k])
+        left_slot = head + 3'(k);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_valid <= '0;
+      left_new <= 1'b0;
+    end else if (flush) begin
+      left_valid <= '0;
+      left_new <= 1'b0;
+    end else begin
+      if (left_leaving != '0) begin
+        left_valid <= {left_valid[0], 1'b1};
+        left_new <= 1'b1;
+      end else if (emit_ok && tail_now) begin
+        left_new <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (left_leaving != '0) begin
+      left_fragment[0] <= slot_fragment[left_slot];
+      left_fragment[1] <= left_fragment[0];
     end
   end
 
@@ -857,22 +944,30 @@ module overlap_matcher #(
   // an entry that lists no run, so that the join unit's closing search needs no wide compare
   // behind the register. Bits 16e+15:16e hold entry e's high nibble, and the low nibbles
   // follow the high ones, four bits an entry. Entries 0 to 7 are the window slots, and the
-  // line buffer's kept runs follow. The item also carries the rename entries that it needs,
+  // line buffer's kept runs follow. An item that closes only listed shapes puts the passed
+  // shapes in entries 0 and 1. The item also carries the rename entries that it needs,
   // one for each listed run, or for each previous run still in reach when it closes only
   // listed shapes. The fields load with every item, since the join unit reads them only
   // with a tail item, which keeps the item's decision off their enables.
   logic [7:0]           tail_list;
+  logic [7:0]           list_fragment [2];
   logic [KEPT_RUNS-1:0] tail_kept;
   logic [8:0]           tail_entries;
   always_comb begin
-    tail_list = tail_known ? tail_slots : 8'd0;
+    tail_list = tail_known ? tail_slots : {6'd0, left_valid};
+    list_fragment[0] = tail_known ? slot_fragment[0] : left_fragment[0];
+    list_fragment[1] = tail_known ? slot_fragment[1] : left_fragment[1];
     tail_kept = tail_known ? tail_suffix : tail_close;
     tail_entries = tail_known ? 9'($countones({tail_kept, tail_list})) : reach_runs;
   end
 
   always_ff @(posedge clk) begin
     if (emit_ok) begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < 2; s++) begin
+        ev_exclude[16*s +: 16] <= tail_list[s] ? 16'(1) << list_fragment[s][7:4] : 16'd0;
+        ev_exclude[16*LIST + 4*s +: 4] <= list_fragment[s][3:0];
+      end
+      for (int s = 2; s < 8; s++) begin
         ev_exclude[16*s +: 16] <= tail_list[s] ? 16'(1) << slot_fragment[s][7:4] : 16'd0;
         ev_exclude[16*LIST + 4*s +: 4] <= slot_fragment[s][3:0];
       end
