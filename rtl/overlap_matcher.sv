@@ -493,7 +493,9 @@ module overlap_matcher #(
   // the line left without waiting for those events.
   // While unread runs still stand between, items can go ahead of it that close only listed
   // shapes, none of whose runs the line can still touch: the passed shapes kept below, and
-  // the kept runs right of every run the line can reach whose shape has no run before them.
+  // the kept runs right of every run the line can reach, or between the current run and the
+  // next, whose shape has no run before them. A kept run ends two pixels or more before the
+  // newer one starts, so it lies before the next run when the newer one starts no later.
   // A run has none when it started its shape, or when no run from it on is marked as sharing
   // a shape with an earlier run. Such an item goes again when a passed shape is added. Its
   // check is registered, and holds a cycle later because the reach and the count of runs in
@@ -508,6 +510,7 @@ module overlap_matcher #(
   logic [KEPT_RUNS-1:0] tail_suffix;
   logic [KEPT_RUNS-1:0] tail_close;
   logic [KEPT_RUNS-1:0] tail_beyond;
+  logic [KEPT_RUNS-1:0] tail_between;
   logic                 kept_clear;
   logic [8:0]  reach_first;
   logic [8:0]  reach_runs;
@@ -571,7 +574,12 @@ module overlap_matcher #(
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j];
       tail_beyond[j] = (prev_count != 9'd0) && lb_suffix_valid[j]
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} > tail_bound);
-      tail_close[j] = !prev_empty && tail_beyond[j] && !lb_suffix_null[j]
+      tail_between[j] = 1'b0;
+      if (j > 0)
+        tail_between[j] = cur_valid && !cur_line_end && next_valid && !next_line_end
+                        && lb_suffix_valid[j] && ({1'b0, lb_suffix_xs[12*j +: 12]} > touch_limit)
+                        && (lb_suffix_xs[12*(j-1) +: 12] <= next_xs);
+      tail_close[j] = !prev_empty && (tail_beyond[j] || tail_between[j]) && !lb_suffix_null[j]
                     && (lb_suffix_start[j] || kept_clear);
     end
 
