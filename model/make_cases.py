@@ -21,10 +21,10 @@ LOOSE = cm.field_mask("anchor_x", "anchor_y", "x_min", "x_max", "y_min", "y_max"
 
 
 class Case:
-    def __init__(self, name, release_lag=2):
+    def __init__(self, name, release_lag=2, rename_entries=cm.RENAME_ENTRIES):
         self.name = name
         self.commands = []
-        self.stream = cm.Stream(release_lag=release_lag)
+        self.stream = cm.Stream(rename_entries=rename_entries, release_lag=release_lag)
         self.latency_lines = set()
         self.late_lines = set()
         self.loose_lines = set()
@@ -123,6 +123,15 @@ class Case:
 
     def flush(self):
         self.line([], words=1, frame_start=True)
+
+    def close_after(self, reach_runs):
+        # Time the closes at the next line end, or expect them to wait for the line end when
+        # the tail item needs more rename entries than the table holds
+        tag = self.stream.line_ends + 1
+        if reach_runs > self.stream.tracer.rename_entries:
+            self.late_lines.add(tag)
+        else:
+            self.latency_lines.add(tag)
 
     def image(self, rows, words=256, gap=0, latency_rows=(), flush=True, late_rows=()):
         for y, runs in enumerate(rows):
@@ -675,6 +684,15 @@ def latency():
     null_runs_between_folds(case)
     case.wait()
 
+    # Dot beside one run that folds shapes of one pixel, and beside nested combs. Where the tail
+    # item needs more rename entries than the table holds, the dot closes at the line end.
+    for count in FOLDS_BESIDE_DOT:
+        for dot in DOT_PLACES:
+            folds_beside_dot(case, count, dot)
+    for combs in NESTED_COMBS:
+        nested_combs(case, combs)
+    case.counters()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
@@ -866,6 +884,73 @@ def merges_right_of_dot(case, count):
     case.line([(32, 32 + 2 * count - 1)], words=4, latency=True)
     case.flush()
     case.wait()
+
+
+# Shapes folded beside a dot, the dot's places (None for right of the run), and nested combs
+FOLDS_BESIDE_DOT = (14, 15, 16, 17, 25, 40, 51, 64)
+DOT_PLACES = (3, 0, None)
+NESTED_COMBS = (10, 12)
+
+
+def folds_beside_dot(case, count, dot=3):
+    # Shapes of one pixel at every second pixel from x 16 and a dot at x dot, or right of the
+    # shapes when dot is None, on a frame-first line. After 300 idle cycles, one run under the
+    # shapes continues the first and folds the others into it, while the dot closes alone. The
+    # run ends in the line's last word, which follows the others after 300 more idle cycles, so
+    # every queue is empty when it arrives and all of the run's events come after it.
+    first = 16
+    last = first + 2 * (count - 1)
+
+    # Keep a dot right of the run in the run's last word, two pixels past its end
+    if dot is None:
+        if last % 16 == 14:
+            first += 2
+            last += 2
+        dot = last + 2
+    words = max(last, dot) // 16 + 1
+    shapes = [(first + 2 * i, first + 2 * i) for i in range(count)]
+    case.line(sorted(shapes + [(dot, dot)]), words=words, frame_start=True)
+
+    # Idle for 300 cycles. The bench idles one cycle before a GAP that follows a word.
+    case.gap(299)
+
+    # Send the run's last word after 300 idle cycles. A dot right of the run can close through
+    # the item that closes only listed shapes, which goes once the previous runs still in reach
+    # fit the free rename entries. Each fold takes an entry and leaves the reach, so after the
+    # run's first event that item needs an entry for each shape still to fold.
+    masks = masks_of_runs([(first, last)], words)
+    case.close_after(count - 1 if dot > last else count)
+    case.words(masks[:-1], cm.LS, 0)
+    case.gap(299)
+    case.words(masks[-1:], 0, cm.LE)
+    case.flush()
+    case.wait()
+    return dot
+
+
+def nested_combs(case, combs, dot=3):
+    # A back on line 0 with legs every ten pixels from x 16 down to line 3, and between each two
+    # legs a comb with its back on line 2 and four teeth on line 3, beside a dot at x dot on line
+    # 3. Line 4 is one run under the legs, which folds every comb into the legs' shape and closes
+    # the holes between the teeth, while the dot closes alone. Its last word follows the others
+    # after 300 idle cycles.
+    right = 16 + 10 * combs
+    words = right // 16 + 1
+    legs = [(16 + 10 * j, 16 + 10 * j) for j in range(combs + 1)]
+    backs = [(18 + 10 * j, 24 + 10 * j) for j in range(combs)]
+    teeth = [(x, x) for j in range(combs) for x in range(18 + 10 * j, 25 + 10 * j, 2)]
+    rows = [[(16, right)], legs, sorted(legs + backs), sorted([(dot, dot)] + legs + teeth)]
+    for y, runs in enumerate(rows):
+        case.line(runs, words=words, frame_start=(y == 0))
+        case.gap(99)
+    masks = masks_of_runs([(16, right)], words)
+    case.close_after(len(legs) + len(teeth))
+    case.words(masks[:-1], cm.LS, 0)
+    case.gap(299)
+    case.words(masks[-1:], 0, cm.LE)
+    case.flush()
+    case.wait()
+    return dot
 
 
 def dot_right_of_comb(case):
