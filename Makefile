@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED = $(FLOW_DIR)/3_5_detail_place.odb
 GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 
-.PHONY: ci bench coverage mutants fourstate review-cases picture synth floorplan place place-timing cts global-route route gds handoff scan-shift scan-shift-case clock-tree clock-tree-case signoff signoff-run signoff-lane congestion-map check-place early check-floorplan check-floorplan-cases views
+.PHONY: ci bench bench-entries coverage mutants fourstate review-cases picture synth floorplan place place-timing cts global-route route gds handoff scan-shift scan-shift-case clock-tree clock-tree-case signoff signoff-run signoff-lane congestion-map check-place early check-floorplan check-floorplan-cases views
 
 # Continuous integration
 # The mutant runs go in the background beside the flow, which they do not
@@ -76,6 +76,15 @@ REVIEW_JOBS ?= 4
 
 review-cases:
 	python3 scripts/review_cases.py --timeout $(REVIEW_TIMEOUT) --jobs $(REVIEW_JOBS) $(REVIEW_CASES)
+
+# Close latency with 16 and 64 rename entries
+# The sign-off bench may not override parameters, so the script builds the
+# bench twice in Verilator, each time on a copy of the top under build/ with
+# another RENAME_ENTRIES default, and plays the cases of that count.
+BENCH_ENTRIES_JOBS ?= 4
+
+bench-entries:
+	python3 scripts/bench_entries.py --jobs $(BENCH_ENTRIES_JOBS)
 
 # Run-time SRAM views
 # Each input pin of the LEF copy gets an antenna gate area, because the kit's

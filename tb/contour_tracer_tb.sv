@@ -417,6 +417,8 @@ module contour_tracer_tb;
     if (expected[found][537]) begin
       int latency;
       latency = int'(cycle - line_end_cycle[int'(expected[found][535:512]) % TAG_DEPTH]);
+      if (trace_beats)
+        $display("LATE %0d %0d", cycle, latency);
       if (latency <= LATENCY_LIMIT)
         fail($sformatf("record %064h closed early, %0d cycles after its line end", record,
                        latency));
