@@ -12,7 +12,7 @@ ECO_SYNTH_DIR = $(ECO_FLOW_DIR)/results/sky130hd/contour_tracer/base
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_SOURCES = $(if $(ECO_RTL_REV),,$(wildcard rtl/*.sv tb/*.sv))
 
-.PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-scan-shift eco-signoff-run eco-fourstate \
+.PHONY: eco eco-sources eco-bench eco-bench-entries eco-synth eco-layout eco-gds eco-scan-shift eco-signoff-run eco-fourstate \
   eco-clock-tree eco-check-floorplan eco-checks eco-handoff eco-trace
 
 eco:
@@ -40,6 +40,16 @@ $(ECO_DIR)/design.json: $(ECO_PATCHES) design.json $(ECO_SOURCES)
 	sed -e 's|"rtl/|"$(ECO_DIR)/rtl/|' -e 's|"tb/contour_tracer_tb.sv"|"$(ECO_DIR)/tb/contour_tracer_tb.sv"|' \
 	  -e 's|"+test=apb"|"+test=apb +then=area_limit"|' design.json > $@
 	grep -q '"+test=apb +then=area_limit"' $@
+
+# Testbench of the patched copy, without its layout
+eco-bench: $(ECO_DIR)/design.json
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D eco=$(ECO_DIR) --only lock,design,bench \
+	  --out build/signoff/contour_tracer-eco-bench
+
+# Close latency with 16 and 64 rename entries on the patched copy
+eco-bench-entries: $(ECO_DIR)/design.json
+	python3 scripts/bench_entries.py --jobs $(BENCH_ENTRIES_JOBS) --design $(ECO_DIR)/design.json \
+	  --out $(ECO_DIR)/bench_entries
 
 # Synthesize the patched copy with the base's settings
 # The flow's own synthesis rule runs in a make of its own, with the copy's
