@@ -25,7 +25,7 @@ GLOBAL_PLACED = $(FLOW_DIR)/3_1_global_place.odb
 # Continuous integration
 # The mutant runs go in the background beside the flow, which they do not
 # need. Every step runs even after one fails, and the last line counts them.
-CI_STEPS = bench coverage fourstate check-place early check-floorplan check-floorplan-cases
+CI_STEPS = bench bench-entries coverage fourstate check-place early check-floorplan check-floorplan-cases
 
 ci:
 	mkdir -p build/ci

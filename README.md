@@ -251,7 +251,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
 | `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, and the tail item's capacity in `wide_tail`) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. A case of several scenes plays each from its own file and gives the worst close and each scene's figure. At 9ec58c2 it gives `MISS n1_split_teeth` (split line 360 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24) and `MISS wide_tail` (40 cycles at worst, 2 of 18 scenes late). `REVIEW_JOBS` sets the build's threads |
-| `make bench-entries` | builds the bench in Verilator on copies of the top with `RENAME_ENTRIES` 16 and 64, outside the sign-off bench, and plays the close-latency cases that `python3 model/make_entries_cases.py` writes for each count; prints each scene's close latency and PASS or FAIL for each count. `make eco-bench-entries` does the same on the area-limit revision |
+| `make bench-entries` | builds the bench in Verilator on copies of the top with `RENAME_ENTRIES` 16 and 64, outside the sign-off bench, and plays the close-latency cases that `python3 model/make_entries_cases.py` writes for each count; prints each scene's close latency and PASS or FAIL for each count, in `make ci` too. `make eco-bench-entries` does the same on the area-limit revision |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
 | `make clock-tree` | insertion delay and skew of each clock at the slow, fast and typical corners, one corner a session, on the routed design with its extracted parasitics; fails over 4.0 ns |
 | `make scan-shift-case`, `make clock-tree-case`, `make check-floorplan-cases` | run each check on a damaged design, where it must fail |
