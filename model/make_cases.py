@@ -914,12 +914,12 @@ def folds_beside_dot(case, count, dot=3):
     # Idle for 300 cycles. The bench idles one cycle before a GAP that follows a word.
     case.gap(299)
 
-    # Send the run's last word after 300 idle cycles. A dot right of the run can close through
-    # the item that closes only listed shapes, which goes once the previous runs still in reach
-    # fit the free rename entries. Each fold takes an entry and leaves the reach, so after the
-    # run's first event that item needs an entry for each shape still to fold.
+    # Send the run's last word after 300 idle cycles. The dot closes through the item that
+    # closes only listed shapes, which goes once the previous runs still in reach fit the free
+    # rename entries. Each fold takes an entry and leaves the reach, so after the run's first
+    # event that item needs an entry for each shape still to fold.
     masks = masks_of_runs([(first, last)], words)
-    case.close_after(count - 1 if dot > last else count)
+    case.close_after(count - 1)
     case.words(masks[:-1], cm.LS, 0)
     case.gap(299)
     case.words(masks[-1:], 0, cm.LE)
