@@ -698,22 +698,35 @@ module overlap_matcher #(
       slot_touched[a_slot] <= 1'b1;
   end
 
-  // Follow the index of the window's oldest run
+  // Follow the window's moves a cycle late
   // The runs read ahead from index 0 become the window at the line end, and reads go on in
-  // order until a skip, after which the index is no longer followed.
+  // order until a skip, after which the index is no longer followed. The runs that left the
+  // window are looked at one cycle after they left, which keeps the decision off these
+  // registers. Their slots are written again at the earliest at the end of that cycle.
+  logic [2:0] left_head;
+  logic [2:0] left_passed;
+  logic [2:0] left_popped;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_index <= '0;
       window_gap <= 1'b0;
+      left_passed <= '0;
+      left_popped <= '0;
     end else if (flush) begin
       head_index <= '0;
       window_gap <= 1'b0;
+      left_passed <= '0;
+      left_popped <= '0;
     end else begin
-      head_index <= head_index + {6'd0, control.popped};
+      head_index <= head_index + {6'd0, left_popped};
+      left_passed <= control.passed;
+      left_popped <= control.popped;
       if (skip)
         window_gap <= 1'b1;
     end
   end
+  always_ff @(posedge clk)
+    left_head <= head;
 
   // Keep passed shapes that no later run of the line can continue
   // A window run that passes untouched leaves its shape open only through the shape's other
@@ -724,12 +737,13 @@ module overlap_matcher #(
   always_comb begin
     left_clear = !window_gap && !switch_seen
                && (!lb_repeat_any || {1'b0, lb_repeat_last} <= head_index);
-    left_slot = head;
+    left_slot = left_head;
     for (int k = 0; k < 4; k++) begin
-      left_leaving[k] = (3'(k) < control.passed) && !slot_touched[head + 3'(k)]
-                      && !slot_null[head + 3'(k)] && (slot_start[head + 3'(k)] || left_clear);
+      left_leaving[k] = (3'(k) < left_passed) && !slot_touched[left_head + 3'(k)]
+                      && !slot_null[left_head + 3'(k)]
+                      && (slot_start[left_head + 3'(k)] || left_clear);
       if (left_leaving[k])
-        left_slot = head + 3'(k);
+        left_slot = left_head + 3'(k);
     end
   end
 
