@@ -732,8 +732,7 @@ first, so the fourth beat transfers at edge 21 and 3 cycles are left.
    * - 5, 6, 7
      - matcher
      - the last word's first run taken from the queue, then the tail item passed to the join
-       unit ahead of the word's events (later while previous runs that it cannot list are
-       still to be read)
+       unit ahead of the word's events
    * - 8, 9
      - join unit
      - presence maps compared into the closing map, CLOSE issued ahead of the word's events
@@ -753,29 +752,29 @@ position without reading them. It holds however many events the last word makes,
 tail item decides the closes ahead of them (*Contour tracer specification*, Early closes), and
 from then to the line end a close also goes ahead of a merge.
 
-The limit of 24 cycles can be missed in two ways.
+The bound covers empty queues only. A line whose earlier runs are still queued when its
+last word arrives can take longer, because the tail item goes only once at most eight
+entries wait in the run queue.
 
-* The join unit refuses the early closes when the line before left a rename entry held
-  (*Overflow*) whose survivor has not been continued when the tail item arrives, when fewer
-  free IDs remain than runs are left on the line, or when fewer rename entries are free than
-  the item needs, one for each previous run that it lists. The shape then closes at the line
-  end, one cycle after the last word's last event. In the design review's case N3 C, with
-  eight events in the last word, the record leaves 29 cycles after its line end
-  (``make review-cases``).
-* The tail item must name the fragment of every previous run that the line's remaining runs
-  can still touch. The matcher holds eight previous runs and the line buffer keeps the
-  previous line's last six, and unread runs in between count only when they carry more than
-  one stored ID. When the runs still queued behind the line end can touch more previous runs
-  than that, the item waits for their reads, one a cycle. In ``wide_tail`` (``make
-  review-cases``) an eight-word line whose runs arrive back to back in its last words leaves
-  a shape that closes alone at 25 cycles behind sixteen runs that each continue a shape of one
-  pixel, and at 40 behind twelve runs that each join two such shapes, because the longer list
-  then also finds too few free rename entries. With the line's earlier words matched before
-  its last word arrives, every such scene leaves at 20.
+The join unit refuses the early closes when the line before left a rename entry held
+(*Overflow*) whose survivor has not been continued when the tail item arrives, when fewer
+free IDs remain than runs are left on the line, or when fewer rename entries are free than
+the item needs. An item that lists the previous runs in reach needs one entry for each of
+them, and an item that names only the shapes to close needs one for each previous run still
+in reach. The shape then closes at the line end, one cycle after the last word's last event.
+In the design review's case N3 C, with eight events in the last word, the record leaves 29
+cycles after its line end (``make review-cases``). With 16 rename entries, a dot beside one
+run that folds 18 or more shapes of one pixel is such a case.
 
-Where the early closes are taken, the largest latency on the bench is 24 cycles
-(``test=latency``), behind a run at the end of a four-word line that merges sixteen shapes
-right of the shape that closes.
+The limit is also missed when the matcher can neither list every previous run in reach nor
+tell that the shape has no run in reach (*Contour tracer specification*, Early closes). The
+shape then waits for the reads of the runs in reach, one a cycle. This happens to a shape
+between the last word's two runs with more than three previous runs after it (28 cycles with
+seven, in ``make review-cases``), and to a shape of one run on the previous line whose ID
+shares its low five bits with the ID of a shape that has two runs there.
+
+Where the early closes are taken, the largest latency on the bench is 22 cycles
+(``test=latency``).
 
 Requests that meet
 ------------------

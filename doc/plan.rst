@@ -95,7 +95,8 @@ Data flows through the units in the order of the table, and there is one module 
    * - Line buffer
      - ``line_buffer``
      - previous and current line in one 512x32 macro, with the pending writes bypassed and
-       each half's last six runs kept in registers for the tail item
+       each half's last four runs and the IDs marked on its line kept in registers for the
+       tail item
      - macro
      - 500
      - 369
@@ -306,20 +307,21 @@ following hold:
   to the matcher, as given below, or the line is frame first,
 * the line has not had a tail item yet.
 
-The line buffer keeps the last six runs of each half in registers beside the macro: start x,
-fragment ID, and whether the run has no ID, begins a stretch of one stored ID, or took a new
-ID. The third condition holds when every previous run not yet in the window is one of those
-six, counting a read in flight as not yet in the window. It also holds when the runs between
-the window and the six belong to one stretch of one stored fragment ID and the window's newest
-run is in that stretch. Equal stored IDs belong to one shape for good, because renames only
-merge, and a run without an ID stands alone. The line buffer follows where the stretch ahead
-of the six begins as runs leave them. The matcher compares its read position with that index
-in a register, so the item may go a cycle later than the stretch allows, and it compares the
-read position with a registered first kept index. It ignores the kept runs for two cycles
-after a line end, until the line buffer has taken that line's last write.
+The line buffer keeps the last four runs of each half in registers beside the macro: start
+x, fragment ID, and whether the run has no ID, begins a stretch of one stored ID, or took a
+new ID. The third condition holds when every previous run not yet in the window is one of
+those four, counting a read in flight as not yet in the window. It also holds when the runs
+between the window and the four belong to one stretch of one stored fragment ID and the
+window's newest run is in that stretch. Equal stored IDs belong to one shape for good,
+because renames only merge, and a run without an ID stands alone. The line buffer follows
+where the stretch ahead of the four begins as runs leave them. The matcher compares its read
+position with that index in a register, so the item may go a cycle later than the stretch
+allows, and it compares the read position with a registered first kept index. It ignores the
+kept runs for two cycles after a line end, until the line buffer has taken that line's last
+write.
 
 The tail item lists the fragment IDs of the window slots and of the kept runs not yet in the
-window that a remaining run of the line can still touch, at most fourteen (none on a
+window that a remaining run of the line can still touch, at most twelve (none on a
 frame-first line). It carries the number of runs left, at most ten, and the number of rename
 entries that it needs, one for each listed run. A run is listed when it
 has an ID and starts no further right than the line's reach, the pixel after the end of its
@@ -329,13 +331,30 @@ last run written since the previous line end, because a line that the next line'
 gets its line-end marker in a write of its own, and it merges the reach of every queued line
 end by its maximum, starting afresh when no line end is queued.
 
-While the third condition does not hold yet, one earlier item may go that closes only the
-shapes that it lists. It lists the kept runs that start right of the reach and that took a
-new ID on the previous line. Every run of such a shape lies at or after that start, so no
-remaining run can touch it. It needs a rename entry for each previous run still in reach (the
-window's and the unread ones left of the reach), and the matcher sends it only when that
-number is at most the 16 rename entries. Its check is registered,
-which is safe because the reach and that number only shrink within a line.
+While the third condition does not hold yet, items may go that close only the shapes that
+they list, shapes none of whose runs on the previous line a remaining run can touch. The join
+unit marks, on each line, the IDs of fragments that join a second run there: a first touch
+whose fragment already has a run on the current line, and a merge of such a fragment, which
+marks its survivor too. The presence comes from the held lookup one cycle after the event.
+The line buffer keeps each half's marks as a 32-bit map by the IDs' low five bits, cleared
+with the half's first write. Every run of a shape with two or more runs on a line is
+stored with an ID that is marked on that line, so a run whose stored ID is not marked, or that
+took a new ID, is the only run of its shape. A shape of one run whose ID shares its low five
+bits with a marked ID is not known as such, and it waits like a shape that the item cannot
+name.
+
+A window run that passes untouched closes its shape when its shape has no other run on the
+previous line. The matcher looks at the runs that left the window one cycle after they left,
+takes the newest untouched one of each cycle, and keeps the two newest such runs of the
+line. A kept run closes its shape when it starts right of the reach, or right of the current
+run's reach while the next kept run starts no later than the next run, and its shape has no
+other run. A kept run ends at least two pixels before the next kept run starts, so in the
+second case it lies before the next run. The item needs a rename entry for each previous run
+still in reach (the window's and the unread ones left of the reach), and the matcher sends it
+only when that number is at most the rename entries of the table. Its check is registered,
+which is safe because the reach and that number only shrink within a line and kept shapes
+stay kept. A new item goes when a passed shape is kept after one has gone. The marks of a
+line are complete one cycle after its line end, and the matcher uses them from then on.
 
 In the join unit, every fragment that is present on the previous line, absent from the
 current line and not listed (listed, for an item that closes only listed shapes) closes at
@@ -354,16 +373,15 @@ survivors, and there are fewer FOLDs than listed fragments. From the tail item t
 end, a pending close may go ahead of a FOLD, and the FOLD then waits one cycle behind a TOUCH
 of its survivor.
 
-The tail item costs one cycle of the matcher and the join unit, and an item that closes only
-listed shapes one more. It is sent only while at most eight entries wait in the queue, so a
+The tail item costs one cycle of the matcher and the join unit, and each item that closes
+only listed shapes one more. It is sent only while at most eight entries wait in the queue, so a
 line that the matcher reaches with a backlog does not pay for it, and the backlog cannot grow
 by more than a few entries from it.
 
-The window and the kept runs set the item's reach. When the line's queued runs can still
-touch more previous runs than the window's eight and the six kept runs, of more than one
-stored ID, the item waits for their reads, one a cycle as events free window slots, and a
-long list can find too few free rename entries. A shape that closes alone then misses the
-24-cycle bound (*Contour tracer interface*, Throughput and latency).
+A shape that closes alone still waits for the reads of the runs in reach when the item can
+neither list every run in reach nor name the shape, for example a shape between the last
+word's two runs with more than three previous runs after it (*Contour tracer interface*,
+Throughput and latency).
 
 The join loop
 ~~~~~~~~~~~~~

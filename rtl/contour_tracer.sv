@@ -189,7 +189,6 @@ module contour_tracer #(
   logic [11:0] lb_read_xs;
   logic [11:0] lb_read_xe;
   logic [7:0]  lb_read_fragment;
-  logic        lb_read_start;
   logic        lb_stretch_half;
   logic [7:0]  lb_stretch_start;
   logic [KEPT_RUNS-1:0]    lb_suffix_valid;
@@ -197,8 +196,7 @@ module contour_tracer #(
   logic [KEPT_RUNS-1:0]    lb_suffix_null;
   logic [KEPT_RUNS-1:0]    lb_suffix_start;
   logic [8*KEPT_RUNS-1:0]  lb_suffix_fragment;
-  logic        lb_repeat_any;
-  logic [7:0]  lb_repeat_last;
+  logic [31:0] lb_repeat_marks;
   logic        ev_valid;
   logic [2:0]  ev_kind;
   logic        ev_last;
@@ -240,7 +238,6 @@ module contour_tracer #(
     .lb_read_xs      (lb_read_xs),
     .lb_read_xe      (lb_read_xe),
     .lb_read_fragment(lb_read_fragment),
-    .lb_read_start   (lb_read_start),
     .lb_stretch_half (lb_stretch_half),
     .lb_stretch_start(lb_stretch_start),
     .lb_suffix_valid (lb_suffix_valid),
@@ -248,8 +245,7 @@ module contour_tracer #(
     .lb_suffix_null  (lb_suffix_null),
     .lb_suffix_start (lb_suffix_start),
     .lb_suffix_fragment(lb_suffix_fragment),
-    .lb_repeat_any   (lb_repeat_any),
-    .lb_repeat_last  (lb_repeat_last),
+    .lb_repeat_marks (lb_repeat_marks),
     .ev_valid        (ev_valid),
     .ev_kind         (ev_kind),
     .ev_last         (ev_last),
@@ -278,7 +274,9 @@ module contour_tracer #(
   logic        lb_write_start;
   logic        lb_repeat;
   logic        lb_repeat_half;
-  logic [7:0]  lb_repeat_index;
+  logic [4:0]  lb_repeat_id;
+  logic        lb_repeat_merge;
+  logic [4:0]  lb_repeat_survivor;
 
   line_buffer #(
     .KEPT_RUNS(KEPT_RUNS)
@@ -291,7 +289,6 @@ module contour_tracer #(
     .read_xs       (lb_read_xs),
     .read_xe       (lb_read_xe),
     .read_fragment (lb_read_fragment),
-    .read_start    (lb_read_start),
     .write_enable  (lb_write_enable),
     .write_half    (lb_write_half),
     .write_index   (lb_write_index),
@@ -301,7 +298,9 @@ module contour_tracer #(
     .write_start   (lb_write_start),
     .repeat_mark   (lb_repeat),
     .repeat_half   (lb_repeat_half),
-    .repeat_index  (lb_repeat_index),
+    .repeat_id     (lb_repeat_id),
+    .repeat_merge  (lb_repeat_merge),
+    .repeat_survivor(lb_repeat_survivor),
     .stretch_half  (lb_stretch_half),
     .stretch_start (lb_stretch_start),
     .suffix_valid  (lb_suffix_valid),
@@ -309,8 +308,7 @@ module contour_tracer #(
     .suffix_null   (lb_suffix_null),
     .suffix_start  (lb_suffix_start),
     .suffix_fragment(lb_suffix_fragment),
-    .repeat_any    (lb_repeat_any),
-    .repeat_last   (lb_repeat_last)
+    .repeat_marks  (lb_repeat_marks)
   );
 
   // Join unit
@@ -345,7 +343,9 @@ module contour_tracer #(
     .lb_write_start   (lb_write_start),
     .lb_repeat        (lb_repeat),
     .lb_repeat_half   (lb_repeat_half),
-    .lb_repeat_index  (lb_repeat_index),
+    .lb_repeat_id     (lb_repeat_id),
+    .lb_repeat_merge  (lb_repeat_merge),
+    .lb_repeat_survivor(lb_repeat_survivor),
     .op_valid         (op_valid),
     .op_kind          (op_kind),
     .op_frag          (op_frag),

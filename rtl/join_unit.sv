@@ -31,7 +31,9 @@ module join_unit #(
   output logic        lb_write_start,
   output logic        lb_repeat,
   output logic        lb_repeat_half,
-  output logic [7:0]  lb_repeat_index,
+  output logic [4:0]  lb_repeat_id,
+  output logic        lb_repeat_merge,
+  output logic [4:0]  lb_repeat_survivor,
   output logic        op_valid,
   output logic [2:0]  op_kind,
   output logic [7:0]  op_frag,
@@ -581,11 +583,12 @@ module join_unit #(
     end
   end
 
-  // Mark runs whose shape already has a run on the line
+  // Mark fragments that join a second run on the line
   // A first touch that finds its fragment already continued on the line, and a merge of a
-  // fragment that already has runs there, mark the run. The presence comes from the held
-  // lookup a cycle later. The matcher reads the marks of the previous line to tell which
-  // runs can share a shape with runs on their other side.
+  // fragment that already has runs there, mark the fragment and, for a merge, the survivor.
+  // The presence comes from the held lookup a cycle later. A shape with two runs on a line
+  // always has one of its IDs marked there, so the matcher can close a shape of one run whose
+  // ID is not marked. The line buffer keeps the marks of each half by the IDs' low five bits.
   logic repeat_check;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -595,7 +598,9 @@ module join_unit #(
   end
   always_ff @(posedge clk) begin
     lb_repeat_half <= ev_half;
-    lb_repeat_index <= ev_index;
+    lb_repeat_id <= resolved[4:0];
+    lb_repeat_merge <= is_merge;
+    lb_repeat_survivor <= group_survivor[4:0];
   end
   assign lb_repeat = repeat_check && held_new;
 

@@ -10,7 +10,6 @@ module line_buffer #(
   output logic [11:0] read_xs,
   output logic [11:0] read_xe,
   output logic [7:0]  read_fragment,
-  output logic        read_start,
   input  logic        write_enable,
   input  logic        write_half,
   input  logic [7:0]  write_index,
@@ -20,7 +19,9 @@ module line_buffer #(
   input  logic        write_start,
   input  logic        repeat_mark,
   input  logic        repeat_half,
-  input  logic [7:0]  repeat_index,
+  input  logic [4:0]  repeat_id,
+  input  logic        repeat_merge,
+  input  logic [4:0]  repeat_survivor,
   input  logic        stretch_half,
   output logic [7:0]  stretch_start,
   output logic [KEPT_RUNS-1:0]    suffix_valid,
@@ -28,29 +29,14 @@ module line_buffer #(
   output logic [KEPT_RUNS-1:0]    suffix_null,
   output logic [KEPT_RUNS-1:0]    suffix_start,
   output logic [8*KEPT_RUNS-1:0]  suffix_fragment,
-  output logic        repeat_any,
-  output logic [7:0]  repeat_last
+  output logic [31:0] repeat_marks
 );
 
-  // Mark the runs that started a shape
-  // A started run is stored with its end x plus one in the start field and its start x in the
-  // end field, which no other run has, so that the matcher learns from a read that the run's
-  // shape has no other run on its line. The code of a run without a fragment (xs 4095, xe 0)
-  // is left out, and so are runs that end at x 4095, whose code would not fit. Such a run is
-  // stored plainly and only loses its mark.
   logic        write_null;
-  logic        write_marked;
   logic [31:0] write_data;
   logic [31:0] memory_data;
-  always_comb begin
-    write_null = write_xs[11] && !write_xe[11];
-    write_marked = write_start && !write_null && (write_xe != 12'hfff)
-                 && !((write_xs == 12'd0) && (write_xe == 12'hffe));
-    if (write_marked)
-      write_data = {write_fragment, write_xs, write_xe + 12'd1};
-    else
-      write_data = {write_fragment, write_xe, write_xs};
-  end
+  assign write_null = write_xs[11] && !write_xe[11];
+  assign write_data = {write_fragment, write_xe, write_xs};
 
   sram_512x32 memory (
     .clk           (clk),
@@ -159,25 +145,30 @@ module line_buffer #(
     end
   end
 
-  // Keep each half's last run that shares a shape with an earlier run of its line
-  logic [1:0] repeat_seen;
-  logic [7:0] repeat_at [2];
+  // Keep each half's marked IDs by their low five bits
+  logic [31:0] marks [2];
+  logic [31:0] mark_bits;
+  always_comb begin
+    mark_bits = 32'(1) << repeat_id;
+    if (repeat_merge)
+      mark_bits = mark_bits | (32'(1) << repeat_survivor);
+  end
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      repeat_seen <= '0;
+      marks[0] <= '0;
+      marks[1] <= '0;
     end else begin
-      if (write_enable && write_index == 8'd0)
-        repeat_seen[write_half] <= 1'b0;
-      if (repeat_mark)
-        repeat_seen[repeat_half] <= 1'b1;
+      for (int h = 0; h < 2; h++) begin
+        if (repeat_mark && repeat_half == 1'(h))
+          marks[h] <= ((write_enable && write_index == 8'd0 && write_half == 1'(h)) ? 32'd0
+                                                                                   : marks[h])
+                      | mark_bits;
+        else if (write_enable && write_index == 8'd0 && write_half == 1'(h))
+          marks[h] <= '0;
+      end
     end
   end
-  always_ff @(posedge clk) begin
-    if (repeat_mark)
-      repeat_at[repeat_half] <= repeat_index;
-  end
-  assign repeat_any = repeat_seen[stretch_half];
-  assign repeat_last = repeat_at[stretch_half];
+  assign repeat_marks = marks[stretch_half];
 
   // Present the stretch ahead of the kept runs
   always_comb begin
@@ -191,14 +182,8 @@ module line_buffer #(
     end
   end
 
-  // Decode the read
-  logic null_code;
-  always_comb begin
-    null_code = (data[11:0] == 12'hfff) && (data[23:12] == 12'h000);
-    read_start = (data[11:0] > data[23:12]) && !null_code;
-    read_xs = read_start ? data[23:12] : data[11:0];
-    read_xe = read_start ? data[11:0] - 12'd1 : data[23:12];
-    read_fragment = data[31:24];
-  end
+  assign read_xs = data[11:0];
+  assign read_xe = data[23:12];
+  assign read_fragment = data[31:24];
 
 endmodule

@@ -24,7 +24,6 @@ module overlap_matcher #(
   input  logic [11:0] lb_read_xs,
   input  logic [11:0] lb_read_xe,
   input  logic [7:0]  lb_read_fragment,
-  input  logic        lb_read_start,
   output logic        lb_stretch_half,
   input  logic [7:0]  lb_stretch_start,
   input  logic [KEPT_RUNS-1:0]    lb_suffix_valid,
@@ -32,8 +31,7 @@ module overlap_matcher #(
   input  logic [KEPT_RUNS-1:0]    lb_suffix_null,
   input  logic [KEPT_RUNS-1:0]    lb_suffix_start,
   input  logic [8*KEPT_RUNS-1:0]  lb_suffix_fragment,
-  input  logic        lb_repeat_any,
-  input  logic [7:0]  lb_repeat_last,
+  input  logic [31:0] lb_repeat_marks,
   output logic        ev_valid,
   output logic [2:0]  ev_kind,
   output logic        ev_last,
@@ -105,10 +103,7 @@ module overlap_matcher #(
   logic [11:0] slot_xe [8];
   logic [7:0]  slot_fragment [8];
   logic [7:0]  slot_null;
-  logic [7:0]  slot_start;
   logic [7:0]  slot_touched;
-  logic [8:0]  head_index;
-  logic        window_gap;
 
   // Passed shapes that the tail item can close
   logic [1:0]  left_valid;
@@ -116,6 +111,7 @@ module overlap_matcher #(
   logic [7:0]  left_fragment [2];
   logic [3:0]  left_leaving;
   logic [2:0]  left_slot;
+  logic        left_found;
   logic        left_clear;
   logic [2:0]  head;
   logic [3:0]  count;
@@ -494,10 +490,10 @@ module overlap_matcher #(
   // While unread runs still stand between, items can go ahead of it that close only listed
   // shapes, none of whose runs the line can still touch: the passed shapes kept below, and
   // the kept runs right of every run the line can reach, or between the current run and the
-  // next, whose shape has no run before them. A kept run ends two pixels or more before the
-  // newer one starts, so it lies before the next run when the newer one starts no later.
-  // A run has none when it started its shape, or when no run from it on is marked as sharing
-  // a shape with an earlier run. Such an item goes again when a passed shape is added. Its
+  // next, whose shape has no other run on the previous line. A kept run ends two pixels or
+  // more before the newer one starts, so it lies before the next run when the newer one starts
+  // no later. A run's shape has no other run when the run started it, or when its ID is not
+  // marked on that line. Such an item goes again when a passed shape is added. Its
   // check is registered, and holds a cycle later because the reach and the count of runs in
   // reach only shrink within a line and kept shapes stay kept, and a list found empty then
   // closes nothing.
@@ -511,7 +507,7 @@ module overlap_matcher #(
   logic [KEPT_RUNS-1:0] tail_close;
   logic [KEPT_RUNS-1:0] tail_beyond;
   logic [KEPT_RUNS-1:0] tail_between;
-  logic                 kept_clear;
+  logic [KEPT_RUNS-1:0] kept_clear;
   logic [8:0]  reach_first;
   logic [8:0]  reach_runs;
   logic [7:0]  tail_runs;
@@ -580,7 +576,7 @@ module overlap_matcher #(
                         && lb_suffix_valid[j] && ({1'b0, lb_suffix_xs[12*j +: 12]} > touch_limit)
                         && (lb_suffix_xs[12*(j-1) +: 12] <= next_xs);
       tail_close[j] = !prev_empty && (tail_beyond[j] || tail_between[j]) && !lb_suffix_null[j]
-                    && (lb_suffix_start[j] || kept_clear);
+                    && (lb_suffix_start[j] || kept_clear[j]);
     end
 
     // Count the previous runs that the line can still touch
@@ -651,7 +647,7 @@ module overlap_matcher #(
       listed_ok <= 1'b0;
       kept_unread <= '0;
       kept_base <= '0;
-      kept_clear <= 1'b0;
+      kept_clear <= '0;
       kept_base_next <= '0;
     end else begin
       switch_seen <= line_switch;
@@ -660,8 +656,9 @@ module overlap_matcher #(
       listed_ok <= !flush && !switch_seen && ((tail_close != '0) || (left_valid != '0))
                  && (reach_runs <= 9'(RENAME_ENTRIES));
       kept_base <= suffix_base;
-      kept_clear <= !flush && !switch_seen
-                    && (!lb_repeat_any || ({1'b0, lb_repeat_last} < suffix_base));
+      for (int j = 0; j < KEPT_RUNS; j++)
+        kept_clear[j] <= !flush && !switch_seen
+                       && !lb_repeat_marks[lb_suffix_fragment[8*j +: 5]];
       kept_base_next <= suffix_base + 9'd1;
       for (int j = 0; j < KEPT_RUNS; j++)
         kept_unread[j] <= !flush && !switch_seen && (suffix_index[j] >= unread_first);
@@ -691,60 +688,44 @@ module overlap_matcher #(
       slot_xe[head + count[2:0]] <= lb_read_xe;
       slot_fragment[head + count[2:0]] <= lb_read_fragment;
       slot_null[head + count[2:0]] <= lb_read_xs[11] && !lb_read_xe[11];
-      slot_start[head + count[2:0]] <= lb_read_start;
       slot_touched[head + count[2:0]] <= 1'b0;
     end
     if (emit && (kind == EV_FIRST || kind == EV_MERGE))
       slot_touched[a_slot] <= 1'b1;
   end
 
-  // Follow the window's moves a cycle late
-  // The runs read ahead from index 0 become the window at the line end, and reads go on in
-  // order until a skip, after which the index is no longer followed. The runs that left the
-  // window are looked at one cycle after they left, which keeps the decision off these
-  // registers. Their slots are written again at the earliest at the end of that cycle.
+  // Look at the runs that left the window one cycle late
+  // This keeps the decision off these registers. The slots that left are written again at
+  // the earliest at the end of that cycle.
   logic [2:0] left_head;
   logic [2:0] left_passed;
-  logic [2:0] left_popped;
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_index <= '0;
-      window_gap <= 1'b0;
+    if (!rst_n)
       left_passed <= '0;
-      left_popped <= '0;
-    end else if (flush) begin
-      head_index <= '0;
-      window_gap <= 1'b0;
-      left_passed <= '0;
-      left_popped <= '0;
-    end else begin
-      head_index <= head_index + {6'd0, left_popped};
-      left_passed <= control.passed;
-      left_popped <= control.popped;
-      if (skip)
-        window_gap <= 1'b1;
-    end
+    else
+      left_passed <= flush ? 3'd0 : control.passed;
   end
   always_ff @(posedge clk)
     left_head <= head;
 
   // Keep passed shapes that no later run of the line can continue
   // A window run that passes untouched leaves its shape open only through the shape's other
-  // runs on the previous line. A run that started a shape has none, and the join unit marks
-  // every run whose shape had an earlier run on its line, so a run behind the last marked run
-  // has none to its right. The marks of the previous line are complete one cycle after the
-  // line end. The two newest such runs of the line are kept.
+  // runs on the previous line. A shape with two runs there has an ID marked on that line, so
+  // a run whose ID is not marked has none. The marks of the previous line are complete one
+  // cycle after the line end. Of the runs that pass in one cycle the newest untouched one is
+  // looked at, and the two newest such runs of the line are kept.
   always_comb begin
-    left_clear = !window_gap && !switch_seen
-               && (!lb_repeat_any || {1'b0, lb_repeat_last} <= head_index);
     left_slot = left_head;
+    left_found = 1'b0;
     for (int k = 0; k < 4; k++) begin
       left_leaving[k] = (3'(k) < left_passed) && !slot_touched[left_head + 3'(k)]
-                      && !slot_null[left_head + 3'(k)]
-                      && (slot_start[left_head + 3'(k)] || left_clear);
-      if (left_leaving[k])
+                      && !slot_null[left_head + 3'(k)];
+      if (left_leaving[k]) begin
         left_slot = left_head + 3'(k);
+        left_found = 1'b1;
+      end
     end
+    left_clear = left_found && !switch_seen && !lb_repeat_marks[slot_fragment[left_slot][4:0]];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -755,7 +736,7 @@ module overlap_matcher #(
       left_valid <= '0;
       left_new <= 1'b0;
     end else begin
-      if (left_leaving != '0) begin
+      if (left_clear) begin
         left_valid <= {left_valid[0], 1'b1};
         left_new <= 1'b1;
       end else if (emit_ok && tail_now) begin
@@ -765,7 +746,7 @@ module overlap_matcher #(
   end
 
   always_ff @(posedge clk) begin
-    if (left_leaving != '0) begin
+    if (left_clear) begin
       left_fragment[0] <= slot_fragment[left_slot];
       left_fragment[1] <= left_fragment[0];
     end
