@@ -106,9 +106,9 @@ module overlap_matcher #(
   logic [7:0]  slot_touched;
 
   // Passed shapes that the tail item can close
-  logic [1:0]  left_valid;
+  logic        left_valid;
   logic        left_new;
-  logic [7:0]  left_fragment [2];
+  logic [7:0]  left_fragment;
   logic [3:0]  left_leaving;
   logic [2:0]  left_slot;
   logic        left_found;
@@ -488,7 +488,7 @@ module overlap_matcher #(
   // remaining run can still reach, so that the join unit can close every other fragment that
   // the line left without waiting for those events.
   // While unread runs still stand between, items can go ahead of it that close only listed
-  // shapes, none of whose runs the line can still touch: the passed shapes kept below, and
+  // shapes, none of whose runs the line can still touch: the passed shape kept below, and
   // the kept runs right of every run the line can reach, or between the current run and the
   // next, whose shape has no other run on the previous line. A kept run ends two pixels or
   // more before the newer one starts, so it lies before the next run when the newer one starts
@@ -653,7 +653,7 @@ module overlap_matcher #(
       switch_seen <= line_switch;
       stretch_ok <= stretch_reach && !flush && !switch_seen;
       suffix_ready <= !flush && !switch_seen;
-      listed_ok <= !flush && !switch_seen && ((tail_close != '0) || (left_valid != '0))
+      listed_ok <= !flush && !switch_seen && ((tail_close != '0) || left_valid)
                  && (reach_runs <= 9'(RENAME_ENTRIES));
       kept_base <= suffix_base;
       for (int j = 0; j < KEPT_RUNS; j++)
@@ -708,12 +708,13 @@ module overlap_matcher #(
   always_ff @(posedge clk)
     left_head <= head;
 
-  // Keep passed shapes that no later run of the line can continue
+  // Keep a passed shape that no later run of the line can continue
   // A window run that passes untouched leaves its shape open only through the shape's other
-  // runs on the previous line. A shape with two runs there has an ID marked on that line, so
-  // a run whose ID is not marked has none. The marks of the previous line are complete one
-  // cycle after the line end. Of the runs that pass in one cycle the newest untouched one is
-  // looked at, and the two newest such runs of the line are kept.
+  // runs on the previous line. Every run of a shape with two runs there is stored with an ID
+  // marked on that line, so a run whose ID is not marked has none. The marks of the previous
+  // line are complete one cycle after the line end. Of the runs that pass in one cycle the
+  // newest untouched one is looked at, and the newest such run of the line is kept. Every
+  // shape kept this way closes on the line, so a shape that closes alone is the one kept.
   always_comb begin
     left_slot = left_head;
     left_found = 1'b0;
@@ -737,7 +738,7 @@ module overlap_matcher #(
       left_new <= 1'b0;
     end else begin
       if (left_clear) begin
-        left_valid <= {left_valid[0], 1'b1};
+        left_valid <= 1'b1;
         left_new <= 1'b1;
       end else if (emit_ok && tail_now) begin
         left_new <= 1'b0;
@@ -746,10 +747,8 @@ module overlap_matcher #(
   end
 
   always_ff @(posedge clk) begin
-    if (left_clear) begin
-      left_fragment[0] <= slot_fragment[left_slot];
-      left_fragment[1] <= left_fragment[0];
-    end
+    if (left_clear)
+      left_fragment <= slot_fragment[left_slot];
   end
 
   // Record group ends of the current line
@@ -948,29 +947,26 @@ module overlap_matcher #(
   // behind the register. Bits 16e+15:16e hold entry e's high nibble, and the low nibbles
   // follow the high ones, four bits an entry. Entries 0 to 7 are the window slots, and the
   // line buffer's kept runs follow. An item that closes only listed shapes puts the passed
-  // shapes in entries 0 and 1. The item also carries the rename entries that it needs,
+  // shape in entry 0. The item also carries the rename entries that it needs,
   // one for each listed run, or for each previous run still in reach when it closes only
   // listed shapes. The fields load with every item, since the join unit reads them only
   // with a tail item, which keeps the item's decision off their enables.
   logic [7:0]           tail_list;
-  logic [7:0]           list_fragment [2];
+  logic [7:0]           list_first;
   logic [KEPT_RUNS-1:0] tail_kept;
   logic [8:0]           tail_entries;
   always_comb begin
-    tail_list = tail_known ? tail_slots : {6'd0, left_valid};
-    list_fragment[0] = tail_known ? slot_fragment[0] : left_fragment[0];
-    list_fragment[1] = tail_known ? slot_fragment[1] : left_fragment[1];
+    tail_list = tail_known ? tail_slots : {7'd0, left_valid};
+    list_first = tail_known ? slot_fragment[0] : left_fragment;
     tail_kept = tail_known ? tail_suffix : tail_close;
     tail_entries = tail_known ? 9'($countones({tail_kept, tail_list})) : reach_runs;
   end
 
   always_ff @(posedge clk) begin
     if (emit_ok) begin
-      for (int s = 0; s < 2; s++) begin
-        ev_exclude[16*s +: 16] <= tail_list[s] ? 16'(1) << list_fragment[s][7:4] : 16'd0;
-        ev_exclude[16*LIST + 4*s +: 4] <= list_fragment[s][3:0];
-      end
-      for (int s = 2; s < 8; s++) begin
+      ev_exclude[15:0] <= tail_list[0] ? 16'(1) << list_first[7:4] : 16'd0;
+      ev_exclude[16*LIST +: 4] <= list_first[3:0];
+      for (int s = 1; s < 8; s++) begin
         ev_exclude[16*s +: 16] <= tail_list[s] ? 16'(1) << slot_fragment[s][7:4] : 16'd0;
         ev_exclude[16*LIST + 4*s +: 4] <= slot_fragment[s][3:0];
       end
