@@ -124,11 +124,11 @@ class Case:
     def flush(self):
         self.line([], words=1, frame_start=True)
 
-    def close_after(self, reach_runs):
+    def close_after(self, reach_runs, entries_taken=0):
         # Time the closes at the next line end, or expect them to wait for the line end when
-        # the tail item needs more rename entries than the table holds
+        # the tail item needs more rename entries than the table has free
         tag = self.stream.line_ends + 1
-        if reach_runs > self.stream.tracer.rename_entries:
+        if reach_runs > self.stream.tracer.rename_entries - entries_taken:
             self.late_lines.add(tag)
         else:
             self.latency_lines.add(tag)
@@ -693,6 +693,15 @@ def latency():
         nested_combs(case, combs)
     case.counters()
 
+    # Dot two lines tall or three pixels wide beside folded shapes, and a dot in the gap between
+    # the last word's two runs
+    for count in LARGER_DOT_FOLDS:
+        for lines, width, dot in LARGER_DOTS:
+            folds_beside_dot(case, count, dot, lines, width, LARGER_DOT_SPACING)
+    for scene in GAP_DOTS:
+        dot_between_last_runs(case, *scene)
+    case.counters()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
@@ -891,25 +900,41 @@ FOLDS_BESIDE_DOT = (14, 15, 16, 17, 25, 40, 51, 64)
 DOT_PLACES = (3, 0, None)
 NESTED_COMBS = (10, 12)
 
+# Larger dots beside folded shapes, as (lines, width, place), a dot right of the run six
+# pixels past its end
+LARGER_DOTS = ((2, 1, 3), (1, 3, 3), (2, 1, None))
+LARGER_DOT_FOLDS = (17, 25, 64)
+LARGER_DOT_SPACING = 6
 
-def folds_beside_dot(case, count, dot=3):
+# Dots between the last word's two runs, as (first, left_end, dot, right_end). With 16 rename
+# entries the first three close at the line end, and the last two need exactly 16.
+GAP_DOTS = ((16, 70, 73, 79), (16, 70, 73, 77), (16, 70, 73, 75), (46, 70, 73, 79),
+            (46, 74, 77, 79))
+
+
+def folds_beside_dot(case, count, dot=3, lines=1, width=1, spacing=2):
     # Shapes of one pixel at every second pixel from x 16 and a dot at x dot, or right of the
     # shapes when dot is None, on a frame-first line. After 300 idle cycles, one run under the
     # shapes continues the first and folds the others into it, while the dot closes alone. The
     # run ends in the line's last word, which follows the others after 300 more idle cycles, so
-    # every queue is empty when it arrives and all of the run's events come after it.
+    # every queue is empty when it arrives and all of the run's events come after it. The dot
+    # can be several pixels wide, or start on an earlier line and be continued on the shapes'
+    # line, each of its lines sent after 300 idle cycles.
     first = 16
     last = first + 2 * (count - 1)
 
-    # Keep a dot right of the run in the run's last word, two pixels past its end
+    # Keep a dot right of the run in the run's last word, spacing pixels past its end
     if dot is None:
-        if last % 16 == 14:
+        while last % 16 + spacing + width - 1 > 15:
             first += 2
             last += 2
-        dot = last + 2
-    words = max(last, dot) // 16 + 1
+        dot = last + spacing
+    words = max(last, dot + width - 1) // 16 + 1
     shapes = [(first + 2 * i, first + 2 * i) for i in range(count)]
-    case.line(sorted(shapes + [(dot, dot)]), words=words, frame_start=True)
+    for y in range(lines - 1):
+        case.line([(dot, dot + width - 1)], words=words, frame_start=(y == 0))
+        case.gap(299)
+    case.line(sorted(shapes + [(dot, dot + width - 1)]), words=words, frame_start=(lines == 1))
 
     # Idle for 300 cycles. The bench idles one cycle before a GAP that follows a word.
     case.gap(299)
@@ -925,7 +950,7 @@ def folds_beside_dot(case, count, dot=3):
     case.words(masks[-1:], 0, cm.LE)
     case.flush()
     case.wait()
-    return dot
+    return dot, lines * width
 
 
 def nested_combs(case, combs, dot=3):
@@ -950,7 +975,36 @@ def nested_combs(case, combs, dot=3):
     case.words(masks[-1:], 0, cm.LE)
     case.flush()
     case.wait()
-    return dot
+    return dot, 1
+
+
+def dot_between_last_runs(case, first, left_end, dot, right_end):
+    # Shapes of one pixel at every second pixel from x first to left_end, a dot at x dot and
+    # more shapes from two pixels right of it to right_end, on a frame-first line. After 300
+    # idle cycles the line below holds one run under each group of shapes, so the dot lies in
+    # the gap between them. Its words up to the last come back to back, and the last word, which
+    # ends the right run, follows after 300 more idle cycles. Each run continues its first shape
+    # and folds the others into it, while the dot closes alone.
+    words = right_end // 16 + 1
+    left = [(x, x) for x in range(first, left_end + 1, 2)]
+    right = [(x, x) for x in range(dot + 2, right_end + 1, 2)]
+    case.line(left + [(dot, dot)] + right, words=words, frame_start=True)
+    case.gap(299)
+
+    # Count the previous runs in reach after the last word's first event. The dot lies left of
+    # the line's reach, so the item lists it too. A left run that ends in an earlier word has
+    # had its events by then, and its folds hold rename entries.
+    masks = masks_of_runs([(first, left_end), (dot + 2, right_end)], words)
+    if left_end // 16 == words - 1:
+        case.close_after(len(left) + len(right))
+    else:
+        case.close_after(len(right) - 1, entries_taken=len(left) - 1)
+    case.words(masks[:-1], cm.LS, 0)
+    case.gap(299)
+    case.words(masks[-1:], 0, cm.LE)
+    case.flush()
+    case.wait()
+    return dot, 1
 
 
 def dot_right_of_comb(case):

@@ -41,13 +41,13 @@ def write(entries):
     for label, stem, scene, arguments in scenes():
         case = mc.Case("%s/%s" % (folder(entries), stem), rename_entries=entries)
         case.setup()
-        dot = scene(case, *arguments)
+        dot, area = scene(case, *arguments)
         case.counters()
         records = case.finish()
 
         # Check that the dot closes alone at the checked line end
         checked = [r for r in records if r.close_tag in case.latency_lines | case.late_lines]
-        if not any(r["area"] == 1 and r["x_min"] == dot for r in checked):
+        if not any(r["area"] == area and r["x_min"] == dot for r in checked):
             raise cm.ModelError("%s with %d entries checks no dot" % (label, entries))
 
 
