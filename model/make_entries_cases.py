@@ -32,6 +32,20 @@ def scenes():
                            (count, dot)))
     for combs in mc.NESTED_COMBS:
         listed.append(("%d nested combs" % combs, "combs_%d" % combs, mc.nested_combs, (combs,)))
+    for count in mc.LARGER_DOT_FOLDS:
+        for lines, width, dot in mc.LARGER_DOTS:
+            size = "%d lines tall" % lines if lines > 1 else "%d pixels wide" % width
+            place = "right of the run" if dot is None else "at x %d" % dot
+            stem = "folds_%d_%s_dot_%s" % (count, "tall" if lines > 1 else "wide",
+                                           "right" if dot is None else "x%d" % dot)
+            listed.append(("%d shapes, dot %s %s" % (count, size, place), stem,
+                           mc.folds_beside_dot, (count, dot, lines, width, mc.LARGER_DOT_SPACING)))
+    for first, left_end, dot, right_end in mc.GAP_DOTS:
+        left = (left_end - first) // 2 + 1
+        right = (right_end - dot) // 2
+        label = "dot at x %d in a gap, %d shapes left and %d right" % (dot, left, right)
+        listed.append((label, "gap_dot_%d_%d" % (left, right), mc.dot_between_last_runs,
+                       (first, left_end, dot, right_end)))
     return listed
 
 
