@@ -49,12 +49,56 @@ def wide_tail_stem(kind, count, back_to_back):
     return "wide_tail/%s_%d%s" % (kind, count, "_back_to_back" if back_to_back else "")
 
 
+# Dots in the gap between the last word's two runs, as shapes left of the dot and right of it.
+# Many shapes right of the dot, behind a left run that ends a word earlier, play with 64 rename
+# entries, because with 16 the line's folds use up the table and the close may wait.
+GAP_DOT_MANY_LEFT = 24
+GAP_DOT_MANY_RIGHT = (7, 6, 5, 4, 3)
+GAP_DOT_MANY_X = 65
+GAP_DOT_FEW = ((2, 1), (3, 1), (6, 2), (9, 2), (9, 3))
+GAP_DOT_RIGHT_END = 79
+
+
+def gap_dot_many_scene(right):
+    first = 16
+    left_end = first + 2 * (GAP_DOT_MANY_LEFT - 1)
+    return first, left_end, GAP_DOT_MANY_X, GAP_DOT_MANY_X + 2 * right
+
+
+def gap_dot_few_scene(left, right):
+    # Both runs end in the last word
+    dot = GAP_DOT_RIGHT_END - 2 * right
+    left_end = dot - 3
+    return left_end - 2 * (left - 1), left_end, dot, GAP_DOT_RIGHT_END
+
+
+def gap_dot_label(scene):
+    first, left_end, dot, right_end = scene
+    return "dot at x %d, %d shapes left and %d right" % (dot, (left_end - first) // 2 + 1,
+                                                         (right_end - dot) // 2)
+
+
+def gap_dot_stem(name, scene):
+    first, left_end, dot, right_end = scene
+    return "%s/left_%d_right_%d" % (name, (left_end - first) // 2 + 1, (right_end - dot) // 2)
+
+
+GAP_DOT_SCENES = {
+    "gap_dot_many_right": [gap_dot_many_scene(right) for right in GAP_DOT_MANY_RIGHT],
+    "gap_dot_few_shapes": [gap_dot_few_scene(*counts) for counts in GAP_DOT_FEW],
+}
+
+# Rename entries of the bench, for the cases that do not play on the design's own count
+RENAME_ENTRIES = {"gap_dot_many_right": 64}
+
 # Cases played as one file a variant, in a folder of their own, since the bench stops at the
 # first late close
 VARIANTS = {
     "wide_tail": [(wide_tail_label(*scene), wide_tail_stem(*scene))
                   for scene in WIDE_TAIL_SCENES],
 }
+for name, scenes in GAP_DOT_SCENES.items():
+    VARIANTS[name] = [(gap_dot_label(scene), gap_dot_stem(name, scene)) for scene in scenes]
 
 
 class IdealJoin:
@@ -289,6 +333,26 @@ def wide_tail():
                                 (wide_tail_label(*scene), len(timed)))
 
 
+def gap_dots():
+    # One file a scene, each from an empty block
+    for name, scenes in GAP_DOT_SCENES.items():
+        os.makedirs(os.path.join(mc.OUT, name), exist_ok=True)
+        entries = RENAME_ENTRIES.get(name, cm.RENAME_ENTRIES)
+        for scene in scenes:
+            case = mc.Case(gap_dot_stem(name, scene), rename_entries=entries)
+            case.setup()
+            dot, _ = mc.dot_between_last_runs(case, *scene)
+            case.counters()
+            records = case.finish()
+            if case.stream.register(cm.OVERFLOW_LINES) != 0:
+                raise cm.ModelError("the model flags an overflow line in %s" %
+                                    gap_dot_label(scene))
+            timed = [r for r in records if r.close_tag in case.latency_lines]
+            if len(timed) != 1 or timed[0]["area"] != 1 or timed[0]["x_min"] != dot:
+                raise cm.ModelError("%s times %d records, not the dot alone" %
+                                    (gap_dot_label(scene), len(timed)))
+
+
 def main():
     # Remove this script's old cases, and leave files from other generators
     folders = [mc.OUT] + [os.path.join(mc.OUT, name) for name in VARIANTS]
@@ -302,6 +366,7 @@ def main():
     n1_split_teeth()
     n3c_held_rename()
     wide_tail()
+    gap_dots()
 
 
 if __name__ == "__main__":

@@ -14,6 +14,7 @@ import time
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import bench_entries  # noqa: E402
 import make_review_cases as review  # noqa: E402
 
 OUT = os.path.join(ROOT, "build", "review_cases")
@@ -66,6 +67,19 @@ def build(jobs):
     if status != 0:
         return "the build failed with status %d, see %s" % (status, os.path.join(OUT, "build.log"))
     return None
+
+
+def build_entries(entries, jobs):
+    # Build the bench on a copy of the top with another RENAME_ENTRIES default, as make
+    # bench-entries does
+    folder = os.path.join(OUT, "entries%d" % entries)
+    try:
+        files, bench, top = bench_entries.read_design(os.path.join(ROOT, "design.json"))
+        binary = bench_entries.build(bench_entries.copy_top(files, entries, folder), bench, top,
+                                     folder, jobs)
+    except (bench_entries.CannotRun, OSError, KeyError, ValueError) as error:
+        return None, str(error)
+    return binary, None
 
 
 def beats_by_record(lines):
@@ -127,11 +141,13 @@ FIGURES = {
     "n1_split_teeth": split_line_figures,
     "n3c_held_rename": latency_figures,
     "wide_tail": latency_figures,
+    "gap_dot_many_right": latency_figures,
+    "gap_dot_few_shapes": latency_figures,
     "latency": latency_figures,
 }
 
 
-def play(name, stem, timeout):
+def play(name, stem, timeout, binary):
     # Check the case files
     for kind in ("stim", "expected"):
         path = os.path.join(CASES, "%s_%s.hex" % (stem, kind))
@@ -144,7 +160,7 @@ def play(name, stem, timeout):
     start = time.time()
     try:
         with open(log_path, "w") as log:
-            status = subprocess.run([os.path.join(OUT, "obj", "bench"), "+test=" + stem, "+trace"],
+            status = subprocess.run([binary, "+test=" + stem, "+trace"],
                                     cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=timeout).returncode
     except subprocess.TimeoutExpired:
@@ -173,7 +189,7 @@ def play(name, stem, timeout):
     return "MISS", figures, lines
 
 
-def play_variants(name, timeout):
+def play_variants(name, timeout, binary):
     # Play each variant from its own file, then give the worst close and every variant's
     limit = bench_limit("LATENCY_LIMIT")
     variants = review.VARIANTS[name]
@@ -183,7 +199,7 @@ def play_variants(name, timeout):
     missed = False
     listed = []
     for label, stem in variants:
-        outcome, figures, lines = play(name, stem, timeout)
+        outcome, figures, lines = play(name, stem, timeout, binary)
         if outcome == "FAIL":
             return "FAIL", ["%s: %s" % (label, ", ".join(figures))]
         late = late_close(lines)
@@ -208,10 +224,10 @@ def play_variants(name, timeout):
     return ("MISS" if missed else "PASS"), ["; ".join([summary] + listed)]
 
 
-def run(name, timeout):
+def run(name, timeout, binary):
     if name in review.VARIANTS:
-        return play_variants(name, timeout)
-    outcome, figures, _ = play(name, name, timeout)
+        return play_variants(name, timeout, binary)
+    outcome, figures, _ = play(name, name, timeout, binary)
     return outcome, figures
 
 
@@ -229,10 +245,24 @@ def main():
         return 1
 
     results = []
+    binaries = {None: os.path.join(OUT, "obj", "bench")}
     for name in args.cases:
-        print("Running %s" % name)
+        # Build a bench with the case's own rename-entry count once
+        entries = review.RENAME_ENTRIES.get(name)
+        if entries not in binaries:
+            print("Building the bench with RENAME_ENTRIES %d" % entries)
+            binary, problem = build_entries(entries, args.jobs)
+            if problem:
+                print("FAIL build with RENAME_ENTRIES %d: %s" % (entries, problem))
+            binaries[entries] = binary
+        if binaries[entries] is None:
+            results.append(("FAIL", name, ["no bench with RENAME_ENTRIES %d" % entries]))
+            continue
+
+        print("Running %s%s" % (name, "" if entries is None else
+                                " with RENAME_ENTRIES %d" % entries))
         try:
-            outcome, figures = run(name, args.timeout)
+            outcome, figures = run(name, args.timeout, binaries[entries])
         except (OSError, RuntimeError) as error:
             outcome, figures = "FAIL", [str(error)]
         results.append((outcome, name, figures))
