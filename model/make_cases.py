@@ -680,8 +680,17 @@ def latency():
     # Dot beside a comb that the skip index passes a few cycles before the last word
     dot_beside_dense_comb(case)
 
+    # The same with 210 teeth and 16 shapes in the word after the comb's last tooth. The dot
+    # leaves at 22 cycles, and at 26 when the skip search takes the group of teeth 48 to 51
+    # as reaching 512 pixels further and reads it.
+    dot_beside_dense_comb(case, teeth=210, shapes=16, empty_words=0)
+
     # Dot closing while the last run passes runs without an ID between two folds
     null_runs_between_folds(case)
+    case.wait()
+
+    # Arch closing alone behind the same null runs, where its close waits for the folds
+    arch_behind_null_runs(case)
     case.wait()
 
     # Dot beside one run that folds shapes of one pixel, and beside nested combs. Where the tail
@@ -708,28 +717,32 @@ def latency():
     return case
 
 
-def dot_beside_dense_comb(case):
+def dot_beside_dense_comb(case, teeth=208, shapes=14, empty_words=5):
     # Dot at x 2 and a comb of 208 teeth at every second pixel from x 16 to 430. The line below
     # continues the comb at x 16, and after 26 empty words its one run merges 14 shapes of one
     # pixel from x 526, as many previous runs as the window and the kept runs hold. The empty
     # words pass the comb's last teeth only a few cycles before the last word, so the skip
     # index must pass each group of four at once. The dot's record leaves at 22 cycles, and at
-    # 26 when one group of teeth is read instead.
-    teeth = [(16 + 2 * i, 16 + 2 * i) for i in range(208)]
-    shapes = [(526 + 2 * i, 526 + 2 * i) for i in range(14)]
-    words = 35
-    case.line([(16, 430)], words=words, frame_start=True)
+    # 26 when one group of teeth is read instead. The comb, the shapes and the empty words
+    # between them can be changed.
+    comb_end = 16 + 2 * (teeth - 1)
+    shapes_start = (comb_end // 16 + 1 + empty_words) * 16 + 14
+    shapes_end = shapes_start + 2 * (shapes - 1)
+    words = shapes_end // 16 + 1
+    tooth_runs = [(16 + 2 * i, 16 + 2 * i) for i in range(teeth)]
+    shape_runs = [(shapes_start + 2 * i, shapes_start + 2 * i) for i in range(shapes)]
+    case.line([(16, comb_end)], words=words, frame_start=True)
     case.gap(100)
 
     # Send the comb in groups of four words with gaps, so that it never fills the run queue
-    masks = masks_of_runs([(2, 2)] + teeth + shapes, words)
+    masks = masks_of_runs([(2, 2)] + tooth_runs + shape_runs, words)
     for first in range(0, words, 4):
         last = min(first + 4, words)
         case.words(masks[first:last], cm.LS if first == 0 else 0, cm.LE if last == words else 0)
         if last < words:
             case.gap(32)
     case.gap(300)
-    case.line([(16, 16), (526, 552)], words=words, latency=True)
+    case.line([(16, 16), (shapes_start, shapes_end)], words=words, latency=True)
     case.flush()
     case.wait()
 
@@ -1121,6 +1134,33 @@ def null_runs_between_folds(case):
     case.image([sorted(above), sorted(full), sorted(below)], gap=60, latency_rows={2})
 
 
+def arch_behind_null_runs(case):
+    # Arch with legs at x 8 and 12 that closes alone, beside the null runs between folds. The
+    # first line holds 253 shapes, the arch among them, and starts at x 14, 16 and 18 on the
+    # second take the last three IDs, so the four runs that start there at x 4,068 to 4,074 get
+    # none. The timed line's last run continues one shape, folds a second, passes the four runs
+    # in a cycle without an event and folds eight more. The arch's legs pass without a touch
+    # and neither started its shape, so the arch closes only after the fold behind the null
+    # runs. The join unit's TOUCH in the empty cycle keeps the record at 24 cycles, and without
+    # it the record leaves at 25.
+    base = 16 * 254
+    before = [(base, base), (base + 2, base + 2)]
+    null_runs = [(base + 4 + 2 * i, base + 4 + 2 * i) for i in range(4)]
+    after = [(base + 12 + 2 * i, base + 12 + 2 * i) for i in range(8)]
+    arms = [16 * w + 4 for w in range(240, 252, 2)]
+    columns = [(16 * w + 4, 16 * w + 4) for w in range(230)]
+    starts = [(14, 14), (16, 16), (18, 18)]
+    above = [(8, 12)] + columns + [(a, a) for a in arms] + [(a + 2, a + 2) for a in arms]
+    above += before + after
+    full = [(8, 8), (12, 12)] + starts + columns + [(a, a + 2) for a in arms] + before
+    full += null_runs + after
+    below = starts + columns + [(a, a) for a in arms] + [(base, base + 26)]
+    if len(above) + len(starts) != cm.FRAGMENT_IDS:
+        raise cm.ModelError("the lines above the null runs hold %d shapes" %
+                            (len(above) + len(starts)))
+    case.image([sorted(above), sorted(full), sorted(below)], gap=60, latency_rows={2})
+
+
 def dot_holding_last_id(case):
     # Null-run tails, each after every record has left
     for scene in NULL_ID_SCENES:
@@ -1183,6 +1223,11 @@ def events():
     # Item that closes only listed shapes, beside a shape that the line still reaches
     arch_leg_beyond_reach(case)
     case.counters()
+
+    # Arch whose passed left leg lands in each of the window's eight slots
+    for extra in range(8):
+        arch_leg_passed_in_window(case, extra)
+    case.counters()
     case.finish()
     return case
 
@@ -1215,6 +1260,36 @@ def arch_leg_beyond_reach(case):
     for y, runs in enumerate(rows):
         case.line(runs, words=4, frame_start=(y == 0))
     case.line([(0, 18)], words=2)
+    case.flush()
+    case.wait()
+
+
+def arch_leg_passed_in_window(case, extra):
+    # Arch whose legs stand on the line above the timed line, with fourteen shapes of one pixel
+    # between them. The timed line's first run folds the shapes and its second continues the
+    # arch's right leg, so the left leg passes the window without a touch. That leg did not
+    # start its shape, and the right leg follows it, so no item may close the arch before the
+    # second run. Each dot right of the arch on its first line moves the window's slots by one,
+    # so over eight scenes the left leg passes through every slot.
+    left = 3
+    first = left + 4
+    last = first + 2 * 13
+    right = last + 4
+    words = right // 16 + 1
+    dots = [(16 * words - 1 - 2 * i, 16 * words - 1 - 2 * i) for i in range(extra)]
+    shapes = [(first + 2 * i, first + 2 * i) for i in range(14)]
+    case.line(sorted([(left, right)] + dots), words=words, frame_start=True)
+    case.gap(299)
+    case.line([(left, left), (right, right)], words=words)
+    case.gap(299)
+    case.line([(left, left)] + shapes + [(right, right)], words=words)
+    case.gap(299)
+
+    # Send the last word after 300 idle cycles
+    masks = masks_of_runs([(first, last), (right, right)], words)
+    case.words(masks[:-1], cm.LS, 0)
+    case.gap(299)
+    case.words(masks[-1:], 0, cm.LE)
     case.flush()
     case.wait()
 
