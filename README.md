@@ -105,7 +105,11 @@ review-cases` measures the misses that stand (S8):
 - refused early closes, 29 cycles (`n3c_held_rename`);
 - a line whose runs arrive back to back and can still touch more previous runs than the
   matcher's window and the kept runs hold, 25 cycles behind sixteen continued shapes and 40
-  behind twelve runs that each join two shapes (`wide_tail`; 27 and 33 on 938d952).
+  behind twelve runs that each join two shapes (`wide_tail`; 27 and 33 on 938d952);
+- a dot between the last word's two runs, which waits for the line end: 25 to 32 cycles
+  with at most eleven shapes under the two runs (`gap_dot_few_shapes`), and 25 to 28 behind
+  a left run that ends a word earlier, with four to seven shapes right of the dot
+  (`gap_dot_many_right`, with 64 rename entries), the same on 61a2a99.
 
 The targets table gives release 1.0's figures, both revisions' from W17 at 74d54ec. Where a
 row also names W12, the figure was first read in W12's record; W17 rebuilt the same layout
@@ -138,12 +142,17 @@ differ stand in the paragraphs above and in the run records W18, W20, S8 and W21
 The run records are in [runs/](runs/), each with its reports and pictures, and the last
 run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pending` or below:
 
-- The misses of the design in the list above: one throughput case and two close-latency
+- The misses of the design in the list above: one throughput case and three close-latency
   cases, each measured by `make review-cases` (S8).
-- M8's case for mutants 92 and 94 catches them at exactly the limit, 24 cycles on the RTL
-  and 25 on the mutants, and no case with margin was found, so a change that moves the tail
-  item by one cycle can hide them again. M4's survivor 30 was not drawn and is not shown
-  caught.
+- M8's case for mutants 92 and 94 stopped catching them at 05e5267, where its dot closes
+  before the folds. An arch behind the same runs without an ID (`test=latency`) catches them
+  again at exactly the limit, 24 cycles on the RTL and 25 on the mutants, so a change that
+  moves the tail item by one cycle can hide them again. At 78c4808 the mutant check catches
+  28 of 30 and 20 of 20. Mutant 5 (a run without an ID and a following run of ID 255 taken
+  as one stretch) needs a tail item whose window ends on such a run, which none of about 600
+  scenes tried reached. Mutant 28 (the check that the current and the next item are both
+  runs, stuck true) only adds closes of kept runs that no remaining run can touch, so it can
+  make a close earlier but not wrong. M4's survivor 30 was not drawn and is not shown caught.
 - The reference model does not count a start that finds no free ID toward a line's limit of
   256 runs, while the RTL does. In a line of 257 runs whose last four starts found no ID, the
   RTL drops the 257th run and the model keeps it (M8). No bench case plays such a line, and
@@ -250,7 +259,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | the layout from a clean checkout to GDS, then two lanes side by side: the base's hand-off views, the whole `signoff` run with `--record` (figures to `runs/signoff.csv`) and the project's own checks below; and the area-limit revision by ECO on the routed base, its views, its `signoff` run and its own checks. The lanes' logs are `build/flow/logs/signoff_base.log` and `signoff_eco.log` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) |
 | `make fourstate` | a four-state Icarus run in which no control output may be unknown after reset |
-| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, and the tail item's capacity in `wide_tail`) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. A case of several scenes plays each from its own file and gives the worst close and each scene's figure. At 9ec58c2 it gives `MISS n1_split_teeth` (split line 360 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24) and `MISS wide_tail` (40 cycles at worst, 2 of 18 scenes late). `REVIEW_JOBS` sets the build's threads |
+| `make review-cases` | plays the cases that the RTL still misses (design review N1 and N3 C, the tail item's capacity in `wide_tail`, and the dots between two runs in `gap_dot_few_shapes` and `gap_dot_many_right`, the latter on a copy of the top with `RENAME_ENTRIES` 64) with the bench on the RTL in Verilator, outside the sign-off bench and CI. Each case prints PASS, MISS with its figures, or FAIL when it could not run, and the target fails unless every case passes. A case of several scenes plays each from its own file and gives the worst close and each scene's figure. At 9ec58c2 it gives `MISS n1_split_teeth` (split line 360 cycles against 256 by the count, 15 of 24 lines flagged overflow), `MISS n3c_held_rename` (close latency 29 cycles, limit 24) and `MISS wide_tail` (40 cycles at worst, 2 of 18 scenes late). `REVIEW_JOBS` sets the build's threads |
 | `make bench-entries` | builds the bench in Verilator on copies of the top with `RENAME_ENTRIES` 16 and 64, outside the sign-off bench, and plays the close-latency cases that `python3 model/make_entries_cases.py` writes for each count; prints each scene's close latency and PASS or FAIL for each count, in `make ci` too. `make eco-bench-entries` does the same on the area-limit revision |
 | `make scan-shift` | flushes a pattern through every scan chain of the final netlist in Verilator |
 | `make clock-tree` | insertion delay and skew of each clock at the slow, fast and typical corners, one corner a session, on the routed design with its extracted parasitics; fails over 4.0 ns |
@@ -262,7 +271,7 @@ judges every check; only its SIGNOFF PASS counts as signed off.
 | `make eco-trace` | compares the record streams of the two revisions on the workload, cycle for cycle, with the area limit off and at 4,096 pixels |
 | `python3 model/make_cases.py` | writes the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/make_eco_cases.py` | writes the revision's cases (`tests/cases/area_limit_*.hex`) from the reference model with the area limit, after `make_cases.py` |
-| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, and `wide_tail` with a folder of one file pair a scene) from the reference model |
+| `python3 model/make_review_cases.py` | writes the cases for `make review-cases` (`n1_split_teeth`, `n3c_held_rename`, and `wide_tail`, `gap_dot_few_shapes` and `gap_dot_many_right`, each with a folder of one file pair a scene) from the reference model |
 
 `make signoff NUM_CORES=8` from an empty build folder took 245 min in W17, on 15 cores at
 2.45 GHz: 3 h 6 min from synthesis to the base's GDS (13 min to placement and its repair, 5
