@@ -124,11 +124,11 @@ class Case:
     def flush(self):
         self.line([], words=1, frame_start=True)
 
-    def close_after(self, reach_runs):
+    def close_after(self, reach_runs, entries_taken=0):
         # Time the closes at the next line end, or expect them to wait for the line end when
-        # the tail item needs more rename entries than the table holds
+        # the tail item needs more rename entries than the table has free
         tag = self.stream.line_ends + 1
-        if reach_runs > self.stream.tracer.rename_entries:
+        if reach_runs > self.stream.tracer.rename_entries - entries_taken:
             self.late_lines.add(tag)
         else:
             self.latency_lines.add(tag)
@@ -680,8 +680,17 @@ def latency():
     # Dot beside a comb that the skip index passes a few cycles before the last word
     dot_beside_dense_comb(case)
 
+    # The same with 210 teeth and 16 shapes in the word after the comb's last tooth. The dot
+    # leaves at 22 cycles, and at 26 when the skip search takes the group of teeth 48 to 51
+    # as reaching 512 pixels further and reads it.
+    dot_beside_dense_comb(case, teeth=210, shapes=16, empty_words=0)
+
     # Dot closing while the last run passes runs without an ID between two folds
     null_runs_between_folds(case)
+    case.wait()
+
+    # Arch closing alone behind the same null runs, where its close waits for the folds
+    arch_behind_null_runs(case)
     case.wait()
 
     # Dot beside one run that folds shapes of one pixel, and beside nested combs. Where the tail
@@ -693,34 +702,47 @@ def latency():
         nested_combs(case, combs)
     case.counters()
 
+    # Dot two lines tall or three pixels wide beside folded shapes, and a dot in the gap between
+    # the last word's two runs
+    for count in LARGER_DOT_FOLDS:
+        for lines, width, dot in LARGER_DOTS:
+            folds_beside_dot(case, count, dot, lines, width, LARGER_DOT_SPACING)
+    for scene in GAP_DOTS:
+        dot_between_last_runs(case, *scene)
+    case.counters()
+
     # Stripes close together, so they are not timed
     case.untimed = lambda record: record["area"] == 12 and record["x_max"] - record["x_min"] == 1
     case.finish()
     return case
 
 
-def dot_beside_dense_comb(case):
+def dot_beside_dense_comb(case, teeth=208, shapes=14, empty_words=5):
     # Dot at x 2 and a comb of 208 teeth at every second pixel from x 16 to 430. The line below
     # continues the comb at x 16, and after 26 empty words its one run merges 14 shapes of one
     # pixel from x 526, as many previous runs as the window and the kept runs hold. The empty
     # words pass the comb's last teeth only a few cycles before the last word, so the skip
     # index must pass each group of four at once. The dot's record leaves at 22 cycles, and at
-    # 26 when one group of teeth is read instead.
-    teeth = [(16 + 2 * i, 16 + 2 * i) for i in range(208)]
-    shapes = [(526 + 2 * i, 526 + 2 * i) for i in range(14)]
-    words = 35
-    case.line([(16, 430)], words=words, frame_start=True)
+    # 26 when one group of teeth is read instead. The comb, the shapes and the empty words
+    # between them can be changed.
+    comb_end = 16 + 2 * (teeth - 1)
+    shapes_start = (comb_end // 16 + 1 + empty_words) * 16 + 14
+    shapes_end = shapes_start + 2 * (shapes - 1)
+    words = shapes_end // 16 + 1
+    tooth_runs = [(16 + 2 * i, 16 + 2 * i) for i in range(teeth)]
+    shape_runs = [(shapes_start + 2 * i, shapes_start + 2 * i) for i in range(shapes)]
+    case.line([(16, comb_end)], words=words, frame_start=True)
     case.gap(100)
 
     # Send the comb in groups of four words with gaps, so that it never fills the run queue
-    masks = masks_of_runs([(2, 2)] + teeth + shapes, words)
+    masks = masks_of_runs([(2, 2)] + tooth_runs + shape_runs, words)
     for first in range(0, words, 4):
         last = min(first + 4, words)
         case.words(masks[first:last], cm.LS if first == 0 else 0, cm.LE if last == words else 0)
         if last < words:
             case.gap(32)
     case.gap(300)
-    case.line([(16, 16), (526, 552)], words=words, latency=True)
+    case.line([(16, 16), (shapes_start, shapes_end)], words=words, latency=True)
     case.flush()
     case.wait()
 
@@ -891,25 +913,41 @@ FOLDS_BESIDE_DOT = (14, 15, 16, 17, 25, 40, 51, 64)
 DOT_PLACES = (3, 0, None)
 NESTED_COMBS = (10, 12)
 
+# Larger dots beside folded shapes, as (lines, width, place), a dot right of the run six
+# pixels past its end
+LARGER_DOTS = ((2, 1, 3), (1, 3, 3), (2, 1, None))
+LARGER_DOT_FOLDS = (17, 25, 64)
+LARGER_DOT_SPACING = 6
 
-def folds_beside_dot(case, count, dot=3):
+# Dots between the last word's two runs, as (first, left_end, dot, right_end). With 16 rename
+# entries the first three close at the line end, and the last two need exactly 16.
+GAP_DOTS = ((16, 70, 73, 79), (16, 70, 73, 77), (16, 70, 73, 75), (46, 70, 73, 79),
+            (46, 74, 77, 79))
+
+
+def folds_beside_dot(case, count, dot=3, lines=1, width=1, spacing=2):
     # Shapes of one pixel at every second pixel from x 16 and a dot at x dot, or right of the
     # shapes when dot is None, on a frame-first line. After 300 idle cycles, one run under the
     # shapes continues the first and folds the others into it, while the dot closes alone. The
     # run ends in the line's last word, which follows the others after 300 more idle cycles, so
-    # every queue is empty when it arrives and all of the run's events come after it.
+    # every queue is empty when it arrives and all of the run's events come after it. The dot
+    # can be several pixels wide, or start on an earlier line and be continued on the shapes'
+    # line, each of its lines sent after 300 idle cycles.
     first = 16
     last = first + 2 * (count - 1)
 
-    # Keep a dot right of the run in the run's last word, two pixels past its end
+    # Keep a dot right of the run in the run's last word, spacing pixels past its end
     if dot is None:
-        if last % 16 == 14:
+        while last % 16 + spacing + width - 1 > 15:
             first += 2
             last += 2
-        dot = last + 2
-    words = max(last, dot) // 16 + 1
+        dot = last + spacing
+    words = max(last, dot + width - 1) // 16 + 1
     shapes = [(first + 2 * i, first + 2 * i) for i in range(count)]
-    case.line(sorted(shapes + [(dot, dot)]), words=words, frame_start=True)
+    for y in range(lines - 1):
+        case.line([(dot, dot + width - 1)], words=words, frame_start=(y == 0))
+        case.gap(299)
+    case.line(sorted(shapes + [(dot, dot + width - 1)]), words=words, frame_start=(lines == 1))
 
     # Idle for 300 cycles. The bench idles one cycle before a GAP that follows a word.
     case.gap(299)
@@ -925,7 +963,7 @@ def folds_beside_dot(case, count, dot=3):
     case.words(masks[-1:], 0, cm.LE)
     case.flush()
     case.wait()
-    return dot
+    return dot, lines * width
 
 
 def nested_combs(case, combs, dot=3):
@@ -950,7 +988,36 @@ def nested_combs(case, combs, dot=3):
     case.words(masks[-1:], 0, cm.LE)
     case.flush()
     case.wait()
-    return dot
+    return dot, 1
+
+
+def dot_between_last_runs(case, first, left_end, dot, right_end):
+    # Shapes of one pixel at every second pixel from x first to left_end, a dot at x dot and
+    # more shapes from two pixels right of it to right_end, on a frame-first line. After 300
+    # idle cycles the line below holds one run under each group of shapes, so the dot lies in
+    # the gap between them. Its words up to the last come back to back, and the last word, which
+    # ends the right run, follows after 300 more idle cycles. Each run continues its first shape
+    # and folds the others into it, while the dot closes alone.
+    words = right_end // 16 + 1
+    left = [(x, x) for x in range(first, left_end + 1, 2)]
+    right = [(x, x) for x in range(dot + 2, right_end + 1, 2)]
+    case.line(left + [(dot, dot)] + right, words=words, frame_start=True)
+    case.gap(299)
+
+    # Count the previous runs in reach after the last word's first event. The dot lies left of
+    # the line's reach, so the item lists it too. A left run that ends in an earlier word has
+    # had its events by then, and its folds hold rename entries.
+    masks = masks_of_runs([(first, left_end), (dot + 2, right_end)], words)
+    if left_end // 16 == words - 1:
+        case.close_after(len(left) + len(right))
+    else:
+        case.close_after(len(right) - 1, entries_taken=len(left) - 1)
+    case.words(masks[:-1], cm.LS, 0)
+    case.gap(299)
+    case.words(masks[-1:], 0, cm.LE)
+    case.flush()
+    case.wait()
+    return dot, 1
 
 
 def dot_right_of_comb(case):
@@ -1067,6 +1134,33 @@ def null_runs_between_folds(case):
     case.image([sorted(above), sorted(full), sorted(below)], gap=60, latency_rows={2})
 
 
+def arch_behind_null_runs(case):
+    # Arch with legs at x 8 and 12 that closes alone, beside the null runs between folds. The
+    # first line holds 253 shapes, the arch among them, and starts at x 14, 16 and 18 on the
+    # second take the last three IDs, so the four runs that start there at x 4,068 to 4,074 get
+    # none. The timed line's last run continues one shape, folds a second, passes the four runs
+    # in a cycle without an event and folds eight more. The arch's legs pass without a touch
+    # and neither started its shape, so the arch closes only after the fold behind the null
+    # runs. The join unit's TOUCH in the empty cycle keeps the record at 24 cycles, and without
+    # it the record leaves at 25.
+    base = 16 * 254
+    before = [(base, base), (base + 2, base + 2)]
+    null_runs = [(base + 4 + 2 * i, base + 4 + 2 * i) for i in range(4)]
+    after = [(base + 12 + 2 * i, base + 12 + 2 * i) for i in range(8)]
+    arms = [16 * w + 4 for w in range(240, 252, 2)]
+    columns = [(16 * w + 4, 16 * w + 4) for w in range(230)]
+    starts = [(14, 14), (16, 16), (18, 18)]
+    above = [(8, 12)] + columns + [(a, a) for a in arms] + [(a + 2, a + 2) for a in arms]
+    above += before + after
+    full = [(8, 8), (12, 12)] + starts + columns + [(a, a + 2) for a in arms] + before
+    full += null_runs + after
+    below = starts + columns + [(a, a) for a in arms] + [(base, base + 26)]
+    if len(above) + len(starts) != cm.FRAGMENT_IDS:
+        raise cm.ModelError("the lines above the null runs hold %d shapes" %
+                            (len(above) + len(starts)))
+    case.image([sorted(above), sorted(full), sorted(below)], gap=60, latency_rows={2})
+
+
 def dot_holding_last_id(case):
     # Null-run tails, each after every record has left
     for scene in NULL_ID_SCENES:
@@ -1129,6 +1223,11 @@ def events():
     # Item that closes only listed shapes, beside a shape that the line still reaches
     arch_leg_beyond_reach(case)
     case.counters()
+
+    # Arch whose passed left leg lands in each of the window's eight slots
+    for extra in range(8):
+        arch_leg_passed_in_window(case, extra)
+    case.counters()
     case.finish()
     return case
 
@@ -1161,6 +1260,36 @@ def arch_leg_beyond_reach(case):
     for y, runs in enumerate(rows):
         case.line(runs, words=4, frame_start=(y == 0))
     case.line([(0, 18)], words=2)
+    case.flush()
+    case.wait()
+
+
+def arch_leg_passed_in_window(case, extra):
+    # Arch whose legs stand on the line above the timed line, with fourteen shapes of one pixel
+    # between them. The timed line's first run folds the shapes and its second continues the
+    # arch's right leg, so the left leg passes the window without a touch. That leg did not
+    # start its shape, and the right leg follows it, so no item may close the arch before the
+    # second run. Each dot right of the arch on its first line moves the window's slots by one,
+    # so over eight scenes the left leg passes through every slot.
+    left = 3
+    first = left + 4
+    last = first + 2 * 13
+    right = last + 4
+    words = right // 16 + 1
+    dots = [(16 * words - 1 - 2 * i, 16 * words - 1 - 2 * i) for i in range(extra)]
+    shapes = [(first + 2 * i, first + 2 * i) for i in range(14)]
+    case.line(sorted([(left, right)] + dots), words=words, frame_start=True)
+    case.gap(299)
+    case.line([(left, left), (right, right)], words=words)
+    case.gap(299)
+    case.line([(left, left)] + shapes + [(right, right)], words=words)
+    case.gap(299)
+
+    # Send the last word after 300 idle cycles
+    masks = masks_of_runs([(first, last), (right, right)], words)
+    case.words(masks[:-1], cm.LS, 0)
+    case.gap(299)
+    case.words(masks[-1:], 0, cm.LE)
     case.flush()
     case.wait()
 
