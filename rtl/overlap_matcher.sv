@@ -498,6 +498,9 @@ module overlap_matcher #(
   // reach only shrink within a line and kept shapes stay kept, and a list found empty then
   // closes nothing.
   logic        tail_sent;
+  logic        tail_again;
+  logic        gap_listed;
+  logic        gap_seen;
   logic        listed_sent;
   logic        tail_now;
   logic        tail_known;
@@ -507,6 +510,7 @@ module overlap_matcher #(
   logic [KEPT_RUNS-1:0] tail_close;
   logic [KEPT_RUNS-1:0] tail_beyond;
   logic [KEPT_RUNS-1:0] tail_between;
+  logic                 gap_open;
   logic [KEPT_RUNS-1:0] kept_clear;
   logic [8:0]  reach_first;
   logic [8:0]  reach_runs;
@@ -558,23 +562,28 @@ module overlap_matcher #(
     covers_ok = suffix_ready && (read_index >= (pending_cur ? kept_base_next : kept_base));
 
   // A frame-first line is matched against an empty line, so it sends an empty list at once.
+  // A previous run that lies between the current run's reach and the next run's start is
+  // touched by no remaining run, because later runs start further right, so it is left off.
   always_comb begin
     tail_runs = {1'b0, q_count} + {7'd0, cur_valid && !cur_line_end}
               + {7'd0, next_valid && !next_line_end};
+    gap_open = cur_valid && !cur_line_end && next_valid && !next_line_end;
     for (int s = 0; s < 8; s++)
       tail_slots[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count)
-                    && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s];
+                    && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s]
+                    && !(gap_open && !held_touch[s] && next_pass[s]);
     for (int j = 0; j < KEPT_RUNS; j++) begin
-      tail_suffix[j] = !prev_empty && (prev_count != 9'd0) && lb_suffix_valid[j]
-                     && kept_unread[j]
-                     && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j];
-      tail_beyond[j] = (prev_count != 9'd0) && lb_suffix_valid[j]
-                     && ({1'b0, lb_suffix_xs[12*j +: 12]} > tail_bound);
       tail_between[j] = 1'b0;
       if (j > 0)
-        tail_between[j] = cur_valid && !cur_line_end && next_valid && !next_line_end
-                        && lb_suffix_valid[j] && ({1'b0, lb_suffix_xs[12*j +: 12]} > touch_limit)
+        tail_between[j] = gap_open && lb_suffix_valid[j]
+                        && ({1'b0, lb_suffix_xs[12*j +: 12]} > touch_limit)
                         && (lb_suffix_xs[12*(j-1) +: 12] <= next_xs);
+      tail_suffix[j] = !prev_empty && (prev_count != 9'd0) && lb_suffix_valid[j]
+                     && kept_unread[j]
+                     && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j]
+                     && !tail_between[j];
+      tail_beyond[j] = (prev_count != 9'd0) && lb_suffix_valid[j]
+                     && ({1'b0, lb_suffix_xs[12*j +: 12]} > tail_bound);
       tail_close[j] = !prev_empty && (tail_beyond[j] || tail_between[j]) && !lb_suffix_null[j]
                     && (lb_suffix_start[j] || kept_clear[j]);
     end
@@ -592,8 +601,17 @@ module overlap_matcher #(
                && ({1'b0, take_count} + {3'd0, q_count} <= 10'd256);
     tail_known = prev_empty || ((read_next >= prev_count) && !pending_cur) || covers_ok
                || (stretch_ok && (cur_count != 4'd0));
-    tail_now = !tail_sent && tail_ready
-             && (tail_known || (listed_ok && (!listed_sent || left_new)));
+    gap_listed = 1'b0;
+    for (int s = 0; s < 8; s++)
+      gap_listed = gap_listed || (!prev_empty && ({1'b0, 3'(s) - head} < cur_count)
+                                  && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s]
+                                  && gap_open && !held_touch[s] && next_pass[s]);
+    for (int j = 0; j < KEPT_RUNS; j++)
+      gap_listed = gap_listed || (tail_between[j] && kept_unread[j] && !lb_suffix_null[j]
+                                  && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound));
+    tail_now = tail_ready
+             && ((!tail_sent && (tail_known || (listed_ok && (!listed_sent || left_new))))
+                 || (tail_again && gap_seen && tail_known));
   end
 
   control_t control;
@@ -799,6 +817,8 @@ module overlap_matcher #(
       written_count <= '0;
       tail_sent <= 1'b0;
       listed_sent <= 1'b0;
+      tail_again <= 1'b0;
+      gap_seen <= 1'b0;
       skip_known <= 1'b0;
       skip_group <= '0;
       cur_limit <= 13'h1fff;
@@ -832,14 +852,19 @@ module overlap_matcher #(
       read_pending_ahead <= read_ahead && !fresh_frame;
       ahead_index <= control.ahead_index;
 
-      // Send one tail item a line, after at most one that closes only listed shapes
+      // Send one tail item a line, after items that close only listed shapes
+      // A full list sent before the current and the next run were both loaded may name a
+      // previous run that lies between them, so one more goes once such a run is seen.
       if (line_switch) begin
         tail_sent <= 1'b0;
         listed_sent <= 1'b0;
+        tail_again <= 1'b0;
       end else if (emit_ok && tail_now) begin
         tail_sent <= tail_known;
         listed_sent <= 1'b1;
+        tail_again <= tail_known && !tail_sent && !gap_open;
       end
+      gap_seen <= gap_listed && !line_switch;
 
       // Count the runs of the line that the join unit has taken
       if (line_switch)
