@@ -753,15 +753,14 @@ tail item decides the closes ahead of them (*Contour tracer specification*, Earl
 from then to the line end a close also goes ahead of a merge.
 
 The bound covers empty queues only. A line whose earlier runs are still queued when its
-last word arrives can take longer, because the tail item goes only once at most eight
-entries wait in the run queue.
+last word arrives can take longer, up to 42 cycles in the queued scenes of ``wide_tail``
+(``make review-cases``).
 
 The join unit refuses the early closes when the line before left a rename entry held
 (*Overflow*) whose survivor has not been continued when the tail item arrives, when fewer
 free IDs remain than runs are left on the line, or when fewer rename entries are free than
-the item needs. An item that lists the previous runs in reach needs one entry for each of
-them, and an item that names only the shapes to close needs one for each previous run still
-in reach. The shape then closes at the line end, one cycle after the last word's last event.
+the item needs. A full list needs one entry for each run that it lists, and an item that
+names only the shapes to close needs one for each previous run still in reach. The shape then closes at the line end, one cycle after the last word's last event.
 In the design review's case N3 C, with eight events in the last word, the record leaves 29
 cycles after its line end (``make review-cases``). With 16 rename entries, a dot beside one
 run that folds 18 or more shapes of one pixel is such a case.
@@ -769,12 +768,14 @@ run that folds 18 or more shapes of one pixel is such a case.
 The limit is also missed when the matcher can neither list every previous run in reach nor
 tell that the shape has no run in reach (*Contour tracer specification*, Early closes). The
 shape then waits for the reads of the runs in reach, one a cycle. This happens to a shape
-between the last word's two runs with more than three previous runs after it (28 cycles with
-seven, in ``make review-cases``), and to a shape of one run on the previous line whose ID
-shares its low five bits with the ID of a shape that has two runs there.
+between the last word's two runs, with more than three previous runs right of it and more
+runs under the left run than the matcher holds (25 to 28 cycles with four to seven, in ``make
+review-cases``), and to a shape of one run on the previous line whose ID shares its low five
+bits with the ID of a fragment that has two runs there.
 
-Where the early closes are taken, the largest latency on the bench is 22 cycles
-(``test=latency``).
+Where the early closes are taken, the largest latency on the bench is 24 cycles
+(``test=latency``), for a dot beside a run that passes runs without an ID between two
+folds, on a line below 254 shapes.
 
 Requests that meet
 ------------------

@@ -325,7 +325,10 @@ window that a remaining run of the line can still touch, at most twelve (none on
 frame-first line). It carries the number of runs left, at most ten, and the number of rename
 entries that it needs, one for each listed run. A run is listed when it
 has an ID and starts no further right than the line's reach, the pixel after the end of its
-last run. When the line-end marker is the next item, the reach comes from the current run's
+last run, unless it lies beyond the current run's reach and ends before the pixel ahead of
+the next run. No remaining run can touch such a run, because later runs start further right.
+When the list went before the current and the next run were both loaded, one more full list
+goes once a listed run is seen between them. When the line-end marker is the next item, the reach comes from the current run's
 end. While the marker is in the run queue, the queue gives it. The queue keeps the end of the
 last run written since the previous line end, because a line that the next line's start ends
 gets its line-end marker in a write of its own, and it merges the reach of every queued line
@@ -380,8 +383,8 @@ by more than a few entries from it.
 
 A shape that closes alone still waits for the reads of the runs in reach when the item can
 neither list every run in reach nor name the shape, for example a shape between the last
-word's two runs with more than three previous runs after it (*Contour tracer interface*,
-Throughput and latency).
+word's two runs that is neither in the window nor among the kept runs when the item goes
+(*Contour tracer interface*, Throughput and latency).
 
 The join loop
 ~~~~~~~~~~~~~

@@ -91,6 +91,10 @@ GAP_DOT_SCENES = {
 # Rename entries of the bench, for the cases that do not play on the design's own count
 RENAME_ENTRIES = {"gap_dot_many_right": 64}
 
+# Scenes whose runs are still queued when the line's last word arrives. The close-latency
+# bound covers empty queues only, so their figures are reported and not judged.
+QUEUED = {wide_tail_stem(*scene) for scene in WIDE_TAIL_SCENES if scene[2]}
+
 # Cases played as one file a variant, in a folder of their own, since the bench stops at the
 # first late close
 VARIANTS = {

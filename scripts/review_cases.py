@@ -206,13 +206,21 @@ def play_variants(name, timeout, binary):
         if late is None and outcome == "PASS":
             late = worst_close(lines)
         if late is not None:
-            worst = late if worst is None else max(worst, late)
             result = "%d" % late
         elif outcome == "PASS":
             result = "within %d" % limit
         else:
             result = ", ".join(figures)
-        missed = missed or outcome == "MISS"
+
+        # Report a scene with queued runs without judging it
+        if stem in review.QUEUED:
+            if late is None:
+                return "FAIL", ["%s: no close latency measured" % label]
+            result += " (runs queued, not judged)"
+        else:
+            if late is not None:
+                worst = late if worst is None else max(worst, late)
+            missed = missed or outcome == "MISS"
         listed.append("%s: %s" % (label, result))
         print("  %s: %s" % (label, result))
     if worst is not None:
