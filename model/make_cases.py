@@ -672,6 +672,10 @@ def latency():
     # Dot holding ID 255 after starts that found no free ID
     dot_holding_last_id(case)
 
+    # Arch closing while the last run folds the shape of ID 255 behind a run without an ID
+    fold_behind_null_run(case)
+    case.wait()
+
     # Dot left of a run that merges 12 to 16 shapes
     for count in range(12, 17):
         merges_right_of_dot(case, count)
@@ -1166,6 +1170,43 @@ def dot_holding_last_id(case):
     for scene in NULL_ID_SCENES:
         null_id_scene(case, *scene)
         case.wait()
+
+
+def fold_behind_null_run(case):
+    # The first line holds 256 shapes, so the shape at x 4,082 to 4,094 takes ID 255, and the
+    # start at x 4,080 on the second line finds no free ID. That run is written with the free
+    # search's empty result, which is 255 as well, right before five runs of ID 255, the last
+    # four of them the line buffer's kept runs. Twelve U shapes fold on the second line and
+    # return IDs for the early closes. The timed line's words up to the last two come first,
+    # so that the matcher's eight window slots fill with the seven shapes of one pixel from
+    # x 4,066 and the run without an ID. Its last run, from x 4,066 to 4,081, then folds the
+    # seven shapes and the shape of ID 255 through the run at x 4,082, which is not read yet,
+    # while the arch at x 8 to 12 closes alone. A run without an ID stands alone, so the tail
+    # item waits for that read. Sent earlier, it would close the shape of ID 255 before the
+    # fold. The arch's record leaves at 23 cycles.
+    shapes = [(4066 + 2 * i, 4066 + 2 * i) for i in range(7)]
+    stretch = [(x, x) for x in range(4082, 4091, 2)]
+    arms = [16 * w + 4 for w in range(228, 240)]
+    columns = [(16 * w + 4, 16 * w + 4) for w in range(1, 224)]
+    above = [(8, 12)] + columns + [(a, a) for a in arms] + [(a + 2, a + 2) for a in arms]
+    above += shapes + [(4082, 4094)]
+    full = [(8, 8), (12, 12)] + columns + [(a, a + 2) for a in arms] + shapes
+    full += [(4080, 4080)] + stretch
+    below = columns + [(a, a) for a in arms] + [(4066, 4081)]
+    if len(above) != cm.FRAGMENT_IDS:
+        raise cm.ModelError("the line above the run without an ID holds %d shapes" % len(above))
+    case.line(above, frame_start=True)
+    case.gap(60)
+    case.line(full)
+    case.gap(60)
+
+    # Send the timed line's last two words after 300 idle cycles
+    masks = masks_of_runs(below, 256)
+    case.latency_lines.add(case.stream.line_ends + 1)
+    case.words(masks[:254], cm.LS, 0)
+    case.gap(299)
+    case.words(masks[254:], 0, cm.LE)
+    case.flush()
 
 
 def merges_in_last_word(case, bars, runs):
