@@ -759,8 +759,9 @@ last word arrives can take longer, up to 42 cycles in the queued scenes of ``wid
 The join unit refuses the early closes when the line before left a rename entry held
 (*Overflow*) whose survivor has not been continued when the tail item arrives, when fewer
 free IDs remain than runs are left on the line, or when fewer rename entries are free than
-the item needs. A full list needs one entry for each run that it lists, and an item that
-names only the shapes to close needs one for each previous run still in reach. The shape then closes at the line end, one cycle after the last word's last event.
+the item needs. A full list needs one entry for each previous run in reach that the window or
+the kept runs hold, and an item that names only the shapes to close needs one for each
+previous run still in reach. The shape then closes at the line end, one cycle after the last word's last event.
 In the design review's case N3 C, with eight events in the last word, the record leaves 29
 cycles after its line end (``make review-cases``). With 16 rename entries, a dot beside one
 run that folds 18 or more shapes of one pixel is such a case.

@@ -323,7 +323,8 @@ write.
 The tail item lists the fragment IDs of the window slots and of the kept runs not yet in the
 window that a remaining run of the line can still touch, at most twelve (none on a
 frame-first line). It carries the number of runs left, at most ten, and the number of rename
-entries that it needs, one for each listed run. A run is listed when it
+entries that it needs, one for each run in reach, counting those that it leaves off between
+the current and the next run. A run is listed when it
 has an ID and starts no further right than the line's reach, the pixel after the end of its
 last run, unless it lies beyond the current run's reach and ends before the pixel ahead of
 the next run. No remaining run can touch such a run, because later runs start further right.

@@ -511,6 +511,8 @@ module overlap_matcher #(
   logic [KEPT_RUNS-1:0] tail_beyond;
   logic [KEPT_RUNS-1:0] tail_between;
   logic                 gap_open;
+  logic [7:0]           slot_reach;
+  logic [KEPT_RUNS-1:0] suffix_reach;
   logic [KEPT_RUNS-1:0] kept_clear;
   logic [8:0]  reach_first;
   logic [8:0]  reach_runs;
@@ -568,20 +570,21 @@ module overlap_matcher #(
     tail_runs = {1'b0, q_count} + {7'd0, cur_valid && !cur_line_end}
               + {7'd0, next_valid && !next_line_end};
     gap_open = cur_valid && !cur_line_end && next_valid && !next_line_end;
-    for (int s = 0; s < 8; s++)
-      tail_slots[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count)
-                    && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s]
-                    && !(gap_open && !held_touch[s] && next_pass[s]);
+    for (int s = 0; s < 8; s++) begin
+      slot_reach[s] = !prev_empty && ({1'b0, 3'(s) - head} < cur_count)
+                    && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s];
+      tail_slots[s] = slot_reach[s] && !(gap_open && !held_touch[s] && next_pass[s]);
+    end
     for (int j = 0; j < KEPT_RUNS; j++) begin
       tail_between[j] = 1'b0;
       if (j > 0)
         tail_between[j] = gap_open && lb_suffix_valid[j]
                         && ({1'b0, lb_suffix_xs[12*j +: 12]} > touch_limit)
                         && (lb_suffix_xs[12*(j-1) +: 12] <= next_xs);
-      tail_suffix[j] = !prev_empty && (prev_count != 9'd0) && lb_suffix_valid[j]
-                     && kept_unread[j]
-                     && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j]
-                     && !tail_between[j];
+      suffix_reach[j] = !prev_empty && (prev_count != 9'd0) && lb_suffix_valid[j]
+                      && kept_unread[j]
+                      && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound) && !lb_suffix_null[j];
+      tail_suffix[j] = suffix_reach[j] && !tail_between[j];
       tail_beyond[j] = (prev_count != 9'd0) && lb_suffix_valid[j]
                      && ({1'b0, lb_suffix_xs[12*j +: 12]} > tail_bound);
       tail_close[j] = !prev_empty && (tail_beyond[j] || tail_between[j]) && !lb_suffix_null[j]
@@ -603,12 +606,9 @@ module overlap_matcher #(
                || (stretch_ok && (cur_count != 4'd0));
     gap_listed = 1'b0;
     for (int s = 0; s < 8; s++)
-      gap_listed = gap_listed || (!prev_empty && ({1'b0, 3'(s) - head} < cur_count)
-                                  && ({1'b0, slot_xs[s]} <= tail_bound) && !slot_null[s]
-                                  && gap_open && !held_touch[s] && next_pass[s]);
+      gap_listed = gap_listed || (slot_reach[s] && gap_open && !held_touch[s] && next_pass[s]);
     for (int j = 0; j < KEPT_RUNS; j++)
-      gap_listed = gap_listed || (tail_between[j] && kept_unread[j] && !lb_suffix_null[j]
-                                  && ({1'b0, lb_suffix_xs[12*j +: 12]} <= tail_bound));
+      gap_listed = gap_listed || (tail_between[j] && suffix_reach[j]);
     tail_now = tail_ready
              && ((!tail_sent && (tail_known || (listed_ok && (!listed_sent || left_new))))
                  || (tail_again && gap_seen && tail_known));
@@ -973,8 +973,9 @@ module overlap_matcher #(
   // follow the high ones, four bits an entry. Entries 0 to 7 are the window slots, and the
   // line buffer's kept runs follow. An item that closes only listed shapes puts the passed
   // shape in entry 0. The item also carries the rename entries that it needs,
-  // one for each listed run, or for each previous run still in reach when it closes only
-  // listed shapes. The fields load with every item, since the join unit reads them only
+  // one for each run in reach of the full list, also those left off it between the current
+  // and the next run, or for each previous run still in reach when it closes only listed
+  // shapes. The fields load with every item, since the join unit reads them only
   // with a tail item, which keeps the item's decision off their enables.
   logic [7:0]           tail_list;
   logic [7:0]           list_first;
@@ -984,7 +985,7 @@ module overlap_matcher #(
     tail_list = tail_known ? tail_slots : {7'd0, left_valid};
     list_first = tail_known ? slot_fragment[0] : left_fragment;
     tail_kept = tail_known ? tail_suffix : tail_close;
-    tail_entries = tail_known ? 9'($countones({tail_kept, tail_list})) : reach_runs;
+    tail_entries = tail_known ? 9'($countones({suffix_reach, slot_reach})) : reach_runs;
   end
 
   always_ff @(posedge clk) begin
