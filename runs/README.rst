@@ -819,3 +819,43 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - c7_ci.rst
+   * - S9
+     - b85dec9, f58cafa (cases)
+     - early closes of shapes of one run: bench 16 of 16 in both revisions, worst close 24; bench-entries 40 scenes at 16 and 64 entries, worst 22; review cases: gap_dot_many_right 28 cycles; mutants 30 of 30, control 20 of 20; synthesis 2,408,515 um2 (46.47%)
+     -
+     -
+     -
+     -
+     -
+     - 2,408,515 (synthesized)
+     - s9_shapes_of_one_run.rst
+   * - G9
+     - 33619df
+     - clock tree (``4_2``), placement trial
+     - -0.37
+     - -38
+     - +0.05 (4_2)
+     - not run
+     -
+     - 2,406,712 (synthesized)
+     - g9_placement_trials.rst
+   * - G9
+     - 582db5a
+     - first global route, stopped in its repair
+     - -0.43 (clock tree)
+     - -258
+     - +0.05 (4_2)
+     - 107
+     -
+     - 2,409,841 (synthesized)
+     - g9_placement_trials.rst
+   * - G9
+     - ae087cb
+     - clock tree (``4_2``), placement trial
+     - -0.85
+     - -78
+     - +0.05 (4_2)
+     - not run
+     -
+     - 2,408,515 (synthesized, b85dec9)
+     - g9_placement_trials.rst
