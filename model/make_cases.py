@@ -613,6 +613,10 @@ def latency():
     for folds in (11, 10):
         tail_after_folds(case, folds, 6)
 
+    # The same with an odd count of listed bars, one entry short and exactly enough
+    for folds in (12, 11):
+        tail_after_folds(case, folds, 5)
+
     # Dot closing while the last word's run waits for a read behind a full window
     full_window_tail(case)
 
