@@ -613,9 +613,11 @@ def latency():
     for folds in (11, 10):
         tail_after_folds(case, folds, 6)
 
-    # The same with an odd count of listed bars, one entry short and exactly enough
-    for folds in (12, 11):
-        tail_after_folds(case, folds, 5)
+    # The same with odd counts of listed bars, one entry short and exactly enough, so that
+    # every part of the count sees an odd number
+    for listed in (5, 7):
+        for folds in (17 - listed, 16 - listed):
+            tail_after_folds(case, folds, listed)
 
     # Dot closing while the last word's run waits for a read behind a full window
     full_window_tail(case)

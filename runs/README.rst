@@ -859,3 +859,13 @@ after it. Overflow is global routing's total, in edges.
      -
      - 2,408,515 (synthesized, b85dec9)
      - g9_placement_trials.rst
+   * - C8
+     - 0dd3f97, clean clone, empty HOME
+     - CI: 9 of 9 in 728 s (bench-entries added); mutants 29 of 30, control 20 of 20, survivor 29 answered by 5d32fd7
+     -
+     -
+     -
+     -
+     -
+     - 2,407,099 (synthesized)
+     - c8_ci.rst

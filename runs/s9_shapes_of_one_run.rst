@@ -127,6 +127,9 @@ the core (2,409,833 um2):
    * - b85dec9
      - 2,408,515
      - 46.47%
+   * - bdd5324 (synthesis of C8)
+     - 2,407,099
+     - 46.45%
 
 Not run
 -------
