@@ -30,6 +30,9 @@ held to.
 
 The mutant check caught 29 of 30, and 20 of 20 in control logic. Survivor 29 was new with
 bdd5324, which counts the full list's rename entries from the runs in reach. Every bench case
-of a tail item one entry short had six listed bars, an even count. 5d32fd7 adds the same scene
-with five bars behind 12 and 11 folds; on a copy of the RTL with that bit cleared the dot
-closes early, 20 cycles after its line end, and the bench fails.
+of a tail item one entry short had six listed bars, an even count. 5d32fd7 and 1c4efbf add the
+same scene with five and seven bars. On a copy of the RTL with bit 0 of the whole count
+cleared the dot then closes early and the bench fails, but the drawn mutant clears bit 0 of a
+three-bit partial sum inside the count, and it still survives ``make mutants`` at 1c4efbf (29
+of 30, 20 of 20). A scan of 112 such scenes with two to eight bars, shifted window positions
+and one or two entries short found none that it changes.
