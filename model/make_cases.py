@@ -614,8 +614,9 @@ def latency():
         tail_after_folds(case, folds, 6)
 
     # The same with odd counts of listed bars, one entry short and exactly enough, so that
-    # every part of the count sees an odd number
-    for listed in (5, 7):
+    # every part of the count sees an odd number. Nine and eleven bars leave one and three
+    # of them unread among the kept runs.
+    for listed in (5, 7, 9, 11):
         for folds in (17 - listed, 16 - listed):
             tail_after_folds(case, folds, listed)
 
@@ -790,10 +791,15 @@ def tail_after_folds(case, folds, listed):
         rows[1] += [(x, x), (x + 4, x + 4)]
         rows[2] += [(x, x), (x + 4, x + 4)]
         rows[3] += [(x, x + 4)]
-    bars = [(last_word + 2 * i, last_word + 2 * i) for i in range(listed)]
+
+    # End more than eight bars on the line's last pixel, so that the window is full when the
+    # item goes and the last bars are still unread among the line buffer's kept runs. The run
+    # then starts a pixel right of the first bar.
+    first = min(last_word, 4095 - 2 * (listed - 1))
+    bars = [(first + 2 * i, first + 2 * i) for i in range(listed)]
     rows[1] += bars
     rows[2] += [(3700, 3700)] + bars
-    rows[3].append((last_word, last_word + 2 * (listed - 1)))
+    rows[3].append((first + (first < last_word), first + 2 * (listed - 1)))
     if cm.RENAME_ENTRIES - folds < listed:
         case.image(rows, late_rows={3})
     else:
