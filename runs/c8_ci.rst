@@ -36,3 +36,10 @@ cleared the dot then closes early and the bench fails, but the drawn mutant clea
 three-bit partial sum inside the count, and it still survives ``make mutants`` at 1c4efbf (29
 of 30, 20 of 20). A scan of 112 such scenes with two to eight bars, shifted window positions
 and one or two entries short found none that it changes.
+
+The stuck bit lies in the sum over the four kept runs, which counts only kept runs still
+unread and in reach when the item goes. 33ff0ce adds tail scenes with nine and eleven bars
+ending on the line's last pixel, so that one or three bars are still kept and unread when the
+item goes. With nine bars one entry short the design holds the dot to the line end (30
+cycles) and the mutant closes it at 20, and ``make mutants`` then catches 30 of 30 and 20 of
+20.

@@ -82,6 +82,8 @@ Other checks on b85dec9, run in the working tree:
   goes without listing ID 255 and closes that shape before its fold, a wrong record. The
   check then catches 30 of 30 and 20 of 20 (218 s). The scene depends on the window's eight
   slots ending exactly on the run without an ID and on four kept runs;
+* after bdd5324 changed the list count, mutant 29 (bit 0 of the kept runs' part of the count)
+  survived CI C8; 33ff0ce's scenes with nine and eleven bars catch it, 30 of 30 again;
 * four-state: 3,085 checks, every control output known (``make fourstate``);
 * scratch random traffic from the generator of ``test=events``, 30 blocks of four seeds at
   16 and 30 at 64 rename entries on the RTL of b85dec9 (the cases were not committed): every
