@@ -178,12 +178,15 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   return-to-zero handshake, in which a reset only lowers a request and the receiver loads on
   a rise, would close it. The zero-delay bench cannot show a reload that a reset causes, so
   the request level that guards the interrupt bits is checked only by reasoning.
-- Layout of the current tree: W21 stopped in global routing with 6,639 edges of overflow and
-  -0.61 ns after the clock tree. The tail item's list of fourteen fragment IDs, which the
-  join unit decodes to 256 bits on its closing search, adds wires and depth there. Until a
-  layout gives SIGNOFF PASS for both revisions, the crossing, SRAM-slew and tail item
-  repairs are not signed off, and the area-limit patch has not been applied to a routed base
-  of the current RTL.
+- Layout of the current tree: no layout of it has been routed. W21 (9ec58c2) stopped in
+  global routing with 6,639 edges of overflow. G9 placed three states of S9's RTL: with the
+  twelve-entry list the first global route left 107 edges (582db5a), and after the clock tree
+  the trials reached -0.37 ns (33619df) and -0.85 ns (ae087cb), with the join unit's closing
+  search and the fragment table's moment registers worst. In ae087cb's placement the join unit
+  lies in two parts, one inside the central channel, and the fragment table is pushed east of
+  its macros. Until a layout gives SIGNOFF PASS for both revisions, the crossing, SRAM-slew
+  and tail item repairs are not signed off, and the area-limit patch has not been applied to
+  a routed base of the current RTL.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
