@@ -73,6 +73,14 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN ?= 0
 
+# Join unit region during global placement (x0 y0 x1 y1, um)
+# In the join band of the floorplan, from the front end's east edge at x 1,150
+# um to 60 um west of the fragment macros, and 600 um of the strip's height
+# around the central channel. The placer spreads a region's cells over all of
+# it, so its size sets the unit's density: the synthesized cells with scan
+# flops (about 140,000 um2) fill it to about 43%.
+export JOIN_REGION = 1150 270 1690 870
+
 # Routability-driven placement inflates cells where the wiring estimate
 # crowds. Without it, global routing overflowed by 77 tracks over the run
 # queue, whose cells were spread evenly at the density target.

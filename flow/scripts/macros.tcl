@@ -101,8 +101,11 @@ soft_blockage $table_left $north_top $table_right $core_top
 
 # Keep the central channel's west mouth clear
 # The west macros' read ports and the strip's east-west nets meet where the
-# channel opens, and cells placed there overflow global routing.
-soft_blockage $fragment_left $south_top [expr {$fragment_left + 120}] [expr {$north_top - $height}]
+# channel opens, and cells placed there overflow global routing. The blockage
+# takes the channel's full height between the two rows.
+lassign [box [lindex $fragment_macros 0]] -> -> -> mouth_bottom
+lassign [box [lindex $fragment_macros 4]] -> mouth_top
+soft_blockage $fragment_left $mouth_bottom [expr {$fragment_left + 120}] $mouth_top
 
 # Block the line buffer's west and south channels
 lassign [box $inst] line_left line_bottom line_right line_top
