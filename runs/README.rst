@@ -869,3 +869,13 @@ after it. Overflow is global routing's total, in edges.
      -
      - 2,407,099 (synthesized)
      - c8_ci.rst
+   * - G10
+     - 5c1d135 (join unit region, run queue writes from registers)
+     - global repair (``5_2``), placement trial
+     - -0.90 (5_2); -0.21 at the clock tree
+     - -29.8
+     - +0.06 (5_2)
+     - 0 (both routes)
+     -
+     - 2,745,692 (cells and macros at 5_2)
+     - g10_join_region.rst
