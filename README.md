@@ -184,7 +184,11 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   the trials reached -0.37 ns (33619df) and -0.85 ns (ae087cb), with the join unit's closing
   search and the fragment table's moment registers worst. In ae087cb's placement the join unit
   lies in two parts, one inside the central channel, and the fragment table is pushed east of
-  its macros. Until a layout gives SIGNOFF PASS for both revisions, the crossing, SRAM-slew
+  its macros. G10 holds the join unit in a region west of the channel during global placement
+  and writes the run queue's entries from registers: the clock tree stage reaches -0.21 ns,
+  both global routes end without overflow, and the global repair ends at -0.90 ns with the
+  join unit's closing search worst. Detailed routing was not run. Until a layout gives
+  SIGNOFF PASS for both revisions, the crossing, SRAM-slew
   and tail item repairs are not signed off, and the area-limit patch has not been applied to
   a routed base of the current RTL.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
