@@ -43,7 +43,6 @@ module run_queue (
   logic       head_run_done;
   logic       drop_pending;
   logic [11:0] owed_count;
-  logic        owed_any;
   logic        owed_frame_first;
   logic [11:0] owed_after_frame;
   logic        owed_drop_first;
@@ -92,11 +91,10 @@ module run_queue (
   logic       marker_attached;
   logic       owed_add;
   logic       owed_write;
-  logic       marker_write;
   logic [3:0] written;
 
   always_comb begin
-    marker_owed = owed_any;
+    marker_owed = owed_count != 12'd0;
     run_room = marker_owed ? 4'd0 : room;
     accepted = (ahead[8] < run_room) ? ahead[8] : run_room;
     runs_dropped = ahead[8] != accepted;
@@ -106,7 +104,6 @@ module run_queue (
     marker_alone = marker_in & !marker_owed & !marker_attached & not_full;
     owed_add = marker_in & !marker_attached & !marker_alone;
     written = accepted + {3'd0, marker_alone | owed_write};
-    marker_write = marker_attached || marker_alone || owed_write;
   end
 
   // Order the frame-first bits of the owed line ends
@@ -150,58 +147,38 @@ module run_queue (
     end
   end
 
-  // Describe the item at each place of the write
-  // Place k holds the k-th accepted run, and a lone or owed line end takes the place after
-  // the runs. A place's x fields and run bit come from registers and the encoder's valid
-  // bits alone, and a place beyond the room holds no run, which clears a marker's x fields.
-  // The room and drop decisions then only enable the writes and set the line end's own
-  // bits. Places that are not written are never read.
-  logic [7:0] place_in_room;
-  logic [7:0] place_accepted;
-  logic [7:0] place_marker;
-  logic [7:0] place_line_end;
-  logic [7:0] place_after_drop;
-  logic       place_frame_first;
+  // Build the items in write order
+  logic [WIDTH-1:0] item [8];
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      place_in_room[k] = 4'(k) < run_room;
-      place_accepted[k] = place_in_room[k] && 4'(k) < ahead[8];
-      place_marker[k] = 4'(k) == accepted && (marker_alone || owed_write);
-      place_line_end[k] = marker_write && 4'(k) == written - 4'd1;
-      if (marker_owed)
-        place_after_drop[k] = owed_drop_first;
-      else
-        place_after_drop[k] = (k == 0 && drop_pending) || (place_marker[k] && runs_dropped);
-    end
-    place_frame_first = marker_owed ? owed_write_first : enc_frame_first;
-  end
-
-  // Compact the runs in write order, within the room
-  logic [23:0] run_fields [8];
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      run_fields[k] = '0;
+    for (int j = 0; j < 8; j++) begin
+      item[j] = '0;
       for (int i = 0; i < 8; i++) begin
-        if (run_in[i] && ahead[i] == 4'(k) && place_in_room[k])
-          run_fields[k] = {enc_run_xe[12*i +: 12], enc_run_xs[12*i +: 12]};
+        if (enc_valid && enc_run_valid[i] && ahead[i] == j[3:0]) begin
+          item[j][XS +: 12] = enc_run_xs[12*i +: 12];
+          item[j][XE +: 12] = enc_run_xe[12*i +: 12];
+        end
       end
+      item[j][RUN] = 1'b1;
+      item[j][FRAME_FIRST] = enc_frame_first;
+      item[j][LINE_END] = marker_attached && (j[3:0] == accepted - 4'd1);
+      item[j][AFTER_DROP] = (j == 0) && drop_pending;
+    end
+
+    // Place a lone marker after the runs
+    if (owed_write) begin
+      item[0] = '0;
+      item[0][LINE_END] = 1'b1;
+      item[0][FRAME_FIRST] = owed_write_first;
+      item[0][AFTER_DROP] = owed_drop_first;
+    end else if (marker_alone) begin
+      item[accepted[2:0]] = '0;
+      item[accepted[2:0]][LINE_END] = 1'b1;
+      item[accepted[2:0]][FRAME_FIRST] = enc_frame_first;
+      item[accepted[2:0]][AFTER_DROP] = runs_dropped || (accepted == 4'd0 && drop_pending);
     end
   end
 
-  // Build the first three items for the head registers
-  logic [WIDTH-1:0] item [3];
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      item[k] = '0;
-      item[k][XS +: 24] = run_fields[k];
-      item[k][RUN] = place_accepted[k];
-      item[k][FRAME_FIRST] = place_frame_first;
-      item[k][LINE_END] = place_line_end[k];
-      item[k][AFTER_DROP] = place_after_drop[k];
-    end
-  end
-
-  // Rotate the places onto the eight banks
+  // Rotate items onto the eight banks
   logic [WIDTH-1:0] lane [8];
   logic [7:0]       lane_write;
   logic [2:0]       lane_row [8];
@@ -209,13 +186,8 @@ module run_queue (
     for (int b = 0; b < 8; b++) begin
       logic [2:0] offset;
       offset = 3'(b) - write_pointer[2:0];
-      lane[b] = '0;
-      lane[b][XS +: 24] = run_fields[offset];
-      lane[b][RUN] = place_accepted[offset];
-      lane[b][FRAME_FIRST] = place_frame_first;
-      lane[b][LINE_END] = place_line_end[offset];
-      lane[b][AFTER_DROP] = place_after_drop[offset];
-      lane_write[b] = place_accepted[offset] || place_marker[offset];
+      lane[b] = item[offset];
+      lane_write[b] = {1'b0, offset} < written;
       lane_row[b] = write_pointer[5:3] + {2'd0, 3'(b) < write_pointer[2:0]};
     end
   end
@@ -284,35 +256,6 @@ module run_queue (
     room_freed = room_for(filled - 7'd1);
   end
 
-  // Flag owed and queued line ends for the next cycle
-  // Each flag is a register of its own beside its count, decided from the present count so
-  // that the late write and pop only select. The owed flag gates the room at the start of
-  // every write, and the matcher's tail decision starts from the queued one.
-  logic owed_any_next;
-  logic marker_leaves;
-  logic line_queued;
-  logic line_queued_next;
-  always_comb begin
-    if (owed_count == 12'd0)
-      owed_any_next = owed_add;
-    else if (owed_count == 12'd1)
-      owed_any_next = owed_add || !owed_write;
-    else if (owed_count == 12'd4095)
-      owed_any_next = owed_write || !owed_add;
-    else
-      owed_any_next = 1'b1;
-
-    marker_leaves = entry_done & head[LINE_END];
-    if (markers == 7'd0)
-      line_queued_next = marker_write != marker_leaves;
-    else if (markers == 7'd1)
-      line_queued_next = marker_write || !marker_leaves;
-    else if (markers == 7'd127)
-      line_queued_next = !marker_write || marker_leaves;
-    else
-      line_queued_next = 1'b1;
-  end
-
   // Advance pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -325,7 +268,6 @@ module run_queue (
       head_run_done <= 1'b0;
       drop_pending <= 1'b0;
       owed_count <= '0;
-      owed_any <= 1'b0;
       owed_frame_first <= 1'b0;
       owed_after_frame <= '0;
       owed_drop_first <= 1'b0;
@@ -333,7 +275,6 @@ module run_queue (
       owed_drop_last <= 1'b0;
       owed_drop_middle <= '0;
       markers <= '0;
-      line_queued <= 1'b0;
       drop_seen <= 1'b0;
       safe_x <= '0;
       q_dropped <= 1'b0;
@@ -352,7 +293,6 @@ module run_queue (
       else if (accepted != 4'd0 || marker_alone || owed_add)
         drop_pending <= 1'b0;
       owed_count <= owed_count - {11'd0, owed_write} + {11'd0, owed_add};
-      owed_any <= owed_any_next;
       if (owed_add && enc_frame_first) begin
         owed_frame_first <= 1'b1;
         owed_after_frame <= '0;
@@ -377,8 +317,8 @@ module run_queue (
         endcase
       end
       // Count the line ends inside, and remember drops until the queue has emptied
-      markers <= markers + {6'd0, marker_write} - {6'd0, marker_leaves};
-      line_queued <= line_queued_next;
+      markers <= markers + {6'd0, marker_attached | marker_alone | owed_write}
+               - {6'd0, entry_done & head[LINE_END]};
       if (runs_dropped || owed_add)
         drop_seen <= 1'b1;
       else if ((filled == {6'd0, entry_done}) && !drop_pending && !marker_owed)
@@ -409,15 +349,17 @@ module run_queue (
   // end is merged by its maximum, and starts afresh once no line end is queued. An owed line
   // end merges a stale reach, which does no harm because the queue reports drops until it
   // has emptied.
+  logic        marker_write;
   logic        line_any;
   logic [11:0] line_last_xe;
   logic [12:0] write_reach;
   logic [12:0] kept_reach;
   always_comb begin
+    marker_write = marker_attached || marker_alone || owed_write;
     line_any = write_runs || open_any;
     line_last_xe = write_runs ? write_last_xe : open_xe;
     write_reach = line_any ? {1'b0, line_last_xe} + 13'd1 : 13'd0;
-    kept_reach = line_queued ? line_reach : 13'd0;
+    kept_reach = (markers == 7'd0) ? 13'd0 : line_reach;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -440,7 +382,7 @@ module run_queue (
   // Bound for runs still in the encoder
   assign q_safe_x = safe_x[12] ? 13'd0 : safe_x;
   assign q_count = count;
-  assign q_line_queued = line_queued;
+  assign q_line_queued = markers != 7'd0;
   assign q_line_reach = line_reach;
   assign q_clean = !drop_seen;
 
