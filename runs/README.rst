@@ -879,3 +879,13 @@ after it. Overflow is global routing's total, in edges.
      -
      - 2,745,692 (cells and macros at 5_2)
      - g10_join_region.rst
+   * - C9
+     - 8875c2e, clean clone, empty HOME
+     - CI: 8 of 9 in 739 s, check-floorplan failed at 46.52% starting utilization; the run queue change taken back in d68c08b
+     -
+     -
+     -
+     -
+     -
+     - 2,411,090 (synthesized)
+     - c9_ci.rst

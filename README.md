@@ -185,9 +185,11 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   search and the fragment table's moment registers worst. In ae087cb's placement the join unit
   lies in two parts, one inside the central channel, and the fragment table is pushed east of
   its macros. G10 holds the join unit in a region west of the channel during global placement
-  and writes the run queue's entries from registers: the clock tree stage reaches -0.21 ns,
-  both global routes end without overflow, and the global repair ends at -0.90 ns with the
-  join unit's closing search worst. Detailed routing was not run. Until a layout gives
+  and wrote the run queue's entries from registers: the clock tree stage reached -0.21 ns,
+  both global routes ended without overflow, and the global repair ended at -0.90 ns with the
+  join unit's closing search worst. The run queue change then put synthesis at 46.52% of the
+  core, over the floorplan bound (CI C9), and was taken back, so the tree holds the region
+  alone, which no layout of the current RTL has judged. Detailed routing was not run. Until a layout gives
   SIGNOFF PASS for both revisions, the crossing, SRAM-slew
   and tail item repairs are not signed off, and the area-limit patch has not been applied to
   a routed base of the current RTL.
