@@ -52,8 +52,9 @@ Coverage is 99.886% of lines and 99.50% of branches, and the four-state check pa
 mutant check catches 30 of 30, and 20 of 20 in control logic (S9). The cycle-trace comparison
 on the sustained workload is equal to 9ec58c2 beat for beat. Against 74d54ec it gives the same
 records, and the last 170 leave 3 cycles earlier, from 5a13612 on, where the tail item first
-went once every unread previous run was a kept run (S9). CI passed 8 of 8 in 702 s at
-ccef0b0 (C7) and was not run on the current tree.
+went once every unread previous run was a kept run (S9). CI passed 9 of 9 in 728 s at
+0dd3f97 (C8), whose RTL the tree has again. At 8875c2e it failed the floorplan bound with a
+run queue change that was then taken back (C9); it was not run after that.
 
 No layout of these changes has been signed off. The runs of `make signoff NUM_CORES=8` from
 an empty build folder since the release:
