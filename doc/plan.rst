@@ -984,8 +984,9 @@ twelve runs, under 40 seconds together.
        line is open and ends, which keeps its thresholds
      -
    * - ``test=saturation``
-     - moment window, field ranges, saturation of area, steps and open ends, back-to-back runs
-       on a saturated fragment
+     - moment window, field ranges, an area of 65,536 in one shape and of 85,996 in a fold of
+       two smaller arms, saturation of area, steps and open ends, back-to-back runs on a
+       saturated fragment
      -
    * - ``test=testmode``
      - ``test_mode`` high with ``scan_en`` low: a pixel reset in mid-line reaches the logic

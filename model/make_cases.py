@@ -1937,6 +1937,10 @@ def saturation():
         canvas.run(y, 3000, 3127)
     case.image(canvas.runs())
     case.wait()
+    # Area reaches 65,536 on 16 full lines, and 85,996 in a fold of two arms under 65,536
+    case.image([[(0, 4095)]] * 16)
+    case.image([[(0, 2046), (2048, 4095)]] * 20 + [[(0, 4095)]])
+
     # Area saturates on 33 full lines, odd steps on one-word lines
     case.image([[(0, 4095)]] * 33)
     case.image([[(0, 3)] if y % 2 else [(1, 4)] for y in range(520)], words=1, gap=3)
