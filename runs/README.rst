@@ -929,3 +929,14 @@ after it. Overflow is global routing's total, in edges.
      - 97,268 after the third pass, not finished
      - 2,726,847 (cells and macros at 5_2)
      - g11_route_layers.rst
+   * - M9
+     - 752cdc0
+     - bench, coverage, mutants: 30 of 30, control 20 of 20; a fault on the area's
+       saturation bit caught by a new case, one on the open ends' fold sum still survives
+     -
+     -
+     -
+     -
+     -
+     -
+     - m9_area_bit16.rst
