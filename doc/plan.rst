@@ -985,8 +985,8 @@ twelve runs, under 40 seconds together.
      -
    * - ``test=saturation``
      - moment window, field ranges, an area of 65,536 in one shape and of 85,996 in a fold of
-       two smaller arms, saturation of area, steps and open ends, back-to-back runs on a
-       saturated fragment
+       two smaller arms, 256 open ends after a fold on one line, saturation of area, steps and
+       open ends, back-to-back runs on a saturated fragment
      -
    * - ``test=testmode``
      - ``test_mode`` high with ``scan_en`` low: a pixel reset in mid-line reaches the logic

@@ -1941,6 +1941,15 @@ def saturation():
     case.image([[(0, 4095)]] * 16)
     case.image([[(0, 2046), (2048, 4095)]] * 20 + [[(0, 4095)]])
 
+    # Open ends reach 256 in a fold of a U into a bar between its arms on the same line
+    # One run a word keeps the run queue from overflowing.
+    left = [(16 * word, 16 * word) for word in range(100)]
+    middle = [(16 * word + 8, 16 * word + 8) for word in range(100, 255)]
+    case.image([[(0, 4095)],
+                [(0, 1599), (4082, 4095)],
+                [(0, 1599), (1602, 4075), (4082, 4095)],
+                left + middle + [(4074, 4090)]])
+
     # Area saturates on 33 full lines, odd steps on one-word lines
     case.image([[(0, 4095)]] * 33)
     case.image([[(0, 3)] if y % 2 else [(1, 4)] for y in range(520)], words=1, gap=3)

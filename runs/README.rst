@@ -930,13 +930,13 @@ after it. Overflow is global routing's total, in edges.
      - 2,726,847 (cells and macros at 5_2)
      - g11_route_layers.rst
    * - M9
-     - 752cdc0
-     - bench, coverage, mutants: 30 of 30, control 20 of 20; a fault on the area's
-       saturation bit caught by a new case, one on the open ends' fold sum still survives
+     - 752cdc0 and the next commit
+     - bench, coverage, mutants: 30 of 30, control 20 of 20; faults on the saturation bit
+       of the area sum and of the open ends' fold sum caught by new cases
      -
      -
      -
      -
      -
      -
-     - m9_area_bit16.rst
+     - m9_saturation_bits.rst

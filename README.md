@@ -49,9 +49,9 @@ that release the RTL and the constraints have changed in these ways:
 The bench passes 16 of 16 in both revisions with a worst close of 24 cycles, and `make
 bench-entries` passes its 40 scenes at 16 and at 64 rename entries in both revisions (S9).
 Coverage is 99.886% of lines and 99.50% of branches, and the four-state check passes. The
-mutant check catches 30 of 30, and 20 of 20 in control logic (S9, and M9 after the area
-case that catches a saturation on the area sum's bit 16). The cycle-trace comparison
-on the sustained workload is equal to 9ec58c2 beat for beat. Against 74d54ec it gives the same
+mutant check catches 30 of 30, and 20 of 20 in control logic (S9, and M9 after the cases
+that catch a saturation on the wrong bit of the area and open-ends sums). The cycle-trace
+comparison on the sustained workload is equal to 9ec58c2 beat for beat. Against 74d54ec it gives the same
 records, and the last 170 leave 3 cycles earlier, from 5a13612 on, where the tail item first
 went once every unread previous run was a kept run (S9). CI passed 9 of 9 in 728 s at
 0dd3f97 (C8), whose RTL the tree has again. At 8875c2e it failed the floorplan bound with a
@@ -178,10 +178,6 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   depends on the window's eight slots ending exactly on a run without an ID and on four kept
   runs, so a change to either can hide it. M4's survivor 30 was not drawn and is not shown
   caught.
-- A bench weakness found by a probe (M9): the open ends after a fold of two fragments on
-  the same line saturate on bit 9 of their sum, and a fault that reads bit 8 instead passes
-  every run. The sum is at most 256 runs, so only a fold that brings one fragment to exactly
-  256 runs on a line shows it (as 511). No such case has been written.
 - Read in the RTL and not simulated: while no ID is free, the join unit's free search leaves
   out the ID on offer, which is then 255. If 255 is the only ID that comes back, the search
   still finds nothing and starts go without an ID until another ID returns. No bench case
