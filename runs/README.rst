@@ -930,7 +930,7 @@ after it. Overflow is global routing's total, in edges.
      - 2,726,847 (cells and macros at 5_2)
      - g11_route_layers.rst
    * - M9
-     - 752cdc0 and the next commit
+     - 752cdc0, 53f5019
      - bench, coverage, mutants: 30 of 30, control 20 of 20; faults on the saturation bit
        of the area sum and of the open ends' fold sum caught by new cases
      -

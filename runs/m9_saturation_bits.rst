@@ -39,7 +39,7 @@ Results
    :header-rows: 1
 
    * - Check
-     - Result, at 752cdc0 and again with the open-ends case below
+     - Result, at 752cdc0 and again at 53f5019 with the open-ends case below
    * - ``make bench``
      - lock, design 14 of 14, bench 16 of 16, ``bench_pixels_per_cycle=16``,
        ``bench_close_latency_cycles=24``
