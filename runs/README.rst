@@ -940,3 +940,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - m9_saturation_bits.rst
+   * - C10
+     - c7479c7, clean clone, empty HOME
+     - CI: 9 of 9 in 875 s; mutants 30 of 30, control 20 of 20
+     -
+     -
+     -
+     -
+     -
+     - 2,407,099 (synthesized)
+     - c10_ci.rst

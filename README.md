@@ -53,9 +53,9 @@ mutant check catches 30 of 30, and 20 of 20 in control logic (S9, and M9 after t
 that catch a saturation on the wrong bit of the area and open-ends sums). The cycle-trace
 comparison on the sustained workload is equal to 9ec58c2 beat for beat. Against 74d54ec it gives the same
 records, and the last 170 leave 3 cycles earlier, from 5a13612 on, where the tail item first
-went once every unread previous run was a kept run (S9). CI passed 9 of 9 in 728 s at
-0dd3f97 (C8), whose RTL the tree has again. At 8875c2e it failed the floorplan bound with a
-run queue change that was then taken back (C9). The cycle-trace comparison at ba1c928 (T3)
+went once every unread previous run was a kept run (S9). CI passed 9 of 9 in 875 s at
+c7479c7 (C10), with M9's cases and the RTL of C8 (0dd3f97). At 8875c2e it failed the
+floorplan bound with a run queue change that was then taken back (C9). The cycle-trace comparison at ba1c928 (T3)
 gives release 1.0's 3,317 records in the same order in both revisions, the last 170 three
 cycles earlier from 5a13612 on, and `make eco-trace` passes there.
 
