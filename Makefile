@@ -133,13 +133,23 @@ $(SYNTH_DIR)/1_synth.odb: $(STAMPS)/1_synth | views
 	$(ORFS) synth
 
 # Layout stages, each saving its database
+# Each stage runs at a thread count of its own, whatever NUM_CORES is, because
+# placement and routing give other results at other counts: the stages up to
+# the global repair at PLACE_CORES, and detailed routing and the stages on the
+# routed database at ROUTE_CORES. A build then repeats exactly with the same
+# settings.
+PLACE_CORES ?= 4
+ROUTE_CORES ?= 8
+ROUTE_STAGES = 5_3_detail_route 5_4_route_eco 5_5_clock_skew 6_final
+stage_threads = $(if $(filter $(1),$(ROUTE_STAGES)),$(ROUTE_CORES),$(PLACE_CORES))
+
 define stage
 $(STAMPS)/$(1): always | $(2)
 	$$(call stamp,$(2) $(FLOW_SCRIPTS)/$(3).tcl flow/config.mk)
 
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1)
 	mkdir -p $(FLOW_DIR)/logs
-	$(OPENROAD) $(FLOW_SCRIPTS)/$(3).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
+	openroad -no_init -exit -threads $(call stage_threads,$(1)) $(FLOW_SCRIPTS)/$(3).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 endef
 
 $(eval $(call stage,2_1_floorplan,$(SYNTH_DIR)/1_synth.odb,floorplan))

@@ -70,8 +70,11 @@ export IO_PLACER_V = met2
 # Timing-driven global placement repeats repair over the whole netlist. At
 # 73,000 cells its first round alone ran past 25 minutes, so it is left for
 # timing-closure runs (GPL_TIMING_DRIVEN=1).
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY ?= 0.50
 export GPL_TIMING_DRIVEN ?= 0
+
+# Cell padding during global placement, in sites on each side
+export GPL_PAD_SITES ?= 0
 
 # Join unit region during global placement (x0 y0 x1 y1, um)
 # In the join band of the floorplan, from the front end's east edge at x 1,150

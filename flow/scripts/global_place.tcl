@@ -133,6 +133,9 @@ puts "Join unit region $::env(JOIN_REGION) um: [llength [$group getInsts]] cells
 set options {}
 if {$::env(GPL_TIMING_DRIVEN)} { lappend options -timing_driven }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend options -routability_driven }
+if {$::env(GPL_PAD_SITES) > 0} {
+  lappend options -pad_left $::env(GPL_PAD_SITES) -pad_right $::env(GPL_PAD_SITES)
+}
 global_placement -density $::env(PLACE_DENSITY) {*}$options
 
 # Release the join unit
