@@ -74,7 +74,12 @@ export PLACE_DENSITY ?= 0.50
 export GPL_TIMING_DRIVEN ?= 0
 
 # Cell padding during global placement, in sites on each side
-export GPL_PAD_SITES ?= 0
+# One site on each side spreads the cells' pins. Without it, the routability
+# step inflated the join unit's cells by 20% inside a region that cannot grow,
+# the detailed router found about 130,000 violations on its first pass (G11),
+# and a global route of the placed cells with 40% of met1 and 35% of met2 held
+# back left 193 edges over (G12; 31 with the padding).
+export GPL_PAD_SITES ?= 1
 
 # Join unit region during global placement (x0 y0 x1 y1, um)
 # In the join band of the floorplan, from the front end's east edge at x 1,150

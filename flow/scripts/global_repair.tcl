@@ -10,12 +10,12 @@ set reports $::env(FLOW_DIR)/reports
 
 # Restore the routing settings
 # The global routes come back from the database's guides. Changed nets are
-# rerouted incrementally with 40% of met1 and 35% of met2 held back, more
-# than the first stage holds back, as in run G11.
+# rerouted incrementally with the first stage's reserves: 35% of met1 and 30%
+# of met2 held back.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -17,14 +17,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # slack there. The adjustments are set here alone, because the placer would
 # read them as cell inflation. Met3 and met4 keep every track, because the
 # clock trunks and the repair buffers crowd the SRAMs' pins on them: with 5%
-# held back, 124 edges stayed over there. Met1 holds back 30% and met2 25%:
-# with 40% and 35%, the join unit's region left 385 edges over on met3 and
-# met4 at its north and east edges, and every incremental reroute of the
-# repair then spent its iterations on them (93 minutes without progress).
-# The detailed router has less room on met1 and met2 in exchange, and in G11
-# it still had 9,580 violations after nine passes.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.25
+# held back, 124 edges stayed over there. Met1 holds back 35% and met2 30%,
+# which routed the padded placement's clock-tree database without overflow
+# (G12). With 40% and 35% the join unit's region left edges over on met3 at
+# its north and east edges (385 in W22, without the padding), and every
+# incremental reroute of the repair then spent its iterations on them; with
+# 30% and 25% the detailed router had 9,580 violations left after nine passes
+# (G11).
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
