@@ -83,11 +83,13 @@ export GPL_PAD_SITES ?= 1
 
 # Join unit region during global placement (x0 y0 x1 y1, um)
 # In the join band of the floorplan, from the front end's east edge at x 1,150
-# um to 60 um west of the fragment macros, and 600 um of the strip's height
+# um to 60 um west of the fragment macros, and 700 um of the strip's height
 # around the central channel. The placer spreads a region's cells over all of
-# it, so its size sets the unit's density: the synthesized cells with scan
-# flops (about 140,000 um2) fill it to about 43%.
-export JOIN_REGION = 1150 270 1690 870
+# it, so its size sets the unit's density: its 16,345 cells with scan flops
+# (157,000 um2) fill it to 42%. At 600 um high (48%) a global route of the
+# padded clock-tree database with 40% of met1 and 35% of met2 held back left
+# edges over, and at 700 um none (G12).
+export JOIN_REGION = 1150 220 1690 920
 
 # Routability-driven placement inflates cells where the wiring estimate
 # crowds. Without it, global routing overflowed by 77 tracks over the run
