@@ -950,3 +950,35 @@ after it. Overflow is global routing's total, in edges.
      -
      - 2,407,099 (synthesized)
      - c10_ci.rst
+   * - G12
+     - 9c91580's netlist at a170e47, five placement trials
+     - clock tree (``4_2``); one site of padding, and a 700 um join unit region (D), route
+       without overflow with 40% of met1 and 35% of met2 held back; the tree takes D
+     - -0.15 (D, 4_2); -0.18 (C)
+     - -5.32 (D)
+     - +0.05 (4_2)
+     - 0 (D); 193 (A, the tree before)
+     - not run
+     -
+     - g12_padding_region.rst
+   * - T4
+     - 6304835 (RTL of ba1c928) against 74d54ec, both revisions
+     - trace comparison: same records, the last 170 three cycles earlier (5a13612);
+       ``make eco-trace`` passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - t4_trace_compare.rst
+   * - W23
+     - 6304835, clean clone, ``make signoff NUM_CORES=8``
+     - first global route (``5_1``), stopped in its setup repair for W24
+     - -1.87 (5_1, during repair); -0.18 at the clock tree
+     - -660
+     - +0.05 (4_2)
+     - 0 (first route)
+     - not run
+     - 2,407,099 (synthesized)
+     - g12_padding_region.rst
