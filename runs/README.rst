@@ -982,3 +982,14 @@ after it. Overflow is global routing's total, in edges.
      - not run
      - 2,407,099 (synthesized)
      - g12_padding_region.rst
+   * - C11
+     - 3e179c9, clean clone, empty HOME
+     - CI: 9 of 9 in 1,054 s beside W24; mutants 30 of 30, control 20 of 20; utilization 50.5%
+       after placement
+     -
+     -
+     -
+     -
+     -
+     - 2,407,099 (synthesized)
+     - c11_ci.rst
