@@ -993,3 +993,15 @@ after it. Overflow is global routing's total, in edges.
      -
      - 2,407,099 (synthesized)
      - c11_ci.rst
+   * - R8
+     - 3e179c9 (RTL of ba1c928)
+     - ``make review-cases``: n1_split_teeth 360 cycles, n3c_held_rename 29,
+       gap_dot_many_right 28, gap_dot_many_right_16 27, shared_low_bits_16 27,
+       shared_low_bits_64 61 (misses); wide_tail 20 and gap_dot_few_shapes 22 (pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r8_review_cases.rst
