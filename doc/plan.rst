@@ -673,9 +673,11 @@ halos, blockages and pin order are scripted by query from these tables. Each mac
 5 um halo. Soft blockages keep cells out of the gaps between the macros, their outer
 channels and the first 120 um of the central channel, where the west macros' read ports and
 the nets between the west units and the channel meet (run G8). During global placement the
-join unit is held in a region (x 1,150 to 1,690 um, y 270 to 870 um) together with the
+join unit is held in a region (x 1,150 to 1,690 um, y 220 to 920 um) together with the
 matcher's list registers for the tail item, whose decode feeds only the join unit, and the
-region is removed before legalization (runs G10 and G11). At least 15% of the
+region is removed before legalization (runs G10, G11 and G12). Global placement pads every
+cell by one site on each side, and global routing holds back 35% of met1 and 30% of met2
+(run G12). At least 15% of the
 fragment-table channel and of the back end stay free for the later revision, which adds at
 most 300 cells.
 

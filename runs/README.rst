@@ -1005,3 +1005,13 @@ after it. Overflow is global routing's total, in edges.
      -
      -
      - r8_review_cases.rst
+   * - W24
+     - 3e179c9, clean clone, ``make signoff NUM_CORES=8``
+     - detailed route (``5_3``), not finished when recorded; global repair -0.54 ns
+     - -0.54 (5_2); -0.15 at the clock tree
+     - -13.6 (5_2)
+     - +0.07 (5_2)
+     - 0 (both routes)
+     - 19,974 after the fourth pass, not finished
+     - 2,758,234 (cells and macros at 5_2)
+     - w24_signoff.rst

@@ -42,6 +42,10 @@ that release the RTL and the constraints have changed in these ways:
   dot between the last word's two runs at 22 (S9).
 - Synthesis gives 2,407,099 um², 46.45% of the frozen core, within the floorplan check's bound
   of 46.5% (C8, W22).
+- Global placement pads every cell by one site on each side and holds the join unit, with the
+  tail item's list registers, in a region 700 um high (x 1,150 to 1,690 um, y 220 to 920 um);
+  both global route stages hold back 35% of met1 and 30% of met2. Without the padding the
+  placer's routability step packed the join unit's region tighter in each round (G12).
 - The interface states seven rules that it had left open or stated wrongly, and its
   Throughput and latency section gives the 24-cycle bound for empty queues with the refused
   early closes and the arrangements that still miss it.
@@ -81,7 +85,18 @@ an empty build folder since the release:
   overflow by holding back less of met1 and met2 (30% and 25%), and placed the tail item's
   list registers in the join unit's region with their decode, which cut the routed wire from
   7.59 to 6.89 m and took the worst slack after the first repair on the routed estimates from
-  -1.89 ns (the closing search) to -0.36 ns. The tree holds both changes (G11).
+  -1.89 ns (the closing search) to -0.36 ns. Neither of G11's detailed routes finished.
+- G12 placed the tree's netlist with and without padding and with three region heights. One
+  site of padding and the 700 um region route the clock tree's database globally without
+  overflow with 40% of met1 and 35% of met2 held back, where the tree before left edges over,
+  and end the clock tree stage at -0.15 ns (TNS -5.3 ns). The tree holds these settings.
+- W23, at 6304835 (padding, 600 um region), was stopped in its first global route's repair
+  at -1.87 ns, beside W24, which read -0.42 ns at the same point (G12).
+- W24, at 3e179c9, whose layout inputs are those of the tree, passed both global route stages
+  without overflow and ended the global repair at -0.54 ns (TNS -13.6 ns, hold +0.07 ns), with
+  the join unit's closing search worst. Its detailed route had not finished when this record was
+  written: after four passes it had 19,974 violations left (98,563 after the first). The route ECO, the clock skew stage, extraction, the revision's patch and
+  ECO and `signoff` have not run on it (runs/w24_signoff.rst).
 
 The last layout that finished is W17's, of release 1.0 (74d54ec). It lacks every change in
 the first list of this section: the crossings' held words without reset, the SRAM address and
@@ -198,16 +213,13 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   the request level that guards the interrupt bits is checked only by reasoning.
 - Layout of the current tree: no layout of it has been routed or signed off, so the
   crossing, SRAM-slew and tail item repairs and the area-limit patch on them are not signed
-  off. W22 (ba1c928) stopped after its first global route (385 edges over). G11 routed W22's
-  clock tree database without overflow with the tree's layer reserves, and placed the tree's
-  join unit region with the tail item's list inside it. On W22's synthesis that placement
-  reached -0.25 ns after the clock tree, no overflow at either global route and -0.19 ns
-  (TNS -3.85 ns) after the global repair, with the fragment table's moment registers worst.
-  Neither trial's detailed route finished: with the smaller reserves the router still had
-  9,580 violations after nine passes and two and a half hours (W17 routed in 35 minutes), which may
-  not fit a sign-off run and is the open risk of these settings. The route ECO, the clock
-  skew stage, extraction and sign-off have not run on them. The next step is `make signoff NUM_CORES=8`
-  from an empty build folder, about 4 h 30 min.
+  off. W24 (3e179c9) reached detailed routing with the padded placement and the 700 um
+  region; its first passes left 98,563, 62,175, 57,862 and 19,974 violations, against 73,872
+  after W9's first pass, and W17 routed in 35 minutes. The global repair ends at -0.54 ns on
+  the routed estimates, with the closing search worst, so the route ECO and the clock skew
+  stage must win that back after extraction. Every stage is saved, so `make signoff
+  NUM_CORES=8` in a build folder that holds W24's stages goes on from the last one, and from
+  an empty folder it repeats them at the pinned thread counts.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
@@ -317,8 +329,11 @@ GDS; on W14's, with 15 cores at 2.0 GHz, W15's times put the whole run at about 
 The base lane's `signoff` run and the revision's ECO used at most 30.4 GB together (W17),
 but two `signoff` runs side by side passed the 47 GB of W17's machine: run nothing else
 beside `make signoff`.
-The detailed route gives the same database at three threads as at eight (W15); the other
-stages were not tried at another thread count, so keep `NUM_CORES=8`.
+Each layout stage runs at a thread count of its own, whatever `NUM_CORES` is: the stages up to
+the global repair at `PLACE_CORES` (4) and detailed routing and the stages after it at
+`ROUTE_CORES` (8). The detailed route gave the same database at three threads as at eight
+(W15), and G12's placement at four threads gave G11's figures at eight; other stages were not
+compared at other counts, so keep the defaults.
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
 `/var/cache`); every result rebuilds from the committed files.
