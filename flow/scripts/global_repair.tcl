@@ -9,9 +9,7 @@ set_propagated_clock [all_clocks]
 set reports $::env(FLOW_DIR)/reports
 
 # Restore the routing settings
-# The global routes come back from the database's guides. Changed nets are
-# rerouted incrementally with the first stage's reserves: 35% of met1 and 30%
-# of met2 held back.
+# The first stage's reserves: 35% of met1 and 30% of met2 held back.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment met1 0.35
@@ -19,6 +17,15 @@ set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Route again from the start
+# The incremental reroutes below must know every net's route. Begun from the
+# database's guides in a session of their own, they did not: after W24's
+# repair here, the guides read 6,324 GCells over capacity inside the join
+# unit's region, where a fresh route of the same placement reads none, and
+# the detailed router's violations gathered in that region. A fresh route
+# takes under two minutes.
+global_route -congestion_iterations 100 -allow_congestion -verbose
 
 # Repair slew and capacitance
 # The nets that got diodes were rerouted, and some came back longer. This
@@ -43,6 +50,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# Repair antennas on the new routes
+# The fresh route changed some nets' layers. Diodes are placed last, because
+# repair_design after them in one session stops with EST-0104.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
 
 # Report on routed estimates
 check_antennas -report_file $reports/5_2_antennas.rpt
