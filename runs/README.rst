@@ -1007,11 +1007,12 @@ after it. Overflow is global routing's total, in edges.
      - r8_review_cases.rst
    * - W24
      - 3e179c9, clean clone, ``make signoff NUM_CORES=8``
-     - detailed route (``5_3``), not finished when recorded; global repair -0.54 ns
-     - -0.54 (5_2); -0.15 at the clock tree
-     - -13.6 (5_2)
-     - +0.07 (5_2)
-     - 0 (both routes)
-     - 19,974 after the fourth pass, not finished
-     - 2,758,234 (cells and macros at 5_2)
+     - detailed route (``5_3``), not finished when recorded; first detailed route stopped
+       after nine passes, global repair run again at 2b8359b with a fresh route first
+     - -1.38 (second 5_2); -0.54 (first 5_2); -0.15 at the clock tree
+     - -50.3 (second 5_2)
+     - +0.06 (second 5_2)
+     - 0 (every route)
+     - 2,672 after the first route's ninth pass; 89,725 after the second's first
+     - 2,761,032 (cells and macros at the second 5_2)
      - w24_signoff.rst

@@ -1,4 +1,4 @@
-# Repair after antenna diodes
+# Global repair: a fresh route, repair on its estimates, and antenna diodes
 
 read_db $::env(FLOW_DIR)/5_1_global_route.odb
 source $::env(FLOW_SCRIPTS)/load_timing.tcl
@@ -23,8 +23,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # database's guides in a session of their own, they did not: after W24's
 # repair here, the guides read 6,324 GCells over capacity inside the join
 # unit's region, where a fresh route of the same placement reads none, and
-# the detailed router's violations gathered in that region. A fresh route
-# takes under two minutes.
+# the detailed router's violations gathered in that region. The fresh route
+# took 2 min 55 s in W24.
 global_route -congestion_iterations 100 -allow_congestion -verbose
 
 # Repair slew and capacitance
@@ -53,7 +53,10 @@ check_placement -verbose
 
 # Repair antennas on the new routes
 # The fresh route changed some nets' layers. Diodes are placed last, because
-# repair_design after them in one session stops with EST-0104.
+# repair_design after them in one session stops with EST-0104. Their
+# incremental reroutes detour nets that nothing here repairs: in W24 the
+# stage ended at -1.38 ns, with a net of the join unit's closing search at
+# 0.35 pF, against -0.33 ns at the end of the setup repair.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect

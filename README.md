@@ -92,11 +92,16 @@ an empty build folder since the release:
   and end the clock tree stage at -0.15 ns (TNS -5.3 ns). The tree holds these settings.
 - W23, at 6304835 (padding, 600 um region), was stopped in its first global route's repair
   at -1.87 ns, beside W24, which read -0.42 ns at the same point (G12).
-- W24, at 3e179c9, whose layout inputs are those of the tree, passed both global route stages
-  without overflow and ended the global repair at -0.54 ns (TNS -13.6 ns, hold +0.07 ns), with
-  the join unit's closing search worst. Its detailed route had not finished when this record was
-  written: after four passes it had 19,974 violations left (98,563 after the first). The route ECO, the clock skew stage, extraction, the revision's patch and
-  ECO and `signoff` have not run on it (runs/w24_signoff.rst).
+- W24, at 3e179c9, built the tree's layout inputs up to the global route. Both global route
+  stages had no overflow, and the global repair ended at -0.54 ns (TNS -13.6 ns, hold
+  +0.07 ns), with the join unit's closing search worst. Its first detailed route was stopped
+  after nine passes at 2,672 violations, which lay in the join unit's region and the matcher
+  beside it, where the global repair's guides read 6,324 GCells over capacity although a fresh
+  route of the same placement has none. From 2b8359b the global repair routes afresh before
+  its repairs; in W24's build folder it then ended at -1.38 ns (TNS -50.3 ns), because the
+  diodes that it places last detour nets that it does not repair. The second detailed route
+  had 89,725 violations after its first pass (98,563 in the first) when this record was written. The route ECO, the clock skew stage,
+  extraction, the revision's patch and ECO and `signoff` have not run (runs/w24_signoff.rst).
 
 The last layout that finished is W17's, of release 1.0 (74d54ec). It lacks every change in
 the first list of this section: the crossings' held words without reset, the SRAM address and
@@ -213,13 +218,14 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   the request level that guards the interrupt bits is checked only by reasoning.
 - Layout of the current tree: no layout of it has been routed or signed off, so the
   crossing, SRAM-slew and tail item repairs and the area-limit patch on them are not signed
-  off. W24 (3e179c9) reached detailed routing with the padded placement and the 700 um
-  region; its first passes left 98,563, 62,175, 57,862 and 19,974 violations, against 73,872
-  after W9's first pass, and W17 routed in 35 minutes. The global repair ends at -0.54 ns on
-  the routed estimates, with the closing search worst, so the route ECO and the clock skew
-  stage must win that back after extraction. Every stage is saved, so `make signoff
-  NUM_CORES=8` in a build folder that holds W24's stages goes on from the last one, and from
-  an empty folder it repeats them at the pinned thread counts.
+  off. W24 (3e179c9, and 2b8359b from the global repair on) reached detailed routing with the
+  padded placement and the 700 um region. The global repair now ends at -1.38 ns after its
+  diodes' reroutes, with a net of the closing search at 0.35 pF, and the route ECO only
+  resizes gates, so that miss may stay after routing. A repair after the diodes needs a
+  session of its own (EST-0104), whose incremental reroutes would again begin from the
+  database's guides, which is what left them over capacity. Every stage is saved, so `make
+  signoff NUM_CORES=8` in a build folder that holds W24's stages goes on from the last one,
+  and from an empty folder it repeats them at the pinned thread counts.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
