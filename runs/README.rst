@@ -1007,12 +1007,13 @@ after it. Overflow is global routing's total, in edges.
      - r8_review_cases.rst
    * - W24
      - 3e179c9, clean clone, ``make signoff NUM_CORES=8``
-     - detailed route (``5_3``), not finished when recorded; first detailed route stopped
-       after nine passes, global repair run again at 2b8359b with a fresh route first
+     - detailed route (``5_3``), cut off in the second detailed route's fourth pass when its
+       machine was shut down; first detailed route stopped after nine passes, global repair
+       run again at 2b8359b with a fresh route first
      - -1.38 (second 5_2); -0.54 (first 5_2); -0.15 at the clock tree
      - -50.3 (second 5_2)
      - +0.06 (second 5_2)
      - 0 (every route)
-     - 2,672 after the first route's ninth pass; 89,725 after the second's first
+     - 2,672 after the first route's ninth pass; 46,961 after the second's third
      - 2,761,032 (cells and macros at the second 5_2)
      - w24_signoff.rst

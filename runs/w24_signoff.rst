@@ -141,8 +141,16 @@ The second detailed route started at 04:18 at eight threads:
    * - 1
      - 89,725
      - 17 min 5 s
+   * - 2
+     - 50,761
+     - 16 min
+   * - 3
+     - 46,961
+     - 15 min
 
-The second pass was running when this record was written (04:40). The tree's global repair
-script differs from the one that this stage ran (2b8359b) only in its comments. Not run yet: the rest of the detailed route, the route ECO, the clock skew stage,
-extraction, the GDS, the hand-off views, the revision's patch and ECO, and ``signoff`` on
-either revision.
+The fourth pass had reached 50% with 38,746 violations at 05:18, when the machine was shut
+down and the run ended with it; the stage saved no database. The three passes ran 9% to 19%
+below the first detailed route's counts, so the guides that the first global repair left over
+capacity explain only a small part of the router's work. Not run: the rest of the detailed
+route, the route ECO, the clock skew stage, extraction, the GDS, the hand-off views, the
+revision's patch and ECO, and ``signoff`` on either revision. Run W25 follows.
