@@ -167,7 +167,7 @@ $(eval $(call stage,3_6_repair_timing,$(FLOW_DIR)/3_5_detail_place.odb $(SDC_FIL
 $(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_6_repair_timing.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,cts))
 $(eval $(call stage,4_2_post_cts,$(FLOW_DIR)/4_1_cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,post_cts))
 $(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_2_post_cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_route))
-$(eval $(call stage,5_2_global_repair,$(FLOW_DIR)/5_1_global_route.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl,global_repair))
+$(eval $(call stage,5_2_global_repair,$(FLOW_DIR)/5_1_global_route.odb $(SDC_FILE) $(FLOW_SCRIPTS)/load_timing.tcl $(FLOW_SCRIPTS)/eco_sessions.tcl $(FLOW_SCRIPTS)/global_repair_diodes.tcl $(FLOW_SCRIPTS)/global_repair_timing.tcl,global_repair))
 $(eval $(call stage,5_3_detail_route,$(FLOW_DIR)/5_2_global_repair.odb,detail_route))
 $(eval $(call stage,5_4_route_eco,$(FLOW_DIR)/5_3_detail_route.odb $(FLOW_SCRIPTS)/eco_sessions.tcl $(FLOW_SCRIPTS)/route_retry.tcl $(FLOW_SCRIPTS)/route_trial.tcl $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/route_eco_pass.tcl $(FLOW_SCRIPTS)/route_antennas.tcl $(FLOW_SCRIPTS)/route_eco_check.tcl $(FLOW_SCRIPTS)/load_timing.tcl $(SDC_FILE),route_eco))
 $(eval $(call stage,5_5_clock_skew,$(FLOW_DIR)/5_4_route_eco.odb $(FLOW_SCRIPTS)/clock_skew_pass.tcl $(FLOW_SCRIPTS)/eco_sessions.tcl $(FLOW_SCRIPTS)/route_retry.tcl $(FLOW_SCRIPTS)/route_trial.tcl $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/route_antennas.tcl $(FLOW_SCRIPTS)/route_eco_check.tcl $(FLOW_SCRIPTS)/load_timing.tcl $(SDC_FILE),clock_skew))

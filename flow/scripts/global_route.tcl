@@ -19,11 +19,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # clock trunks and the repair buffers crowd the SRAMs' pins on them: with 5%
 # held back, 124 edges stayed over there. Met1 holds back 35% and met2 30%,
 # which routed the padded placement's clock-tree database without overflow
-# (G12). With 40% and 35% the join unit's region left edges over on met3 at
-# its north and east edges (385 in W22, without the padding), and every
-# incremental reroute of the repair then spent its iterations on them; with
-# 30% and 25% the detailed router had 9,580 violations left after nine passes
-# (G11).
+# (G12). With 40% and 35% the first route of the same database left no edge
+# over either, but came out 3% longer and read -7.28 ns against -4.70 ns,
+# and the detailed router's first pass on the placed database found 1.6%
+# fewer violations (W25). With 30% and 25% the detailed router had 9,580
+# violations left after nine passes (G11).
 set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.0
@@ -36,12 +36,14 @@ global_route -congestion_iterations 50 -allow_congestion -verbose
 # Repair on the routed estimates
 # Nets that the router detoured reach 600 fF and 6 ns of slew, which no
 # placement estimate shows. Wires over 800 um are buffered too, because
-# their single-layer runs break the antenna rule on met3.
+# their single-layer runs break the antenna rule on met3. Setup is repaired
+# in the global repair stage, on a fresh route of the repaired cells: here,
+# on routes that the next stage discards, its repair of some 5,000 endpoints
+# took over 100 minutes (W25).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
 
 # Legalize the new and resized cells
@@ -49,39 +51,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
-
-# Route again from the start
-# An incremental reroute of the repaired nets ran past 30 minutes, and a
-# fresh route takes less than 8. Any edge still over is left to the detailed
-# router and shows in the report.
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt \
-  -allow_congestion -verbose
-
-# Repair on the second route's estimates
-# The fresh route detours nets around crowded cells, and some that the first
-# repair had fixed come out at several times their length. The resizer
-# reroutes its own changes, and the cells that legalization moves are
-# rerouted incrementally. Setup keeps 0.3 ns in hand for extraction, which
-# read up to 0.7 ns worse than these estimates in W4.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-# Repair antennas on the global routes
-# Diodes placed now are routed in the single detailed route. A round after
-# detailed routing restarted the router from its first pass.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $reports/5_1_antennas.rpt
 
 # Report timing on routed estimates
 estimate_parasitics -global_routing
