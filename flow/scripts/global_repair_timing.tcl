@@ -37,9 +37,25 @@ detailed_placement
 global_route -end_incremental
 
 # Repair setup
+# Setup keeps 0.3 ns in hand for extraction, which read up to 0.7 ns worse
+# than these estimates in W4. The resizer reroutes its own changes, and the
+# cells that legalization moves are rerouted incrementally.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair again after legalization
+# The reroutes of the cells that legalization moved can detour a net of the
+# join unit's closing search: in W25 one came back at 0.14 pF, and the stage
+# ended at -1.45 ns, where the repair had reached -0.39 ns.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 800
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
