@@ -74,12 +74,16 @@ export PLACE_DENSITY ?= 0.50
 export GPL_TIMING_DRIVEN ?= 0
 
 # Cell padding during global placement, in sites on each side
-# One site on each side spreads the cells' pins. Without it, the routability
-# step inflated the join unit's cells by 20% inside a region that cannot grow,
-# the detailed router found about 130,000 violations on its first pass (G11),
-# and a global route of the placed cells with 40% of met1 and 35% of met2 held
-# back left 193 edges over (G12; 31 with the padding).
-export GPL_PAD_SITES ?= 1
+# Two sites on each side spread the cells' pins. With one, W24's detailed
+# routes still had 2,672 violations after nine passes and 46,961 after three,
+# on met1 and met2 inside the join unit's region and the matcher beside it;
+# with two, the detailed route of the same netlist ended clean after twelve
+# passes in 35 minutes, with 6,928 violations after the fourth (G13, W25).
+# The wider spread costs timing before the global repair (clock tree -0.89 ns
+# against -0.15 ns). Without padding, the routability step inflated the join
+# unit's cells by 20% inside a region that cannot grow, and the detailed
+# router found about 130,000 violations on its first pass (G11).
+export GPL_PAD_SITES ?= 2
 
 # Join unit region during global placement (x0 y0 x1 y1, um)
 # In the join band of the floorplan, from the front end's east edge at x 1,150
