@@ -1017,3 +1017,28 @@ after it. Overflow is global routing's total, in edges.
      - 2,672 after the first route's ninth pass; 46,961 after the second's third
      - 2,761,032 (cells and macros at the second 5_2)
      - w24_signoff.rst
+   * - G13
+     - W25's databases (layout inputs of 3e179c9), scratch probes and trial stages
+     - global route and the first detailed passes at three layer reserves; repair after
+       diodes in one session (EST-0104 each time); two sites of padding: 4,734 violations
+       after the fourth detailed pass against 8,968 with one
+     - -0.97 (5_2, two sites, 0df2e94); -1.45 (5_2, one site)
+     - -1,082 (two sites); -104 (one site)
+     - +0.07 (two sites)
+     - 0 (every route)
+     - 4,734 after four passes (two sites), 8,968 (one site)
+     -
+     - g13_routing_trials.rst
+   * - W25
+     - 5df1fb3 to d5cf97b, empty build folder, new machine; detailed route on the two-site
+       trial (0df2e94, ``GPL_PAD_SITES=2``)
+     - one site: to the global repair (-1.36 ns at d5cf97b); two sites: detailed route clean
+       in 35 minutes (12 passes), then ``make signoff NUM_CORES=8 GPL_PAD_SITES=2`` from the
+       route ECO on, running when recorded
+     - -1.848 (two sites, detailed route, extracted)
+     - -46.3 (one site, 5_2 at d5cf97b)
+     - +0.052 (two sites, detailed route, extracted)
+     - 0 (every route)
+     - 0 (two sites)
+     - 2,760,517 (cells and macros at the two-site 5_2)
+     - w25_global_repair.rst

@@ -1,0 +1,111 @@
+W25: the tree's layout from an empty build folder, with the global route stages rebuilt
+=======================================================================================
+
+W25 started on a new machine at 05:31 with an empty build folder, from 5df1fb3, whose layout
+inputs are those of 3e179c9 and whose RTL and revision patch are those of ba1c928. Nothing of
+W24's build folder was left. The stages up to the global repair ran at four threads, as the
+Makefile pins them, beside the probes and trials of G13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, end
+     - W25
+   * - synthesis to the clock tree (``4_2``), 05:53
+     - -0.15 ns, TNS -5.32, hold +0.05 ns: W24's figures; 2,407,099 um2 synthesized
+   * - first global route (``5_1``) as 5df1fb3 has it, with 40% of met1 and 35% of met2
+       held back (uncommitted), stopped at 08:00
+     - first route 7.70 m, -7.28 ns; its setup repair of 5,250 endpoints ran from about
+       06:40 to 07:50 and stayed at -1.95 ns (``joiner.close_high[12]``); the second fresh
+       route read -2.08 ns (TNS -390); stopped in the second repair
+   * - first global route at 0df2e94 (35% and 30%, no setup repair), 08:12
+     - 11 minutes; first route 7.47 m, -4.70 ns; -1.71 ns, TNS -2,745, hold +0.08 ns at
+       the end
+   * - global repair at 0df2e94, 08:38
+     - first session: 6,560 diodes in five rounds (4,563, 1,542, 380, 69, 6), no jumpers;
+       second session: fresh route 7.58 m, -2.44 ns; -0.38 ns (endpoint TNS -57.7 ns) at the end of the
+       setup repair; -1.45 ns, TNS -104, hold +0.03 ns at the end of the stage; 370 nets
+       over the antenna rule on the global routes; 53% utilization
+   * - global repair at d5cf97b (a second repair after legalization), 09:25
+     - -0.22 ns (endpoint TNS -2.0 ns in the repair's table) at the end of the second setup repair;
+       -1.36 ns, TNS -46.3, hold +0.06 ns at the end of the stage; 383 nets over the
+       antenna rule; 2,759,627 um2, 53% utilization
+
+The setup repair in the first global route stage worked on routes that the next stage
+discards, and at 40% and 35% its 5,250 endpoints took over 70 minutes without moving the
+worst slack. 0df2e94 leaves setup to the global repair, which now places diodes in one
+session and repairs in a second one on a fresh route of the placement with those diodes
+(G13 gives the EST-0104 tests that ruled out one session).
+
+At the end of the global repair at 0df2e94, the worst path runs from the tail item's list
+(``matcher.ev_exclude[210]``) to ``joiner.close_high[11]``, through 38 gates, one of which
+(``_083323_``, ``nand2_2``) drives 0.141 pF at 1.16 ns of slew. The setup repair had
+reached -0.38 ns; the legalization after it moved cells, and their incremental reroutes
+detoured that net. d5cf97b repairs once more after that legalization. The second repair
+reached -0.22 ns, and its own legalization and reroutes left the same kind of path at
+-1.36 ns: ``matcher.ev_exclude[211]`` to ``joiner.close_high[13]``, where ``_079619_``
+(``nand2_2``) drives 0.151 pF at 1.24 ns of slew. The TNS fell from -104 to -46 ns. A
+repair round that ends on a legalization does not hold its worst slack here.
+
+Detailed routing
+----------------
+
+The tree's one-site placement was not routed in W25. G13's probes on the clock tree's
+database found 8,968 violations after the fourth pass with one site of padding and 4,734
+with two, so the detailed route ran on the two-site trial's global repair: 0df2e94, with
+``GPL_PAD_SITES=2`` given on make's command line, in a build folder of its own that took
+W25's databases up to the floorplan. The global repair there ended at -0.97 ns,
+TNS -1,082 ns, hold +0.07 ns, with 395 nets over the antenna rule (G13). The detailed route
+ran at eight threads from 08:42 and ended clean at 09:19, after twelve passes in 34 min
+43 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time of the pass
+     - W24's second route (one site)
+   * - 1
+     - 74,273
+     - 8 min 34 s
+     - 89,725
+   * - 2
+     - 36,581
+     - 8 min 4 s
+     - 50,761
+   * - 3
+     - 33,102
+     - 6 min 46 s
+     - 46,961
+   * - 4
+     - 6,928
+     - 6 min 7 s
+     - about 38,700 at half the pass, cut off
+   * - 5
+     - 1,322
+     - 1 min 44 s
+     -
+   * - 6
+     - 260
+     - 1 min 3 s
+     -
+   * - 7 to 12
+     - 134, 86, 44, 44, 14, 0
+     - 2 min 17 s together
+     -
+
+The router's last lines::
+
+   [INFO ANT-0002] Found 374 net violations.
+   [INFO ANT-0001] Found 529 pin violations.
+   Routing violations left: 0
+
+.. image:: w25_routed_pad2.png
+
+The picture is that detailed route's database, coloured by unit (``make picture`` with
+``PICTURE_ODB`` set to it).
+
+W17's detailed route, of release 1.0, took 35 minutes. e26aed8 makes two sites the tree's
+padding. ``make signoff NUM_CORES=8 GPL_PAD_SITES=2`` went on in the same folder from 09:25,
+from the route ECO on.
