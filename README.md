@@ -42,10 +42,16 @@ that release the RTL and the constraints have changed in these ways:
   dot between the last word's two runs at 22 (S9).
 - Synthesis gives 2,407,099 um², 46.45% of the frozen core, within the floorplan check's bound
   of 46.5% (C8, W22).
-- Global placement pads every cell by one site on each side and holds the join unit, with the
-  tail item's list registers, in a region 700 um high (x 1,150 to 1,690 um, y 220 to 920 um);
-  both global route stages hold back 35% of met1 and 30% of met2. Without the padding the
-  placer's routability step packed the join unit's region tighter in each round (G12).
+- Global placement pads every cell by two sites on each side and holds the join unit, with
+  the tail item's list registers, in a region 700 um high (x 1,150 to 1,690 um, y 220 to
+  920 um); the global route stages hold back 35% of met1 and 30% of met2. Without padding
+  the placer's routability step packed the join unit's region tighter in each round (G12),
+  and with one site the detailed router needed over nine passes and two hours (W24); with
+  two it ended clean in 35 minutes (W25).
+- The first global route stage repairs slew, capacitance, long wires and hold, and leaves
+  setup to the global repair, which places diodes on a fresh route in one session and
+  repairs in a second session on a fresh route of the placement with those diodes, since
+  no repair can follow diodes in the session that placed them (EST-0104, G13).
 - The interface states seven rules that it had left open or stated wrongly, and its
   Throughput and latency section gives the 24-cycle bound for empty queues with the refused
   early closes and the arrangements that still miss it.
@@ -89,19 +95,26 @@ an empty build folder since the release:
 - G12 placed the tree's netlist with and without padding and with three region heights. One
   site of padding and the 700 um region route the clock tree's database globally without
   overflow with 40% of met1 and 35% of met2 held back, where the tree before left edges over,
-  and end the clock tree stage at -0.15 ns (TNS -5.3 ns). The tree holds these settings.
+  and end the clock tree stage at -0.15 ns (TNS -5.3 ns). The tree held one site until
+  W25.
 - W23, at 6304835 (padding, 600 um region), was stopped in its first global route's repair
   at -1.87 ns, beside W24, which read -0.42 ns at the same point (G12).
 - W24, at 3e179c9, built the tree's layout inputs up to the global route. Both global route
   stages had no overflow, and the global repair ended at -0.54 ns (TNS -13.6 ns, hold
   +0.07 ns), with the join unit's closing search worst. Its first detailed route was stopped
   after nine passes at 2,672 violations, which lay in the join unit's region and the matcher
-  beside it, where the global repair's guides read 6,324 GCells over capacity although a fresh
-  route of the same placement has none. From 2b8359b the global repair routes afresh before
-  its repairs; in W24's build folder it then ended at -1.38 ns (TNS -50.3 ns), because the
-  diodes that it places last detour nets that it does not repair. The second detailed route
-  had 89,725 violations after its first pass (98,563 in the first) when this record was written. The route ECO, the clock skew stage,
-  extraction, the revision's patch and ECO and `signoff` have not run (runs/w24_signoff.rst).
+  beside it. The global repair run again with a fresh route ended at -1.38 ns, because the
+  diodes that it placed last detoured nets that it did not repair, and the second detailed
+  route, at 46,961 violations after three passes, was cut off in its fourth when the machine
+  was shut down (runs/w24_signoff.rst).
+- W25 rebuilt the tree from an empty build folder on a new machine. With 40% of met1 and 35%
+  of met2 held back the first global route read -7.28 ns against -4.70 ns, for 1.6% fewer
+  detailed-routing violations, so the reserves stay; the global route stages were rebuilt as
+  the first list of this section says, and the global repair at d5cf97b ended at
+  -1.36 ns (TNS -46.3 ns), the closing search again worst. With two sites of padding (G13)
+  the detailed route ended clean after twelve passes in 35 minutes, on a global repair at
+  -0.97 ns (TNS -1,082 ns), and its extraction read -1.848 ns before the route ECO
+  (runs/w25_global_repair.rst).
 
 The last layout that finished is W17's, of release 1.0 (74d54ec). It lacks every change in
 the first list of this section: the crossings' held words without reset, the SRAM address and
@@ -216,16 +229,15 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   return-to-zero handshake, in which a reset only lowers a request and the receiver loads on
   a rise, would close it. The zero-delay bench cannot show a reload that a reset causes, so
   the request level that guards the interrupt bits is checked only by reasoning.
-- Layout of the current tree: no layout of it has been routed or signed off, so the
-  crossing, SRAM-slew and tail item repairs and the area-limit patch on them are not signed
-  off. W24 (3e179c9, and 2b8359b from the global repair on) reached detailed routing with the
-  padded placement and the 700 um region. The global repair now ends at -1.38 ns after its
-  diodes' reroutes, with a net of the closing search at 0.35 pF, and the route ECO only
-  resizes gates, so that miss may stay after routing. A repair after the diodes needs a
-  session of its own (EST-0104), whose incremental reroutes would again begin from the
-  database's guides, which is what left them over capacity. Every stage is saved, so `make
-  signoff NUM_CORES=8` in a build folder that holds W24's stages goes on from the last one,
-  and from an empty folder it repeats them at the pinned thread counts.
+- Layout of the current tree: no layout of it has been signed off, so the crossing,
+  SRAM-slew and tail item repairs and the area-limit patch on them are not signed off. W25's
+  trial with two sites of padding (0df2e94, before the tree took two sites and the second
+  repair of d5cf97b) is the first layout of this RTL whose detailed route ended clean. Its
+  global repair ends at -0.97 ns and TNS -1,082 ns, and the tree's one-site global repair at
+  -1.36 ns: each repair round ends on a legalization whose incremental reroutes detour a net
+  of the join unit's closing search (a `nand2_2` at 0.15 pF), and the route ECO after
+  detailed routing only resizes gates. `make signoff NUM_CORES=8` from an empty folder
+  rebuilds every stage at the pinned thread counts.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
