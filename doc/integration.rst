@@ -22,8 +22,9 @@ is the revision that ships. The GDS is ``build/flow/6_final.gds`` for the base a
 Take the views of release 1.0, commit 74d54ec, built by run W17 from an empty build
 folder. No layout of the current tree, which holds the crossing, SRAM slew and close-latency
 repairs made after that release, is signed off: W18 missed setup at ss by 0.102 ns on one
-path, W19 was cut off, W20, W21 and W22 stopped in global routing, and W24, with the
-current placement settings, had not finished detailed routing (README, Status). W17
+path, W19 was cut off, W20, W21 and W22 stopped in global routing, W24 was cut off in
+detailed routing, and W25's trial of the current placement settings routed clean but is
+not signed off (README, Status). W17
 gives SIGNOFF PASS for both revisions, the revision's from its sign-off step run a second time
 in the same build folder (README, Status). Its databases are equal
 byte for byte to W15's, and it gives the same figures as W11 and W12, which the figures below

@@ -45,7 +45,10 @@ detoured that net. d5cf97b repairs once more after that legalization. The second
 reached -0.22 ns, and its own legalization and reroutes left the same kind of path at
 -1.36 ns: ``matcher.ev_exclude[211]`` to ``joiner.close_high[13]``, where ``_079619_``
 (``nand2_2``) drives 0.151 pF at 1.24 ns of slew. The TNS fell from -104 to -46 ns. A
-repair round that ends on a legalization does not hold its worst slack here.
+repair round that ends on a legalization does not hold its worst slack here. The net's two
+pins stand 130 um apart, one above the other (x 1,354 and 1,359 um, y 832 and 963 um), and
+its guides span x 1,352 to 1,635 um: the incremental reroute took it some 280 um east and
+back through the join unit's region, read by a scratch script on the stage's database.
 
 Detailed routing
 ----------------
