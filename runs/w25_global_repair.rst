@@ -112,3 +112,48 @@ The picture is that detailed route's database, coloured by unit (``make picture`
 W17's detailed route, of release 1.0, took 35 minutes. e26aed8 makes two sites the tree's
 padding. ``make signoff NUM_CORES=8 GPL_PAD_SITES=2`` went on in the same folder from 09:25,
 from the route ECO on.
+
+Route ECO of the two-site trial
+-------------------------------
+
+``make signoff NUM_CORES=8 GPL_PAD_SITES=2`` at 0df2e94 went on from the route ECO at 09:25.
+Its figures, each on both corners' extraction of the pass's last database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup (ss)
+     - Hold (ff)
+     - Slew, capacitance
+     - Nets over the antenna rule
+   * - detailed route
+     - -1.848 ns
+     - +0.052 ns
+     - 3 pins, 1 pin
+     - 374
+   * - pass 1 (1,658 cells resized, 3,866 nets routed again, 1,137 of them inside their old
+       global routes), then two antenna rounds (377, 11, 0 nets), 10:10
+     - -1.360 ns
+     - +0.089 ns
+     - 0, 0
+     - 0
+   * - pass 2 (194 cells resized, 655 nets routed again), one antenna round, 10:34
+     - -1.457 ns
+     - +0.089 ns
+     - 0, 0
+     - 0
+
+The third pass started at 10:35.
+
+The tree's settings
+-------------------
+
+d5cf97b with ``GPL_PAD_SITES=2`` on make's command line gives the stage inputs of e26aed8,
+whose ``flow/config.mk`` differs only in that setting's default and comment. In a build
+folder of its own that took the two-site trial's databases up to the first global route, its
+global repair ended at 10:08 at -0.92 ns, TNS -63.0 ns, hold +0.07 ns, with 403 nets over
+the antenna rule and 2,776,130 um2 (54% utilization); the worst endpoints are the matcher's
+``skip_group`` registers. The second repair took the TNS from -1,082 to -63 ns. Its detailed
+route started at 10:09 at eight threads, beside the route ECO above, and read 75,085, 36,629
+and 33,097 violations after its first three passes.
