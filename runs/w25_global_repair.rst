@@ -143,8 +143,13 @@ Its figures, each on both corners' extraction of the pass's last database:
      - +0.089 ns
      - 0, 0
      - 0
+   * - pass 3 (42 cells resized, 232 nets routed again), 10:47: the stage's database
+     - -1.284 ns
+     - +0.089 ns
+     - 0, 0
+     - 0
 
-The third pass started at 10:35.
+The route ECO took 84 minutes, from 09:25 to 10:49. The clock skew stage started at 10:49.
 
 The tree's settings
 -------------------
@@ -155,5 +160,7 @@ folder of its own that took the two-site trial's databases up to the first globa
 global repair ended at 10:08 at -0.92 ns, TNS -63.0 ns, hold +0.07 ns, with 403 nets over
 the antenna rule and 2,776,130 um2 (54% utilization); the worst endpoints are the matcher's
 ``skip_group`` registers. The second repair took the TNS from -1,082 to -63 ns. Its detailed
-route started at 10:09 at eight threads, beside the route ECO above, and read 75,085, 36,629
-and 33,097 violations after its first three passes.
+route ran at eight threads from 10:09, beside the route ECO above, and ended clean after
+eleven passes in 37 min 12 s: 75,085, 36,629, 33,097, 6,555, 1,244, 369, 133, 81, 45, 45
+and 0 violations, with 377 nets over the antenna rule for the route ECO. The route ECO and
+the stages after it were not run on it.

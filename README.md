@@ -114,9 +114,10 @@ an empty build folder since the release:
   -1.36 ns (TNS -46.3 ns), the closing search again worst. With two sites of padding (G13)
   the detailed route ended clean after twelve passes in 35 minutes, on a global repair at
   -0.97 ns (TNS -1,082 ns, 0df2e94), and its extraction read -1.848 ns; the route ECO's
-  first two passes read -1.360 and -1.457 ns, with no slew, capacitance or antenna miss.
-  With the tree's settings (two sites, d5cf97b) the global repair ends at -0.92 ns, TNS
-  -63.0 ns (runs/w25_global_repair.rst).
+  three passes ended at -1.284 ns, hold +0.089 ns, with no slew, capacitance or antenna
+  miss. With the tree's settings (two sites, d5cf97b) the global repair ends at -0.92 ns,
+  TNS -63.0 ns, and the detailed route ended clean in 37 minutes
+  (runs/w25_global_repair.rst).
 
 The last layout that finished is W17's, of release 1.0 (74d54ec). It lacks every change in
 the first list of this section: the crossings' held words without reset, the SRAM address and
@@ -235,7 +236,7 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   SRAM-slew and tail item repairs and the area-limit patch on them are not signed off. W25's
   trial with two sites of padding (0df2e94, before the tree took two sites and the second
   repair of d5cf97b) is the first layout of this RTL whose detailed route ended clean; its
-  route ECO left -1.457 ns after two passes. With the tree's settings the global repair ends
+  route ECO ended at -1.284 ns. With the tree's settings the global repair ends
   at -0.92 ns (TNS -63.0 ns), and with one site at -1.36 ns: each repair round ends on a
   legalization whose incremental reroutes detour nets through the join unit's region (in
   the one-site run a `nand2_2` of the closing search drives 0.15 pF for pins 130 um apart),
