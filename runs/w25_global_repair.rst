@@ -164,3 +164,13 @@ route ran at eight threads from 10:09, beside the route ECO above, and ended cle
 eleven passes in 37 min 12 s: 75,085, 36,629, 33,097, 6,555, 1,244, 369, 133, 81, 45, 45
 and 0 violations, with 377 nets over the antenna rule for the route ECO. The route ECO and
 the stages after it were not run on it.
+
+CI's placement steps on the two-site placement
+----------------------------------------------
+
+In the folder of the tree's settings (d5cf97b with ``GPL_PAD_SITES=2``), ``make check-place
+check-floorplan check-floorplan-cases`` passed: every SDC name matched, utilization 50.7%
+after placement (at most 55%), and each damaged floorplan case failed the check. ``make
+early`` printed ``SIGNOFF PARTIAL`` with sdc (23 of 23) and placement (2 of 2) passing, as
+an early run does. The rest of CI (bench, coverage, four-state, mutants) does not read the
+layout settings and was not run again.
