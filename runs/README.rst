@@ -1034,9 +1034,10 @@ after it. Overflow is global routing's total, in edges.
        trial (0df2e94, ``GPL_PAD_SITES=2``)
      - one site: to the global repair (-1.36 ns at d5cf97b); two sites: detailed route clean
        in 35 minutes (12 passes), then ``make signoff NUM_CORES=8 GPL_PAD_SITES=2`` from the
-       route ECO on (-1.284 ns after its three passes), running when recorded; the tree's
+       route ECO on (-1.284 ns after its three passes, -1.086 ns after the clock skew
+       stage, GDS written), sign-off lanes running when recorded; the tree's
        settings: global repair -0.92 ns, TNS -63.0 ns, detailed route clean in 37 minutes
-     - -1.284 (two sites, route ECO, extracted)
+     - -1.086 (two sites, clock skew stage, extracted)
      - -46.3 (one site, 5_2 at d5cf97b)
      - +0.089 (two sites, route ECO, extracted)
      - 0 (every route)

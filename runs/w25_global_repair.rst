@@ -149,7 +149,10 @@ Its figures, each on both corners' extraction of the pass's last database:
      - 0, 0
      - 0
 
-The route ECO took 84 minutes, from 09:25 to 10:49. The clock skew stage started at 10:49.
+The route ECO took 84 minutes, from 09:25 to 10:49. The clock skew stage delayed 14 clock
+branches with added buffers, placed diodes in one round, and ended at 11:16 with setup
+-1.086 ns and hold +0.089 ns on its extraction, no slew, capacitance or antenna miss. The
+final stage and the GDS were written at 11:18, and the two sign-off lanes started then.
 
 The tree's settings
 -------------------

@@ -114,8 +114,8 @@ an empty build folder since the release:
   -1.36 ns (TNS -46.3 ns), the closing search again worst. With two sites of padding (G13)
   the detailed route ended clean after twelve passes in 35 minutes, on a global repair at
   -0.97 ns (TNS -1,082 ns, 0df2e94), and its extraction read -1.848 ns; the route ECO's
-  three passes ended at -1.284 ns, hold +0.089 ns, with no slew, capacitance or antenna
-  miss. With the tree's settings (two sites, d5cf97b) the global repair ends at -0.92 ns,
+  three passes ended at -1.284 ns and the clock skew stage at -1.086 ns, hold +0.089 ns,
+  with no slew, capacitance or antenna miss. With the tree's settings (two sites, d5cf97b) the global repair ends at -0.92 ns,
   TNS -63.0 ns, and the detailed route ended clean in 37 minutes
   (runs/w25_global_repair.rst).
 
@@ -236,7 +236,7 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   SRAM-slew and tail item repairs and the area-limit patch on them are not signed off. W25's
   trial with two sites of padding (0df2e94, before the tree took two sites and the second
   repair of d5cf97b) is the first layout of this RTL whose detailed route ended clean; its
-  route ECO ended at -1.284 ns. With the tree's settings the global repair ends
+  route ECO ended at -1.284 ns and the clock skew stage at -1.086 ns. With the tree's settings the global repair ends
   at -0.92 ns (TNS -63.0 ns), and with one site at -1.36 ns: each repair round ends on a
   legalization whose incremental reroutes detour nets through the join unit's region (in
   the one-site run a `nand2_2` of the closing search drives 0.15 pF for pins 130 um apart),
