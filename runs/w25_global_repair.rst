@@ -168,6 +168,52 @@ eleven passes in 37 min 12 s: 75,085, 36,629, 33,097, 6,555, 1,244, 369, 133, 81
 and 0 violations, with 377 nets over the antenna rule for the route ECO. The route ECO and
 the stages after it were not run on it.
 
+Sign-off of the two-site trial
+------------------------------
+
+The base lane (hand-off views, ``signoff run``, and the project's own checks) ran from 11:18.
+``signoff`` printed::
+
+   FAIL  slack        44 of 45 items passed, 485 s
+           fail setup/func/ss_100C_1v60: -1.0846 ns (at least 0), matcher.ev_kind[2]$_DFFE_PN0P_/Q to joiner.close_high[11]$_DFF_PN0_/D; 60 of 29096 endpoints miss, by 33.95 ns in all
+   FAIL  clocks       14 of 16 items passed, 715 s
+           fail slew/func/tt_025C_1v80: 192.7 ps (at most 150), registers.count_overflow_lines[31]$_DFFE_PN0P_/CLK; 11 of 11498 pins over
+           fail slew/shift/tt_025C_1v80: 192.7 ps (at most 150), registers.count_overflow_lines[31]$_DFFE_PN0P_/CLK; 11 of 11498 pins over
+   PASS  lvs          11 of 11 items passed, 1154 s
+   PASS  drc          3 of 3 items passed, 1844 s
+   SIGNOFF FAIL contour_tracer-base (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other item passed, among them ``electrical`` (19 of 19, with the SRAM address and mask
+pins held to 0.5 ns), ``antenna``, ``routing``, ``equiv``, ``rtl`` and ``gatesim``. Hold
+is +0.087 ns. The clock slew misses are on the APB registers' counters
+(``count_overflow_lines``), which the clock skew stage's log lists among the flops that
+missed setup when it added its 14 clock buffers; which branches those buffers drive was not
+read. The project's own checks passed 7 of 8, the failed step being the
+``signoff`` run: the floorplan check (utilization 50.7%), the four-state check, the scan
+shift of 8 chains and its damaged case, and the clock tree report (``clk_px`` 3.594 ns
+latest at slow, limit 4.0 ns) and its damaged case.
+
+The revision's lane ran beside it from 11:18. Its ECO on the base's final database added
+57 cells and moved none, and its ``signoff`` run printed, before its last items::
+
+   FAIL  slack        44 of 45 items passed, 320 s
+           fail setup/func/ss_100C_1v60: -1.0846 ns (at least 0), matcher.ev_kind[2]$_DFFE_PN0P_/Q to joiner.close_high[11]$_DFF_PN0_/D; 60 of 29110 endpoints miss, by 34.15 ns in all
+   FAIL  gatesim      23 of 24 items passed, 517 s
+           fail final/test=apb,then=area_limit: fails from seed1, seed2, seed3, ones: BENCH FAIL area_limit: unexpected record 4004035effff7800005d8000aaac00881fc0ffbf0240000400005af4b0000530 (clk_px cycle 50576, time 632206000), after: test apb: 258 expected records, clk_px 12.500 ns; ...
+   FAIL  clocks       14 of 16 items passed, 545 s
+   FAIL  equiv        5 of 6 items passed, 572 s
+           fail registers: 1 of 11511 registers' next states differ from the synthesised netlist: fragment_table.rec_push_data[135]
+   FAIL  rtl          5 of 6 items passed, 729 s
+           fail registers: 24 of 11590 registers' next states differ from the RTL: fragment_table.rec_push_data[135], fragment_table.moments.run_square_sum[0], fragment_table.moments.run_square_sum[10], fragment_table.moments.run_square_sum[11], fragment_table.moments.run_square_sum[12] and 19 more
+           note: 2 registers of the RTL have no partner: fragment_table.moments.factor_3[0], fragment_table.moments.factor_high_2[0]
+   PASS  lvs          11 of 11 items passed, 1107 s
+
+So the revision's scripted ECO (``eco/area_limit.tcl``), run here for the first time on a
+layout of the current RTL, does not give the function of the patched RTL: the gate-level
+bench of the area-limit test sends a record that it does not expect, and one register of the
+record path and the run moments' square sums differ. Its cells were written for release 1.0's
+netlist; the cause was not looked for in W25.
+
 CI's placement steps on the two-site placement
 ----------------------------------------------
 
