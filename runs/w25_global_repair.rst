@@ -211,8 +211,10 @@ The revision's lane ran beside it from 11:18. Its ECO on the base's final databa
 So the revision's scripted ECO (``eco/area_limit.tcl``), run here for the first time on a
 layout of the current RTL, does not give the function of the patched RTL: the gate-level
 bench of the area-limit test sends a record that it does not expect, and one register of the
-record path and the run moments' square sums differ. Its cells were written for release 1.0's
-netlist; the cause was not looked for in W25.
+record path and the run moments' square sums differ. The script was last changed at e3af32a
+and gave the revision's function in W18 (7b1f3db). b1c4be7, after W18, changed the record
+path and the run moments, and the RTL patch with them, but not the script; that is the
+likely cause, and W25 did not confirm it.
 
 CI's placement steps on the two-site placement
 ----------------------------------------------
