@@ -1035,12 +1035,13 @@ after it. Overflow is global routing's total, in edges.
      - one site: to the global repair (-1.36 ns at d5cf97b); two sites: detailed route clean
        in 35 minutes (12 passes), then ``make signoff NUM_CORES=8 GPL_PAD_SITES=2`` from the
        route ECO on (-1.284 ns after its three passes, -1.086 ns after the clock skew
-       stage, GDS written), sign-off lanes running when recorded; the tree's
+       stage): base SIGNOFF FAIL (26 passed; slack, clocks), own checks 7 of 8; revision
+       fails slack, clocks, equiv, rtl and gatesim; the tree's
        settings: global repair -0.92 ns, TNS -63.0 ns, detailed route clean in 37 minutes
-     - -1.086 (two sites, clock skew stage, extracted)
+     - -1.085 (two sites, sign-off)
      - -46.3 (one site, 5_2 at d5cf97b)
-     - +0.089 (two sites, route ECO, extracted)
+     - +0.087 (two sites, sign-off)
      - 0 (every route)
-     - 0 (two sites)
-     - 2,760,517 (cells and macros at the two-site 5_2)
+     - 0, drc passes (two sites)
+     - 904,380 (standard cells, two sites, sign-off)
      - w25_global_repair.rst

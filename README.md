@@ -115,7 +115,10 @@ an empty build folder since the release:
   the detailed route ended clean after twelve passes in 35 minutes, on a global repair at
   -0.97 ns (TNS -1,082 ns, 0df2e94), and its extraction read -1.848 ns; the route ECO's
   three passes ended at -1.284 ns and the clock skew stage at -1.086 ns, hold +0.089 ns,
-  with no slew, capacitance or antenna miss. With the tree's settings (two sites, d5cf97b) the global repair ends at -0.92 ns,
+  with no slew, capacitance or antenna miss. Its base gives **SIGNOFF FAIL** on slack
+  (-1.0846 ns at ss, 60 endpoints) and clocks (clock slew 192.7 ps at tt on 11 pins of the
+  APB counters, limit 150 ps), with 26 items passing, drc and lvs among them. The
+  revision's ECO on it fails equiv, rtl and gatesim as well. With the tree's settings (two sites, d5cf97b) the global repair ends at -0.92 ns,
   TNS -63.0 ns, and the detailed route ended clean in 37 minutes
   (runs/w25_global_repair.rst).
 
@@ -242,6 +245,12 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
   the one-site run a `nand2_2` of the closing search drives 0.15 pF for pins 130 um apart),
   and the route ECO after detailed routing only resizes gates. `make signoff NUM_CORES=8` from an empty folder
   rebuilds every stage at the pinned thread counts.
+- The area-limit revision's scripted ECO (`eco/area_limit.tcl`) does not give the patched
+  RTL's function on a layout of the current RTL: on W25's two-site trial, `signoff` found one
+  register of the record path and 23 of the run moments differing from the RTL, and the
+  gate-level area-limit test received a record that it did not expect. The script last
+  changed at e3af32a and passed these items in W18; b1c4be7 then changed the record path,
+  the run moments and the RTL patch, but not the script.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
   `close_high` registers. The join unit's closing search stays one long single-cycle loop
   (-0.449 ns after detailed routing), and the route ECO's three passes (W10) brought it to
