@@ -1036,7 +1036,8 @@ after it. Overflow is global routing's total, in edges.
        in 35 minutes (12 passes), then ``make signoff NUM_CORES=8 GPL_PAD_SITES=2`` from the
        route ECO on (-1.284 ns after its three passes, -1.086 ns after the clock skew
        stage): base SIGNOFF FAIL (26 passed; slack, clocks), own checks 7 of 8; revision
-       fails slack, clocks, equiv, rtl and gatesim; the tree's
+       SIGNOFF FAIL (24 passed; gatesim, equiv, rtl, slack, clocks), own checks 2 of 4;
+       the tree's
        settings: global repair -0.92 ns, TNS -63.0 ns, detailed route clean in 37 minutes
      - -1.085 (two sites, sign-off)
      - -46.3 (one site, 5_2 at d5cf97b)

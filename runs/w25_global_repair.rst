@@ -207,11 +207,20 @@ The revision's lane ran beside it from 11:18. Its ECO on the base's final databa
            fail registers: 24 of 11590 registers' next states differ from the RTL: fragment_table.rec_push_data[135], fragment_table.moments.run_square_sum[0], fragment_table.moments.run_square_sum[10], fragment_table.moments.run_square_sum[11], fragment_table.moments.run_square_sum[12] and 19 more
            note: 2 registers of the RTL have no partner: fragment_table.moments.factor_3[0], fragment_table.moments.factor_high_2[0]
    PASS  lvs          11 of 11 items passed, 1107 s
+   PASS  drc          3 of 3 items passed, 1774 s
+   SIGNOFF FAIL contour_tracer-eco (not signed off): 24 passed; failed: gatesim, equiv, rtl, slack, clocks; not applicable: lock, rebuilt, levels, faults, record
+
+The revision's own checks passed 2 of 4. The four-state check and the clock tree report
+passed; the scan shift failed (``FAIL scan_shift: chains 4 failed``: chain 4 breaks after
+1,279 flops, and 158 scan flops are on no chain), and the floorplan check failed on the
+revision's synthesized area (``FAIL starting utilization 46.53% of 2411474 um2 synthesized
+(46% within 0.5)``). The lanes ended at 12:27; ``make signoff`` counted ``Base lane: 7
+passed, 1 failed``, ``Revision lane: 2 passed, 2 failed``, 174 minutes from the route ECO.
 
 So the revision's scripted ECO (``eco/area_limit.tcl``), run here for the first time on a
 layout of the current RTL, does not give the function of the patched RTL: the gate-level
-bench of the area-limit test sends a record that it does not expect, and one register of the
-record path and the run moments' square sums differ. The script was last changed at e3af32a
+bench of the area-limit test sends a record that it does not expect, one register of the
+record path and the run moments' square sums differ, and one scan chain is cut. The script was last changed at e3af32a
 and gave the revision's function in W18 (7b1f3db). b1c4be7, after W18, changed the record
 path and the run moments, and the RTL patch with them, but not the script; that is the
 likely cause, and W25 did not confirm it.

@@ -118,7 +118,8 @@ an empty build folder since the release:
   with no slew, capacitance or antenna miss. Its base gives **SIGNOFF FAIL** on slack
   (-1.0846 ns at ss, 60 endpoints) and clocks (clock slew 192.7 ps at tt on 11 pins of the
   APB counters, limit 150 ps), with 26 items passing, drc and lvs among them. The
-  revision's ECO on it fails equiv, rtl and gatesim as well. With the tree's settings (two sites, d5cf97b) the global repair ends at -0.92 ns,
+  revision gives SIGNOFF FAIL on gatesim, equiv, rtl, slack and clocks, and its scan
+  shift and floorplan checks fail (see the open items). With the tree's settings (two sites, d5cf97b) the global repair ends at -0.92 ns,
   TNS -63.0 ns, and the detailed route ended clean in 37 minutes
   (runs/w25_global_repair.rst).
 
@@ -248,7 +249,9 @@ run's figures are in `runs/signoff.csv`. The open items stand in `signoff/pendin
 - The area-limit revision's scripted ECO (`eco/area_limit.tcl`) does not give the patched
   RTL's function on a layout of the current RTL: on W25's two-site trial, `signoff` found one
   register of the record path and 23 of the run moments differing from the RTL, and the
-  gate-level area-limit test received a record that it did not expect. The script last
+  gate-level area-limit test received a record that it did not expect; the revision's
+  scan chain 4 breaks after 1,279 flops, and its synthesized area (2,411,474 um2, 46.53%)
+  exceeds the floorplan check's 46.5%. The script last
   changed at e3af32a and passed these items in W18; b1c4be7 then changed the record path,
   the run moments and the RTL patch, but not the script.
 - Timing margin of release 1.0: setup at ss holds by 30 ps, after the clock skew stage delayed seven
